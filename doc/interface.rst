@@ -201,9 +201,9 @@ every copy of it held for the walker's contexts or prefetch. ``ats_inv_done``
 pulses once every burst that used a removed translation, or was translated
 before the invalidation was accepted, has received its last R or B beat.
 Parked bursts hold no translation and never delay it. A completion for the
-invalidated page that was requested before the invalidation was accepted and
-arrives before ``ats_inv_done`` is not cached and not used. The page is
-requested again.
+invalidated page that was requested before the invalidation was accepted is
+not cached and not used, whether it arrives before or after ``ats_inv_done``.
+The page is requested again.
 
 3.4 Page requests (south, ``dma_clk``)
 --------------------------------------

@@ -1,0 +1,135 @@
+.. ===========================================================================
+.. integration.rst    Carballo-TDMA integration notes
+.. ===========================================================================
+
+================================
+Carballo-TDMA integration notes
+================================
+
+1. Block
+========
+
+``tdma`` is a hard block with 24 macros, delivered as GDS, LEF, a timing model
+and pin-order files for two revisions built from one netlist. ``tdma`` is the
+base revision and ``tdma_b`` the B-stepping revision with the shorter
+outline. The accelerator places one instance per host link. Ports and
+registers are given in the Carballo-TDMA external interface.
+
+2. Clocks
+=========
+
+The block needs the two clocks in the table below. They are asynchronous to
+each other, and every crossing is inside the block.
+
+.. table:: Clocks at the block pins
+
+   ============== ========= =============== ================================
+   Clock          Frequency Pin             Uncertainty assumed inside
+   ============== ========= =============== ================================
+   ``dma_clk``    1.0 GHz   middle of south 30 ps setup, 10 ps hold
+   ``fabric_clk`` 500 MHz   west            60 ps setup
+   ============== ========= =============== ================================
+
+The port timing assumes that the scratchpad cluster and the host-link bridge
+launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
+450 ps (south), and the fabric with 1.0 ns on the west port. The block's port
+registers on both long edges arrive within 30 ps of the mean insertion delay
+of the ``dma_clk`` tree, so the chip tree can treat the block as one sink
+group. In scan shift both clocks run at 100 MHz and ``test_mode`` and
+``scan_en`` are 1. In functional operation both must be tied to 0.
+
+3. Resets
+=========
+
+``dma_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
+time, alone or together, without a clock running. Each must be held low for
+at least 32 ns with both clocks running, which covers the synchronizers and
+one handshake between the domains. A fabric reset also resets the DMA domain.
+While a domain is in reset no port behind it accepts a transfer.
+
+The host-link bridge must be reset together with the DMA domain (by
+``dma_rst_n`` or ``fabric_rst_n``), and must discard every R beat, B response,
+ATS completion and page group response to a request issued before that reset.
+The block keeps no memory of those requests, and a late response would be
+taken for a new one.
+
+4. Pins and the B stepping
+==========================
+
+The pin edges are given in the table below.
+
+.. table:: Pin edges
+
+   ====== ============================================= ===========
+   Edge   Interfaces                                    Layers
+   ====== ============================================= ===========
+   north  ``spw_``, ``spr_`` (about 1,130 pins)         M5, M7
+   south  ``axi_``, ``ats_``, ``prq_``, ``dma_clk``,    M5, M7
+          ``dma_rst_n`` (about 1,550 pins)
+   west   ``ahb_``, ``irq``, scan, ``fabric_clk``,      M4, M6
+          ``fabric_rst_n``
+   east   none
+   ====== ============================================= ===========
+
+The 512-bit data pins on the north and south edges are in bit order and
+aligned with the slices that store those bits. The pin-order files list every
+pin with its edge, layer and position.
+
+In the B stepping the north edge is 4.86 um (18 rows, 5% of the height)
+further south. South and west pins are at exactly the same positions as in the
+base revision, and no west pin lies in the removed strip. North pins keep
+their order and x positions and move south with the edge. Both revisions have
+the same ports and the same timing model arcs. The macros inside may sit
+differently.
+
+5. Power
+========
+
+Power enters on M9 pins over the M8 and M9 mesh of the block. The chip grid
+must connect to every M9 power pin. The block holds static IR drop within 3%
+on each rail measured from its own pins, so the chip grid's drop to those pins
+adds to it and must be budgeted at the chip level.
+
+The macro powers used for the block's IR-drop analysis are given in the table
+below. The cell power is taken from the workload activity at the first power
+analysis.
+
+.. table:: Macro power
+
+   ========================= ===== ==== =====
+   Macros                    Count Each Total
+   ========================= ===== ==== =====
+   fakeram_256x128 (reorder) 8     4 mW 32 mW
+   other macros              16    2 mW 32 mW
+   ========================= ===== ==== =====
+
+Signals use M1 to M7 only. M8 and M9 over the block are taken by its grid and
+are not available for chip routing.
+
+6. Latency and rate
+===================
+
+A burst whose translation hits reaches ``axi_arvalid`` or ``axi_awvalid`` 6
+``dma_clk`` cycles after the walker emits it, when nothing contends. Each
+direction moves one line per cycle for bursts of 2 lines or more with link and
+ATS round trips up to 400 cycles. The conditions for the rate, and the write
+stall after a translation fault, are given in the Carballo-TDMA specification,
+section 5.
+
+7. What the chip must guarantee
+===============================
+
+The block relies on the following behaviour of the chip and the host link:
+
+* the host-link bridge is reset with the DMA domain and discards responses to
+  requests from before the reset (section 3)
+* ATS completions, page group responses, scratchpad read responses and R and
+  B beats are never back-pressured, and arrive only for requests the block
+  made, at most one completion per ATS tag and one response per page group
+* scratchpad read responses return in request order, at most one per cycle
+* the AXI4 link keeps writes of ID 0 in issue order
+* an ATS invalidation names one page, and a range is sent as one invalidation
+  per page
+* the host may hold a page group response until an invalidation is done, but
+  must answer every page request eventually
+* ``test_mode`` and ``scan_en`` are 0 in functional operation
