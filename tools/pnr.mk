@@ -1,0 +1,104 @@
+# ===========================================================================
+# pnr.mk    layout stages of the flow run with laypnr
+# ===========================================================================
+
+# laypnr stands in for OpenROAD in the stock flow and runs every stage and
+# its hooks. It writes databases that OpenROAD can't read, so each stage is
+# also written as a DEF, and OpenROAD draws the pictures from those.
+
+FLOW_HOME    ?= /opt/orfs/flow
+PNR_DESIGN   ?= tdma
+PNR_CONFIG   ?= $(CURDIR)/flow/$(if $(filter tdma_b,$(PNR_DESIGN)),config_b.mk,config.mk)
+PNR_WORK     ?= $(CURDIR)/build/flow/$(PNR_DESIGN)
+PNR_THREADS  ?= 8
+PNR_EXE      ?= /usr/local/bin/laypnr
+PNR_VIEWER   ?= $(shell command -v openroad)
+
+PNR_RESULTS   = $(PNR_WORK)/results/asap7/$(PNR_DESIGN)/base
+PNR_REPORTS   = $(PNR_WORK)/reports/asap7/$(PNR_DESIGN)/base
+PNR_NETLIST  ?= $(CURDIR)/build/synth/tdma.v
+PNR_SDC      ?= $(CURDIR)/constraints/tdma_func.sdc
+
+# Threads are pinned to the run's own cores.
+PNR_CPUS     ?= 0-$(shell echo $$(($(PNR_THREADS) - 1)))
+
+PNR_FLOW      = taskset -c $(PNR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(PNR_CONFIG) DESIGN_NICKNAME=$(PNR_DESIGN) \
+                  WORK_HOME=$(PNR_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+
+# With the netlist copied in, these two keep make from running synthesis again.
+PNR_KEEP      = -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+# $(1) stage database without extension
+define pnr_def
+	$(PNR_FLOW) $(PNR_KEEP) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+	  RUN_LOG_NAME_STEM=$(1)_def ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def
+endef
+
+# $(1) stage database without extension
+define pnr_image
+	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PNR_CONFIG) DESIGN_NICKNAME=$(PNR_DESIGN) WORK_HOME=$(PNR_WORK) \
+	  OPENROAD_EXE=$(PNR_VIEWER) $(PNR_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=$(1)_image DEF_FILE=$(PNR_RESULTS)/$(1).def \
+	  IMAGE_FILE=$(PNR_REPORTS)/$(1)_large.png
+	klayout -zz -r $(CURDIR)/flow/shrink_image.py -rd input=$(PNR_REPORTS)/$(1)_large.png \
+	  -rd output=$(PNR_REPORTS)/$(1).png -rd width=1000
+endef
+
+# $(1) stage database without extension
+define pnr_timing
+	$(PNR_FLOW) $(PNR_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=$(1)_timing STAGE_ODB=$(1).odb STAGE_SDC=$(2) \
+	  STAGE_REPORT=$(PNR_REPORTS)/$(1)_timing.rpt
+	grep -E "GRT-9038|GRT-9010|GRT-9011|^Total  " $(PNR_WORK)/logs/asap7/$(PNR_DESIGN)/base/$(1)_timing.log \
+	  >> $(PNR_REPORTS)/$(1)_timing.rpt || true
+endef
+
+# Each stage is remade when its input stage, the netlist, the constraints or
+# a layout script changes.
+PNR_SOURCES   = $(PNR_NETLIST) $(PNR_SDC) \
+                $(CURDIR)/flow/config.mk $(PNR_CONFIG) $(wildcard $(CURDIR)/flow/*.tcl)
+
+.PHONY: floorplan global_place place cts route final check_floorplan
+
+floorplan: $(PNR_RESULTS)/2_floorplan.def
+global_place: $(PNR_RESULTS)/3_3_place_gp.def
+place: $(PNR_RESULTS)/3_place.def
+cts: $(PNR_RESULTS)/4_cts.def
+route: $(PNR_RESULTS)/5_route.def
+final: $(PNR_RESULTS)/6_final.def
+
+$(PNR_RESULTS)/2_floorplan.def: $(PNR_SOURCES)
+	$(PNR_FLOW) synth
+	$(PNR_FLOW) $(PNR_KEEP) do-floorplan
+	$(call pnr_def,2_floorplan)
+	$(call pnr_image,2_floorplan)
+
+$(PNR_RESULTS)/3_3_place_gp.def: $(PNR_RESULTS)/2_floorplan.def
+	$(PNR_FLOW) $(PNR_KEEP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call pnr_def,3_3_place_gp)
+
+$(PNR_RESULTS)/3_place.def: $(PNR_RESULTS)/2_floorplan.def
+	$(PNR_FLOW) $(PNR_KEEP) do-place
+	$(call pnr_def,3_place)
+	$(call pnr_image,3_place)
+	$(call pnr_timing,3_place,3_place.sdc)
+
+$(PNR_RESULTS)/4_cts.def: $(PNR_RESULTS)/3_place.def
+	$(PNR_FLOW) $(PNR_KEEP) do-cts
+	$(call pnr_def,4_cts)
+	$(call pnr_timing,4_cts,4_cts.sdc)
+
+$(PNR_RESULTS)/5_route.def: $(PNR_RESULTS)/4_cts.def
+	$(PNR_FLOW) $(PNR_KEEP) do-route
+	$(call pnr_def,5_route)
+	$(call pnr_timing,5_route,5_route.sdc)
+
+$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.def
+	$(PNR_FLOW) $(PNR_KEEP) do-finish
+	$(call pnr_def,6_final)
+	$(call pnr_image,6_final)
+
+check_floorplan: $(PNR_RESULTS)/3_place.def
+	python3 $(CURDIR)/scripts/check_floorplan.py --def $< --config $(PNR_CONFIG)
