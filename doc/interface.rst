@@ -111,7 +111,10 @@ The AHB-Lite port is described in the table below.
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 1. An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low,
-as AHB-Lite requires. Reads have no wait states. A doorbell write has no wait
+as AHB-Lite requires. Reads have no wait states. While the fabric domain is
+in reset, ``ahb_hreadyout`` is low, so that no transfer is taken before the
+registers leave reset. The manager must not start transfers during a fabric
+reset. A doorbell write has no wait
 states while the descriptor holding register is free, and otherwise waits
 until it is free.
 
@@ -299,7 +302,10 @@ with ``ahb_hsize`` other than 2, receives an ERROR response.
 A write to ``DOORBELL`` copies ``DESC0`` to ``DESC7`` into the submission path
 and gives the descriptor the identifier ``STATUS.NEXT_ID``, which then
 increments modulo 64. The write receives ERROR, and nothing is submitted, when
-``STATUS.QUEUE_FREE`` is 0 or the DMA domain is in reset. ``DESC0`` to
+``STATUS.QUEUE_FREE`` is 0 or the DMA domain is in reset, as seen through the
+fabric side's synchronizer (``STATUS.DMA_RESET``). A doorbell whose address
+phase comes before that synchronizer has seen a new DMA reset receives OKAY,
+and the descriptor is then aborted with the rest. ``DESC0`` to
 ``DESC7`` keep their values, so a tile that differs in one word needs one
 write and a doorbell.
 
@@ -345,8 +351,10 @@ when the queue is empty. The queue holds 64 entries and cannot overflow.
    31      ``VALID``        1 when an entry was returned
    ======= ================ ======================================================
 
-Completions are posted in the order in which descriptors finish. That order is
-free between descriptors.
+Completions are posted in submission order. A descriptor that finishes early
+waits for the completions of the descriptors submitted before it, although
+its traffic does not. This keeps an identifier from being given again while
+its completion is pending.
 
 4.4 IRQ_ENABLE and irq
 ----------------------

@@ -179,7 +179,15 @@ doorbell moves the descriptor across the crossing into the 64-entry queue
 macro. The queue is read by the walker in submission order. Completions come
 back through the completion crossing into a 64-entry flop queue in the fabric
 domain, which ``COMPLETION`` pops. ``QUEUE_FREE`` counts a descriptor from its
-doorbell until its completion is popped, so neither queue can overflow.
+doorbell until its completion is popped, so neither queue can overflow. The
+walker posts completions in submission order, because an identifier popped
+out of order would free a credit while ``NEXT_ID`` still names a pending
+descriptor.
+
+Both crossings are two-phase toggle handshakes. The request and acknowledge
+toggles pass through two-flop synchronizers, and the descriptor (256 bits and
+its identifier) or the completion (10 bits) is held stable in a register of
+the sending domain until the acknowledge returns.
 
 3.2 Tile walker
 ---------------

@@ -261,18 +261,465 @@ module tdma (
   // Translation to replay
   // -------------------------------------------------------------------------
 
-  // UNIT-WIRES: translation and replay
+  
+
+  wire         xr_park_valid;
+  wire         xr_park_ready;
+  wire         xr_park_dir;
+  wire [5:0]   xr_park_desc;
+  wire [19:0]  xr_park_pasid;
+  wire [41:0]  xr_park_vline;
+  wire [2:0]   xr_park_len;
+  wire [5:0]   xr_park_first;
+  wire [5:0]   xr_park_last;
+  wire [19:0]  xr_park_sp;
+  wire [13:0]  xr_park_seq;
+
+  wire         xr_rt_valid;
+  wire         xr_rt_ready;
+  wire [19:0]  xr_rt_pasid;
+  wire [35:0]  xr_rt_vpn;
+  wire         xr_rt_write;
+  wire         xr_rt_done;
+  wire         xr_rt_ok;
+  wire [39:0]  xr_rt_ppn;
+  wire         xr_rt_epoch;
+
+  wire         xr_wr_issue;
+  wire         xr_wr_reserve;
+  wire [2:0]   xr_wr_issue_len;
+  wire [13:0]  xr_seq_next;
+  wire         xr_parked_any;
+  wire [5:0]   xr_hist_free;
+  wire         xr_write_room;
+
+  
 
   // -------------------------------------------------------------------------
   // Issuer to staging
   // -------------------------------------------------------------------------
 
-  // UNIT-WIRES: issuer and staging
+  
+
+  wire         stage_pair_ready;
+  wire [5:0]   stage_pair_base;
+  wire         stage_pair_valid;
+  wire         stage_pair_park;
+  wire         stage_refetch_ready;
+  wire [3:0]   stage_refetch_free;
+  wire [5:0]   stage_refetch_base;
+  wire         stage_refetch_valid;
+  wire [19:0]  stage_refetch_sp;
+  wire [2:0]   stage_refetch_len;
+  wire [63:0]  stage_line_filled;
+  wire         stage_line_read;
+  wire [5:0]   stage_line_read_index;
+  wire         stage_line_hold;
+  wire [511:0] stage_line_data;
+  wire         stage_line_release;
+  wire [5:0]   stage_line_release_index;
+
+  
 
   // -------------------------------------------------------------------------
   // Units
   // -------------------------------------------------------------------------
 
-  // UNIT-INSTANCES
+  tdma_frontend u_frontend (
+    .fabric_clk    (fabric_clk),
+    .dma_clk       (dma_clk),
+    .fab_rst       (fab_rst),
+    .fab_dma_rst   (fab_dma_rst),
+    .dma_rst       (dma_rst),
+    .test_mode     (test_mode),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_id       (desc_id),
+    .desc_word     (desc_word),
+    .done_valid    (done_valid),
+    .done_ready    (done_ready),
+    .done_id       (done_id),
+    .done_code     (done_code)
+  );
+
+  tdma_walker u_walker (
+    .clk         (dma_clk),
+    .rst         (dma_rst),
+    .test_mode   (test_mode),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .desc_id     (desc_id),
+    .desc_word   (desc_word),
+    .done_valid  (done_valid),
+    .done_ready  (done_ready),
+    .done_id     (done_id),
+    .done_code   (done_code),
+    .wk_rd_valid (wk_rd_valid),
+    .wk_rd_ready (wk_rd_ready),
+    .wk_rd_desc  (wk_rd_desc),
+    .wk_rd_pasid (wk_rd_pasid),
+    .wk_rd_vline (wk_rd_vline),
+    .wk_rd_len   (wk_rd_len),
+    .wk_rd_first (wk_rd_first),
+    .wk_rd_last  (wk_rd_last),
+    .wk_rd_sp    (wk_rd_sp),
+    .wk_wr_valid (wk_wr_valid),
+    .wk_wr_ready (wk_wr_ready),
+    .wk_wr_desc  (wk_wr_desc),
+    .wk_wr_pasid (wk_wr_pasid),
+    .wk_wr_vline (wk_wr_vline),
+    .wk_wr_len   (wk_wr_len),
+    .wk_wr_first (wk_wr_first),
+    .wk_wr_last  (wk_wr_last),
+    .wk_wr_sp    (wk_wr_sp),
+    .st_valid    (st_valid),
+    .st_ready    (st_ready),
+    .st_len      (st_len),
+    .st_sp       (st_sp),
+    .pf_rd_valid (pf_rd_valid),
+    .pf_rd_ready (pf_rd_ready),
+    .pf_rd_pasid (pf_rd_pasid),
+    .pf_rd_vpn   (pf_rd_vpn),
+    .pf_wr_valid (pf_wr_valid),
+    .pf_wr_ready (pf_wr_ready),
+    .pf_wr_pasid (pf_wr_pasid),
+    .pf_wr_vpn   (pf_wr_vpn),
+    .dc_rd_valid (dc_rd_valid),
+    .dc_rd_desc  (dc_rd_desc),
+    .dc_rd_err   (dc_rd_err),
+    .dc_wr_valid (dc_wr_valid),
+    .dc_wr_desc  (dc_wr_desc),
+    .dc_wr_err   (dc_wr_err),
+    .df_valid    (df_valid),
+    .df_desc     (df_desc),
+    .df_code     (df_code),
+    .df_done     (df_done)
+  );
+
+
+
+  tdma_xlate u_xlate (
+    .dma_clk       (dma_clk),
+    .dma_rst       (dma_rst),
+    .test_mode     (test_mode),
+    .wk_rd_valid   (wk_rd_valid),
+    .wk_rd_ready   (wk_rd_ready),
+    .wk_rd_desc    (wk_rd_desc),
+    .wk_rd_pasid   (wk_rd_pasid),
+    .wk_rd_vline   (wk_rd_vline),
+    .wk_rd_len     (wk_rd_len),
+    .wk_rd_first   (wk_rd_first),
+    .wk_rd_last    (wk_rd_last),
+    .wk_rd_sp      (wk_rd_sp),
+    .wk_wr_valid   (wk_wr_valid),
+    .wk_wr_ready   (wk_wr_ready),
+    .wk_wr_desc    (wk_wr_desc),
+    .wk_wr_pasid   (wk_wr_pasid),
+    .wk_wr_vline   (wk_wr_vline),
+    .wk_wr_len     (wk_wr_len),
+    .wk_wr_first   (wk_wr_first),
+    .wk_wr_last    (wk_wr_last),
+    .wk_wr_sp      (wk_wr_sp),
+    .pf_rd_valid   (pf_rd_valid),
+    .pf_rd_ready   (pf_rd_ready),
+    .pf_rd_pasid   (pf_rd_pasid),
+    .pf_rd_vpn     (pf_rd_vpn),
+    .pf_wr_valid   (pf_wr_valid),
+    .pf_wr_ready   (pf_wr_ready),
+    .pf_wr_pasid   (pf_wr_pasid),
+    .pf_wr_vpn     (pf_wr_vpn),
+    .xl_rd_valid   (xl_rd_valid),
+    .xl_rd_ready   (xl_rd_ready),
+    .xl_rd_desc    (xl_rd_desc),
+    .xl_rd_pline   (xl_rd_pline),
+    .xl_rd_len     (xl_rd_len),
+    .xl_rd_first   (xl_rd_first),
+    .xl_rd_last    (xl_rd_last),
+    .xl_rd_sp      (xl_rd_sp),
+    .xl_rd_seq     (xl_rd_seq),
+    .xl_rd_epoch   (xl_rd_epoch),
+    .xl_wr_valid   (xl_wr_valid),
+    .xl_wr_ready   (xl_wr_ready),
+    .xl_wr_park    (xl_wr_park),
+    .xl_wr_desc    (xl_wr_desc),
+    .xl_wr_pline   (xl_wr_pline),
+    .xl_wr_len     (xl_wr_len),
+    .xl_wr_first   (xl_wr_first),
+    .xl_wr_last    (xl_wr_last),
+    .xl_wr_seq     (xl_wr_seq),
+    .xl_wr_epoch   (xl_wr_epoch),
+    .bc_rd_valid   (bc_rd_valid),
+    .bc_rd_epoch   (bc_rd_epoch),
+    .bc_wr_valid   (bc_wr_valid),
+    .bc_wr_epoch   (bc_wr_epoch),
+    .ats_req_valid (ats_req_valid),
+    .ats_req_ready (ats_req_ready),
+    .ats_req_tag   (ats_req_tag),
+    .ats_req_pasid (ats_req_pasid),
+    .ats_req_vpn   (ats_req_vpn),
+    .ats_cpl_valid (ats_cpl_valid),
+    .ats_cpl_tag   (ats_cpl_tag),
+    .ats_cpl_ppn   (ats_cpl_ppn),
+    .ats_cpl_read  (ats_cpl_read),
+    .ats_cpl_write (ats_cpl_write),
+    .ats_inv_valid (ats_inv_valid),
+    .ats_inv_ready (ats_inv_ready),
+    .ats_inv_pasid (ats_inv_pasid),
+    .ats_inv_vpn   (ats_inv_vpn),
+    .ats_inv_done  (ats_inv_done),
+    .park_valid    (xr_park_valid),
+    .park_ready    (xr_park_ready),
+    .park_dir      (xr_park_dir),
+    .park_desc     (xr_park_desc),
+    .park_pasid    (xr_park_pasid),
+    .park_vline    (xr_park_vline),
+    .park_len      (xr_park_len),
+    .park_first    (xr_park_first),
+    .park_last     (xr_park_last),
+    .park_sp       (xr_park_sp),
+    .park_seq      (xr_park_seq),
+    .rt_valid      (xr_rt_valid),
+    .rt_ready      (xr_rt_ready),
+    .rt_pasid      (xr_rt_pasid),
+    .rt_vpn        (xr_rt_vpn),
+    .rt_write      (xr_rt_write),
+    .rt_done       (xr_rt_done),
+    .rt_ok         (xr_rt_ok),
+    .rt_ppn        (xr_rt_ppn),
+    .rt_epoch      (xr_rt_epoch),
+    .wr_issue      (xr_wr_issue),
+    .wr_reserve    (xr_wr_reserve),
+    .wr_issue_len  (xr_wr_issue_len),
+    .seq_next      (xr_seq_next),
+    .parked_any    (xr_parked_any),
+    .hist_free     (xr_hist_free),
+    .write_room    (xr_write_room),
+    .seq_base      (seq_base)
+  );
+
+  tdma_replay #(
+    .HISTORY_DEPTH (16)
+  ) u_replay (
+    .dma_clk         (dma_clk),
+    .dma_rst         (dma_rst),
+    .test_mode       (test_mode),
+    .park_valid      (xr_park_valid),
+    .park_ready      (xr_park_ready),
+    .park_dir        (xr_park_dir),
+    .park_desc       (xr_park_desc),
+    .park_pasid      (xr_park_pasid),
+    .park_vline      (xr_park_vline),
+    .park_len        (xr_park_len),
+    .park_first      (xr_park_first),
+    .park_last       (xr_park_last),
+    .park_sp         (xr_park_sp),
+    .park_seq        (xr_park_seq),
+    .rt_valid        (xr_rt_valid),
+    .rt_ready        (xr_rt_ready),
+    .rt_pasid        (xr_rt_pasid),
+    .rt_vpn          (xr_rt_vpn),
+    .rt_write        (xr_rt_write),
+    .rt_done         (xr_rt_done),
+    .rt_ok           (xr_rt_ok),
+    .rt_ppn          (xr_rt_ppn),
+    .rt_epoch        (xr_rt_epoch),
+    .wr_issue        (xr_wr_issue),
+    .wr_reserve      (xr_wr_reserve),
+    .wr_issue_len    (xr_wr_issue_len),
+    .seq_next        (xr_seq_next),
+    .parked_any      (xr_parked_any),
+    .hist_free       (xr_hist_free),
+    .write_room      (xr_write_room),
+    .seq_base        (seq_base),
+    .prq_req_valid   (prq_req_valid),
+    .prq_req_ready   (prq_req_ready),
+    .prq_req_group   (prq_req_group),
+    .prq_req_pasid   (prq_req_pasid),
+    .prq_req_vpn     (prq_req_vpn),
+    .prq_req_write   (prq_req_write),
+    .prq_rsp_valid   (prq_rsp_valid),
+    .prq_rsp_group   (prq_rsp_group),
+    .prq_rsp_success (prq_rsp_success),
+    .rp_valid        (rp_valid),
+    .rp_ready        (rp_ready),
+    .rp_dir          (rp_dir),
+    .rp_desc         (rp_desc),
+    .rp_pline        (rp_pline),
+    .rp_len          (rp_len),
+    .rp_first        (rp_first),
+    .rp_last         (rp_last),
+    .rp_sp           (rp_sp),
+    .rp_seq          (rp_seq),
+    .rp_epoch        (rp_epoch),
+    .rp_ar_done      (rp_ar_done),
+    .wl_valid        (wl_valid),
+    .wl_ready        (wl_ready),
+    .wl_pline        (wl_pline),
+    .wl_strb         (wl_strb),
+    .wl_seq          (wl_seq),
+    .wl_replay       (wl_replay),
+    .wl_end          (wl_end),
+    .wm_valid        (wm_valid),
+    .wm_drop         (wm_drop),
+    .df_valid        (df_valid),
+    .df_desc         (df_desc),
+    .df_code         (df_code),
+    .df_done         (df_done)
+  );
+
+
+
+  tdma_issuer u_issuer (
+    .clk                (dma_clk),
+    .rst                (dma_rst),
+    .test_mode          (test_mode),
+    .xl_rd_valid        (xl_rd_valid),
+    .xl_rd_ready        (xl_rd_ready),
+    .xl_rd_desc         (xl_rd_desc),
+    .xl_rd_pline        (xl_rd_pline),
+    .xl_rd_len          (xl_rd_len),
+    .xl_rd_first        (xl_rd_first),
+    .xl_rd_last         (xl_rd_last),
+    .xl_rd_sp           (xl_rd_sp),
+    .xl_rd_seq          (xl_rd_seq),
+    .xl_rd_epoch        (xl_rd_epoch),
+    .xl_wr_valid        (xl_wr_valid),
+    .xl_wr_ready        (xl_wr_ready),
+    .xl_wr_park         (xl_wr_park),
+    .xl_wr_desc         (xl_wr_desc),
+    .xl_wr_pline        (xl_wr_pline),
+    .xl_wr_len          (xl_wr_len),
+    .xl_wr_first        (xl_wr_first),
+    .xl_wr_last         (xl_wr_last),
+    .xl_wr_seq          (xl_wr_seq),
+    .xl_wr_epoch        (xl_wr_epoch),
+    .rp_valid           (rp_valid),
+    .rp_ready           (rp_ready),
+    .rp_dir             (rp_dir),
+    .rp_desc            (rp_desc),
+    .rp_pline           (rp_pline),
+    .rp_len             (rp_len),
+    .rp_first           (rp_first),
+    .rp_last            (rp_last),
+    .rp_sp              (rp_sp),
+    .rp_seq             (rp_seq),
+    .rp_epoch           (rp_epoch),
+    .seq_base           (seq_base),
+    .wl_valid           (wl_valid),
+    .wl_ready           (wl_ready),
+    .wl_pline           (wl_pline),
+    .wl_strb            (wl_strb),
+    .wl_seq             (wl_seq),
+    .wl_replay          (wl_replay),
+    .wl_end             (wl_end),
+    .wm_valid           (wm_valid),
+    .wm_drop            (wm_drop),
+    .rp_ar_done         (rp_ar_done),
+    .bc_rd_valid        (bc_rd_valid),
+    .bc_rd_epoch        (bc_rd_epoch),
+    .bc_wr_valid        (bc_wr_valid),
+    .bc_wr_epoch        (bc_wr_epoch),
+    .dc_rd_valid        (dc_rd_valid),
+    .dc_rd_desc         (dc_rd_desc),
+    .dc_rd_err          (dc_rd_err),
+    .dc_wr_valid        (dc_wr_valid),
+    .dc_wr_desc         (dc_wr_desc),
+    .dc_wr_err          (dc_wr_err),
+    .pair_ready         (stage_pair_ready),
+    .pair_base          (stage_pair_base),
+    .pair_valid         (stage_pair_valid),
+    .pair_park          (stage_pair_park),
+    .refetch_ready      (stage_refetch_ready),
+    .refetch_free       (stage_refetch_free),
+    .refetch_base       (stage_refetch_base),
+    .refetch_valid      (stage_refetch_valid),
+    .refetch_sp         (stage_refetch_sp),
+    .refetch_len        (stage_refetch_len),
+    .line_filled        (stage_line_filled),
+    .line_read          (stage_line_read),
+    .line_read_index    (stage_line_read_index),
+    .line_hold          (stage_line_hold),
+    .line_data          (stage_line_data),
+    .line_release       (stage_line_release),
+    .line_release_index (stage_line_release_index),
+    .axi_awvalid        (axi_awvalid),
+    .axi_awready        (axi_awready),
+    .axi_awid           (axi_awid),
+    .axi_awaddr         (axi_awaddr),
+    .axi_awlen          (axi_awlen),
+    .axi_awsize         (axi_awsize),
+    .axi_awburst        (axi_awburst),
+    .axi_wvalid         (axi_wvalid),
+    .axi_wready         (axi_wready),
+    .axi_wdata          (axi_wdata),
+    .axi_wstrb          (axi_wstrb),
+    .axi_wlast          (axi_wlast),
+    .axi_bvalid         (axi_bvalid),
+    .axi_bready         (axi_bready),
+    .axi_bid            (axi_bid),
+    .axi_bresp          (axi_bresp),
+    .axi_arvalid        (axi_arvalid),
+    .axi_arready        (axi_arready),
+    .axi_arid           (axi_arid),
+    .axi_araddr         (axi_araddr),
+    .axi_arlen          (axi_arlen),
+    .axi_arsize         (axi_arsize),
+    .axi_arburst        (axi_arburst),
+    .axi_rvalid         (axi_rvalid),
+    .axi_rready         (axi_rready),
+    .axi_rid            (axi_rid),
+    .axi_rdata          (axi_rdata),
+    .axi_rresp          (axi_rresp),
+    .axi_rlast          (axi_rlast),
+    .spw_valid          (spw_valid),
+    .spw_ready          (spw_ready),
+    .spw_addr           (spw_addr),
+    .spw_data           (spw_data),
+    .spw_strb           (spw_strb)
+  );
+
+  tdma_staging u_staging (
+    .clk                (dma_clk),
+    .rst                (dma_rst),
+    .test_mode          (test_mode),
+    .st_valid           (st_valid),
+    .st_ready           (st_ready),
+    .st_len             (st_len),
+    .st_sp              (st_sp),
+    .spr_req_valid      (spr_req_valid),
+    .spr_req_ready      (spr_req_ready),
+    .spr_req_addr       (spr_req_addr),
+    .spr_rsp_valid      (spr_rsp_valid),
+    .spr_rsp_data       (spr_rsp_data),
+    .pair_ready         (stage_pair_ready),
+    .pair_base          (stage_pair_base),
+    .pair_valid         (stage_pair_valid),
+    .pair_park          (stage_pair_park),
+    .refetch_ready      (stage_refetch_ready),
+    .refetch_free       (stage_refetch_free),
+    .refetch_base       (stage_refetch_base),
+    .refetch_valid      (stage_refetch_valid),
+    .refetch_sp         (stage_refetch_sp),
+    .refetch_len        (stage_refetch_len),
+    .line_filled        (stage_line_filled),
+    .line_read          (stage_line_read),
+    .line_read_index    (stage_line_read_index),
+    .line_hold          (stage_line_hold),
+    .line_data          (stage_line_data),
+    .line_release       (stage_line_release),
+    .line_release_index (stage_line_release_index)
+  );
+
 
 endmodule

@@ -9,6 +9,7 @@ module ICGx1_ASAP7_75t_R (
   output wire GCLK
 );
 
+  /* verilator lint_off LATCH */
   reg enable_latch;
 
   always @(CLK or ENA or SE) begin

@@ -1,0 +1,120 @@
+# ===========================================================================
+# config.mk    layout settings of tdma for the asap7 flow
+# ===========================================================================
+
+PROJECT_DIR           := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export LAYOUT_DIR     := $(PROJECT_DIR)/flow
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export PLATFORM              = asap7
+export DESIGN_NAME           = tdma
+export DESIGN_NICKNAME      ?= tdma
+
+export SYNTH_NETLIST_FILES   = $(PROJECT_DIR)/build/synth/tdma.v
+export SDC_FILE              = $(PROJECT_DIR)/constraints/tdma_func.sdc
+
+# Synthesis maps to all three Vt flavours, RVT first.
+export ASAP7_USE_VT          = RVT LVT SLVT
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+MACRO_NAMES                  = fakeram_256x128 fakeram7_64x256 fakeram_256x64 \
+                               fakeregfile_64x64 fakeregfile_32x46
+MACRO_LIBS                   = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS       = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS       = $(MACRO_LIBS)
+
+# The register files have an abstract and no layout.
+export GDS_ALLOW_EMPTY       = fake.*
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+# The SRAM views are typical only, so both corners read the same file.
+export CORNER                = WC
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+
+export NUM_CORES             = 8
+
+# The platform assigns DONT_USE_CELLS after this file is read, so the list
+# overrides it. DFFHQx4 has no scan twin, and SDFH stays free for sizing.
+override DONT_USE_CELLS      = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+export DONT_USE_CELLS
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Outline targets, read by floorplan.tcl. FP_STRIP_B is the share of the die
+# height that the B stepping gives away in the north.
+export FP_UTILIZATION        = 0.42
+export FP_ASPECT_RATIO       = 4.0
+export FP_CORE_MARGIN        = 1.08
+export FP_STRIP_B            = 0.05
+export FP_NORTH_STRIP       ?= 0.0
+
+export PRE_FLOORPLAN_TCL     = $(LAYOUT_DIR)/floorplan.tcl
+export FOOTPRINT_TCL         = $(LAYOUT_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL    = $(LAYOUT_DIR)/scan_swap.tcl
+
+export MACRO_ROWS_HALO_X     = 1.0
+export MACRO_ROWS_HALO_Y     = 0.54
+export TAPCELL_TCL           = $(LAYOUT_DIR)/tapcell.tcl
+export PDN_TCL               = $(LAYOUT_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The port budgets follow the built tree, so the stock step's repair is left
+# out and cts_post.tcl repairs after reading them again. The flow drops
+# SDC_FILE before this stage, so its path goes under a name of its own.
+# The tree builder spends skew on setup unless bounded (161 ps in the first
+# tree, which cost 20,000 hold buffers on the scan paths), and the port
+# registers must arrive within 30 ps of the mean.
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = $(LAYOUT_DIR)/cts_post.tcl
+export TDMA_SDC_FILE         = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# M8 and M9 carry the supply mesh and need a resistance for the drop analysis.
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# Hold is repaired to 10 ps, which covers the 4 to 6 ps by which flat timing
+# at the top reads worse. 20 ps put hold cells on most scan paths.
+export HOLD_SLACK_MARGIN     = 10
+export SETUP_SLACK_MARGIN    = 0
+export TNS_END_PERCENT       = 100

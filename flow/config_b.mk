@@ -1,0 +1,9 @@
+# ===========================================================================
+# config_b.mk    layout settings of the B stepping, tdma_b
+# ===========================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# The scratchpad cluster takes a strip of 5% of the die height in the north.
+export DESIGN_NICKNAME = tdma_b
+export FP_NORTH_STRIP  = $(FP_STRIP_B)

@@ -1,0 +1,275 @@
+// ===========================================================================
+// tdma_xlate_prefetch.v    in-order prefetched translations of one context
+// ===========================================================================
+
+module tdma_xlate_prefetch (
+  input  wire         dma_clk,
+  input  wire         dma_rst,
+  input  wire         test_mode,
+
+  // hints
+  input  wire         hint_valid,
+  output reg          hint_ready,
+  input  wire [19:0]  hint_pasid,
+  input  wire [35:0]  hint_vpn,
+
+  // probe of the cache
+  output wire         look_req,
+  input  wire         look_grant,
+  output reg  [19:0]  probe_pasid,
+  output reg  [35:0]  probe_vpn,
+  input  wire         compare_valid,
+  input  wire         compare_hit,
+  input  wire [39:0]  compare_ppn,
+  input  wire         compare_read,
+  input  wire         compare_write,
+
+  // ATS request allocation
+  output wire         alloc_req,
+  input  wire         alloc_grant,
+  output wire [2:0]   alloc_index,
+
+  // ATS completion for one entry
+  input  wire         cpl_valid,
+  input  wire [2:0]   cpl_index,
+  input  wire         cpl_drop,
+  input  wire [39:0]  cpl_ppn,
+  input  wire         cpl_read,
+  input  wire         cpl_write,
+
+  // burst match
+  input  wire [19:0]  key_pasid,
+  input  wire [35:0]  key_vpn,
+  output wire         hit,
+  output wire         hit_wait,
+  output wire [39:0]  hit_ppn,
+  output wire         hit_read,
+  output wire         hit_write,
+  input  wire         consume,
+
+  // invalidation
+  input  wire         inv_flip,
+  input  wire [35:0]  inv_vpn,
+  output wire [7:0]   pend_match
+);
+
+  localparam EMPTY = 3'd0;
+  localparam PROBE = 3'd1;
+  localparam PEND  = 3'd2;
+  localparam READY = 3'd3;
+  localparam SKIP  = 3'd4;
+
+  localparam P_IDLE  = 2'd0;
+  localparam P_LOOK  = 2'd1;
+  localparam P_READ  = 2'd2;
+  localparam P_ALLOC = 2'd3;
+
+  reg  [2:0]   entry_state [0:7];
+  wire [19:0]  entry_pasid [0:7];
+  wire [35:0]  entry_vpn   [0:7];
+  wire [39:0]  entry_ppn   [0:7];
+  reg  [7:0]   entry_read;
+  reg  [7:0]   entry_write;
+
+  reg  [2:0]   head;
+  reg  [2:0]   tail;
+  reg  [3:0]   count;
+  reg  [1:0]   probe_state;
+  reg  [2:0]   probe_index;
+
+  wire [2:0]   next = head + 3'd1;
+
+  // -------------------------------------------------------------------------
+  // Match against the oldest two entries
+  // -------------------------------------------------------------------------
+
+  wire head_live = (count != 4'd0);
+  wire next_live = (count > 4'd1);
+
+  wire head_eq = head_live & (entry_pasid[head] == key_pasid) & (entry_vpn[head] == key_vpn);
+  // A head still waiting for ATS is never passed, so that its tag cannot
+  // complete into a reused entry.
+  wire head_settled = (entry_state[head] == READY) | (entry_state[head] == SKIP);
+  wire next_eq = next_live & head_settled &
+                 (entry_pasid[next] == key_pasid) & (entry_vpn[next] == key_vpn);
+
+  wire [2:0] match_state = head_eq ? entry_state[head] : entry_state[next];
+  wire [2:0] match_index = head_eq ? head : next;
+  wire       match_any   = head_eq | next_eq;
+
+  assign hit       = match_any & (match_state == READY);
+  assign hit_wait  = match_any & ((match_state == PEND) | (match_state == PROBE));
+  assign hit_ppn   = entry_ppn[match_index];
+  assign hit_read  = entry_read[match_index];
+  assign hit_write = entry_write[match_index];
+
+  // entries up to the used one are consumed, skipped heads drop out alone
+  wire [1:0] use_pop  = ~consume ? 2'd0 : (head_eq ? 2'd1 : 2'd2);
+  // A settled head that no burst has used while the buffer stayed full and a
+  // hint waited for 1,024 cycles is dropped, so a page that the walker never
+  // reaches cannot block the buffer for good.
+  reg  [9:0] stale_count;
+  wire       stale_wait = (count == 4'd8) & hint_valid & head_settled;
+  wire       stale_pop  = stale_wait & (stale_count == 10'h3ff);
+
+  wire       skip_pop = ~consume & head_live & ((entry_state[head] == SKIP) | stale_pop);
+  wire [1:0] pop      = use_pop | {1'b0, skip_pop};
+
+  always @(posedge dma_clk) begin
+    if (dma_rst | ~stale_wait | (pop != 2'd0))
+      stale_count <= 10'd0;
+    else
+      stale_count <= stale_count + 10'd1;
+  end
+
+  // -------------------------------------------------------------------------
+  // Hint intake and probe
+  // -------------------------------------------------------------------------
+
+  wire hint_take = hint_valid & hint_ready;
+  wire [3:0] count_next = count + {3'd0, hint_take} - {2'd0, pop};
+
+  assign look_req    = (probe_state == P_LOOK);
+  assign alloc_index = probe_index;
+  assign alloc_req = (probe_state == P_ALLOC);
+
+  always @(posedge dma_clk) begin
+    if (dma_rst) begin
+      head        <= 3'd0;
+      tail        <= 3'd0;
+      count       <= 4'd0;
+      hint_ready  <= 1'b0;
+      probe_state <= P_IDLE;
+    end else begin
+      head  <= head + {1'b0, pop};
+      count <= count_next;
+      if (hint_take)
+        tail <= tail + 3'd1;
+
+      // the next hint waits for a free entry and an idle probe
+      hint_ready <= (count_next < 4'd8) & (probe_state == P_IDLE) & ~hint_take;
+
+      case (probe_state)
+        P_IDLE: begin
+          if (hint_take)
+            probe_state <= P_LOOK;
+        end
+        P_LOOK: begin
+          if (look_grant)
+            probe_state <= P_READ;
+        end
+        P_READ: begin
+          if (inv_flip | ~compare_valid)
+            probe_state <= P_LOOK;
+          else if (compare_hit)
+            probe_state <= P_IDLE;
+          else
+            probe_state <= P_ALLOC;
+        end
+        default: begin
+          if (alloc_grant)
+            probe_state <= P_IDLE;
+        end
+      endcase
+    end
+  end
+
+  wire probe_clk;
+  tdma_clock_gate u_probe_gate (
+    .clk         (dma_clk),
+    .enable      (hint_take),
+    .test_enable (test_mode),
+    .gclk        (probe_clk)
+  );
+
+  always @(posedge probe_clk) begin
+    probe_pasid <= hint_pasid;
+    probe_vpn   <= hint_vpn;
+    probe_index <= tail;
+  end
+
+  // -------------------------------------------------------------------------
+  // Entries
+  // -------------------------------------------------------------------------
+
+  wire probe_hit = (probe_state == P_READ) & compare_valid & compare_hit & ~inv_flip;
+
+  genvar i;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_entry
+      wire is_new   = hint_take & (tail == i);
+      wire is_probe = probe_hit & (probe_index == i);
+      wire is_cpl   = cpl_valid & (cpl_index == i) & (entry_state[i] == PEND);
+      wire is_alloc = alloc_req & alloc_grant & (probe_index == i);
+      wire is_pop   = ((pop != 2'd0) & (head == i)) | ((pop == 2'd2) & (next == i));
+      wire is_inv   = inv_flip & (entry_vpn[i] == inv_vpn) &
+                      ((entry_state[i] == READY) | (entry_state[i] == PEND));
+
+      assign pend_match[i] = is_inv & (entry_state[i] == PEND);
+
+      // wide fields load only on a hint or a translation
+      wire page_clk;
+      wire ppn_clk;
+
+      tdma_clock_gate u_page_gate (
+        .clk         (dma_clk),
+        .enable      (is_new),
+        .test_enable (test_mode),
+        .gclk        (page_clk)
+      );
+
+      tdma_clock_gate u_ppn_gate (
+        .clk         (dma_clk),
+        .enable      (is_probe | is_cpl),
+        .test_enable (test_mode),
+        .gclk        (ppn_clk)
+      );
+
+      reg [19:0] pasid_q;
+      reg [35:0] vpn_q;
+      reg [39:0] ppn_q;
+
+      always @(posedge page_clk) begin
+        pasid_q <= hint_pasid;
+        vpn_q   <= hint_vpn;
+      end
+
+      always @(posedge ppn_clk)
+        ppn_q <= is_probe ? compare_ppn : cpl_ppn;
+
+      assign entry_pasid[i] = pasid_q;
+      assign entry_vpn[i]   = vpn_q;
+      assign entry_ppn[i]   = ppn_q;
+
+      always @(posedge dma_clk) begin
+        if (dma_rst) begin
+          entry_state[i] <= EMPTY;
+        end else if (is_new) begin
+          entry_state[i] <= PROBE;
+        end else if (is_pop) begin
+          entry_state[i] <= EMPTY;
+        end else if (is_inv) begin
+          entry_state[i] <= SKIP;
+        end else if (is_probe) begin
+          entry_state[i] <= READY;
+        end else if (is_alloc) begin
+          entry_state[i] <= PEND;
+        end else if (is_cpl) begin
+          entry_state[i] <= cpl_drop ? SKIP : READY;
+        end
+      end
+
+      always @(posedge dma_clk) begin
+        if (is_probe) begin
+          entry_read[i]  <= compare_read;
+          entry_write[i] <= compare_write;
+        end
+        if (is_cpl) begin
+          entry_read[i]  <= cpl_read;
+          entry_write[i] <= cpl_write;
+        end
+      end
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,3054 @@
+// ===========================================================================
+// tdma_tb.sv    Carballo-TDMA self-checking top-level testbench
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module tdma_tb;
+
+  // =========================================================================
+  // Design ports
+  // =========================================================================
+
+  logic         dma_clk = 1'b0;
+  logic         dma_rst_n = 1'b0;
+  logic         fabric_clk = 1'b0;
+  logic         fabric_rst_n = 1'b0;
+
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = 12'd0;
+  logic [1:0]   ahb_htrans = 2'd0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = 32'd0;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+  wire          irq;
+
+  wire          axi_awvalid;
+  logic         axi_awready = 1'b0;
+  wire  [7:0]   axi_awid;
+  wire  [51:0]  axi_awaddr;
+  wire  [7:0]   axi_awlen;
+  wire  [2:0]   axi_awsize;
+  wire  [1:0]   axi_awburst;
+  wire          axi_wvalid;
+  logic         axi_wready = 1'b0;
+  wire  [511:0] axi_wdata;
+  wire  [63:0]  axi_wstrb;
+  wire          axi_wlast;
+  logic         axi_bvalid = 1'b0;
+  wire          axi_bready;
+  logic [7:0]   axi_bid = 8'd0;
+  logic [1:0]   axi_bresp = 2'd0;
+  wire          axi_arvalid;
+  logic         axi_arready = 1'b0;
+  wire  [7:0]   axi_arid;
+  wire  [51:0]  axi_araddr;
+  wire  [7:0]   axi_arlen;
+  wire  [2:0]   axi_arsize;
+  wire  [1:0]   axi_arburst;
+  logic         axi_rvalid = 1'b0;
+  wire          axi_rready;
+  logic [7:0]   axi_rid = 8'd0;
+  logic [511:0] axi_rdata = 512'd0;
+  logic [1:0]   axi_rresp = 2'd0;
+  logic         axi_rlast = 1'b0;
+
+  wire          ats_req_valid;
+  logic         ats_req_ready = 1'b0;
+  wire  [3:0]   ats_req_tag;
+  wire  [19:0]  ats_req_pasid;
+  wire  [35:0]  ats_req_vpn;
+  logic         ats_cpl_valid = 1'b0;
+  logic [3:0]   ats_cpl_tag = 4'd0;
+  logic [39:0]  ats_cpl_ppn = 40'd0;
+  logic         ats_cpl_read = 1'b0;
+  logic         ats_cpl_write = 1'b0;
+  logic         ats_inv_valid = 1'b0;
+  wire          ats_inv_ready;
+  logic [19:0]  ats_inv_pasid = 20'd0;
+  logic [35:0]  ats_inv_vpn = 36'd0;
+  wire          ats_inv_done;
+
+  wire          prq_req_valid;
+  logic         prq_req_ready = 1'b0;
+  wire  [3:0]   prq_req_group;
+  wire  [19:0]  prq_req_pasid;
+  wire  [35:0]  prq_req_vpn;
+  wire          prq_req_write;
+  logic         prq_rsp_valid = 1'b0;
+  logic [3:0]   prq_rsp_group = 4'd0;
+  logic         prq_rsp_success = 1'b0;
+
+  wire          spw_valid;
+  logic         spw_ready = 1'b0;
+  wire  [19:0]  spw_addr;
+  wire  [511:0] spw_data;
+  wire  [63:0]  spw_strb;
+  wire          spr_req_valid;
+  logic         spr_req_ready = 1'b0;
+  wire  [19:0]  spr_req_addr;
+  logic         spr_rsp_valid = 1'b0;
+  logic [511:0] spr_rsp_data = 512'd0;
+
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = 8'd0;
+  wire  [7:0]   scan_out;
+
+  // Single subordinate on the bus, so the bus ready is its own ready.
+  assign ahb_hready = ahb_hreadyout;
+
+  tdma dut (
+    .dma_clk         (dma_clk),
+    .dma_rst_n       (dma_rst_n),
+    .fabric_clk      (fabric_clk),
+    .fabric_rst_n    (fabric_rst_n),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .irq             (irq),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awid        (axi_awid),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_awsize      (axi_awsize),
+    .axi_awburst     (axi_awburst),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wlast       (axi_wlast),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bid         (axi_bid),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_arid        (axi_arid),
+    .axi_araddr      (axi_araddr),
+    .axi_arlen       (axi_arlen),
+    .axi_arsize      (axi_arsize),
+    .axi_arburst     (axi_arburst),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rid         (axi_rid),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .ats_req_valid   (ats_req_valid),
+    .ats_req_ready   (ats_req_ready),
+    .ats_req_tag     (ats_req_tag),
+    .ats_req_pasid   (ats_req_pasid),
+    .ats_req_vpn     (ats_req_vpn),
+    .ats_cpl_valid   (ats_cpl_valid),
+    .ats_cpl_tag     (ats_cpl_tag),
+    .ats_cpl_ppn     (ats_cpl_ppn),
+    .ats_cpl_read    (ats_cpl_read),
+    .ats_cpl_write   (ats_cpl_write),
+    .ats_inv_valid   (ats_inv_valid),
+    .ats_inv_ready   (ats_inv_ready),
+    .ats_inv_pasid   (ats_inv_pasid),
+    .ats_inv_vpn     (ats_inv_vpn),
+    .ats_inv_done    (ats_inv_done),
+    .prq_req_valid   (prq_req_valid),
+    .prq_req_ready   (prq_req_ready),
+    .prq_req_group   (prq_req_group),
+    .prq_req_pasid   (prq_req_pasid),
+    .prq_req_vpn     (prq_req_vpn),
+    .prq_req_write   (prq_req_write),
+    .prq_rsp_valid   (prq_rsp_valid),
+    .prq_rsp_group   (prq_rsp_group),
+    .prq_rsp_success (prq_rsp_success),
+    .spw_valid       (spw_valid),
+    .spw_ready       (spw_ready),
+    .spw_addr        (spw_addr),
+    .spw_data        (spw_data),
+    .spw_strb        (spw_strb),
+    .spr_req_valid   (spr_req_valid),
+    .spr_req_ready   (spr_req_ready),
+    .spr_req_addr    (spr_req_addr),
+    .spr_rsp_valid   (spr_rsp_valid),
+    .spr_rsp_data    (spr_rsp_data),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // =========================================================================
+  // Constants
+  // =========================================================================
+
+  localparam bit [11:0] REG_DESC0      = 12'h000;
+  localparam bit [11:0] REG_DOORBELL   = 12'h020;
+  localparam bit [11:0] REG_STATUS     = 12'h024;
+  localparam bit [11:0] REG_COMPLETION = 12'h028;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h02c;
+
+  localparam int CODE_OK                = 0;
+  localparam int CODE_TRANSLATION_FAULT = 1;
+  localparam int CODE_ORDERING          = 2;
+  localparam int CODE_BUS_ERROR         = 3;
+  localparam int CODE_DESCRIPTOR_ERROR  = 4;
+  localparam int CODE_PREDICT           = -1;
+  localparam int CODE_ANY               = -3;
+
+  localparam int STATE_PENDING   = 0;
+  localparam int STATE_DONE      = 1;
+  localparam int STATE_ABORTED   = 2;
+
+  localparam int EVENT_DESCRIPTOR = 0;
+  localparam int EVENT_HOST_WRITE = 1;
+  localparam int EVENT_REMAP      = 2;
+
+  localparam int HOST_SALT = 11;
+  localparam int SP_SALT   = 23;
+
+  // =========================================================================
+  // Run options, random numbers and failures
+  // =========================================================================
+
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         dma_period = 1.0;
+  bit [63:0]   random_state = 64'h9e3779b97f4a7c15;
+  int          error_count = 0;
+  longint      watchdog_ns = 200000;
+  bit          trace = 1'b0;
+
+  // xorshift, so that runs repeat in any simulator
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned low, int unsigned high);
+    if (high <= low)
+      return low;
+    return low + (random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    if (percent == 0)
+      return 1'b0;
+    return (random32() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("[%0d ns] ERROR %s", $time, message);
+  endfunction
+
+  // =========================================================================
+  // Clocks
+  // =========================================================================
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", dma_period)) begin
+    end
+    forever begin
+      #(dma_period / 2.0);
+      dma_clk = ~dma_clk;
+    end
+  end
+
+  // fabric_clk at 2.0 ns with an odd phase offset
+  initial begin
+    #0.37;
+    forever begin
+      #1.0;
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  longint dma_cycle = 0;
+  longint fabric_cycle = 0;
+
+  always @(posedge dma_clk)
+    dma_cycle <= dma_cycle + 1;
+
+  always @(posedge fabric_clk)
+    fabric_cycle <= fabric_cycle + 1;
+
+  // Either pin resets the DMA domain and the host-link port logic with it.
+  wire link_reset = !dma_rst_n || !fabric_rst_n;
+
+  // handshake trace for debugging (+trace)
+  always @(posedge dma_clk) begin : port_trace
+    if (trace && !link_reset) begin
+      if (axi_arvalid && axi_arready)
+        $display("%0d AR id %0d line %h len %0d", dma_cycle, axi_arid, axi_araddr[51:6], axi_arlen);
+      if (axi_rvalid && axi_rready)
+        $display("%0d R id %0d last %0d resp %0d", dma_cycle, axi_rid, axi_rlast, axi_rresp);
+      if (axi_awvalid && axi_awready)
+        $display("%0d AW line %h len %0d", dma_cycle, axi_awaddr[51:6], axi_awlen);
+      if (axi_wvalid && axi_wready)
+        $display("%0d W strb %h last %0d", dma_cycle, axi_wstrb, axi_wlast);
+      if (axi_bvalid && axi_bready)
+        $display("%0d B resp %0d", dma_cycle, axi_bresp);
+      if (ats_req_valid && ats_req_ready)
+        $display("%0d ATS req tag %0d pasid %h vpn %h", dma_cycle, ats_req_tag, ats_req_pasid, ats_req_vpn);
+      if (ats_cpl_valid)
+        $display("%0d ATS cpl tag %0d ppn %h r %0d w %0d", dma_cycle, ats_cpl_tag, ats_cpl_ppn, ats_cpl_read, ats_cpl_write);
+      if (ats_inv_valid && ats_inv_ready)
+        $display("%0d INV vpn %h", dma_cycle, ats_inv_vpn);
+      if (ats_inv_done)
+        $display("%0d INV done", dma_cycle);
+      if (prq_req_valid && prq_req_ready)
+        $display("%0d PRQ req group %0d vpn %h write %0d", dma_cycle, prq_req_group, prq_req_vpn, prq_req_write);
+      if (prq_rsp_valid)
+        $display("%0d PRQ rsp group %0d success %0d", dma_cycle, prq_rsp_group, prq_rsp_success);
+      if (spw_valid && spw_ready)
+        $display("%0d SPW line %h strb %h", dma_cycle, spw_addr, spw_strb);
+      if (spr_req_valid && spr_req_ready)
+        $display("%0d SPR line %h", dma_cycle, spr_req_addr);
+    end
+  end
+
+  always @(posedge fabric_clk) begin : ahb_trace
+    if (trace && ahb_hsel && ahb_hready && ahb_htrans[1])
+      $display("%0d AHB %s %h size %0d", fabric_cycle, ahb_hwrite ? "write" : "read", ahb_haddr, ahb_hsize);
+  end
+
+  // =========================================================================
+  // Shared state
+  // =========================================================================
+
+  tdma_line_memory host_actual;
+  tdma_line_memory sp_actual;
+  tdma_page_table  page_table;
+  tdma_ref_model   model;
+
+  // creation mapping for the expected result (remaps are events)
+  bit [39:0] model_ppn      [bit [55:0]];
+
+  // injected bus errors by physical line: 2 SLVERR, 3 DECERR
+  bit [1:0]  bus_error_line [bit [45:0]];
+
+  // allowances built from submitted descriptors
+  int        allowed_burst  [bit [55:0]];
+  bit [63:0] host_allowed   [bit [45:0]];
+  bit [63:0] sp_allowed     [bit [45:0]];
+  int        sp_write_count [bit [45:0]];
+
+  // physical pages that must not be used after a cycle
+  longint    stale_from     [bit [39:0]];
+
+  // ATS denials seen, by page
+  bit        denied_read    [bit [55:0]];
+  bit        denied_write   [bit [55:0]];
+
+  // =========================================================================
+  // Responder settings
+  // =========================================================================
+
+  int read_latency      = 40;
+  int read_jitter       = 8;
+  int write_latency     = 20;
+  int ats_latency       = 30;
+  int ats_jitter        = 10;
+  int prq_latency       = 60;
+  int prq_jitter        = 20;
+  int spr_latency       = 4;
+  int arready_gap       = 0;
+  int awready_gap       = 0;
+  int wready_gap        = 0;
+  int rvalid_gap        = 0;
+  int bvalid_gap        = 0;
+  int spw_ready_gap     = 0;
+  int spr_ready_gap     = 0;
+  int ats_ready_gap     = 0;
+  int prq_ready_gap     = 0;
+  bit wready_hold       = 1'b0;
+  bit ats_hold          = 1'b0;
+  bit prq_hold          = 1'b0;
+  bit prq_hold_key      [bit [55:0]];
+  bit check_sp_once     = 1'b1;
+  bit check_burst_shape = 1'b1;
+
+  // traffic counters
+  longint spw_count = 0;
+  longint w_count   = 0;
+  longint ar_count  = 0;
+  longint aw_count  = 0;
+
+  // =========================================================================
+  // Burst bookkeeping shared by AR and AW
+  // =========================================================================
+
+  longint burst_serial = 0;
+  longint burst_issue_cycle  [longint];
+  longint burst_finish_cycle [longint];
+
+  function automatic void check_address_burst(bit write, bit [7:0] id, bit [51:0] address,
+                                              bit [7:0] length, bit [2:0] size, bit [1:0] burst);
+    string channel;
+    bit [55:0] key;
+    channel = write ? "AW" : "AR";
+    if (size != 3'd6)
+      fail($sformatf("%s size %0d, not 6", channel, size));
+    if (burst != 2'd1)
+      fail($sformatf("%s burst type %0d, not INCR", channel, burst));
+    if (length > 8'd7)
+      fail($sformatf("%s length %0d beats", channel, length + 1));
+    if (address[5:0] != 6'd0)
+      fail($sformatf("%s address %h not line aligned", channel, address));
+    if (int'(address[11:6]) + int'(length) > 63)
+      fail($sformatf("%s address %h length %0d crosses a 4 KB page", channel, address, length + 1));
+    if (write && id != 8'd0)
+      fail($sformatf("AW ID %0d, not 0", id));
+    if (stale_from.exists(address[51:12]) && dma_cycle > stale_from[address[51:12]])
+      fail($sformatf("%s to page %h after its translation was invalidated", channel, address[51:12]));
+    if (check_burst_shape) begin
+      key = {write, 1'b0, address[51:6], length[2:0], 5'd0};
+      if (!allowed_burst.exists(key) || allowed_burst[key] == 0)
+        fail($sformatf("%s line %h length %0d matches no expected burst", channel,
+                       address[51:6], length + 1));
+      else
+        allowed_burst[key] = allowed_burst[key] - 1;
+    end
+  endfunction
+
+  // =========================================================================
+  // AXI4 subordinate: read channels
+  // =========================================================================
+
+  bit        read_busy   [256];
+  bit [45:0] read_line   [256];
+  int        read_len    [256];
+  int        read_beat   [256];
+  longint    read_due    [256];
+  longint    read_serial [256];
+  int        read_order  [$];
+
+  always @(posedge dma_clk) begin : axi_read_port
+    int id;
+    int chosen;
+    int candidates [$];
+    if (link_reset) begin
+      for (int i = 0; i < 256; i++) begin
+        if (read_busy[i])
+          burst_issue_cycle.delete(read_serial[i]);
+        read_busy[i] = 1'b0;
+      end
+      read_order.delete();
+      axi_rvalid  <= 1'b0;
+      axi_arready <= 1'b0;
+    end else begin
+
+      // beat taken
+      if (axi_rvalid && axi_rready) begin
+        id = axi_rid;
+        read_beat[id] = read_beat[id] + 1;
+        if (read_beat[id] > read_len[id]) begin
+          read_busy[id] = 1'b0;
+          burst_finish_cycle[read_serial[id]] = dma_cycle;
+          foreach (read_order[n])
+            if (read_order[n] == id) begin
+              read_order.delete(n);
+              break;
+            end
+        end
+      end
+
+      // address taken
+      if (axi_arvalid && axi_arready) begin
+        id = axi_arid;
+        ar_count++;
+        check_address_burst(1'b0, axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst);
+        if (read_busy[id]) begin
+          fail($sformatf("AR ID %0d reused while its burst is outstanding", id));
+        end else begin
+          read_busy[id]   = 1'b1;
+          read_line[id]   = axi_araddr[51:6];
+          read_len[id]    = int'(axi_arlen[2:0]);
+          read_beat[id]   = 0;
+          read_due[id]    = dma_cycle + read_latency + random_range(0, read_jitter);
+          read_serial[id] = burst_serial;
+          burst_issue_cycle[burst_serial] = dma_cycle;
+          burst_serial++;
+          read_order.push_back(id);
+        end
+      end
+
+      // next beat, IDs interleaved
+      if (!axi_rvalid || axi_rready) begin
+        candidates.delete();
+        foreach (read_order[n]) begin
+          if (read_due[read_order[n]] <= dma_cycle) begin
+            candidates.push_back(read_order[n]);
+            if (candidates.size() >= 4)
+              break;
+          end
+        end
+        if (candidates.size() > 0 && !chance(rvalid_gap)) begin
+          bit [45:0] line;
+          chosen = candidates[random32() % candidates.size()];
+          line = read_line[chosen] + 46'(read_beat[chosen]);
+          axi_rvalid <= 1'b1;
+          axi_rid    <= 8'(chosen);
+          axi_rdata  <= host_actual.read_line(line);
+          axi_rresp  <= bus_error_line.exists(line) ? bus_error_line[line] : 2'd0;
+          axi_rlast  <= read_beat[chosen] == read_len[chosen];
+        end else begin
+          axi_rvalid <= 1'b0;
+        end
+      end
+
+      axi_arready <= !chance(arready_gap);
+    end
+  end
+
+  // =========================================================================
+  // AXI4 subordinate: write channels
+  // =========================================================================
+
+  bit [45:0]  aw_line_q    [$];
+  int         aw_len_q     [$];
+  longint     aw_serial_q  [$];
+  bit [511:0] wbeat_data_q [$];
+  bit [63:0]  wbeat_strb_q [$];
+  bit         wbeat_last_q [$];
+  longint     b_due_q      [$];
+  bit [1:0]   b_resp_q     [$];
+  longint     b_serial_q   [$];
+  int         w_beat = 0;
+  bit [1:0]   w_error = 2'd0;
+
+  always @(posedge dma_clk) begin : axi_write_port
+    if (link_reset) begin
+      foreach (aw_serial_q[n])
+        burst_issue_cycle.delete(aw_serial_q[n]);
+      foreach (b_serial_q[n])
+        burst_issue_cycle.delete(b_serial_q[n]);
+      aw_line_q.delete();
+      aw_len_q.delete();
+      aw_serial_q.delete();
+      wbeat_data_q.delete();
+      wbeat_strb_q.delete();
+      wbeat_last_q.delete();
+      b_due_q.delete();
+      b_resp_q.delete();
+      b_serial_q.delete();
+      w_beat = 0;
+      w_error = 2'd0;
+      axi_bvalid  <= 1'b0;
+      axi_awready <= 1'b0;
+      axi_wready  <= 1'b0;
+    end else begin
+
+      // response taken
+      if (axi_bvalid && axi_bready) begin
+        burst_finish_cycle[b_serial_q[0]] = dma_cycle;
+        b_due_q.pop_front();
+        b_resp_q.pop_front();
+        b_serial_q.pop_front();
+      end
+
+      // address taken
+      if (axi_awvalid && axi_awready) begin
+        aw_count++;
+        check_address_burst(1'b1, axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst);
+        aw_line_q.push_back(axi_awaddr[51:6]);
+        aw_len_q.push_back(int'(axi_awlen[2:0]));
+        aw_serial_q.push_back(burst_serial);
+        burst_issue_cycle[burst_serial] = dma_cycle;
+        burst_serial++;
+      end
+
+      // data taken
+      if (axi_wvalid && axi_wready) begin
+        w_count++;
+        wbeat_data_q.push_back(axi_wdata);
+        wbeat_strb_q.push_back(axi_wstrb);
+        wbeat_last_q.push_back(axi_wlast);
+      end
+
+      // beats applied in AW order
+      while (wbeat_data_q.size() > 0 && aw_line_q.size() > 0) begin
+        bit [45:0]  line;
+        bit [511:0] data;
+        bit [63:0]  strobe;
+        bit         last;
+        line   = aw_line_q[0] + 46'(w_beat);
+        data   = wbeat_data_q.pop_front();
+        strobe = wbeat_strb_q.pop_front();
+        last   = wbeat_last_q.pop_front();
+        if ((strobe & ~(host_allowed.exists(line) ? host_allowed[line] : 64'd0)) != 64'd0)
+          fail($sformatf("W line %h strobe %h writes bytes outside every submitted row", line, strobe));
+        host_actual.write_line(line, data, strobe);
+        if (bus_error_line.exists(line))
+          w_error = bus_error_line[line];
+        if (last != (w_beat == aw_len_q[0]))
+          fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst", last, w_beat, aw_len_q[0] + 1));
+        if (w_beat == aw_len_q[0]) begin
+          b_due_q.push_back(dma_cycle + write_latency);
+          b_resp_q.push_back(w_error);
+          b_serial_q.push_back(aw_serial_q[0]);
+          aw_line_q.pop_front();
+          aw_len_q.pop_front();
+          aw_serial_q.pop_front();
+          w_beat = 0;
+          w_error = 2'd0;
+        end else begin
+          w_beat++;
+        end
+      end
+
+      // next response
+      if (!axi_bvalid || axi_bready) begin
+        if (b_due_q.size() > 0 && b_due_q[0] <= dma_cycle && !chance(bvalid_gap)) begin
+          axi_bvalid <= 1'b1;
+          axi_bid    <= 8'd0;
+          axi_bresp  <= b_resp_q[0];
+        end else begin
+          axi_bvalid <= 1'b0;
+        end
+      end
+
+      axi_awready <= !chance(awready_gap);
+      axi_wready  <= !wready_hold && !chance(wready_gap);
+    end
+  end
+
+  // =========================================================================
+  // ATS responder
+  // =========================================================================
+
+  bit        ats_busy  [16];
+  longint    ats_due   [16];
+  bit [39:0] ats_ppn   [16];
+  bit        ats_read  [16];
+  bit        ats_write [16];
+  bit [55:0] ats_key   [16];
+  int        ats_outstanding = 0;
+  longint    ats_request_count = 0;
+  longint    ats_last_cpl_cycle [bit [55:0]];
+  longint    ats_seen_cycle     [bit [55:0]];
+
+  always @(posedge dma_clk) begin : ats_responder
+    int tag;
+    int start;
+    if (link_reset) begin
+      for (int i = 0; i < 16; i++)
+        ats_busy[i] = 1'b0;
+      ats_outstanding = 0;
+      ats_cpl_valid <= 1'b0;
+      ats_req_ready <= 1'b0;
+    end else begin
+
+      // request taken, answered from the table as it stands now
+      if (ats_req_valid && ats_req_ready) begin
+        tag = ats_req_tag;
+        ats_request_count++;
+        if (ats_busy[tag]) begin
+          fail($sformatf("ATS tag %0d reused while outstanding", tag));
+        end else begin
+          ats_busy[tag] = 1'b1;
+          ats_outstanding++;
+          ats_key[tag] = {ats_req_pasid, ats_req_vpn};
+          ats_seen_cycle[ats_key[tag]] = dma_cycle;
+          page_table.lookup(ats_req_pasid, ats_req_vpn, ats_ppn[tag], ats_read[tag], ats_write[tag]);
+          ats_due[tag] = dma_cycle + ats_latency + random_range(0, ats_jitter);
+        end
+      end
+
+      // one completion a cycle
+      ats_cpl_valid <= 1'b0;
+      if (!ats_hold) begin
+        start = random32() % 16;
+        for (int n = 0; n < 16; n++) begin
+          tag = (start + n) % 16;
+          if (ats_busy[tag] && ats_due[tag] <= dma_cycle) begin
+            ats_cpl_valid <= 1'b1;
+            ats_cpl_tag   <= 4'(tag);
+            ats_cpl_ppn   <= ats_ppn[tag];
+            ats_cpl_read  <= ats_read[tag];
+            ats_cpl_write <= ats_write[tag];
+            if (!ats_read[tag])
+              denied_read[ats_key[tag]] = 1'b1;
+            if (!ats_write[tag])
+              denied_write[ats_key[tag]] = 1'b1;
+            ats_last_cpl_cycle[ats_key[tag]] = dma_cycle;
+            ats_busy[tag] = 1'b0;
+            ats_outstanding--;
+            break;
+          end
+        end
+      end
+
+      ats_req_ready <= !chance(ats_ready_gap);
+    end
+  end
+
+  // =========================================================================
+  // ATS invalidation monitor and driver
+  // =========================================================================
+
+  bit     inv_in_progress = 1'b0;
+  longint inv_accept_cycle = 0;
+  longint inv_done_cycle = 0;
+  int     inv_accept_count = 0;
+  int     inv_done_count = 0;
+  bit     inv_check_pending = 1'b0;
+
+  always @(posedge dma_clk) begin : ats_invalidation_monitor
+    if (link_reset) begin
+      inv_in_progress   = 1'b0;
+      inv_check_pending = 1'b0;
+    end else begin
+
+      // last responses must precede the done edge
+      if (inv_check_pending) begin
+        inv_check_pending = 1'b0;
+        foreach (burst_issue_cycle[s]) begin
+          if (burst_issue_cycle[s] <= inv_accept_cycle) begin
+            if (!burst_finish_cycle.exists(s))
+              fail($sformatf("ats_inv_done before the last response of burst %0d issued at cycle %0d",
+                             s, burst_issue_cycle[s]));
+            else if (burst_finish_cycle[s] >= inv_done_cycle)
+              fail($sformatf("ats_inv_done in the cycle of the last response of burst %0d", s));
+          end
+        end
+      end
+
+      if (ats_inv_done === 1'b1) begin
+        if (!inv_in_progress) begin
+          fail("ats_inv_done without an invalidation in progress");
+        end else begin
+          inv_in_progress   = 1'b0;
+          inv_done_cycle    = dma_cycle;
+          inv_done_count++;
+          inv_check_pending = 1'b1;
+        end
+      end else if (inv_in_progress && ats_inv_ready === 1'b1 && dma_cycle > inv_accept_cycle) begin
+        fail("ats_inv_ready high while an invalidation is in progress");
+      end
+
+      if (ats_inv_valid && ats_inv_ready === 1'b1) begin
+        if (inv_in_progress)
+          fail("invalidation accepted while another is in progress");
+        inv_in_progress  = 1'b1;
+        inv_accept_cycle = dma_cycle;
+        inv_accept_count++;
+      end
+    end
+  end
+
+  // Presents one invalidation and waits for its done pulse. Inputs change
+  // at the falling edge, and acceptance is taken from the monitor, so the
+  // handshake is seen alike in every simulator. A remap takes effect at
+  // acceptance, so later ATS requests see the new page.
+  task automatic invalidate(input bit [19:0] pasid, input bit [35:0] vpn, input bit remap,
+                            input bit [39:0] new_ppn, input int timeout_cycles,
+                            output longint accept_cycle, output longint done_cycle);
+    @(negedge dma_clk);
+    ats_inv_valid = 1'b1;
+    ats_inv_pasid = pasid;
+    ats_inv_vpn   = vpn;
+    finish_invalidation(remap, pasid, vpn, new_ppn, timeout_cycles, accept_cycle, done_cycle);
+  endtask
+
+  task automatic finish_invalidation(input bit remap, input bit [19:0] pasid, input bit [35:0] vpn,
+                                     input bit [39:0] new_ppn, input int timeout_cycles,
+                                     output longint accept_cycle, output longint done_cycle);
+    int accepts_before;
+    int done_before;
+    int waited;
+    accepts_before = inv_accept_count;
+    done_before    = inv_done_count;
+    waited = 0;
+    while (inv_accept_count == accepts_before && waited <= timeout_cycles) begin
+      @(negedge dma_clk);
+      waited++;
+    end
+    ats_inv_valid = 1'b0;
+    accept_cycle = inv_accept_cycle;
+    if (inv_accept_count == accepts_before) begin
+      fail($sformatf("invalidation of page %h not accepted in %0d cycles", vpn, timeout_cycles));
+      done_cycle = dma_cycle;
+      return;
+    end
+    if (remap)
+      remap_page(pasid, vpn, new_ppn);
+    waited = 0;
+    while (inv_done_count == done_before && waited <= timeout_cycles) begin
+      @(negedge dma_clk);
+      waited++;
+    end
+    if (inv_done_count == done_before)
+      fail($sformatf("no ats_inv_done for page %h within %0d cycles", vpn, timeout_cycles));
+    done_cycle = inv_done_cycle;
+  endtask
+
+  // =========================================================================
+  // Page request responder
+  // =========================================================================
+
+  bit        prq_busy  [16];
+  longint    prq_due   [16];
+  bit [19:0] prq_pasid [16];
+  bit [35:0] prq_vpn   [16];
+  bit        prq_write [16];
+  int        prq_request_count = 0;
+  int        prq_fail_count = 0;
+  longint    prq_seen_cycle [bit [55:0]];
+
+  always @(posedge dma_clk) begin : page_request_responder
+    int group;
+    int start;
+    bit [55:0] key;
+    if (link_reset) begin
+      for (int i = 0; i < 16; i++)
+        prq_busy[i] = 1'b0;
+      prq_rsp_valid <= 1'b0;
+      prq_req_ready <= 1'b0;
+    end else begin
+
+      // request taken
+      if (prq_req_valid && prq_req_ready) begin
+        group = prq_req_group;
+        key = {prq_req_pasid, prq_req_vpn};
+        prq_request_count++;
+        prq_seen_cycle[key] = dma_cycle;
+        if (!page_table.known(prq_req_pasid, prq_req_vpn))
+          fail($sformatf("page request for page %h that no descriptor touches", prq_req_vpn));
+        if (prq_req_write ? !denied_write.exists(key) : !denied_read.exists(key))
+          fail($sformatf("page request for page %h without a denied translation", prq_req_vpn));
+        for (int i = 0; i < 16; i++)
+          if (prq_busy[i] && {prq_pasid[i], prq_vpn[i]} == key && prq_write[i] == prq_req_write)
+            fail($sformatf("second page request for page %h while group %0d is outstanding",
+                           prq_req_vpn, i));
+        if (prq_busy[group]) begin
+          fail($sformatf("page request group %0d reused while outstanding", group));
+        end else begin
+          prq_busy[group]  = 1'b1;
+          prq_pasid[group] = prq_req_pasid;
+          prq_vpn[group]   = prq_req_vpn;
+          prq_write[group] = prq_req_write;
+          prq_due[group]   = dma_cycle + prq_latency + random_range(0, prq_jitter);
+        end
+      end
+
+      // one response a cycle; the page is mapped before the response
+      prq_rsp_valid <= 1'b0;
+      if (!prq_hold) begin
+        start = random32() % 16;
+        for (int n = 0; n < 16; n++) begin
+          group = (start + n) % 16;
+          key = {prq_pasid[group], prq_vpn[group]};
+          if (prq_busy[group] && prq_due[group] <= dma_cycle && !prq_hold_key.exists(key)) begin
+            bit success;
+            success = page_table.serve_request(prq_pasid[group], prq_vpn[group]);
+            if (!success)
+              prq_fail_count++;
+            prq_rsp_valid   <= 1'b1;
+            prq_rsp_group   <= 4'(group);
+            prq_rsp_success <= success;
+            prq_busy[group] = 1'b0;
+            break;
+          end
+        end
+      end
+
+      prq_req_ready <= !chance(prq_ready_gap);
+    end
+  end
+
+  function automatic int prq_outstanding();
+    int count;
+    count = 0;
+    for (int i = 0; i < 16; i++)
+      if (prq_busy[i])
+        count++;
+    return count;
+  endfunction
+
+  // =========================================================================
+  // Scratchpad model
+  // =========================================================================
+
+  bit [19:0] spr_addr_q [$];
+  longint    spr_due_q  [$];
+  int        spr_outstanding = 0;
+
+  always @(posedge dma_clk) begin : scratchpad_write_stream
+    if (link_reset) begin
+      spw_ready <= 1'b0;
+    end else begin
+      if (spw_valid && spw_ready) begin
+        bit [45:0] line;
+        line = 46'(spw_addr);
+        spw_count++;
+        if ((spw_strb & ~(sp_allowed.exists(line) ? sp_allowed[line] : 64'd0)) != 64'd0)
+          fail($sformatf("scratchpad line %h strobe %h writes bytes outside every submitted row",
+                         spw_addr, spw_strb));
+        sp_actual.write_line(line, spw_data, spw_strb);
+        sp_write_count[line] = sp_write_count.exists(line) ? sp_write_count[line] + 1 : 1;
+      end
+      spw_ready <= !chance(spw_ready_gap);
+    end
+  end
+
+  always @(posedge dma_clk) begin : scratchpad_read_port
+    if (link_reset) begin
+      spr_addr_q.delete();
+      spr_due_q.delete();
+      spr_outstanding = 0;
+      spr_rsp_valid <= 1'b0;
+      spr_req_ready <= 1'b0;
+    end else begin
+      if (spr_rsp_valid)
+        spr_outstanding--;
+      if (spr_req_valid && spr_req_ready) begin
+        spr_addr_q.push_back(spr_req_addr);
+        spr_due_q.push_back(dma_cycle + spr_latency);
+        spr_outstanding++;
+        if (spr_outstanding > 64)
+          fail($sformatf("%0d scratchpad reads outstanding", spr_outstanding));
+      end
+      if (spr_due_q.size() > 0 && spr_due_q[0] <= dma_cycle) begin
+        spr_rsp_valid <= 1'b1;
+        spr_rsp_data  <= sp_actual.read_line(46'(spr_addr_q[0]));
+        spr_addr_q.pop_front();
+        spr_due_q.pop_front();
+      end else begin
+        spr_rsp_valid <= 1'b0;
+      end
+      spr_req_ready <= !chance(spr_ready_gap);
+    end
+  end
+
+  // =========================================================================
+  // Port rules: reset, unknowns and handshakes
+  // =========================================================================
+
+  int  reset_low_edges = 0;
+  int  reset_high_edges = 0;
+  bit  reset_seen = 1'b0;
+
+  always @(posedge dma_clk) begin : reset_port_rules
+    if (link_reset) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end else begin
+      reset_low_edges = 0;
+      reset_high_edges++;
+    end
+    if (reset_low_edges >= 6) begin
+      reset_seen = 1'b1;
+      if (axi_rready !== 1'b0)    fail("axi_rready not low in reset");
+      if (axi_bready !== 1'b0)    fail("axi_bready not low in reset");
+      if (ats_inv_ready !== 1'b0) fail("ats_inv_ready not low in reset");
+      if (spw_valid !== 1'b0)     fail("spw_valid not low in reset");
+      if (spr_req_valid !== 1'b0) fail("spr_req_valid not low in reset");
+      if (axi_arvalid !== 1'b0)   fail("axi_arvalid not low in reset");
+      if (axi_awvalid !== 1'b0)   fail("axi_awvalid not low in reset");
+      if (axi_wvalid !== 1'b0)    fail("axi_wvalid not low in reset");
+      if (ats_req_valid !== 1'b0) fail("ats_req_valid not low in reset");
+      if (prq_req_valid !== 1'b0) fail("prq_req_valid not low in reset");
+    end
+    if (reset_seen && reset_high_edges >= 64) begin
+      if (axi_rready !== 1'b1) fail("axi_rready low outside reset");
+      if (axi_bready !== 1'b1) fail("axi_bready low outside reset");
+    end
+    if (reset_seen) begin
+      if ($isunknown({axi_awvalid, axi_wvalid, axi_arvalid, axi_rready, axi_bready, ats_req_valid,
+                      ats_inv_ready, ats_inv_done, prq_req_valid, spw_valid, spr_req_valid}))
+        fail("control output unknown after reset");
+      if (axi_arvalid === 1'b1 && $isunknown({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst}))
+        fail("AR payload unknown");
+      if (axi_awvalid === 1'b1 && $isunknown({axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst}))
+        fail("AW payload unknown");
+      if (axi_wvalid === 1'b1 && $isunknown({axi_wstrb, axi_wlast}))
+        fail("W strobes unknown");
+      if (ats_req_valid === 1'b1 && $isunknown({ats_req_tag, ats_req_pasid, ats_req_vpn}))
+        fail("ATS request payload unknown");
+      if (prq_req_valid === 1'b1 && $isunknown({prq_req_group, prq_req_pasid, prq_req_vpn, prq_req_write}))
+        fail("page request payload unknown");
+      if (spw_valid === 1'b1 && $isunknown({spw_addr, spw_strb}))
+        fail("scratchpad write address unknown");
+      if (spr_req_valid === 1'b1 && $isunknown(spr_req_addr))
+        fail("scratchpad read address unknown");
+    end
+  end
+
+  always @(posedge fabric_clk) begin : fabric_port_rules
+    if (reset_seen && fabric_rst_n && $isunknown({ahb_hreadyout, ahb_hresp, irq}))
+      fail("AHB or irq output unknown after reset");
+  end
+
+  // A valid that is not taken stays up with the same payload.
+  bit          ar_waiting  = 1'b0;
+  bit [70:0]   ar_held;
+  bit          aw_waiting  = 1'b0;
+  bit [70:0]   aw_held;
+  bit          w_waiting   = 1'b0;
+  bit [576:0]  w_held;
+  bit          ats_waiting = 1'b0;
+  bit [59:0]   ats_held;
+  bit          prq_waiting = 1'b0;
+  bit [60:0]   prq_held;
+  bit          spw_waiting = 1'b0;
+  bit [595:0]  spw_held;
+  bit          spr_waiting = 1'b0;
+  bit [19:0]   spr_held;
+
+  always @(posedge dma_clk) begin : handshake_rules
+    bit [70:0]  ar_now;
+    bit [70:0]  aw_now;
+    bit [576:0] w_now;
+    bit [59:0]  ats_now;
+    bit [60:0]  prq_now;
+    bit [595:0] spw_now;
+    ar_now  = {axi_arid, axi_araddr, axi_arlen, axi_arsize};
+    aw_now  = {axi_awid, axi_awaddr, axi_awlen, axi_awsize};
+    w_now   = {axi_wdata, axi_wstrb, axi_wlast};
+    ats_now = {ats_req_tag, ats_req_pasid, ats_req_vpn};
+    prq_now = {prq_req_group, prq_req_pasid, prq_req_vpn, prq_req_write};
+    spw_now = {spw_addr, spw_data, spw_strb};
+    if (link_reset) begin
+      ar_waiting  = 1'b0;
+      aw_waiting  = 1'b0;
+      w_waiting   = 1'b0;
+      ats_waiting = 1'b0;
+      prq_waiting = 1'b0;
+      spw_waiting = 1'b0;
+      spr_waiting = 1'b0;
+    end else begin
+      if (ar_waiting && !(axi_arvalid === 1'b1 && ar_now == ar_held))
+        fail("AR valid dropped or payload changed before arready");
+      if (aw_waiting && !(axi_awvalid === 1'b1 && aw_now == aw_held))
+        fail("AW valid dropped or payload changed before awready");
+      if (w_waiting && !(axi_wvalid === 1'b1 && w_now == w_held))
+        fail("W valid dropped or payload changed before wready");
+      if (ats_waiting && !(ats_req_valid === 1'b1 && ats_now == ats_held))
+        fail("ATS request dropped or changed before ats_req_ready");
+      if (prq_waiting && !(prq_req_valid === 1'b1 && prq_now == prq_held))
+        fail("page request dropped or changed before prq_req_ready");
+      if (spw_waiting && !(spw_valid === 1'b1 && spw_now == spw_held))
+        fail("scratchpad write dropped or changed before spw_ready");
+      if (spr_waiting && !(spr_req_valid === 1'b1 && spr_req_addr == spr_held))
+        fail("scratchpad read request dropped or changed before spr_req_ready");
+      ar_waiting  = axi_arvalid === 1'b1 && !axi_arready;
+      aw_waiting  = axi_awvalid === 1'b1 && !axi_awready;
+      w_waiting   = axi_wvalid === 1'b1 && !axi_wready;
+      ats_waiting = ats_req_valid === 1'b1 && !ats_req_ready;
+      prq_waiting = prq_req_valid === 1'b1 && !prq_req_ready;
+      spw_waiting = spw_valid === 1'b1 && !spw_ready;
+      spr_waiting = spr_req_valid === 1'b1 && !spr_req_ready;
+      ar_held  = ar_now;
+      aw_held  = aw_now;
+      w_held   = w_now;
+      ats_held = ats_now;
+      prq_held = prq_now;
+      spw_held = spw_now;
+      spr_held = spr_req_addr;
+    end
+  end
+
+  // =========================================================================
+  // AHB-Lite manager
+  // =========================================================================
+
+  typedef struct packed {
+    bit          write;
+    bit [11:0]   address;
+    bit [31:0]   data;
+    bit [2:0]    size;
+    int unsigned tag;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue [$];
+  bit           ahb_done   [int unsigned];
+  bit [1:0]     ahb_resp   [int unsigned];
+  bit [31:0]    ahb_rdata  [int unsigned];
+  int unsigned  ahb_next_tag = 1;
+  bit           ahb_force_issue = 1'b0;
+
+  bit           ahb_address_valid = 1'b0;
+  ahb_request_t ahb_address_phase;
+  bit           ahb_data_valid = 1'b0;
+  ahb_request_t ahb_data_phase;
+  bit           ahb_error_first = 1'b0;
+  int           ahb_wait_count = 0;
+  int           fabric_up_cycles = 0;
+
+  // Response code 2 marks a transfer cut off by a fabric reset.
+  always @(posedge fabric_clk) begin : ahb_manager
+    fabric_up_cycles = fabric_rst_n ? fabric_up_cycles + 1 : 0;
+    if (!fabric_rst_n && !ahb_force_issue) begin
+      if (ahb_data_valid) begin
+        ahb_resp[ahb_data_phase.tag] = 2'd2;
+        ahb_rdata[ahb_data_phase.tag] = 32'd0;
+        ahb_done[ahb_data_phase.tag] = 1'b1;
+      end
+      if (ahb_address_valid) begin
+        ahb_resp[ahb_address_phase.tag] = 2'd2;
+        ahb_rdata[ahb_address_phase.tag] = 32'd0;
+        ahb_done[ahb_address_phase.tag] = 1'b1;
+      end
+      ahb_data_valid    = 1'b0;
+      ahb_address_valid = 1'b0;
+      ahb_error_first   = 1'b0;
+      ahb_wait_count    = 0;
+      ahb_hsel   <= 1'b0;
+      ahb_htrans <= 2'd0;
+    end else if (ahb_hreadyout === 1'b1) begin
+
+      // data phase ends
+      if (ahb_data_valid) begin
+        if (ahb_hresp === 1'b1 && !ahb_error_first)
+          fail($sformatf("one-cycle ERROR response at address %h", ahb_data_phase.address));
+        if (!ahb_data_phase.write && ahb_hresp !== 1'b1 && $isunknown(ahb_hrdata))
+          fail($sformatf("unknown read data at address %h", ahb_data_phase.address));
+        ahb_resp[ahb_data_phase.tag]  = (ahb_hresp === 1'b1) ? 2'd1 : 2'd0;
+        ahb_rdata[ahb_data_phase.tag] = ahb_hrdata;
+        ahb_done[ahb_data_phase.tag]  = 1'b1;
+      end
+
+      // address phase moves to data phase
+      ahb_data_valid = ahb_address_valid;
+      ahb_data_phase = ahb_address_phase;
+      if (ahb_address_valid && ahb_address_phase.write)
+        ahb_hwdata <= ahb_address_phase.data;
+
+      // next address phase
+      if (ahb_queue.size() > 0 && (fabric_rst_n || ahb_force_issue)) begin
+        ahb_address_phase = ahb_queue.pop_front();
+        ahb_address_valid = 1'b1;
+        ahb_hsel   <= 1'b1;
+        ahb_htrans <= 2'd2;
+        ahb_haddr  <= ahb_address_phase.address;
+        ahb_hwrite <= ahb_address_phase.write;
+        ahb_hsize  <= ahb_address_phase.size;
+      end else begin
+        ahb_address_valid = 1'b0;
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'd0;
+      end
+      ahb_error_first = 1'b0;
+      ahb_wait_count  = 0;
+    end else if (ahb_hreadyout === 1'b0) begin
+
+      // wait states are allowed only while the front end leaves reset
+      if (ahb_data_valid && !ahb_data_phase.write && ahb_hresp !== 1'b1 && fabric_up_cycles > 8)
+        fail($sformatf("wait state on a read of address %h", ahb_data_phase.address));
+      ahb_error_first = ahb_hresp === 1'b1;
+      ahb_wait_count++;
+    end
+  end
+
+  function automatic int unsigned ahb_post(bit write, bit [11:0] address, bit [31:0] data,
+                                           bit [2:0] size = 3'd2);
+    ahb_request_t request;
+    request.write   = write;
+    request.address = address;
+    request.data    = data;
+    request.size    = size;
+    request.tag     = ahb_next_tag;
+    ahb_next_tag++;
+    ahb_queue.push_back(request);
+    return request.tag;
+  endfunction
+
+  task automatic ahb_wait(input int unsigned tag, output bit [1:0] resp, output bit [31:0] data);
+    while (!ahb_done.exists(tag))
+      @(posedge fabric_clk);
+    resp = ahb_resp[tag];
+    data = ahb_rdata[tag];
+    ahb_done.delete(tag);
+    ahb_resp.delete(tag);
+    ahb_rdata.delete(tag);
+  endtask
+
+  task automatic ahb_write(input bit [11:0] address, input bit [31:0] data, output bit [1:0] resp);
+    bit [31:0] unused;
+    ahb_wait(ahb_post(1'b1, address, data), resp, unused);
+  endtask
+
+  task automatic ahb_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] resp);
+    ahb_wait(ahb_post(1'b0, address, 32'd0), resp, data);
+  endtask
+
+  task automatic write_register(input bit [11:0] address, input bit [31:0] data);
+    bit [1:0] resp;
+    ahb_write(address, data, resp);
+    if (resp != 2'd0)
+      fail($sformatf("write of register %h answered %0d", address, resp));
+  endtask
+
+  task automatic read_register(input bit [11:0] address, output bit [31:0] data);
+    bit [1:0] resp;
+    ahb_read(address, data, resp);
+    if (resp != 2'd0)
+      fail($sformatf("read of register %h answered %0d", address, resp));
+  endtask
+
+  // =========================================================================
+  // Descriptors and completions
+  // =========================================================================
+
+  bit [255:0] desc_words  [$];
+  int         desc_expect [$];
+  int         desc_state  [$];
+  int         desc_code   [$];
+  int         desc_id     [$];
+  longint     desc_done_cycle [$];
+
+  int         event_kind  [$];
+  int         event_index [$];
+  bit [45:0]  hw_line     [$];
+  bit [511:0] hw_data     [$];
+  bit [63:0]  hw_strb     [$];
+  bit [55:0]  remap_key   [$];
+  bit [39:0]  remap_ppn   [$];
+
+  int         id_serial [64];
+  bit         id_busy   [64];
+  int         next_id = 0;
+  int         outstanding = 0;
+  bit [31:0]  desc_register [8];
+  bit         desc_register_known [8];
+  bit         poller_enable = 1'b0;
+  bit         submit_busy = 1'b0;
+  int         completions_seen = 0;
+
+  // Translation of a virtual line by the table as it stands now
+  function automatic bit [45:0] current_physical(bit [19:0] pasid, bit [41:0] vline);
+    bit [55:0] key;
+    key = {pasid, vline[41:6]};
+    if (page_table.ppn.exists(key))
+      return {page_table.ppn[key], vline[5:0]};
+    return {40'd0, vline[5:0]};
+  endfunction
+
+  // Expected code from the page table and the injected bus errors
+  function automatic int predict_code(bit [255:0] words);
+    bit fault;
+    bit bus;
+    model.decode(words);
+    if (model.malformed())
+      return CODE_DESCRIPTOR_ERROR;
+    model.expand();
+    fault = 1'b0;
+    bus   = 1'b0;
+    foreach (model.burst_vline[n]) begin
+      if (page_table.fails(model.pasid, model.burst_vline[n][41:6], model.dir))
+        fault = 1'b1;
+      for (int k = 0; k <= int'(model.burst_len[n]); k++)
+        if (bus_error_line.exists(current_physical(model.pasid, model.burst_vline[n] + 42'(k))))
+          bus = 1'b1;
+    end
+    if (fault && bus)
+      return CODE_ANY;
+    if (fault)
+      return CODE_TRANSLATION_FAULT;
+    if (bus)
+      return CODE_BUS_ERROR;
+    return CODE_OK;
+  endfunction
+
+  // Bursts and byte lanes the descriptor may produce; with a page key only
+  // that page's bursts are added (after a remap).
+  function automatic void allow_descriptor(bit [255:0] words, bit only_page, bit [55:0] page_key);
+    bit [45:0] pline;
+    bit [55:0] key;
+    model.decode(words);
+    model.expand();
+    foreach (model.burst_vline[n]) begin
+      if (only_page && {model.pasid, model.burst_vline[n][41:6]} != page_key)
+        continue;
+      pline = current_physical(model.pasid, model.burst_vline[n]);
+      key = {model.dir, 1'b0, pline, model.burst_len[n], 5'd0};
+      allowed_burst[key] = allowed_burst.exists(key) ? allowed_burst[key] + 1 : 1;
+    end
+    foreach (model.line_vline[n]) begin
+      if (only_page && {model.pasid, model.line_vline[n][41:6]} != page_key)
+        continue;
+      pline = current_physical(model.pasid, model.line_vline[n]);
+      if (model.dir) begin
+        host_allowed[pline] = (host_allowed.exists(pline) ? host_allowed[pline] : 64'd0)
+                              | model.line_mask[n];
+      end else begin
+        sp_allowed[46'(model.line_sp[n])] = (sp_allowed.exists(46'(model.line_sp[n]))
+                                             ? sp_allowed[46'(model.line_sp[n])] : 64'd0)
+                                            | model.line_mask[n];
+      end
+    end
+  endfunction
+
+  function automatic bit [255:0] make_desc(bit dir, bit [19:0] pasid, bit [47:0] base,
+                                           int row_bytes, bit [19:0] sp, int count1, int count2,
+                                           int count3, bit [31:0] stride1, bit [31:0] stride2,
+                                           bit [31:0] stride3);
+    model.dir       = dir;
+    model.pasid     = pasid;
+    model.host_base = base;
+    model.row_bytes = 16'(row_bytes);
+    model.sp_base   = sp;
+    model.count1    = 12'(count1);
+    model.count2    = 12'(count2);
+    model.count3    = 12'(count3);
+    model.stride1   = stride1;
+    model.stride2   = stride2;
+    model.stride3   = stride3;
+    return model.encode();
+  endfunction
+
+  function automatic int desc_lines(bit [255:0] words);
+    model.decode(words);
+    model.expand();
+    return model.line_vline.size();
+  endfunction
+
+  // Writes the descriptor words that changed and rings the doorbell. The
+  // descriptor is recorded before the doorbell, because the design may issue
+  // its first burst, or post its completion, before the doorbell response is
+  // seen here; a refused doorbell takes the record back.
+  // Returns the serial, or -1 when the doorbell was refused.
+  task automatic submit_raw(input bit [255:0] words, input int expect_code, output int serial,
+                            output bit [1:0] doorbell_resp);
+    int unsigned tags [$];
+    int unsigned doorbell_tag;
+    bit [1:0]    resp;
+    bit [31:0]   unused;
+    while (submit_busy || outstanding >= 64)
+      @(posedge fabric_clk);
+    submit_busy = 1'b1;
+    for (int w = 0; w < 8; w++) begin
+      if (!desc_register_known[w] || desc_register[w] != words[32*w +: 32]) begin
+        tags.push_back(ahb_post(1'b1, REG_DESC0 + 12'(4 * w), words[32*w +: 32]));
+        desc_register[w]       = words[32*w +: 32];
+        desc_register_known[w] = 1'b1;
+      end
+    end
+    foreach (tags[n]) begin
+      ahb_wait(tags[n], resp, unused);
+      if (resp != 2'd0)
+        for (int w = 0; w < 8; w++)
+          desc_register_known[w] = 1'b0;
+    end
+    serial = record_descriptor(words, expect_code);
+    doorbell_tag = ahb_post(1'b1, REG_DOORBELL, 32'd1);
+    ahb_wait(doorbell_tag, doorbell_resp, unused);
+    if (doorbell_resp != 2'd0) begin
+      withdraw_descriptor(serial);
+      serial = -1;
+    end
+    submit_busy = 1'b0;
+  endtask
+
+  function automatic int record_descriptor(bit [255:0] words, int expect_code);
+    int serial;
+    serial = desc_words.size();
+    desc_words.push_back(words);
+    desc_expect.push_back(expect_code == CODE_PREDICT ? predict_code(words) : expect_code);
+    desc_state.push_back(STATE_PENDING);
+    desc_code.push_back(-1);
+    desc_id.push_back(next_id);
+    desc_done_cycle.push_back(0);
+    if (id_busy[next_id])
+      fail($sformatf("identifier %0d given again while its completion is pending", next_id));
+    id_busy[next_id]   = 1'b1;
+    id_serial[next_id] = serial;
+    next_id = (next_id + 1) % 64;
+    outstanding++;
+    event_kind.push_back(EVENT_DESCRIPTOR);
+    event_index.push_back(serial);
+    allow_descriptor(words, 1'b0, 56'd0);
+    return serial;
+  endfunction
+
+  // Takes back the last record after a refused doorbell.
+  function automatic void withdraw_descriptor(int serial);
+    int id;
+    id = desc_id[serial];
+    if (desc_state[serial] != STATE_PENDING)
+      fail($sformatf("refused descriptor %0d completed", serial));
+    id_busy[id] = 1'b0;
+    next_id = id;
+    outstanding--;
+    desc_words.pop_back();
+    desc_expect.pop_back();
+    desc_state.pop_back();
+    desc_code.pop_back();
+    desc_id.pop_back();
+    desc_done_cycle.pop_back();
+    for (int e = event_kind.size() - 1; e >= 0; e--)
+      if (event_kind[e] == EVENT_DESCRIPTOR && event_index[e] == serial) begin
+        event_kind.delete(e);
+        event_index.delete(e);
+        break;
+      end
+  endfunction
+
+  task automatic submit(input bit [255:0] words, input int expect_code, output int serial);
+    bit [1:0] resp;
+    submit_raw(words, expect_code, serial, resp);
+    if (resp != 2'd0)
+      fail($sformatf("doorbell answered %0d with %0d descriptors outstanding", resp, outstanding));
+  endtask
+
+  function automatic void handle_completion(bit [31:0] value);
+    int id;
+    int code;
+    int serial;
+    if (!value[31])
+      return;
+    id   = int'(value[5:0]);
+    code = int'(value[19:16]);
+    completions_seen++;
+    if (!id_busy[id]) begin
+      fail($sformatf("completion for identifier %0d, which has none pending", id));
+      return;
+    end
+    serial = id_serial[id];
+    id_busy[id] = 1'b0;
+    outstanding--;
+    desc_state[serial]      = STATE_DONE;
+    desc_code[serial]       = code;
+    desc_done_cycle[serial] = dma_cycle;
+    if (desc_expect[serial] == CODE_ANY) begin
+      if (code != CODE_TRANSLATION_FAULT && code != CODE_BUS_ERROR)
+        fail($sformatf("descriptor %0d (id %0d) completed with code %0d, expected 1 or 3",
+                       serial, id, code));
+    end else if (code != desc_expect[serial]) begin
+      fail($sformatf("descriptor %0d (id %0d) completed with code %0d, expected %0d",
+                     serial, id, code, desc_expect[serial]));
+    end
+  endfunction
+
+  // Pops completions while irq is high, and now and then without it.
+  initial begin : completion_poller
+    bit [31:0] value;
+    bit [1:0]  resp;
+    int        idle;
+    idle = 0;
+    forever begin
+      @(posedge fabric_clk);
+      idle++;
+      if (poller_enable && fabric_rst_n && (irq === 1'b1 || (outstanding > 0 && idle >= 64))) begin
+        idle = 0;
+        ahb_read(REG_COMPLETION, value, resp);
+        if (resp == 2'd0 && poller_enable)
+          handle_completion(value);
+      end
+    end
+  end
+
+  task automatic drain_completions();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    forever begin
+      ahb_read(REG_COMPLETION, value, resp);
+      if (resp != 2'd0)
+        fail("COMPLETION read answered ERROR");
+      if (!value[31])
+        break;
+      handle_completion(value);
+    end
+  endtask
+
+  task automatic wait_idle(input longint timeout_cycles);
+    longint start;
+    start = dma_cycle;
+    while (outstanding > 0 && dma_cycle - start < timeout_cycles)
+      @(posedge dma_clk);
+    if (outstanding > 0) begin
+      fail($sformatf("%0d descriptors still pending after %0d cycles", outstanding, timeout_cycles));
+      for (int i = 0; i < 64; i++)
+        if (id_busy[i])
+          $display("  pending id %0d descriptor %0d", i, id_serial[i]);
+    end
+  endtask
+
+  task automatic wait_descriptor(input int serial, input longint timeout_cycles);
+    longint start;
+    start = dma_cycle;
+    while (desc_state[serial] == STATE_PENDING && dma_cycle - start < timeout_cycles)
+      @(posedge dma_clk);
+    if (desc_state[serial] == STATE_PENDING)
+      fail($sformatf("descriptor %0d not complete after %0d cycles", serial, timeout_cycles));
+  endtask
+
+  // Every pending descriptor is given up as aborted.
+  function automatic void abort_pending();
+    for (int i = 0; i < 64; i++) begin
+      if (id_busy[i]) begin
+        desc_state[id_serial[i]] = STATE_ABORTED;
+        id_busy[i] = 1'b0;
+      end
+    end
+    outstanding = 0;
+  endfunction
+
+  // =========================================================================
+  // Pages and host memory
+  // =========================================================================
+
+  function automatic void add_page(bit [19:0] pasid, bit [35:0] vpn, bit [39:0] ppn,
+                                   bit present, int mode);
+    page_table.add(pasid, vpn, ppn, present, present, present, mode);
+    if (!model_ppn.exists({pasid, vpn}))
+      model_ppn[{pasid, vpn}] = ppn;
+  endfunction
+
+  function automatic void add_pages(bit [19:0] pasid, bit [35:0] vpn, int count, bit [39:0] ppn);
+    for (int i = 0; i < count; i++)
+      add_page(pasid, vpn + 36'(i), ppn + 40'(i), 1'b1, tdma_page_table::MAP_ON_REQUEST);
+  endfunction
+
+  function automatic void remap_page(bit [19:0] pasid, bit [35:0] vpn, bit [39:0] ppn);
+    page_table.remap(pasid, vpn, ppn);
+    remap_key.push_back({pasid, vpn});
+    remap_ppn.push_back(ppn);
+    event_kind.push_back(EVENT_REMAP);
+    event_index.push_back(remap_key.size() - 1);
+    for (int i = 0; i < 64; i++)
+      if (id_busy[i])
+        allow_descriptor(desc_words[id_serial[i]], 1'b1, {pasid, vpn});
+  endfunction
+
+  function automatic void host_write(bit [45:0] line, bit [511:0] data, bit [63:0] strobe);
+    host_actual.write_line(line, data, strobe);
+    hw_line.push_back(line);
+    hw_data.push_back(data);
+    hw_strb.push_back(strobe);
+    event_kind.push_back(EVENT_HOST_WRITE);
+    event_index.push_back(hw_line.size() - 1);
+  endfunction
+
+  function automatic bit [47:0] vaddr(bit [35:0] vpn, int offset);
+    return {vpn, 12'd0} + 48'(offset);
+  endfunction
+
+  // =========================================================================
+  // Final scoreboard
+  // =========================================================================
+
+  function automatic int compare_memory(string name, tdma_line_memory actual,
+                                        tdma_line_memory expected);
+    int mismatches;
+    bit [45:0] keys [$];
+    mismatches = 0;
+    foreach (actual.data[k])
+      keys.push_back(k);
+    foreach (expected.data[k])
+      if (!actual.data.exists(k))
+        keys.push_back(k);
+    foreach (keys[n]) begin
+      bit [511:0] a;
+      bit [511:0] e;
+      bit [63:0]  care;
+      bit [63:0]  wrong;
+      a = actual.read_line(keys[n]);
+      e = expected.read_line(keys[n]);
+      care = expected.care_mask(keys[n]);
+      wrong = 64'd0;
+      for (int b = 0; b < 64; b++)
+        if (care[b] && a[8*b +: 8] != e[8*b +: 8])
+          wrong[b] = 1'b1;
+      if (wrong != 64'd0) begin
+        mismatches++;
+        if (mismatches <= 8)
+          fail($sformatf("%s line %h differs in bytes %h", name, keys[n], wrong));
+      end
+    end
+    return mismatches;
+  endfunction
+
+  task automatic check_results();
+    tdma_line_memory host_expected;
+    tdma_line_memory sp_expected;
+    int host_wrong;
+    int sp_wrong;
+    int moved_lines;
+    host_expected = new(HOST_SALT);
+    sp_expected   = new(SP_SALT);
+    model.ppn_map = model_ppn;
+    moved_lines = 0;
+    foreach (event_kind[e]) begin
+      case (event_kind[e])
+        EVENT_DESCRIPTOR: begin
+          int serial;
+          bit moved;
+          serial = event_index[e];
+          model.decode(desc_words[serial]);
+          model.expand();
+          if (desc_state[serial] == STATE_DONE && desc_code[serial] == CODE_DESCRIPTOR_ERROR)
+            continue;
+          moved = desc_state[serial] == STATE_DONE && desc_code[serial] == CODE_OK;
+          model.apply(host_expected, sp_expected, moved);
+          if (!model.dir && moved) begin
+            moved_lines += model.line_vline.size();
+            if (check_sp_once)
+              foreach (model.line_sp[n])
+                if (!sp_write_count.exists(46'(model.line_sp[n])) ||
+                    sp_write_count[46'(model.line_sp[n])] != 1)
+                  fail($sformatf("scratchpad line %h of descriptor %0d written %0d times",
+                                 model.line_sp[n], serial,
+                                 sp_write_count.exists(46'(model.line_sp[n]))
+                                 ? sp_write_count[46'(model.line_sp[n])] : 0));
+          end
+
+          // an errored beat leaves its scratchpad line as it was
+          if (!model.dir && desc_state[serial] == STATE_DONE && desc_code[serial] == CODE_BUS_ERROR)
+            foreach (model.line_vline[n])
+              if (bus_error_line.exists(model.physical(model.line_vline[n]))) begin
+                bit [45:0] sp_line;
+                sp_line = 46'(model.line_sp[n]);
+                if (sp_expected.care.exists(sp_line))
+                  sp_expected.care[sp_line] = sp_expected.care[sp_line] | model.line_mask[n];
+              end
+        end
+        EVENT_HOST_WRITE:
+          host_expected.write_line(hw_line[event_index[e]], hw_data[event_index[e]],
+                                   hw_strb[event_index[e]]);
+        default:
+          model.ppn_map[remap_key[event_index[e]]] = remap_ppn[event_index[e]];
+      endcase
+    end
+    host_wrong = compare_memory("host", host_actual, host_expected);
+    sp_wrong   = compare_memory("scratchpad", sp_actual, sp_expected);
+    $display("scoreboard: %0d descriptors, %0d read lines checked, host lines wrong %0d, scratchpad lines wrong %0d",
+             desc_words.size(), moved_lines, host_wrong, sp_wrong);
+  endtask
+
+  task automatic wait_link_quiet(input int timeout_cycles);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = read_order.size() > 0 || aw_line_q.size() > 0 || b_due_q.size() > 0 ||
+             ats_outstanding > 0 || prq_outstanding() > 0 || spr_due_q.size() > 0;
+      if (busy)
+        @(posedge dma_clk);
+      waited++;
+    end while (busy && waited < timeout_cycles);
+    if (busy)
+      fail($sformatf("link not quiet: %0d reads, %0d writes, %0d B, %0d ATS, %0d page requests outstanding",
+                     read_order.size(), aw_line_q.size(), b_due_q.size(), ats_outstanding,
+                     prq_outstanding()));
+  endtask
+
+  task automatic finish_run();
+    bit [31:0] status;
+    wait_idle(200000);
+    wait_link_quiet(20000);
+    poller_enable = 1'b0;
+    repeat (20) @(posedge fabric_clk);
+    drain_completions();
+    read_register(REG_STATUS, status);
+    if (status[6:0] != 7'd64)
+      fail($sformatf("QUEUE_FREE %0d at the end, expected 64", status[6:0]));
+    if (status[30:24] != 7'd0)
+      fail($sformatf("CPL_COUNT %0d at the end, expected 0", status[30:24]));
+    check_results();
+    $display("FIGURE cycles %0d", dma_cycle);
+    $display("run %s: %0d descriptors, %0d AR, %0d AW, %0d ATS requests, %0d page requests, %0d invalidations, %0d errors",
+             test_name, desc_words.size(), ar_count, aw_count, ats_request_count, prq_request_count,
+             inv_done_count, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    longint limit;
+    #1;
+    limit = watchdog_ns;
+    while ($time < limit) begin
+      #1000;
+      limit = watchdog_ns;
+    end
+    fail($sformatf("watchdog: run %s still going at %0d ns", test_name, $time));
+    for (int i = 0; i < 64; i++)
+      if (id_busy[i])
+        $display("  pending id %0d descriptor %0d", i, id_serial[i]);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  // =========================================================================
+  // Common steps
+  // =========================================================================
+
+  // Reads STATUS until the DMA domain is out of reset.
+  task automatic wait_dma_ready(input int timeout_cycles);
+    bit [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      tries++;
+    end while (status[16] && tries < timeout_cycles);
+    if (status[16])
+      fail("STATUS.DMA_RESET still set");
+  endtask
+
+  task automatic resync_status();
+    bit [31:0] status;
+    read_register(REG_STATUS, status);
+    next_id = int'(status[13:8]);
+  endtask
+
+  task automatic power_on();
+    dma_rst_n    = 1'b0;
+    fabric_rst_n = 1'b0;
+    #40.3;
+    fabric_rst_n = 1'b1;
+    #3.1;
+    dma_rst_n = 1'b1;
+    repeat (4) @(posedge fabric_clk);
+    wait_dma_ready(200);
+    resync_status();
+    write_register(REG_IRQ_ENABLE, 32'd1);
+    poller_enable = 1'b1;
+  endtask
+
+  // Read pool, write pool and scratchpad areas never overlap between
+  // directions, so the order between a read and a write stays free.
+  localparam bit [39:0] READ_PPN_BASE   = 40'h0_0010_0000;
+  localparam bit [39:0] WRITE_PPN_BASE  = 40'h0_0020_0000;
+  localparam bit [19:0] SP_READ_BASE    = 20'h00000;
+  localparam bit [19:0] SP_WRITE_BASE   = 20'h80000;
+
+  bit [19:0] sp_read_cursor  = SP_READ_BASE;
+  bit [19:0] sp_write_cursor = SP_WRITE_BASE;
+
+  function automatic bit [19:0] take_read_sp(int lines);
+    bit [19:0] start;
+    start = sp_read_cursor;
+    sp_read_cursor = sp_read_cursor + 20'(lines);
+    return start;
+  endfunction
+
+  function automatic bit [19:0] take_write_sp(int lines);
+    bit [19:0] start;
+    start = sp_write_cursor;
+    sp_write_cursor = sp_write_cursor + 20'(lines);
+    return start;
+  endfunction
+
+  // Read or write tile of rows of row_bytes at stride, sized for the
+  // scratchpad cursor of its direction.
+  task automatic submit_tile(input bit dir, input bit [19:0] pasid, input bit [47:0] base,
+                             input int row_bytes, input int rows, input bit [31:0] stride,
+                             input int expect_code, output int serial);
+    bit [255:0] words;
+    int lines;
+    words = make_desc(dir, pasid, base, row_bytes, 20'd0, rows, 1, 1, stride, 0, 0);
+    lines = desc_lines(words);
+    words = make_desc(dir, pasid, base, row_bytes, dir ? take_write_sp(lines) : take_read_sp(lines),
+                      rows, 1, 1, stride, 0, 0);
+    submit(words, expect_code, serial);
+  endtask
+
+  function automatic real rate(longint count, longint cycles);
+    if (cycles <= 0)
+      return 0.0;
+    return real'(count) / real'(cycles);
+  endfunction
+
+  // =========================================================================
+  // Helpers for the runs
+  // =========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge dma_clk);
+  endtask
+
+  task automatic wait_until_prq(input bit [19:0] pasid, input bit [35:0] vpn, input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (!prq_seen_cycle.exists({pasid, vpn}) && waited < timeout_cycles) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    if (!prq_seen_cycle.exists({pasid, vpn}))
+      fail($sformatf("no page request for page %h within %0d cycles", vpn, timeout_cycles));
+  endtask
+
+  task automatic wait_until_ats(input bit [19:0] pasid, input bit [35:0] vpn, input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (!ats_seen_cycle.exists({pasid, vpn}) && waited < timeout_cycles) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    if (!ats_seen_cycle.exists({pasid, vpn}))
+      fail($sformatf("no ATS request for page %h within %0d cycles", vpn, timeout_cycles));
+  endtask
+
+  task automatic wait_aw_count(input longint target, input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (aw_count < target && waited < timeout_cycles) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    if (aw_count < target)
+      fail($sformatf("AW number %0d not seen within %0d cycles", target, timeout_cycles));
+  endtask
+
+  // Random tile inside a region of pages, 4-D now and then
+  function automatic bit [255:0] random_tile(bit dir, bit [19:0] pasid, bit [35:0] vpn, int pages,
+                                             int max_bytes);
+    int row_bytes;
+    int count1;
+    int count2;
+    int stride1;
+    int stride2;
+    int span;
+    int offset;
+    bit [255:0] words;
+    row_bytes = random_range(1, max_bytes);
+    count1    = random_range(1, 4);
+    count2    = chance(25) ? 2 : 1;
+    stride1   = row_bytes + random_range(0, 3) * 64 + random_range(0, 63);
+    stride2   = count1 * stride1 + random_range(0, 512);
+    span      = (count2 - 1) * stride2 + (count1 - 1) * stride1 + row_bytes;
+    if (span >= pages * 4096) begin
+      count1  = 1;
+      count2  = 1;
+      span    = row_bytes;
+    end
+    offset = random_range(0, pages * 4096 - span);
+    words  = make_desc(dir, pasid, vaddr(vpn, offset), row_bytes, 20'd0, count1, count2, 1,
+                       stride1, stride2, 0);
+    words  = make_desc(dir, pasid, vaddr(vpn, offset), row_bytes,
+                       dir ? take_write_sp(desc_lines(words)) : take_read_sp(desc_lines(words)),
+                       count1, count2, 1, stride1, stride2, 0);
+    return words;
+  endfunction
+
+  // =========================================================================
+  // Run 1: sustained workload in both directions
+  // =========================================================================
+
+  // Link: 400 cycles from AR to the first R beat, B 200 cycles after the
+  // last W beat. ATS round trip 400 cycles. Page response 500 cycles after
+  // the page request. Scratchpad read 8 cycles. Tiles of two 4,064-byte rows
+  // (8 KB, 8-line bursts) in each direction. One read page and one write
+  // page fault in the window, 12,000 cycles apart.
+  task automatic test_workload();
+    localparam bit [19:0] PASID       = 20'h00042;
+    localparam bit [35:0] READ_VPN    = 36'h0_0001_0000;
+    localparam bit [35:0] WRITE_VPN   = 36'h0_0002_0000;
+    localparam bit [35:0] FAULT_VPN   = 36'h0_0003_0000;
+    localparam int        PAGES       = 48;
+    localparam longint    WARM_UP     = 4000;
+    localparam longint    WINDOW      = 30000;
+    longint    window_start;
+    longint    window_end;
+    longint    spw_start;
+    longint    w_start;
+    int        serial;
+    int        tile;
+    int        faults;
+    bit [35:0] row_vpn [2];
+
+    read_latency  = 400;
+    read_jitter   = 0;
+    write_latency = 200;
+    ats_latency   = 400;
+    ats_jitter    = 0;
+    prq_latency   = 500;
+    prq_jitter    = 0;
+    spr_latency   = 8;
+    watchdog_ns   = 120000;
+    power_on();
+    add_pages(PASID, READ_VPN, PAGES, READ_PPN_BASE);
+    add_pages(PASID, WRITE_VPN, PAGES, WRITE_PPN_BASE);
+
+    window_start = dma_cycle + WARM_UP;
+    window_end   = window_start + WINDOW;
+    fork
+      begin
+        while (dma_cycle < window_start)
+          @(posedge dma_clk);
+        spw_start = spw_count;
+        w_start   = w_count;
+        while (dma_cycle < window_end)
+          @(posedge dma_clk);
+        $display("workload window: cycles %0d to %0d, %0d read lines, %0d write lines",
+                 window_start, window_end, spw_count - spw_start, w_count - w_start);
+        $display("FIGURE read_lines_per_cycle %0.4f", rate(spw_count - spw_start, WINDOW));
+        $display("FIGURE write_lines_per_cycle %0.4f", rate(w_count - w_start, WINDOW));
+      end
+    join_none
+
+    // Submission runs past the window end, so the window sees no drain.
+    tile = 0;
+    faults = 0;
+    while (dma_cycle < window_end + 1000) begin
+      for (int dir = 0; dir < 2; dir++) begin
+        bit [35:0] first_vpn;
+        first_vpn = (dir ? WRITE_VPN : READ_VPN) + 36'((2 * tile) % PAGES);
+        row_vpn[0] = first_vpn;
+        row_vpn[1] = first_vpn + 36'd1;
+
+        // a fresh page that faults, once per direction in the window
+        if (dma_cycle > window_start + 6000 + 12000 * dir && faults[dir] == 1'b0) begin
+          faults[dir] = 1'b1;
+          row_vpn[1] = FAULT_VPN + 36'(dir);
+          add_page(PASID, row_vpn[1], (dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h1000 + 40'(dir),
+                   1'b0, tdma_page_table::MAP_ON_REQUEST);
+        end
+        for (int row = 0; row < 2; row++)
+          submit_tile(dir[0], PASID, vaddr(row_vpn[row], 16), 4064, 1, 0, CODE_PREDICT, serial);
+      end
+      tile++;
+    end
+    if (faults != 3)
+      fail("workload ended before both faults were placed");
+  endtask
+
+  // =========================================================================
+  // Run 2: aliasing and ordering
+  // =========================================================================
+
+  task automatic test_alias();
+    localparam bit [19:0] PASID = 20'h00015;
+    bit [39:0] page_x;
+    bit [39:0] page_y;
+    int serial_a;
+    int serial_b;
+    int serial_r;
+    int serial_w;
+    int serial_c;
+    int serial_d;
+    longint aws;
+
+    read_latency  = 60;
+    write_latency = 30;
+    ats_latency   = 40;
+    prq_latency   = 50;
+    watchdog_ns   = 100000;
+    power_on();
+
+    // Older write parked on P, younger write through Q to the same line
+    // while W is held low, so the younger line waits past the lookup point.
+    page_x = WRITE_PPN_BASE + 40'h300;
+    add_page(PASID, 36'h100, page_x, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h101, page_x, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, 36'h100}] = 1'b1;
+    submit(make_desc(1'b1, PASID, vaddr(36'h100, 3 * 64), 128, take_write_sp(2), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_a);
+    wait_until_prq(PASID, 36'h100, 2000);
+    aws = aw_count;
+    submit(make_desc(1'b1, PASID, vaddr(36'h101, 3 * 64 + 16), 64, take_write_sp(2), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_b);
+    wait_aw_count(aws + 1, 2000);
+    wready_hold = 1'b1;
+    prq_hold_key.delete({PASID, 36'h100});
+    wait_aw_count(aws + 2, 4000);
+    wait_cycles(40);
+    wready_hold = 1'b0;
+    wait_idle(5000);
+
+    // The same with the younger write finished before the replay
+    add_page(PASID, 36'h102, page_x, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, 36'h102}] = 1'b1;
+    submit(make_desc(1'b1, PASID, vaddr(36'h102, 20 * 64 + 8), 200, take_write_sp(4), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_a);
+    wait_until_prq(PASID, 36'h102, 2000);
+    submit(make_desc(1'b1, PASID, vaddr(36'h101, 21 * 64 + 5), 30, take_write_sp(1), 2, 1, 1, 40, 0, 0),
+           CODE_OK, serial_b);
+    wait_descriptor(serial_b, 4000);
+    prq_hold_key.delete({PASID, 36'h102});
+    wait_idle(5000);
+
+    // Two parked writes with younger writes after each, the younger group
+    // answered first; each replay drops only lanes of writes younger than it.
+    add_page(PASID, 36'h103, page_x, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h104, page_x, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, 36'h103}] = 1'b1;
+    prq_hold_key[{PASID, 36'h104}] = 1'b1;
+    submit(make_desc(1'b1, PASID, vaddr(36'h103, 40 * 64), 192, take_write_sp(3), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_a);
+    wait_until_prq(PASID, 36'h103, 2000);
+    submit(make_desc(1'b1, PASID, vaddr(36'h101, 41 * 64), 32, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_b);
+    wait_descriptor(serial_b, 4000);
+    submit(make_desc(1'b1, PASID, vaddr(36'h104, 41 * 64 + 16), 96, take_write_sp(2), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_c);
+    wait_until_prq(PASID, 36'h104, 2000);
+    submit(make_desc(1'b1, PASID, vaddr(36'h101, 42 * 64 + 32), 32, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_d);
+    wait_descriptor(serial_d, 4000);
+    prq_hold_key.delete({PASID, 36'h104});
+    wait_cycles(300);
+    prq_hold_key.delete({PASID, 36'h103});
+    wait_idle(8000);
+
+    // Replayed read of a line that a younger write reached through an alias
+    page_y = READ_PPN_BASE + 40'h300;
+    add_page(PASID, 36'h200, page_y, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h201, page_y, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, 36'h200}] = 1'b1;
+    submit(make_desc(1'b0, PASID, vaddr(36'h200, 5 * 64), 256, take_read_sp(4), 1, 1, 1, 0, 0, 0),
+           CODE_ORDERING, serial_r);
+    wait_until_prq(PASID, 36'h200, 2000);
+    submit(make_desc(1'b1, PASID, vaddr(36'h201, 7 * 64 + 10), 20, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_w);
+    wait_descriptor(serial_w, 4000);
+    prq_hold_key.delete({PASID, 36'h200});
+    wait_idle(5000);
+
+    // Replayed read after a younger write to another line: no ordering error
+    add_page(PASID, 36'h202, page_y + 40'd1, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h203, page_y + 40'd1, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, 36'h202}] = 1'b1;
+    submit(make_desc(1'b0, PASID, vaddr(36'h202, 2 * 64), 128, take_read_sp(2), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_r);
+    wait_until_prq(PASID, 36'h202, 2000);
+    submit(make_desc(1'b1, PASID, vaddr(36'h203, 10 * 64), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_w);
+    wait_descriptor(serial_w, 4000);
+    prq_hold_key.delete({PASID, 36'h202});
+    wait_idle(5000);
+
+    // Replayed read of a line written by an older write: no ordering error
+    add_page(PASID, 36'h204, page_y + 40'd2, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h205, page_y + 40'd2, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    submit(make_desc(1'b1, PASID, vaddr(36'h205, 3 * 64), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_w);
+    wait_descriptor(serial_w, 4000);
+    submit(make_desc(1'b0, PASID, vaddr(36'h204, 3 * 64), 64, take_read_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_r);
+    wait_idle(5000);
+
+    // Rows of one write descriptor overlapping in host memory
+    add_pages(PASID, 36'h300, 2, WRITE_PPN_BASE + 40'h310);
+    submit(make_desc(1'b1, PASID, vaddr(36'h300, 100), 300, take_write_sp(12), 3, 1, 1, 120, 0, 0),
+           CODE_OK, serial_w);
+    wait_idle(5000);
+  endtask
+
+  // =========================================================================
+  // Run 3: fault storm
+  // =========================================================================
+
+  // ATS 60 cycles, page responses 300 to 700 cycles, ready gaps on every
+  // input. A 512-burst write and a 512-burst read over fresh pages fill the
+  // replay buffer, the groups and the history; random tiles then mix
+  // mapped, failing and twice-faulting pages.
+  task automatic test_fault_storm();
+    localparam bit [19:0] PASID      = 20'h00777;
+    localparam bit [35:0] READ_VPN   = 36'h0_0040_0000;
+    localparam bit [35:0] WRITE_VPN  = 36'h0_0050_0000;
+    localparam int        PAGES      = 64;
+    int serial;
+    int mode;
+
+    read_latency  = 80;
+    read_jitter   = 40;
+    write_latency = 40;
+    ats_latency   = 60;
+    ats_jitter    = 20;
+    prq_latency   = 300;
+    prq_jitter    = 400;
+    arready_gap   = 10;
+    awready_gap   = 10;
+    wready_gap    = 10;
+    rvalid_gap    = 10;
+    spw_ready_gap = 10;
+    spr_ready_gap = 10;
+    ats_ready_gap = 20;
+    prq_ready_gap = 20;
+    watchdog_ns   = 200000;
+    power_on();
+
+    // storm regions: the first 16 pages of each fresh, the rest mixed
+    for (int i = 0; i < PAGES; i++) begin
+      for (int dir = 0; dir < 2; dir++) begin
+        bit [35:0] vpn;
+        bit [39:0] ppn;
+        vpn = (dir ? WRITE_VPN : READ_VPN) + 36'(i);
+        ppn = (dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h400 + 40'(i);
+        if (i < 16) begin
+          add_page(PASID, vpn, ppn, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+        end else begin
+          mode = random_range(0, 99);
+          if (mode < 45)
+            add_page(PASID, vpn, ppn, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+          else if (mode < 53)
+            add_page(PASID, vpn, ppn, 1'b0, tdma_page_table::FAIL_ON_REQUEST);
+          else if (mode < 60)
+            add_page(PASID, vpn, ppn, 1'b0, tdma_page_table::KEEP_ON_REQUEST);
+          else
+            add_page(PASID, vpn, ppn, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+        end
+      end
+    end
+
+    // one-line bursts, 32 per page over 16 fresh pages in each direction
+    submit(make_desc(1'b1, PASID, vaddr(WRITE_VPN, 0), 64, take_write_sp(512), 32, 16, 1,
+                     128, 4096, 0), CODE_PREDICT, serial);
+    submit(make_desc(1'b0, PASID, vaddr(READ_VPN, 0), 64, take_read_sp(512), 32, 16, 1,
+                     128, 4096, 0), CODE_PREDICT, serial);
+
+    // a dense write stream behind them fills the history
+    for (int i = 0; i < 8; i++)
+      submit(make_desc(1'b1, PASID, vaddr(WRITE_VPN, 64), 2048, take_write_sp(32), 1, 1, 1,
+                       0, 0, 0), CODE_PREDICT, serial);
+
+    for (int n = 0; n < 70; n++) begin
+      bit dir;
+      int first;
+      dir = chance(50);
+      first = random_range(16, PAGES - 4);
+      submit(random_tile(dir, PASID, (dir ? WRITE_VPN : READ_VPN) + 36'(first), 3, 5000),
+             CODE_PREDICT, serial);
+      if (chance(20))
+        wait_cycles(random_range(0, 400));
+    end
+  endtask
+
+  // =========================================================================
+  // Run 4: invalidation races
+  // =========================================================================
+
+  task automatic test_invalidate();
+    localparam bit [19:0] PASID     = 20'h00123;
+    localparam bit [35:0] READ_VPN  = 36'h0_0060_0000;
+    localparam bit [35:0] WRITE_VPN = 36'h0_0070_0000;
+    localparam int        PAGES     = 16;
+    longint accept_cycle;
+    longint done_cycle;
+    longint spws;
+    int serial;
+    int serial_long;
+    int serial_target;
+
+    read_latency  = 150;
+    read_jitter   = 30;
+    write_latency = 60;
+    ats_latency   = 100;
+    ats_jitter    = 20;
+    prq_latency   = 200;
+    arready_gap   = 5;
+    wready_gap    = 5;
+    watchdog_ns   = 150000;
+    power_on();
+    add_pages(PASID, READ_VPN, PAGES, READ_PPN_BASE + 40'h500);
+    add_pages(PASID, WRITE_VPN, PAGES, WRITE_PPN_BASE + 40'h500);
+
+    // invalidations of pages in use, during traffic
+    fork
+      begin
+        for (int n = 0; n < 40; n++) begin
+          bit dir;
+          dir = n[0];
+          submit(random_tile(dir, PASID, (dir ? WRITE_VPN : READ_VPN) + 36'(random_range(0, 12)),
+                             4, 6000), CODE_PREDICT, serial);
+        end
+      end
+      begin
+        for (int n = 0; n < 8; n++) begin
+          wait_cycles(random_range(100, 600));
+          invalidate(PASID, (n[0] ? WRITE_VPN : READ_VPN) + 36'(random_range(0, 15)), 1'b0, 40'd0,
+                     20000, accept_cycle, done_cycle);
+        end
+      end
+    join
+    wait_idle(40000);
+
+    // against a fault: the page response is held until ats_inv_done, so a
+    // done that waits for parked bursts never comes
+    add_page(PASID, 36'h0_0080_0000, WRITE_PPN_BASE + 40'h600, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h0_0080_0001, READ_PPN_BASE + 40'h600, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, 36'h0_0080_0000}] = 1'b1;
+    prq_hold_key[{PASID, 36'h0_0080_0001}] = 1'b1;
+    submit(make_desc(1'b1, PASID, vaddr(36'h0_0080_0000, 0), 1024, take_write_sp(16), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    submit(make_desc(1'b0, PASID, vaddr(36'h0_0080_0001, 0), 1024, take_read_sp(16), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_until_prq(PASID, 36'h0_0080_0000, 3000);
+    wait_until_prq(PASID, 36'h0_0080_0001, 3000);
+    invalidate(PASID, 36'h0_0080_0000, 1'b0, 40'd0, 3000, accept_cycle, done_cycle);
+    invalidate(PASID, 36'h0_0080_0001, 1'b0, 40'd0, 3000, accept_cycle, done_cycle);
+    prq_hold_key.delete({PASID, 36'h0_0080_0000});
+    prq_hold_key.delete({PASID, 36'h0_0080_0001});
+    wait_idle(10000);
+
+    // against an ATS completion in flight: the completion carries the old
+    // page and arrives before done, which a long read holds back
+    read_latency = 1500;
+    ats_latency  = 300;
+    ats_jitter   = 0;
+    add_page(PASID, 36'h0_0090_0000, READ_PPN_BASE + 40'h700, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    submit(make_desc(1'b0, PASID, vaddr(READ_VPN, 0), 512, take_read_sp(8), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_long);
+    wait_cycles(200);
+    stale_from[READ_PPN_BASE + 40'h700] = dma_cycle;
+    submit(make_desc(1'b0, PASID, vaddr(36'h0_0090_0000, 128), 1000, take_read_sp(16), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_target);
+    wait_until_ats(PASID, 36'h0_0090_0000, 2000);
+    invalidate(PASID, 36'h0_0090_0000, 1'b1, READ_PPN_BASE + 40'h701, 5000, accept_cycle, done_cycle);
+    if (ats_last_cpl_cycle.exists({PASID, 36'h0_0090_0000}) &&
+        ats_last_cpl_cycle[{PASID, 36'h0_0090_0000}] < done_cycle)
+      $display("invalidation race: completion at cycle %0d, done at cycle %0d",
+               ats_last_cpl_cycle[{PASID, 36'h0_0090_0000}], done_cycle);
+    else
+      fail("invalidation race not set up: the stale completion did not precede ats_inv_done");
+    read_latency = 150;
+    ats_latency  = 100;
+    ats_jitter   = 20;
+    wait_idle(10000);
+
+    // a cached translation is not used after done
+    add_page(PASID, 36'h0_0090_0010, READ_PPN_BASE + 40'h710, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h0_0090_0020, WRITE_PPN_BASE + 40'h720, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    submit(make_desc(1'b0, PASID, vaddr(36'h0_0090_0010, 0), 640, take_read_sp(10), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    submit(make_desc(1'b1, PASID, vaddr(36'h0_0090_0020, 0), 640, take_write_sp(10), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_idle(5000);
+    invalidate(PASID, 36'h0_0090_0010, 1'b1, READ_PPN_BASE + 40'h711, 5000, accept_cycle, done_cycle);
+    stale_from[READ_PPN_BASE + 40'h710] = done_cycle;
+    invalidate(PASID, 36'h0_0090_0020, 1'b1, WRITE_PPN_BASE + 40'h721, 5000, accept_cycle, done_cycle);
+    stale_from[WRITE_PPN_BASE + 40'h720] = done_cycle;
+    submit(make_desc(1'b0, PASID, vaddr(36'h0_0090_0010, 64), 640, take_read_sp(10), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    submit(make_desc(1'b1, PASID, vaddr(36'h0_0090_0020, 64), 640, take_write_sp(10), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_idle(5000);
+
+    // against a descriptor finishing: invalidate as its last line lands
+    for (int n = 0; n < 6; n++) begin
+      spws = spw_count;
+      submit(make_desc(1'b0, PASID, vaddr(READ_VPN + 36'(n), 0), 256, take_read_sp(4), 1, 1, 1, 0, 0, 0),
+             CODE_OK, serial);
+      while (spw_count < spws + 4)
+        @(posedge dma_clk);
+      wait_cycles(n);
+      invalidate(PASID, READ_VPN + 36'(n), 1'b0, 40'd0, 5000, accept_cycle, done_cycle);
+    end
+    wait_idle(10000);
+  endtask
+
+  // =========================================================================
+  // Run 5: AXI error responses
+  // =========================================================================
+
+  task automatic test_bus_error();
+    localparam bit [19:0] PASID     = 20'h00321;
+    localparam bit [35:0] READ_VPN  = 36'h0_00a0_0000;
+    localparam bit [35:0] WRITE_VPN = 36'h0_00b0_0000;
+    localparam int        PAGES     = 16;
+    int serial;
+
+    read_latency  = 50;
+    read_jitter   = 30;
+    write_latency = 30;
+    ats_latency   = 40;
+    rvalid_gap    = 10;
+    wready_gap    = 10;
+    watchdog_ns   = 100000;
+    power_on();
+    add_pages(PASID, READ_VPN, PAGES, READ_PPN_BASE + 40'h800);
+    add_pages(PASID, WRITE_VPN, PAGES, WRITE_PPN_BASE + 40'h800);
+
+    // one SLVERR and one DECERR line in a few pages of each region
+    for (int p = 0; p < PAGES; p += 3) begin
+      bus_error_line[{READ_PPN_BASE + 40'h800 + 40'(p), 6'(random_range(0, 63))}] = 2'd2;
+      bus_error_line[{READ_PPN_BASE + 40'h800 + 40'(p), 6'(random_range(0, 63))}] = 2'd3;
+      bus_error_line[{WRITE_PPN_BASE + 40'h800 + 40'(p), 6'(random_range(0, 63))}] = 2'd2;
+      bus_error_line[{WRITE_PPN_BASE + 40'h800 + 40'(p), 6'(random_range(0, 63))}] = 2'd3;
+    end
+
+    for (int n = 0; n < 60; n++) begin
+      bit dir;
+      dir = chance(50);
+      submit(random_tile(dir, PASID, (dir ? WRITE_VPN : READ_VPN) + 36'(random_range(0, PAGES - 3)),
+                         2, 3000), CODE_PREDICT, serial);
+    end
+  endtask
+
+  // =========================================================================
+  // Run 6: burst rates, small tiles and first-touch pages
+  // =========================================================================
+
+  longint phase_first_spw;
+  longint phase_last_spw;
+  longint phase_first_w;
+  longint phase_last_w;
+
+  // Lines per cycle from the first to the last line of the phase
+  task automatic rate_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
+                            input bit [35:0] write_vpn, input int row_bytes, input int rows,
+                            input int stride, input int tiles, input bit fresh_pages);
+    longint spw_begin;
+    longint w_begin;
+    longint spw_lines;
+    longint w_lines;
+    int serial;
+    bit done_watch;
+    spw_begin = spw_count;
+    w_begin   = w_count;
+    phase_first_spw = -1;
+    phase_first_w   = -1;
+    done_watch = 1'b0;
+    fork
+      begin
+        while (!done_watch) begin
+          @(posedge dma_clk);
+          if (spw_count > spw_begin) begin
+            if (phase_first_spw < 0)
+              phase_first_spw = dma_cycle;
+            if (spw_valid && spw_ready)
+              phase_last_spw = dma_cycle;
+          end
+          if (w_count > w_begin) begin
+            if (phase_first_w < 0)
+              phase_first_w = dma_cycle;
+            if (axi_wvalid && axi_wready)
+              phase_last_w = dma_cycle;
+          end
+        end
+      end
+    join_none
+    for (int t = 0; t < tiles; t++) begin
+      bit [35:0] rv;
+      bit [35:0] wv;
+      rv = read_vpn + 36'(fresh_pages ? t * ((rows * stride + 4095) / 4096) : (t % 4) * 2);
+      wv = write_vpn + 36'(fresh_pages ? t * ((rows * stride + 4095) / 4096) : (t % 4) * 2);
+      submit_tile(1'b0, pasid, vaddr(rv, 0), row_bytes, rows, stride, CODE_OK, serial);
+      submit_tile(1'b1, pasid, vaddr(wv, 0), row_bytes, rows, stride, CODE_OK, serial);
+    end
+    wait_idle(100000);
+    wait_cycles(2);
+    done_watch = 1'b1;
+    spw_lines = spw_count - spw_begin;
+    w_lines   = w_count - w_begin;
+    $display("phase %s: %0d read lines over cycles %0d to %0d, %0d write lines over cycles %0d to %0d",
+             name, spw_lines, phase_first_spw, phase_last_spw, w_lines, phase_first_w, phase_last_w);
+    $display("FIGURE %s_read_lines_per_cycle %0.4f", name,
+             rate(spw_lines, phase_last_spw - phase_first_spw + 1));
+    $display("FIGURE %s_write_lines_per_cycle %0.4f", name,
+             rate(w_lines, phase_last_w - phase_first_w + 1));
+  endtask
+
+  // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
+  task automatic test_rates();
+    localparam bit [19:0] PASID     = 20'h00404;
+    localparam bit [35:0] READ_VPN  = 36'h0_00c0_0000;
+    localparam bit [35:0] WRITE_VPN = 36'h0_00d0_0000;
+    localparam bit [35:0] FRESH_R   = 36'h0_00e0_0000;
+    localparam bit [35:0] FRESH_W   = 36'h0_00f0_0000;
+    longint w_begin;
+    longint stall_first;
+    longint stall_last;
+    int serial;
+
+    read_latency  = 400;
+    read_jitter   = 0;
+    write_latency = 200;
+    ats_latency   = 400;
+    ats_jitter    = 0;
+    prq_latency   = 500;
+    prq_jitter    = 0;
+    spr_latency   = 8;
+    watchdog_ns   = 200000;
+    power_on();
+    add_pages(PASID, READ_VPN, 8, READ_PPN_BASE + 40'h900);
+    add_pages(PASID, WRITE_VPN, 8, WRITE_PPN_BASE + 40'h900);
+    add_pages(PASID, FRESH_R, 32, READ_PPN_BASE + 40'ha00);
+    add_pages(PASID, FRESH_W, 40, WRITE_PPN_BASE + 40'ha00);
+
+    // warm the translations of the cached regions
+    rate_phase("warm", PASID, READ_VPN, WRITE_VPN, 4096, 2, 4096, 4, 1'b0);
+
+    // 1-, 2- and 3-line bursts: one burst per row
+    rate_phase("burst1", PASID, READ_VPN, WRITE_VPN, 64, 64, 128, 10, 1'b0);
+    rate_phase("burst2", PASID, READ_VPN, WRITE_VPN, 128, 32, 256, 10, 1'b0);
+    rate_phase("burst3", PASID, READ_VPN, WRITE_VPN, 192, 21, 256, 10, 1'b0);
+
+    // small tiles of 512 bytes, held by descriptor submission
+    rate_phase("tile512", PASID, READ_VPN, WRITE_VPN, 512, 1, 0, 60, 1'b0);
+
+    // first-touch pages: 4 KB rows, each on a page not yet translated
+    rate_phase("first_touch", PASID, FRESH_R, FRESH_W, 4096, 4, 4096, 6, 1'b1);
+
+    // write stall per fault: one faulting page in a write stream
+    add_page(PASID, FRESH_W + 36'd30, WRITE_PPN_BASE + 40'hb00, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    w_begin = w_count;
+    phase_first_w = -1;
+    fork
+      begin
+        while (w_count < w_begin + 16 * 64) begin
+          @(posedge dma_clk);
+          if (w_count > w_begin && phase_first_w < 0)
+            phase_first_w = dma_cycle;
+        end
+        stall_last = dma_cycle;
+      end
+    join_none
+    for (int t = 0; t < 16; t++)
+      submit_tile(1'b1, PASID, vaddr(FRESH_W + 36'(24 + t), 0), 4096, 1, 0, CODE_OK, serial);
+    wait_idle(100000);
+    $display("FIGURE write_stall_cycles_per_fault %0d",
+             (stall_last - phase_first_w + 1) - 16 * 64);
+  endtask
+
+  // =========================================================================
+  // Runs 7 to 9: resets
+  // =========================================================================
+
+  localparam bit [19:0] RESET_PASID     = 20'h00999;
+  localparam bit [35:0] RESET_READ_VPN  = 36'h0_0100_0000;
+  localparam bit [35:0] RESET_WRITE_VPN = 36'h0_0110_0000;
+
+  // Asserts the chosen resets for length_ns, checks what the domain in reset
+  // must do, and presents an AHB access and an ATS invalidation in the
+  // first cycle after release. Pending descriptors end as completed or aborted.
+  task automatic pulse_reset(input bit use_dma, input bit use_fabric, input real length_ns,
+                             input real fabric_delay_ns, input bit expect_abort);
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [1:0]  resp;
+    bit [31:0] kept [8];
+    int unsigned tags [$];
+    int unsigned probe_tag;
+    int        cpl_before;
+    int        pending_before;
+    bit        aborted_any;
+    longint    accept_cycle;
+    longint    done_cycle;
+    bit [255:0] probe_words;
+    int        probe_serial;
+    real       start;
+
+    poller_enable = 1'b0;
+    repeat (2) @(posedge fabric_clk);
+    while (ahb_queue.size() > 0 || ahb_address_valid || ahb_data_valid)
+      @(posedge fabric_clk);
+    for (int w = 0; w < 8; w++)
+      kept[w] = desc_register[w];
+    pending_before = outstanding;
+
+    // assertion at an arbitrary point of both clocks
+    start = $realtime;
+    if (use_dma && use_fabric && fabric_delay_ns > 0.0) begin
+      dma_rst_n = 1'b0;
+      #(fabric_delay_ns);
+      fabric_rst_n = 1'b0;
+    end else begin
+      if (use_dma)
+        dma_rst_n = 1'b0;
+      if (use_fabric)
+        fabric_rst_n = 1'b0;
+    end
+
+    // the front end refuses descriptor writes during a DMA reset alone
+    if (use_dma && !use_fabric) begin
+      #10;
+      tags.delete();
+      tags.push_back(ahb_post(1'b0, REG_STATUS, 32'd0));
+      tags.push_back(ahb_post(1'b1, REG_DESC0 + 12'h8, 32'h5a5a_0000));
+      tags.push_back(ahb_post(1'b1, REG_DOORBELL, 32'd1));
+      tags.push_back(ahb_post(1'b0, REG_DESC0 + 12'h8, 32'd0));
+      ahb_wait(tags[0], resp, value);
+      if (resp != 2'd0 || !value[16])
+        fail($sformatf("STATUS during a DMA reset answered %0d with DMA_RESET %0d", resp, value[16]));
+      ahb_wait(tags[1], resp, value);
+      if (resp != 2'd1)
+        fail("descriptor write during a DMA reset not answered ERROR");
+      ahb_wait(tags[2], resp, value);
+      if (resp != 2'd1)
+        fail("doorbell during a DMA reset not answered ERROR");
+      ahb_wait(tags[3], resp, value);
+      if (resp != 2'd0 || value != kept[2])
+        fail($sformatf("DESC2 reads %h during a DMA reset, expected %h kept", value, kept[2]));
+    end
+
+    // release at the minimum length, with a first-cycle access on each side
+    #(length_ns - ($realtime - start));
+    if (use_fabric) begin
+      @(negedge fabric_clk);
+      ahb_force_issue = 1'b1;
+      probe_tag = ahb_post(1'b0, REG_STATUS, 32'd0);
+      @(posedge fabric_clk);
+      #0.2;
+      ahb_force_issue = 1'b0;
+    end else begin
+      for (int w = 0; w < 8; w++)
+        probe_words[32*w +: 32] = kept[w];
+      probe_serial = record_descriptor(probe_words, CODE_PREDICT);
+      @(negedge fabric_clk);
+      probe_tag = ahb_post(1'b1, REG_DOORBELL, 32'd1);
+      @(posedge fabric_clk);
+      #0.2;
+    end
+    dma_rst_n    = 1'b1;
+    fabric_rst_n = 1'b1;
+    ats_inv_valid = 1'b1;
+    ats_inv_pasid = RESET_PASID;
+    ats_inv_vpn   = RESET_READ_VPN;
+    fork
+      invalidate_presented(20000);
+    join_none
+
+    ahb_wait(probe_tag, resp, value);
+    if (use_fabric) begin
+      if (resp != 2'd0)
+        fail($sformatf("STATUS read in the first cycle after a fabric reset answered %0d", resp));
+      else if (value[6:0] != 7'd64 || value[30:24] != 7'd0)
+        fail($sformatf("STATUS %h in the first cycle after a fabric reset", value));
+    end else begin
+      // a taken doorbell submits the kept words again
+      if (resp != 2'd0)
+        withdraw_descriptor(probe_serial);
+      if (resp != 2'd0 && resp != 2'd1)
+        fail($sformatf("doorbell in the first cycle after a DMA reset answered %0d", resp));
+    end
+
+    wait_dma_ready(400);
+    read_register(REG_STATUS, status);
+    if (use_fabric) begin
+      for (int w = 0; w < 8; w++)
+        desc_register_known[w] = 1'b0;
+      if (status[6:0] != 7'd64 || status[30:24] != 7'd0)
+        fail($sformatf("STATUS %h after a fabric reset: queue and completions not cleared", status));
+      read_register(REG_IRQ_ENABLE, value);
+      if (value != 32'd0)
+        fail($sformatf("IRQ_ENABLE %h after a fabric reset", value));
+      read_register(REG_COMPLETION, value);
+      if (value[31])
+        fail("completion readable after a fabric reset");
+      abort_pending();
+      next_id = int'(status[13:8]);
+    end else begin
+      if (int'(status[6:0]) != 64 - int'(status[30:24]))
+        fail($sformatf("after a DMA reset QUEUE_FREE %0d, CPL_COUNT %0d", status[6:0], status[30:24]));
+      if (status[13:8] != 6'(next_id))
+        fail($sformatf("NEXT_ID %0d after a DMA reset, expected %0d", status[13:8], next_id));
+      for (int w = 0; w < 8; w++) begin
+        read_register(REG_DESC0 + 12'(4 * w), value);
+        if (value != kept[w] && !(w == 0 && value == (kept[w] & 32'hffff_f001)) &&
+            !(w == 4 && value == (kept[w] & 32'h00ff_ffff)))
+          fail($sformatf("DESC%0d %h after a DMA reset, expected %h kept", w, value, kept[w]));
+      end
+      cpl_before = int'(status[30:24]);
+      drain_completions();
+      aborted_any = outstanding > 0;
+      abort_pending();
+      read_register(REG_STATUS, status);
+      if ((aborted_any || expect_abort) && !status[17])
+        fail("STATUS.ABORTED not set after a DMA reset aborted work");
+      if (status[17]) begin
+        write_register(REG_IRQ_ENABLE, 32'd2);
+        repeat (3) @(posedge fabric_clk);
+        if (irq !== 1'b1)
+          fail("irq low with ABORTED and IRQ_ENABLE[1] set");
+        write_register(REG_STATUS, 32'h0002_0000);
+        read_register(REG_STATUS, status);
+        if (status[17])
+          fail("ABORTED not cleared by writing 1");
+        repeat (3) @(posedge fabric_clk);
+        if (irq !== 1'b0)
+          fail("irq high after ABORTED was cleared");
+      end
+    end
+
+    // nothing aborted may complete later
+    wait_cycles(300);
+    drain_completions();
+    read_register(REG_STATUS, status);
+    if (status[6:0] != 7'(64 - outstanding))
+      fail($sformatf("QUEUE_FREE %0d with %0d descriptors pending", status[6:0], outstanding));
+    write_register(REG_IRQ_ENABLE, 32'd1);
+    poller_enable = 1'b1;
+  endtask
+
+  // Completes an invalidation whose valid was raised outside this task.
+  task automatic invalidate_presented(input int timeout_cycles);
+    longint accept_cycle;
+    longint done_cycle;
+    finish_invalidation(1'b0, ats_inv_pasid, ats_inv_vpn, 40'd0, timeout_cycles, accept_cycle,
+                        done_cycle);
+  endtask
+
+  task automatic reset_traffic(input int tiles, input int max_bytes);
+    int serial;
+    for (int n = 0; n < tiles; n++) begin
+      bit dir;
+      dir = n[0];
+      submit(random_tile(dir, RESET_PASID, (dir ? RESET_WRITE_VPN : RESET_READ_VPN)
+                         + 36'(random_range(0, 5)), 2, max_bytes), CODE_PREDICT, serial);
+    end
+  endtask
+
+  task automatic test_reset(input bit use_dma, input bit use_fabric);
+    int serial;
+    int unsigned tags [$];
+    int unsigned doorbell_tag;
+    bit [1:0]  resp;
+    bit [31:0] value;
+    bit [255:0] words;
+    longint    marker;
+    real       delay;
+
+    read_latency  = 60;
+    read_jitter   = 20;
+    write_latency = 30;
+    ats_latency   = 40;
+    ats_jitter    = 10;
+    prq_latency   = 80;
+    watchdog_ns   = 150000;
+    check_sp_once = 1'b0;
+    power_on();
+    add_pages(RESET_PASID, RESET_READ_VPN, 8, READ_PPN_BASE + 40'hc00);
+    add_pages(RESET_PASID, RESET_WRITE_VPN, 8, WRITE_PPN_BASE + 40'hc00);
+    add_page(RESET_PASID, RESET_READ_VPN + 36'd8, READ_PPN_BASE + 40'hc08, 1'b0,
+             tdma_page_table::MAP_ON_REQUEST);
+
+    // mid-traffic, from random states: random settings, random time
+    for (int round = 0; round < 4; round++) begin
+      read_latency = random_range(20, 300);
+      ats_latency  = random_range(10, 200);
+      arready_gap  = random_range(0, 30);
+      wready_gap   = random_range(0, 30);
+      rvalid_gap   = random_range(0, 30);
+      spw_ready_gap = random_range(0, 30);
+      reset_traffic(8, 6000);
+      if (round == 0)
+        submit(make_desc(1'b0, RESET_PASID, vaddr(RESET_READ_VPN + 36'd8, 0), 2048,
+                         take_read_sp(32), 1, 1, 1, 0, 0, 0), CODE_OK, serial);
+      wait_cycles(random_range(50, 900));
+      delay = use_dma && use_fabric ? real'(random_range(0, 3)) * 3.3 : 0.0;
+      pulse_reset(use_dma, use_fabric, 32.0 + delay, delay, 1'b1);
+    end
+    read_latency  = 20;
+    read_jitter   = 0;
+    write_latency = 20;
+    ats_latency   = 20;
+    ats_jitter    = 0;
+    arready_gap   = 0;
+    wready_gap    = 0;
+    rvalid_gap    = 0;
+    spw_ready_gap = 0;
+
+    // sweep over the doorbell crossing
+    for (int k = 0; k < 14; k++) begin
+      words = make_desc(1'b0, RESET_PASID, vaddr(RESET_READ_VPN, 64 * k), 64, take_read_sp(1),
+                        1, 1, 1, 0, 0, 0);
+      poller_enable = 1'b0;
+      tags.delete();
+      serial = record_descriptor(words, CODE_OK);
+      for (int w = 0; w < 8; w++) begin
+        tags.push_back(ahb_post(1'b1, REG_DESC0 + 12'(4 * w), words[32*w +: 32]));
+        desc_register[w] = words[32*w +: 32];
+        desc_register_known[w] = 1'b1;
+      end
+      doorbell_tag = ahb_post(1'b1, REG_DOORBELL, 32'd1);
+      foreach (tags[n])
+        ahb_wait(tags[n], resp, value);
+      ahb_wait(doorbell_tag, resp, value);
+      if (resp != 2'd0) begin
+        withdraw_descriptor(serial);
+        fail("doorbell refused before the sweep reset");
+      end
+      #(real'(k) * 1.3);
+      pulse_reset(use_dma, use_fabric, 32.0, 0.0, 1'b0);
+    end
+
+    // sweep over the completion crossing, read and write
+    for (int k = 0; k < 24; k++) begin
+      bit dir;
+      dir = k[0];
+      if (dir) begin
+        marker = w_count;
+        submit(make_desc(1'b1, RESET_PASID, vaddr(RESET_WRITE_VPN, 64 * k), 64, take_write_sp(1),
+                         1, 1, 1, 0, 0, 0), CODE_OK, serial);
+        while (w_count == marker)
+          @(posedge dma_clk);
+        wait_cycles(write_latency);
+      end else begin
+        marker = spw_count;
+        submit(make_desc(1'b0, RESET_PASID, vaddr(RESET_READ_VPN, 64 * k), 64, take_read_sp(1),
+                         1, 1, 1, 0, 0, 0), CODE_OK, serial);
+        while (spw_count == marker)
+          @(posedge dma_clk);
+      end
+      #(real'(k / 2) * 1.7);
+      pulse_reset(use_dma, use_fabric, 32.0, 0.0, 1'b0);
+    end
+
+    // traffic after all that
+    reset_traffic(10, 3000);
+  endtask
+
+  // =========================================================================
+  // Run 10: sequence number wrap
+  // =========================================================================
+
+  // About 8,000 bursts move the numbers on, then a write is parked while
+  // 8,400 younger read bursts pass and a few younger aliased writes land.
+  task automatic test_seq_wrap();
+    localparam bit [19:0] PASID     = 20'h00abc;
+    localparam bit [35:0] READ_VPN  = 36'h0_0200_0000;
+    localparam bit [35:0] WRITE_VPN = 36'h0_0210_0000;
+    localparam bit [35:0] PARK_VPN  = 36'h0_0220_0000;
+    localparam bit [35:0] ALIAS_VPN = 36'h0_0220_0001;
+    int serial;
+    int serial_park;
+    bit submitted;
+    longint last_ar;
+    longint last_ar_count;
+
+    read_latency  = 100;
+    read_jitter   = 10;
+    write_latency = 40;
+    ats_latency   = 40;
+    ats_jitter    = 0;
+    watchdog_ns   = 150000;
+    power_on();
+    add_pages(PASID, READ_VPN, 4, READ_PPN_BASE + 40'hd00);
+    add_pages(PASID, WRITE_VPN, 4, WRITE_PPN_BASE + 40'hd00);
+    add_page(PASID, PARK_VPN, WRITE_PPN_BASE + 40'hd10, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, ALIAS_VPN, WRITE_PPN_BASE + 40'hd10, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+
+    // 2-line bursts in both directions
+    for (int t = 0; t < 62; t++) begin
+      submit(make_desc(1'b0, PASID, vaddr(READ_VPN + 36'(2 * (t % 2)), 0), 128, take_read_sp(128),
+                       64, 1, 1, 128, 0, 0), CODE_OK, serial);
+      submit(make_desc(1'b1, PASID, vaddr(WRITE_VPN + 36'(2 * (t % 2)), 0), 128, take_write_sp(128),
+                       64, 1, 1, 128, 0, 0), CODE_OK, serial);
+    end
+    wait_idle(40000);
+    $display("seq_wrap: %0d bursts before the park", ar_count + aw_count);
+
+    // the park, then younger aliased writes and a long read stream
+    prq_hold_key[{PASID, PARK_VPN}] = 1'b1;
+    submit(make_desc(1'b1, PASID, vaddr(PARK_VPN, 0), 512, take_write_sp(8), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_park);
+    wait_until_prq(PASID, PARK_VPN, 3000);
+    submit(make_desc(1'b1, PASID, vaddr(ALIAS_VPN, 40), 100, take_write_sp(3), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    submitted = 1'b0;
+    fork
+      begin
+        for (int t = 0; t < 132; t++)
+          submit(make_desc(1'b0, PASID, vaddr(READ_VPN + 36'(2 * (t % 2)), 0), 128,
+                           take_read_sp(128), 64, 1, 1, 128, 0, 0), CODE_OK, serial);
+        submitted = 1'b1;
+      end
+    join_none
+
+    // release once the stream is through, or once it has stopped
+    last_ar = dma_cycle;
+    last_ar_count = ar_count;
+    while (!(submitted && outstanding <= 2) && dma_cycle - last_ar < 3000) begin
+      @(posedge dma_clk);
+      if (ar_count != last_ar_count) begin
+        last_ar_count = ar_count;
+        last_ar = dma_cycle;
+      end
+    end
+    $display("seq_wrap: park released at cycle %0d after %0d bursts, %0d read lines while parked",
+             dma_cycle, ar_count + aw_count, spw_count);
+    submit(make_desc(1'b1, PASID, vaddr(ALIAS_VPN, 300), 64, take_write_sp(2), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    prq_hold_key.delete({PASID, PARK_VPN});
+    while (!submitted)
+      @(posedge dma_clk);
+  endtask
+
+  // =========================================================================
+  // Run 11: register map and translation-hit latency
+  // =========================================================================
+
+  task automatic test_registers();
+    localparam bit [19:0] PASID = 20'h00055;
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [1:0]  resp;
+    bit [31:0] masks [8];
+    int serial;
+    int first_id;
+    int ids_seen [64];
+    longint cpl_cycle;
+    longint ar_cycle;
+    bit [55:0] key;
+
+    watchdog_ns = 100000;
+    power_on();
+    poller_enable = 1'b0;
+
+    // reset values
+    read_register(REG_STATUS, status);
+    if (status[6:0] != 7'd64 || status[16] || status[17] || status[30:24] != 7'd0)
+      fail($sformatf("STATUS %h after reset", status));
+    if ((status & 32'h80fe_c080) != 32'd0)
+      fail($sformatf("STATUS reserved bits set: %h", status));
+    read_register(REG_DOORBELL, value);
+    if (value != 32'd0)
+      fail($sformatf("DOORBELL reads %h", value));
+
+    // descriptor words, reserved bits read 0
+    for (int w = 0; w < 8; w++)
+      masks[w] = 32'hffff_ffff;
+    masks[0] = 32'hffff_f001;
+    masks[4] = 32'h00ff_ffff;
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int w = 0; w < 8; w++) begin
+        value = (pattern == 0) ? 32'hffff_ffff : (pattern == 1) ? 32'h0000_0000 : (32'h1357_9bdf * (w + 3));
+        write_register(REG_DESC0 + 12'(4 * w), value);
+        desc_register[w] = value;
+        desc_register_known[w] = 1'b1;
+      end
+      for (int w = 0; w < 8; w++) begin
+        read_register(REG_DESC0 + 12'(4 * w), value);
+        if (value != (desc_register[w] & masks[w]))
+          fail($sformatf("DESC%0d reads %h, expected %h", w, value, desc_register[w] & masks[w]));
+      end
+    end
+
+    // IRQ_ENABLE holds two bits
+    write_register(REG_IRQ_ENABLE, 32'hffff_ffff);
+    read_register(REG_IRQ_ENABLE, value);
+    if (value != 32'd3)
+      fail($sformatf("IRQ_ENABLE reads %h", value));
+    write_register(REG_IRQ_ENABLE, 32'd0);
+
+    // STATUS ignores writes to read-only fields
+    write_register(REG_STATUS, 32'hfffd_ffff);
+    read_register(REG_STATUS, value);
+    if (value != status)
+      fail($sformatf("STATUS changed by a write: %h, was %h", value, status));
+
+    // unmapped addresses and sizes other than 32 bits
+    ahb_read(12'h030, value, resp);
+    if (resp != 2'd1)
+      fail("read of 0x030 not answered ERROR");
+    ahb_read(12'hffc, value, resp);
+    if (resp != 2'd1)
+      fail("read of 0xffc not answered ERROR");
+    ahb_write(12'h100, 32'd1, resp);
+    if (resp != 2'd1)
+      fail("write of 0x100 not answered ERROR");
+    ahb_wait(ahb_post(1'b0, REG_STATUS, 32'd0, 3'd1), resp, value);
+    if (resp != 2'd1)
+      fail("halfword read not answered ERROR");
+    ahb_wait(ahb_post(1'b1, REG_DESC0 + 12'h4, 32'h1111_2222, 3'd0), resp, value);
+    if (resp != 2'd1)
+      fail("byte write not answered ERROR");
+    read_register(REG_DESC0 + 12'h4, value);
+    if (value != desc_register[1])
+      fail("DESC1 changed by a refused byte write");
+    ahb_wait(ahb_post(1'b0, REG_STATUS, 32'd0, 3'd3), resp, value);
+    if (resp != 2'd1)
+      fail("doubleword read not answered ERROR");
+
+    // malformed descriptors complete with code 4; fill the queue with them
+    read_register(REG_STATUS, status);
+    first_id = int'(status[13:8]);
+    next_id  = first_id;
+    for (int n = 0; n < 64; n++) begin
+      int which;
+      which = n % 4;
+      submit(make_desc(1'b0, PASID, 48'h1000, which == 0 ? 0 : 64, 20'h100,
+                       which == 1 ? 0 : 1, which == 2 ? 0 : 1, which == 3 ? 0 : 1, 0, 0, 0),
+             CODE_DESCRIPTOR_ERROR, serial);
+      read_register(REG_STATUS, status);
+      if (status[6:0] != 7'(63 - n))
+        fail($sformatf("QUEUE_FREE %0d after %0d doorbells", status[6:0], n + 1));
+      if (status[13:8] != 6'((first_id + n + 1) % 64))
+        fail($sformatf("NEXT_ID %0d after %0d doorbells", status[13:8], n + 1));
+    end
+    wait_cycles(400);
+    read_register(REG_STATUS, status);
+    if (status[30:24] != 7'd64)
+      fail($sformatf("CPL_COUNT %0d with 64 completions waiting", status[30:24]));
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_ENABLE clear");
+    ahb_write(REG_DOORBELL, 32'd1, resp);
+    if (resp != 2'd1)
+      fail("doorbell with QUEUE_FREE 0 not answered ERROR");
+    read_register(REG_STATUS, status);
+    if (status[13:8] != 6'(first_id))
+      fail("NEXT_ID moved by a refused doorbell");
+    write_register(REG_IRQ_ENABLE, 32'd1);
+    repeat (3) @(posedge fabric_clk);
+    if (irq !== 1'b1)
+      fail("irq low with completions waiting and IRQ_ENABLE[0] set");
+    drain_completions();
+    read_register(REG_STATUS, status);
+    if (status[6:0] != 7'd64 || status[30:24] != 7'd0)
+      fail($sformatf("STATUS %h after all completions were read", status));
+    read_register(REG_COMPLETION, value);
+    if (value != 32'd0)
+      fail($sformatf("COMPLETION reads %h with the queue empty", value));
+    repeat (3) @(posedge fabric_clk);
+    if (irq !== 1'b0)
+      fail("irq high with no completion waiting");
+    poller_enable = 1'b1;
+
+    // ATS completion to AR and AW: input register, cache fill and the
+    // 6-cycle hit path, so at most 8 cycles when nothing else is moving
+    ats_latency = 100;
+    ats_jitter  = 0;
+    for (int dir = 0; dir < 2; dir++) begin
+      bit [35:0] vpn;
+      longint count;
+      vpn = 36'h0_0300_0000 + 36'(dir);
+      key = {PASID, vpn};
+      add_page(PASID, vpn, (dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'he00, 1'b1,
+               tdma_page_table::MAP_ON_REQUEST);
+      count = dir ? aw_count : ar_count;
+      submit(make_desc(dir[0], PASID, vaddr(vpn, 0), 512, dir ? take_write_sp(8) : take_read_sp(8),
+                       1, 1, 1, 0, 0, 0), CODE_OK, serial);
+      while (!ats_last_cpl_cycle.exists(key))
+        @(posedge dma_clk);
+      cpl_cycle = ats_last_cpl_cycle[key] + 1;
+      while ((dir ? axi_awvalid : axi_arvalid) !== 1'b1)
+        @(posedge dma_clk);
+      ar_cycle = dma_cycle;
+      $display("FIGURE %s_completion_to_valid_cycles %0d", dir ? "aw" : "ar", ar_cycle - cpl_cycle);
+      if (ar_cycle - cpl_cycle > 8)
+        fail($sformatf("%s valid %0d cycles after the ATS completion, limit 8", dir ? "AW" : "AR",
+                       ar_cycle - cpl_cycle));
+      wait_idle(5000);
+    end
+  endtask
+
+  // =========================================================================
+  // Run 12: random mix
+  // =========================================================================
+
+  task automatic test_random();
+    localparam bit [19:0] PASID     = 20'h00bee;
+    localparam bit [35:0] READ_VPN  = 36'h0_0400_0000;
+    localparam bit [35:0] WRITE_VPN = 36'h0_0410_0000;
+    localparam bit [35:0] ALIAS_VPN = 36'h0_0420_0000;
+    localparam int        PAGES     = 24;
+    longint accept_cycle;
+    longint done_cycle;
+    int serial;
+
+    read_latency  = random_range(20, 400);
+    read_jitter   = random_range(0, 100);
+    write_latency = random_range(10, 200);
+    ats_latency   = random_range(20, 400);
+    ats_jitter    = random_range(0, 50);
+    prq_latency   = random_range(50, 600);
+    prq_jitter    = random_range(0, 200);
+    spr_latency   = random_range(1, 20);
+    arready_gap   = random_range(0, 25);
+    awready_gap   = random_range(0, 25);
+    wready_gap    = random_range(0, 25);
+    rvalid_gap    = random_range(0, 25);
+    bvalid_gap    = random_range(0, 25);
+    spw_ready_gap = random_range(0, 25);
+    spr_ready_gap = random_range(0, 25);
+    ats_ready_gap = random_range(0, 25);
+    prq_ready_gap = random_range(0, 25);
+    watchdog_ns   = 150000;
+    power_on();
+
+    for (int i = 0; i < PAGES; i++) begin
+      int mode;
+      mode = random_range(0, 99);
+      add_page(PASID, READ_VPN + 36'(i), READ_PPN_BASE + 40'hf00 + 40'(i), mode >= 20,
+               mode < 3 ? tdma_page_table::FAIL_ON_REQUEST : tdma_page_table::MAP_ON_REQUEST);
+      mode = random_range(0, 99);
+      add_page(PASID, WRITE_VPN + 36'(i), WRITE_PPN_BASE + 40'hf00 + 40'(i), mode >= 20,
+               mode < 3 ? tdma_page_table::FAIL_ON_REQUEST : tdma_page_table::MAP_ON_REQUEST);
+      add_page(PASID, ALIAS_VPN + 36'(i), WRITE_PPN_BASE + 40'hf00 + 40'(i), chance(50),
+               tdma_page_table::MAP_ON_REQUEST);
+    end
+    bus_error_line[{READ_PPN_BASE + 40'hf00 + 40'(random_range(0, PAGES - 1)), 6'(random_range(0, 63))}] = 2'd2;
+    bus_error_line[{WRITE_PPN_BASE + 40'hf00 + 40'(random_range(0, PAGES - 1)), 6'(random_range(0, 63))}] = 2'd3;
+
+    fork
+      begin
+        for (int n = 0; n < 70; n++) begin
+          int kind;
+          kind = random_range(0, 2);
+          if (kind == 0)
+            submit(random_tile(1'b0, PASID, READ_VPN + 36'(random_range(0, PAGES - 3)), 3, 6000),
+                   CODE_PREDICT, serial);
+          else
+            submit(random_tile(1'b1, PASID, (kind == 1 ? WRITE_VPN : ALIAS_VPN)
+                               + 36'(random_range(0, PAGES - 3)), 3, 6000), CODE_PREDICT, serial);
+          if (chance(10))
+            wait_cycles(random_range(0, 1000));
+        end
+      end
+      begin
+        for (int n = 0; n < 5; n++) begin
+          wait_cycles(random_range(200, 3000));
+          invalidate(PASID, READ_VPN + 36'(random_range(0, PAGES - 1)), 1'b0, 40'd0, 30000,
+                     accept_cycle, done_cycle);
+        end
+      end
+    join
+  endtask
+
+  // =========================================================================
+  // Run selection
+  // =========================================================================
+
+  initial begin : run
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    trace = $test$plusargs("trace");
+    random_state = random_state ^ (64'(seed) * 64'h2545f4914f6cdd1d);
+    if (random_state == 64'd0)
+      random_state = 64'h1;
+    host_actual = new(HOST_SALT);
+    sp_actual   = new(SP_SALT);
+    page_table  = new();
+    model       = new();
+    for (int i = 0; i < 8; i++)
+      desc_register_known[i] = 1'b0;
+    for (int i = 0; i < 64; i++)
+      id_busy[i] = 1'b0;
+    $display("run %s seed %0d dma_clk %0.3f ns", test_name, seed, dma_period);
+
+    case (test_name)
+      "workload":     test_workload();
+      "alias":        test_alias();
+      "fault_storm":  test_fault_storm();
+      "invalidate":   test_invalidate();
+      "bus_error":    test_bus_error();
+      "rates":        test_rates();
+      "reset_dma":    test_reset(1'b1, 1'b0);
+      "reset_fabric": test_reset(1'b0, 1'b1);
+      "reset_both":   test_reset(1'b1, 1'b1);
+      "seq_wrap":     test_seq_wrap();
+      "registers":    test_registers();
+      "random":       test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
