@@ -16,6 +16,8 @@ space          := $(empty) $(empty)
 # folder, with its inputs one folder below.
 EQ_ROOT         = $(shell mkdir -p $(BUILD)/eqcheck && readlink -f $(BUILD)/eqcheck)
 
+# Both designs are compared from the end of a reset of both domains, since
+# registers without a reset can power up in states that the RTL never reaches.
 # Scan outputs are rewired by the chains, so they leave the reference and the
 # netlist, and scan_en and test_mode are held at 0. The RTL reads past the end
 # of some arrays (x in the reference's findings), so an x of the RTL may take
@@ -28,7 +30,9 @@ define eq_job
 	  "verilog_design1_top: 'tdma'" \
 	  "verilog_design2_top: 'tdma'" \
 	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
-	  "mode: replace" \
+	  "mode: reset" \
+	  "reset: {dma_rst_n: 0, fabric_rst_n: 0}" \
+	  "reset_cycles: 4" \
 	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: ['dma_clk', 'fabric_clk']" \

@@ -26,12 +26,18 @@ PNR_FLOW      = taskset -c $(PNR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HO
                   DESIGN_CONFIG=$(PNR_CONFIG) DESIGN_NICKNAME=$(PNR_DESIGN) \
                   WORK_HOME=$(PNR_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 
+# The tree builder spends skew on setup unless it is bounded: 161 ps in the
+# first tree, which took 20,000 hold buffers, where the port registers may
+# lie only 30 ps from the mean.
+PNR_CTS_ARGS  = -sink_clustering_enable -repair_clock_nets -max_skew 30
+PNR_FLOW     += CTS_ARGS='$(PNR_CTS_ARGS)'
+
 # With the netlist copied in, these two keep make from running synthesis again.
 PNR_KEEP      = -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 # $(1) stage database without extension
 define pnr_def
-	$(PNR_FLOW) $(PNR_KEEP) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+	$(PNR_FLOW) $(PNR_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RUN_LOG_NAME_STEM=$(1)_def ODB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_RESULTS)/$(1).def
 endef
 
@@ -58,7 +64,8 @@ endef
 # Each stage is remade when its input stage, the netlist, the constraints or
 # a layout script changes.
 PNR_SOURCES   = $(PNR_NETLIST) $(PNR_SDC) \
-                $(CURDIR)/flow/config.mk $(PNR_CONFIG) $(wildcard $(CURDIR)/flow/*.tcl)
+                $(CURDIR)/flow/config.mk $(PNR_CONFIG) $(wildcard $(CURDIR)/flow/*.tcl) \
+                $(CURDIR)/tools/pnr.mk
 
 .PHONY: floorplan global_place place cts route final check_floorplan
 
