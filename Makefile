@@ -65,16 +65,16 @@ ci-function:
 
 ci-synth: synth
 
-ci-place: global_place
+ci-place: place
 
 ci-floorplan:
-	python3 scripts/check_floorplan.py --def $(PNR_RESULTS)/3_3_place_gp.def --config $(PNR_CONFIG)
+	python3 scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.def --config $(PNR_CONFIG)
 
 ci-early:
-	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/3_3_place_gp.def --out $(CI_DIR)/early -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/3_place.def --out $(CI_DIR)/early -j $(JOBS)
 
 ci-eqcheck:
-	$(MAKE) --no-print-directory eqcheck-placed EQ_PLACED=$(PNR_RESULTS)/3_3_place_gp.v
+	$(MAKE) --no-print-directory eqcheck-placed EQ_PLACED=$(PNR_RESULTS)/3_place.v
 
 ci-xprop: xprop
 

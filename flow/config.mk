@@ -89,14 +89,17 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 # The port budgets follow the built tree, so the stock step's repair is left
 # out and cts_post.tcl repairs after reading them again. The flow drops
 # SDC_FILE before this stage, so its path goes under a name of its own.
-# The tree builder spends skew on setup unless bounded (161 ps in the first
-# tree, which cost 20,000 hold buffers on the scan paths), and the port
-# registers must arrive within 30 ps of the mean.
-export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_skew 30
-
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(LAYOUT_DIR)/cts_pre.tcl
 export POST_CTS_TCL          = $(LAYOUT_DIR)/cts_post.tcl
 export TDMA_SDC_FILE         = $(SDC_FILE)
+
+# The SRAM clock pins leave the tree before it is built and join it after,
+# each on a buffer of its own, SRAM_CLOCK_LEVELS tree stages from the
+# registers' clock pins.
+export SRAM_CLOCK_PORT       = dma_clk
+export SRAM_CLOCK_LEVELS     = 4
+export SRAM_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Routing

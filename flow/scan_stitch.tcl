@@ -240,8 +240,8 @@ foreach inst [$block getInsts] {
 # scan_en tree
 # ---------------------------------------------------------------------------
 
-# Two levels of buffers by location, so that the enable reaches every flop
-# from nearby. The resizer sizes them later.
+# Buffers by location, 32 flops to a leaf and 16 buffers to each one above,
+# until the port drives 16 at most. The resizer sizes them later.
 set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_R]
 set enable_pins {}
@@ -274,11 +274,16 @@ proc buffer_level {pins master limit prefix} {
   return $buffers
 }
 
-set leaves [buffer_level $enable_pins $leaf_master 32 scan_en_leaf]
-set trunks [buffer_level $leaves $trunk_master 24 scan_en_trunk]
+set level [buffer_level $enable_pins $leaf_master 32 scan_en_leaf]
+set counts [llength $level]
+set depth 1
+while {[llength $level] > 16} {
+  set level [buffer_level $level $trunk_master 16 scan_en_trunk$depth]
+  lappend counts [llength $level]
+  incr depth
+}
 set enable_net [port_net scan_en]
-foreach item $trunks {
+foreach item $level {
   [lindex $item 0] connect $enable_net
 }
-puts [format "scan_stitch: scan_en drives %d trunk and %d leaf buffers" \
-  [llength $trunks] [llength $leaves]]
+puts "scan_stitch: scan_en tree of [join $counts { and }] buffers, leaves first"

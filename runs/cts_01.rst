@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ====================================
-Runs cts_01 to cts_03 and route_01
+Runs cts_01 to cts_04 and route_01
 ====================================
 
 1. Runs
@@ -19,19 +19,16 @@ arrival of each clock at its registers, and then repairs setup and hold
 2. cts_01: skew spent on setup
 ==============================
 
-With the stock tree arguments the ``dma_clk`` tree came out unbalanced:
-
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 283.2 - 444.6 ps, skew 161.5 ps, ...
-   [INFO RSZ-0046] Found 17691 endpoints with hold violations.
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after
-   inserting 20676 buffers, ...
+With the stock tree arguments the ``dma_clk`` tree came out unbalanced, with
+latencies from 283.2 to 444.6 ps (161.5 ps of skew). Hold then failed at
+17,691 endpoints, and hold repair stopped at its buffer limit after 20,676
+buffers (the router's log lines are kept in ``tools/``).
 
 The tree builder spends skew on setup unless it is bounded. The skew broke
 the 30 ps that the port registers are allowed around the mean, and hold
 repair ran out of buffers, so hold may have been left unmet. The tree is now
-built with ``-max_skew 30`` (``CTS_ARGS`` in ``flow/config.mk``).
+built with its skew bounded at 30 ps, set where the make include in
+``tools/`` starts the flow.
 
 3. cts_02 and cts_03: hold margin
 =================================
@@ -51,8 +48,8 @@ table below.
                             margin
    ========= ============== ========= ============== ============ =========== ===========
    cts_01    stock          20 ps     161.5 ps       20,676 (cap) -1.6 ps     49.5%
-   cts_02    max skew 30    20 ps     26.0 ps        20,662 (cap) 12.3 ps     49.7%
-   cts_03    max skew 30    10 ps     26.0 ps        18,904       4.9 ps      49.2%
+   cts_02    skew 30 ps     20 ps     26.0 ps        20,662 (cap) 12.3 ps     49.7%
+   cts_03    skew 30 ps     10 ps     26.0 ps        18,904       4.9 ps      49.2%
    ========= ============== ========= ============== ============ =========== ===========
 
 Before repair in cts_03, 4,419 endpoints failed hold at the fast corner, 1,737
@@ -67,7 +64,14 @@ route overflow, and 3,392 more hold cells from the repair after global
 routing. Slack estimated from the global route is 16.5 ps for ``dma_clk`` and
 10.3 ps for hold at the fast corner, at 50.0% utilization.
 
-5. Open
+5. cts_04
+=========
+
+The clock tree of place_02 (section 5 of run place_01's record) gave 25.4 ps
+of skew, 19,850 hold cells, 0.1 ps of setup slack for ``dma_clk`` and 9.6 ps
+of hold slack at the fast corner, at 49.5% utilization.
+
+6. Open
 =======
 
 About 19,000 hold cells remain, some 1,400 um2. The SRAM clock pins still

@@ -51,15 +51,16 @@ are given in the table below. Hold is the fast corner.
 
 .. table:: Placed design, slow corner
 
-   ============================ =========== ===========
-   Figure                       tdma        tdma_b
-   ============================ =========== ===========
-   dma_clk WNS / TNS            -124.5 / -36,699 ps -36.2 / -131 ps
-   fabric_clk WNS               224.6 ps    259.8 ps
-   Hold WNS (fast)              -9.8 ps     -9.5 ps
-   Global route overflow        2 tracks    14 tracks
-   Tightest gcell               105%        105%
-   ============================ =========== ===========
+   ============================ ================== ==================
+   Figure                       tdma               tdma_b
+   ============================ ================== ==================
+   dma_clk WNS                  -124.5 ps          -36.2 ps
+   dma_clk TNS                  -36,699 ps         -131 ps
+   fabric_clk WNS               224.6 ps           259.8 ps
+   Hold WNS (fast)              -9.8 ps            -9.5 ps
+   Global route overflow        2 tracks           14 tracks
+   Tightest gcell               105%               105%
+   ============================ ================== ==================
 
 Of the 1,107 failing dma_clk endpoints, 867 start at the translation tag
 macro's read data (``u_xlate/u_tag_ram``), through the tag compare and way
@@ -90,16 +91,37 @@ were mended before the first real run:
   faults between them and at the stacked columns' joints, so stacked macros
   now keep 0.48 um (ten M4 tracks) apart;
 * an upper staging macro whose origin was off the M4 track pitch left 650
-  pins without access (DRT-0073), so every macro origin lies on that pitch;
+  pins without an access point, so every macro origin lies on that pitch;
 * replacing the flops by scan flops dropped the synchronizers'
   ``set_false_path -hold`` from the constraints written at the floorplan, so
   ``scan_swap.tcl`` reads them again after the swap. Five false paths are in
   ``3_place.sdc`` as in ``1_synth.sdc``.
 
-5. Not checked
-==============
+5. Rerun place_02
+=================
 
-``signoff run --early`` was not run on these DEFs. The tap rule was checked
-only by a script outside the repository (every cell within 25 um of a tap in
-its row). The timing figures come from placement estimates with the
-typical-only SRAM views, and are estimates.
+The scan_en tree of the first run left 64 trunk buffers on the port's net.
+``scan_stitch.tcl`` now adds levels of 16 until the port drives 16 at most
+(1,024 leaves, 64 and 4 above them), and the run was repeated with the same
+netlist as place_02. The figures moved little: ``dma_clk`` WNS -123.3 ps and
+TNS -36,145 ps for ``tdma``, -37.3 ps and -129 ps for ``tdma_b``, with no
+global route overflow left for ``tdma`` and 19 tracks for ``tdma_b``. The
+floorplan and scan check passed on both placed DEFs.
+
+6. Early sign-off
+=================
+
+``signoff run signoff/tdma.toml --early`` on the placed DEFs of place_01 gave
+SIGNOFF PARTIAL with every early check passed, for ``tdma`` as below and for
+``tdma_b`` alike:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 14 s
+           note: only taps were judged, by the rows and by the 91993 of 91993 cells that lie on one
+   PASS  constrained  19 of 19 items passed, 240 s
+   PASS  exceptions   3 of 3 items passed, 241 s
+   PASS  sdc          23 of 23 items passed, 244 s
+
+The taps of the channel rows therefore meet the rule. The timing figures come
+from placement estimates with the typical-only SRAM views, and are estimates.
