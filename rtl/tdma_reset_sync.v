@@ -23,6 +23,20 @@ module tdma_reset_sync (
   end
 
   // Test mode takes the reset straight from the pin, so scan controls it.
-  assign rst = test_mode ? ~arst_n : sync_out;
+  // Kit cells keep the bypass a plain AND-OR, which test_mode at 0 closes;
+  // synthesis of a mux added a consensus term that let the raw reset past.
+  wire arst;
+
+  INVx1_ASAP7_75t_R u_arst_inv (
+    .A (arst_n),
+    .Y (arst)
+  );
+
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (arst),
+    .B  (sync_out),
+    .Y  (rst)
+  );
 
 endmodule
