@@ -1,27 +1,27 @@
 {
   "top": "tdma",
   "files": [
-    "rtl/tdma.v",
     "rtl/tdma_clock_gate.v",
+    "rtl/tdma_sram_64x256.v",
+    "rtl/tdma_sync.v",
     "rtl/tdma_frontend.v",
+    "rtl/tdma_sram_256x128.v",
+    "rtl/tdma_sram_256x64.v",
     "rtl/tdma_issuer.v",
+    "rtl/tdma_rf_32x46.v",
     "rtl/tdma_replay.v",
     "rtl/tdma_reset_sync.v",
     "rtl/tdma_resets.v",
-    "rtl/tdma_rf_32x46.v",
     "rtl/tdma_rf_64x64.v",
-    "rtl/tdma_sram_256x128.v",
-    "rtl/tdma_sram_256x64.v",
-    "rtl/tdma_sram_64x256.v",
     "rtl/tdma_staging.v",
-    "rtl/tdma_sync.v",
-    "rtl/tdma_walk_context.v",
-    "rtl/tdma_walk_prefetch.v",
     "rtl/tdma_walk_rows.v",
+    "rtl/tdma_walk_prefetch.v",
+    "rtl/tdma_walk_context.v",
     "rtl/tdma_walker.v",
-    "rtl/tdma_xlate.v",
     "rtl/tdma_xlate_prefetch.v",
-    "rtl/tdma_xlate_slot.v"
+    "rtl/tdma_xlate_slot.v",
+    "rtl/tdma_xlate.v",
+    "rtl/tdma.v"
   ],
   "inc": [],
   "clocks": [

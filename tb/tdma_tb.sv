@@ -1331,6 +1331,7 @@ module tdma_tb;
     while (submit_busy || outstanding >= 64)
       @(posedge fabric_clk);
     submit_busy = 1'b1;
+    serial = record_descriptor(words, expect_code);
     for (int w = 0; w < 8; w++) begin
       if (!desc_register_known[w] || desc_register[w] != words[32*w +: 32]) begin
         tags.push_back(ahb_post(1'b1, REG_DESC0 + 12'(4 * w), words[32*w +: 32]));
@@ -1338,15 +1339,16 @@ module tdma_tb;
         desc_register_known[w] = 1'b1;
       end
     end
+    doorbell_tag = ahb_post(1'b1, REG_DOORBELL, 32'd1);
     foreach (tags[n]) begin
       ahb_wait(tags[n], resp, unused);
       if (resp != 2'd0)
         for (int w = 0; w < 8; w++)
           desc_register_known[w] = 1'b0;
     end
-    serial = record_descriptor(words, expect_code);
-    doorbell_tag = ahb_post(1'b1, REG_DOORBELL, 32'd1);
     ahb_wait(doorbell_tag, doorbell_resp, unused);
+    if (doorbell_resp == 2'd0 && !desc_register_known[0])
+      fail("doorbell taken after a refused descriptor word write");
     if (doorbell_resp != 2'd0) begin
       withdraw_descriptor(serial);
       serial = -1;
@@ -1514,12 +1516,24 @@ module tdma_tb;
       add_page(pasid, vpn + 36'(i), ppn + 40'(i), 1'b1, tdma_page_table::MAP_ON_REQUEST);
   endfunction
 
+  // A descriptor still waiting for its translation at the invalidation is
+  // translated afterwards, so its remap event goes in ahead of it.
+  int remap_before_serial = -1;
+
   function automatic void remap_page(bit [19:0] pasid, bit [35:0] vpn, bit [39:0] ppn);
+    int position;
     page_table.remap(pasid, vpn, ppn);
     remap_key.push_back({pasid, vpn});
     remap_ppn.push_back(ppn);
-    event_kind.push_back(EVENT_REMAP);
-    event_index.push_back(remap_key.size() - 1);
+    position = event_kind.size();
+    if (remap_before_serial >= 0)
+      foreach (event_kind[e])
+        if (event_kind[e] == EVENT_DESCRIPTOR && event_index[e] == remap_before_serial) begin
+          position = e;
+          break;
+        end
+    event_kind.insert(position, EVENT_REMAP);
+    event_index.insert(position, remap_key.size() - 1);
     for (int i = 0; i < 64; i++)
       if (id_busy[i])
         allow_descriptor(desc_words[id_serial[i]], 1'b1, {pasid, vpn});
@@ -1809,6 +1823,26 @@ module tdma_tb;
       fail($sformatf("AW number %0d not seen within %0d cycles", target, timeout_cycles));
   endtask
 
+  // Waits until the bursts of a write have had their B responses. The
+  // completion itself may wait behind an older parked descriptor, because
+  // the order of completions between descriptors is free.
+  task automatic wait_write_landed(input longint aw_before, input bit [255:0] words,
+                                   input int timeout_cycles);
+    int waited;
+    int bursts;
+    model.decode(words);
+    model.expand();
+    bursts = model.burst_vline.size();
+    waited = 0;
+    while (!(aw_count >= aw_before + bursts && aw_line_q.size() == 0 && b_due_q.size() == 0)
+           && waited < timeout_cycles) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    if (waited >= timeout_cycles)
+      fail($sformatf("write bursts not answered within %0d cycles", timeout_cycles));
+  endtask
+
   // Random tile inside a region of pages, 4-D now and then
   function automatic bit [255:0] random_tile(bit dir, bit [19:0] pasid, bit [35:0] vpn, int pages,
                                              int max_bytes);
@@ -1845,22 +1879,29 @@ module tdma_tb;
   // =========================================================================
 
   // Link: 400 cycles from AR to the first R beat, B 200 cycles after the
-  // last W beat. ATS round trip 400 cycles. Page response 500 cycles after
-  // the page request. Scratchpad read 8 cycles. Tiles of two 4,064-byte rows
-  // (8 KB, 8-line bursts) in each direction. One read page and one write
-  // page fault in the window, 12,000 cycles apart.
+  // last W beat. ATS round trip 400 cycles. Page response 1,000 cycles
+  // after the page request. Scratchpad read 8 cycles. Each descriptor moves
+  // one 4,064-byte row (64 lines, 8-line bursts), alternating directions.
+  // The window of 300,000 cycles holds one read-page fault and one
+  // write-page fault, 150,000 cycles apart: one fault in each direction per
+  // 4,096 pages, as the specification's workload states.
+  // The window opens after the first pass over the 48 pages of each
+  // direction, whose first-touch translations the rates run measures.
   task automatic test_workload();
     localparam bit [19:0] PASID       = 20'h00042;
     localparam bit [35:0] READ_VPN    = 36'h0_0001_0000;
     localparam bit [35:0] WRITE_VPN   = 36'h0_0002_0000;
     localparam bit [35:0] FAULT_VPN   = 36'h0_0003_0000;
     localparam int        PAGES       = 48;
-    localparam longint    WARM_UP     = 4000;
-    localparam longint    WINDOW      = 30000;
+    localparam longint    WARM_UP     = 10000;
+    localparam longint    WINDOW      = 300000;
     longint    window_start;
     longint    window_end;
     longint    spw_start;
     longint    w_start;
+    longint    pending_sum;
+    longint    slice_spw;
+    longint    slice_w;
     int        serial;
     int        tile;
     int        faults;
@@ -1871,10 +1912,10 @@ module tdma_tb;
     write_latency = 200;
     ats_latency   = 400;
     ats_jitter    = 0;
-    prq_latency   = 500;
+    prq_latency   = 1000;
     prq_jitter    = 0;
     spr_latency   = 8;
-    watchdog_ns   = 120000;
+    watchdog_ns   = 400000;
     power_on();
     add_pages(PASID, READ_VPN, PAGES, READ_PPN_BASE);
     add_pages(PASID, WRITE_VPN, PAGES, WRITE_PPN_BASE);
@@ -1887,10 +1928,22 @@ module tdma_tb;
           @(posedge dma_clk);
         spw_start = spw_count;
         w_start   = w_count;
-        while (dma_cycle < window_end)
+        slice_spw = spw_count;
+        slice_w   = w_count;
+        pending_sum = 0;
+        while (dma_cycle < window_end) begin
           @(posedge dma_clk);
-        $display("workload window: cycles %0d to %0d, %0d read lines, %0d write lines",
-                 window_start, window_end, spw_count - spw_start, w_count - w_start);
+          pending_sum += outstanding;
+          if ((dma_cycle - window_start) % 20000 == 0) begin
+            $display("workload cycles %0d to %0d: %0d read lines, %0d write lines", dma_cycle - 20000,
+                     dma_cycle, spw_count - slice_spw, w_count - slice_w);
+            slice_spw = spw_count;
+            slice_w   = w_count;
+          end
+        end
+        $display("workload window: cycles %0d to %0d, %0d read lines, %0d write lines, %0.1f descriptors pending on average",
+                 window_start, window_end, spw_count - spw_start, w_count - w_start,
+                 real'(pending_sum) / real'(WINDOW));
         $display("FIGURE read_lines_per_cycle %0.4f", rate(spw_count - spw_start, WINDOW));
         $display("FIGURE write_lines_per_cycle %0.4f", rate(w_count - w_start, WINDOW));
       end
@@ -1907,7 +1960,7 @@ module tdma_tb;
         row_vpn[1] = first_vpn + 36'd1;
 
         // a fresh page that faults, once per direction in the window
-        if (dma_cycle > window_start + 6000 + 12000 * dir && faults[dir] == 1'b0) begin
+        if (dma_cycle > window_start + 40000 + 150000 * dir && faults[dir] == 1'b0) begin
           faults[dir] = 1'b1;
           row_vpn[1] = FAULT_VPN + 36'(dir);
           add_page(PASID, row_vpn[1], (dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h1000 + 40'(dir),
@@ -1937,6 +1990,7 @@ module tdma_tb;
     int serial_c;
     int serial_d;
     longint aws;
+    bit [255:0] words;
 
     read_latency  = 60;
     write_latency = 30;
@@ -1971,9 +2025,10 @@ module tdma_tb;
     submit(make_desc(1'b1, PASID, vaddr(36'h102, 20 * 64 + 8), 200, take_write_sp(4), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial_a);
     wait_until_prq(PASID, 36'h102, 2000);
-    submit(make_desc(1'b1, PASID, vaddr(36'h101, 21 * 64 + 5), 30, take_write_sp(1), 2, 1, 1, 40, 0, 0),
-           CODE_OK, serial_b);
-    wait_descriptor(serial_b, 4000);
+    words = make_desc(1'b1, PASID, vaddr(36'h101, 21 * 64 + 5), 30, take_write_sp(1), 2, 1, 1, 40, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial_b);
+    wait_write_landed(aws, words, 4000);
     prq_hold_key.delete({PASID, 36'h102});
     wait_idle(5000);
 
@@ -1986,15 +2041,17 @@ module tdma_tb;
     submit(make_desc(1'b1, PASID, vaddr(36'h103, 40 * 64), 192, take_write_sp(3), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial_a);
     wait_until_prq(PASID, 36'h103, 2000);
-    submit(make_desc(1'b1, PASID, vaddr(36'h101, 41 * 64), 32, take_write_sp(1), 1, 1, 1, 0, 0, 0),
-           CODE_OK, serial_b);
-    wait_descriptor(serial_b, 4000);
+    words = make_desc(1'b1, PASID, vaddr(36'h101, 41 * 64), 32, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial_b);
+    wait_write_landed(aws, words, 4000);
     submit(make_desc(1'b1, PASID, vaddr(36'h104, 41 * 64 + 16), 96, take_write_sp(2), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial_c);
     wait_until_prq(PASID, 36'h104, 2000);
-    submit(make_desc(1'b1, PASID, vaddr(36'h101, 42 * 64 + 32), 32, take_write_sp(1), 1, 1, 1, 0, 0, 0),
-           CODE_OK, serial_d);
-    wait_descriptor(serial_d, 4000);
+    words = make_desc(1'b1, PASID, vaddr(36'h101, 42 * 64 + 32), 32, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial_d);
+    wait_write_landed(aws, words, 4000);
     prq_hold_key.delete({PASID, 36'h104});
     wait_cycles(300);
     prq_hold_key.delete({PASID, 36'h103});
@@ -2008,9 +2065,10 @@ module tdma_tb;
     submit(make_desc(1'b0, PASID, vaddr(36'h200, 5 * 64), 256, take_read_sp(4), 1, 1, 1, 0, 0, 0),
            CODE_ORDERING, serial_r);
     wait_until_prq(PASID, 36'h200, 2000);
-    submit(make_desc(1'b1, PASID, vaddr(36'h201, 7 * 64 + 10), 20, take_write_sp(1), 1, 1, 1, 0, 0, 0),
-           CODE_OK, serial_w);
-    wait_descriptor(serial_w, 4000);
+    words = make_desc(1'b1, PASID, vaddr(36'h201, 7 * 64 + 10), 20, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial_w);
+    wait_write_landed(aws, words, 4000);
     prq_hold_key.delete({PASID, 36'h200});
     wait_idle(5000);
 
@@ -2021,18 +2079,20 @@ module tdma_tb;
     submit(make_desc(1'b0, PASID, vaddr(36'h202, 2 * 64), 128, take_read_sp(2), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial_r);
     wait_until_prq(PASID, 36'h202, 2000);
-    submit(make_desc(1'b1, PASID, vaddr(36'h203, 10 * 64), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
-           CODE_OK, serial_w);
-    wait_descriptor(serial_w, 4000);
+    words = make_desc(1'b1, PASID, vaddr(36'h203, 10 * 64), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial_w);
+    wait_write_landed(aws, words, 4000);
     prq_hold_key.delete({PASID, 36'h202});
     wait_idle(5000);
 
     // Replayed read of a line written by an older write: no ordering error
     add_page(PASID, 36'h204, page_y + 40'd2, 1'b0, tdma_page_table::MAP_ON_REQUEST);
     add_page(PASID, 36'h205, page_y + 40'd2, 1'b1, tdma_page_table::MAP_ON_REQUEST);
-    submit(make_desc(1'b1, PASID, vaddr(36'h205, 3 * 64), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
-           CODE_OK, serial_w);
-    wait_descriptor(serial_w, 4000);
+    words = make_desc(1'b1, PASID, vaddr(36'h205, 3 * 64), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial_w);
+    wait_write_landed(aws, words, 4000);
     submit(make_desc(1'b0, PASID, vaddr(36'h204, 3 * 64), 64, take_read_sp(1), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial_r);
     wait_idle(5000);
@@ -2136,6 +2196,7 @@ module tdma_tb;
     longint accept_cycle;
     longint done_cycle;
     longint spws;
+    longint marker;
     int serial;
     int serial_long;
     int serial_target;
@@ -2197,14 +2258,18 @@ module tdma_tb;
     ats_latency  = 300;
     ats_jitter   = 0;
     add_page(PASID, 36'h0_0090_0000, READ_PPN_BASE + 40'h700, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    marker = ar_count;
     submit(make_desc(1'b0, PASID, vaddr(READ_VPN, 0), 512, take_read_sp(8), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial_long);
-    wait_cycles(200);
+    while (ar_count == marker)
+      @(posedge dma_clk);
     stale_from[READ_PPN_BASE + 40'h700] = dma_cycle;
     submit(make_desc(1'b0, PASID, vaddr(36'h0_0090_0000, 128), 1000, take_read_sp(16), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial_target);
     wait_until_ats(PASID, 36'h0_0090_0000, 2000);
+    remap_before_serial = serial_target;
     invalidate(PASID, 36'h0_0090_0000, 1'b1, READ_PPN_BASE + 40'h701, 5000, accept_cycle, done_cycle);
+    remap_before_serial = -1;
     if (ats_last_cpl_cycle.exists({PASID, 36'h0_0090_0000}) &&
         ats_last_cpl_cycle[{PASID, 36'h0_0090_0000}] < done_cycle)
       $display("invalidation race: completion at cycle %0d, done at cycle %0d",
@@ -2390,25 +2455,32 @@ module tdma_tb;
     // first-touch pages: 4 KB rows, each on a page not yet translated
     rate_phase("first_touch", PASID, FRESH_R, FRESH_W, 4096, 4, 4096, 6, 1'b1);
 
-    // write stall per fault: one faulting page in a write stream
-    add_page(PASID, FRESH_W + 36'd30, WRITE_PPN_BASE + 40'hb00, 1'b0, tdma_page_table::MAP_ON_REQUEST);
-    w_begin = w_count;
-    phase_first_w = -1;
-    fork
-      begin
-        while (w_count < w_begin + 16 * 64) begin
-          @(posedge dma_clk);
-          if (w_count > w_begin && phase_first_w < 0)
-            phase_first_w = dma_cycle;
+    // write stall per fault: the same write stream with and without one
+    // faulting page, the difference in elapsed cycles
+    add_page(PASID, FRESH_W + 36'h80, WRITE_PPN_BASE + 40'hb00, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    for (int pass = 0; pass < 2; pass++) begin
+      w_begin = w_count;
+      phase_first_w = -1;
+      fork
+        begin
+          while (w_count < w_begin + 16 * 64) begin
+            @(posedge dma_clk);
+            if (w_count > w_begin && phase_first_w < 0)
+              phase_first_w = dma_cycle;
+          end
+          stall_last = dma_cycle;
         end
-        stall_last = dma_cycle;
-      end
-    join_none
-    for (int t = 0; t < 16; t++)
-      submit_tile(1'b1, PASID, vaddr(FRESH_W + 36'(24 + t), 0), 4096, 1, 0, CODE_OK, serial);
-    wait_idle(100000);
-    $display("FIGURE write_stall_cycles_per_fault %0d",
-             (stall_last - phase_first_w + 1) - 16 * 64);
+      join_none
+      for (int t = 0; t < 16; t++)
+        submit_tile(1'b1, PASID, vaddr((pass == 1 && t == 6) ? FRESH_W + 36'h80 : WRITE_VPN + 36'(t % 8), 0),
+                    4096, 1, 0, CODE_OK, serial);
+      wait_idle(100000);
+      if (pass == 0)
+        stall_first = stall_last - phase_first_w;
+    end
+    $display("write stream of 1,024 lines: %0d cycles without a fault, %0d with one",
+             stall_first, stall_last - phase_first_w);
+    $display("FIGURE write_stall_cycles_per_fault %0d", (stall_last - phase_first_w) - stall_first);
   endtask
 
   // =========================================================================
@@ -2423,7 +2495,7 @@ module tdma_tb;
   // must do, and presents an AHB access and an ATS invalidation in the
   // first cycle after release. Pending descriptors end as completed or aborted.
   task automatic pulse_reset(input bit use_dma, input bit use_fabric, input real length_ns,
-                             input real fabric_delay_ns, input bit expect_abort);
+                             input real fabric_delay_ns);
     bit [31:0] status;
     bit [31:0] value;
     bit [1:0]  resp;
@@ -2432,10 +2504,11 @@ module tdma_tb;
     int unsigned probe_tag;
     int        cpl_before;
     int        pending_before;
-    bit        aborted_any;
+    int        aborted_count;
     longint    accept_cycle;
     longint    done_cycle;
     bit [255:0] probe_words;
+    bit [1:0]  probe_resp;
     int        probe_serial;
     real       start;
 
@@ -2517,6 +2590,7 @@ module tdma_tb;
         fail($sformatf("STATUS %h in the first cycle after a fabric reset", value));
     end else begin
       // a taken doorbell submits the kept words again
+      probe_resp = resp;
       if (resp != 2'd0)
         withdraw_descriptor(probe_serial);
       if (resp != 2'd0 && resp != 2'd1)
@@ -2551,11 +2625,12 @@ module tdma_tb;
       end
       cpl_before = int'(status[30:24]);
       drain_completions();
-      aborted_any = outstanding > 0;
+      aborted_count = outstanding;
       abort_pending();
       read_register(REG_STATUS, status);
-      if ((aborted_any || expect_abort) && !status[17])
-        fail("STATUS.ABORTED not set after a DMA reset aborted work");
+      if (aborted_count > 0 && !status[17])
+        fail($sformatf("STATUS.ABORTED not set after a DMA reset aborted %0d descriptors (STATUS %h, reset at %0.2f ns, first-cycle doorbell answered %0d)",
+                       aborted_count, status, start, probe_resp));
       if (status[17]) begin
         write_register(REG_IRQ_ENABLE, 32'd2);
         repeat (3) @(posedge fabric_clk);
@@ -2637,7 +2712,7 @@ module tdma_tb;
                          take_read_sp(32), 1, 1, 1, 0, 0, 0), CODE_OK, serial);
       wait_cycles(random_range(50, 900));
       delay = use_dma && use_fabric ? real'(random_range(0, 3)) * 3.3 : 0.0;
-      pulse_reset(use_dma, use_fabric, 32.0 + delay, delay, 1'b1);
+      pulse_reset(use_dma, use_fabric, 32.0 + delay, delay);
     end
     read_latency  = 20;
     read_jitter   = 0;
@@ -2670,7 +2745,7 @@ module tdma_tb;
         fail("doorbell refused before the sweep reset");
       end
       #(real'(k) * 1.3);
-      pulse_reset(use_dma, use_fabric, 32.0, 0.0, 1'b0);
+      pulse_reset(use_dma, use_fabric, 32.0, 0.0);
     end
 
     // sweep over the completion crossing, read and write
@@ -2692,7 +2767,7 @@ module tdma_tb;
           @(posedge dma_clk);
       end
       #(real'(k / 2) * 1.7);
-      pulse_reset(use_dma, use_fabric, 32.0, 0.0, 1'b0);
+      pulse_reset(use_dma, use_fabric, 32.0, 0.0);
     end
 
     // traffic after all that
@@ -2703,8 +2778,11 @@ module tdma_tb;
   // Run 10: sequence number wrap
   // =========================================================================
 
-  // About 8,000 bursts move the numbers on, then a write is parked while
-  // 8,400 younger read bursts pass and a few younger aliased writes land.
+  // 9,216 bursts move the 14-bit numbers on, then a write is parked with a
+  // younger aliased write behind it while 10,240 younger read bursts pass, so
+  // the numbers wrap while the park is held. Descriptors of 256 bursts keep
+  // the stream within the 64 identifiers even if completions wait behind the
+  // parked descriptor.
   task automatic test_seq_wrap();
     localparam bit [19:0] PASID     = 20'h00abc;
     localparam bit [35:0] READ_VPN  = 36'h0_0200_0000;
@@ -2716,6 +2794,7 @@ module tdma_tb;
     bit submitted;
     longint last_ar;
     longint last_ar_count;
+    longint parked_bursts;
 
     read_latency  = 100;
     read_jitter   = 10;
@@ -2724,22 +2803,23 @@ module tdma_tb;
     ats_jitter    = 0;
     watchdog_ns   = 150000;
     power_on();
-    add_pages(PASID, READ_VPN, 4, READ_PPN_BASE + 40'hd00);
+    add_pages(PASID, READ_VPN, 16, READ_PPN_BASE + 40'hd00);
     add_pages(PASID, WRITE_VPN, 4, WRITE_PPN_BASE + 40'hd00);
     add_page(PASID, PARK_VPN, WRITE_PPN_BASE + 40'hd10, 1'b0, tdma_page_table::MAP_ON_REQUEST);
     add_page(PASID, ALIAS_VPN, WRITE_PPN_BASE + 40'hd10, 1'b1, tdma_page_table::MAP_ON_REQUEST);
 
     // 2-line bursts in both directions
-    for (int t = 0; t < 62; t++) begin
+    for (int t = 0; t < 72; t++) begin
       submit(make_desc(1'b0, PASID, vaddr(READ_VPN + 36'(2 * (t % 2)), 0), 128, take_read_sp(128),
                        64, 1, 1, 128, 0, 0), CODE_OK, serial);
       submit(make_desc(1'b1, PASID, vaddr(WRITE_VPN + 36'(2 * (t % 2)), 0), 128, take_write_sp(128),
                        64, 1, 1, 128, 0, 0), CODE_OK, serial);
     end
     wait_idle(40000);
-    $display("seq_wrap: %0d bursts before the park", ar_count + aw_count);
+    parked_bursts = ar_count + aw_count;
+    $display("seq_wrap: %0d bursts before the park", parked_bursts);
 
-    // the park, then younger aliased writes and a long read stream
+    // the park, then a younger aliased write and a long read stream
     prq_hold_key[{PASID, PARK_VPN}] = 1'b1;
     submit(make_desc(1'b1, PASID, vaddr(PARK_VPN, 0), 512, take_write_sp(8), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial_park);
@@ -2749,9 +2829,9 @@ module tdma_tb;
     submitted = 1'b0;
     fork
       begin
-        for (int t = 0; t < 132; t++)
-          submit(make_desc(1'b0, PASID, vaddr(READ_VPN + 36'(2 * (t % 2)), 0), 128,
-                           take_read_sp(128), 64, 1, 1, 128, 0, 0), CODE_OK, serial);
+        for (int t = 0; t < 40; t++)
+          submit(make_desc(1'b0, PASID, vaddr(READ_VPN + 36'(8 * (t % 2)), 0), 128,
+                           take_read_sp(512), 256, 1, 1, 128, 0, 0), CODE_OK, serial);
         submitted = 1'b1;
       end
     join_none
@@ -2766,11 +2846,11 @@ module tdma_tb;
         last_ar = dma_cycle;
       end
     end
-    $display("seq_wrap: park released at cycle %0d after %0d bursts, %0d read lines while parked",
-             dma_cycle, ar_count + aw_count, spw_count);
+    $display("seq_wrap: park released at cycle %0d after %0d younger bursts",
+             dma_cycle, ar_count + aw_count - parked_bursts - 1);
+    prq_hold_key.delete({PASID, PARK_VPN});
     submit(make_desc(1'b1, PASID, vaddr(ALIAS_VPN, 300), 64, take_write_sp(2), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial);
-    prq_hold_key.delete({PASID, PARK_VPN});
     while (!submitted)
       @(posedge dma_clk);
   endtask
