@@ -2,16 +2,18 @@
 // tdma_walk_context.v    one walker context, rows cut into bursts
 // ===========================================================================
 
-module tdma_walk_context (
+module tdma_walk_context #(
+  parameter PENDING_DEPTH = 2
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         test_mode,
 
-  // descriptor load
-  input  wire         load,
-  input  wire [5:0]   load_id,
-  input  wire [255:0] load_word,
-  output reg          busy,
+  // descriptors taken from the queue
+  input  wire         accept,
+  input  wire [5:0]   accept_id,
+  input  wire [255:0] accept_word,
+  output wire         room,
 
   // burst emission for completion accounting
   output wire         emit,
@@ -37,6 +39,74 @@ module tdma_walk_context (
   output wire [19:0]  pf_pasid,
   output wire [35:0]  pf_vpn
 );
+
+  // -------------------------------------------------------------------------
+  // Pending descriptors
+  // -------------------------------------------------------------------------
+
+  // Descriptors wait here in submission order, so the queue head can pass
+  // to the other direction and the prefetch walk can run into them. Bits
+  // 159:152 and 11:0 of the word are not kept.
+  localparam PENDING_BITS = 242;
+
+  reg                     busy;
+  reg  [3:0]              pending_count;
+  wire [PENDING_BITS-1:0] pending [0:PENDING_DEPTH];
+  wire [PENDING_BITS-1:0] walk_pick [0:PENDING_DEPTH];
+
+  wire [PENDING_BITS-1:0] accept_entry = {accept_id, accept_word[255:160], accept_word[151:12]};
+
+  reg  [3:0]              walk_ahead;
+
+  wire       load          = ~busy & (pending_count != 4'd0);
+  wire [3:0] pending_after = pending_count - {3'd0, load};
+
+  assign room = (pending_count != PENDING_DEPTH);
+
+  always @(posedge clk) begin
+    if (rst)
+      pending_count <= 4'd0;
+    else if (accept & ~load)
+      pending_count <= pending_count + 4'd1;
+    else if (~accept & load)
+      pending_count <= pending_count - 4'd1;
+  end
+
+  // Shift register, head in entry 0
+  assign pending[PENDING_DEPTH] = accept_entry;
+  assign walk_pick[0]           = {PENDING_BITS{1'b0}};
+
+  genvar k;
+  generate
+    for (k = 0; k < PENDING_DEPTH; k = k + 1) begin : g_pending
+      wire                    entry_new = accept & (pending_after == k);
+      wire                    entry_clk;
+      reg  [PENDING_BITS-1:0] entry;
+
+      tdma_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_new | (load & (pending_count > k + 1))),
+        .test_enable (test_mode),
+        .gclk        (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        if (entry_new)
+          entry <= accept_entry;
+        else
+          entry <= pending[k + 1];
+      end
+
+      assign pending[k]       = entry;
+      assign walk_pick[k + 1] = walk_pick[k] | ({PENDING_BITS{walk_ahead == k}} & entry);
+    end
+  endgenerate
+
+  wire [PENDING_BITS-1:0] walk_entry = walk_pick[PENDING_DEPTH];
+
+  wire [5:0]   load_id   = pending[0][241:236];
+  wire [255:0] load_word = {pending[0][235:140], 8'd0, pending[0][139:0], 12'd0};
+  wire [255:0] walk_word = {walk_entry[235:140], 8'd0, walk_entry[139:0], 12'd0};
 
   // -------------------------------------------------------------------------
   // Descriptor fields
@@ -327,22 +397,34 @@ module tdma_walk_context (
       page_enter <= produce & (~page_known | (cut_line[41:6] != page_last));
   end
 
+  // The walk starts afresh on a load it has not reached, and otherwise moves
+  // on to the next pending descriptor once it has walked its own. Only a
+  // walk still on the current descriptor stops with it.
+  wire       walk_idle;
+
+  wire walk_load  = load & (walk_ahead == 4'd0);
+  wire walk_chain = walk_idle & ~walk_load & (busy | (walk_ahead != 4'd0)) &
+                    (walk_ahead < pending_count);
+  wire walk_stop  = finish & (walk_ahead == 4'd0) & ~walk_chain;
+
+  always @(posedge clk) begin
+    if (rst)
+      walk_ahead <= 4'd0;
+    else if (walk_chain & ~(load & ~walk_load))
+      walk_ahead <= walk_ahead + 4'd1;
+    else if (~walk_chain & load & ~walk_load)
+      walk_ahead <= walk_ahead - 4'd1;
+  end
+
   tdma_walk_prefetch u_prefetch (
     .clk          (clk),
     .rst          (rst),
-    .start        (load),
-    .stop         (finish),
-    .base         (word_base),
-    .start_count1_m1 (word_count1_m1),
-    .start_count2_m1 (word_count2_m1),
-    .start_count3_m1 (word_count3_m1),
-    .pasid        (desc_pasid),
-    .count1_m1    (count1_m1),
-    .count2_m1    (count2_m1),
-    .stride1      (stride1),
-    .stride2      (stride2),
-    .stride3      (stride3),
-    .row_bytes_m1 (row_bytes_m1),
+    .test_mode    (test_mode),
+    .start        (walk_load | walk_chain),
+    .chain        (walk_chain),
+    .stop         (walk_stop),
+    .start_word   (walk_word),
+    .idle         (walk_idle),
     .enter        (page_enter),
     .pf_valid     (pf_valid),
     .pf_ready     (pf_ready),

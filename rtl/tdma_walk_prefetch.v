@@ -3,34 +3,73 @@
 // ===========================================================================
 
 module tdma_walk_prefetch (
-  input  wire        clk,
-  input  wire        rst,
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         test_mode,
 
-  input  wire        start,
-  input  wire        stop,
-  input  wire [47:0] base,
-  input  wire [11:0] start_count1_m1,
-  input  wire [11:0] start_count2_m1,
-  input  wire [11:0] start_count3_m1,
-  input  wire [19:0] pasid,
+  input  wire         start,
+  input  wire         chain,
+  input  wire         stop,
+  input  wire [255:0] start_word,
+  output wire         idle,
 
-  input  wire [11:0] count1_m1,
-  input  wire [11:0] count2_m1,
-  input  wire [31:0] stride1,
-  input  wire [31:0] stride2,
-  input  wire [31:0] stride3,
-  input  wire [15:0] row_bytes_m1,
+  input  wire         enter,
 
-  input  wire        enter,
-
-  output reg         pf_valid,
-  input  wire        pf_ready,
-  output reg  [19:0] pf_pasid,
-  output reg  [35:0] pf_vpn
+  output reg          pf_valid,
+  input  wire         pf_ready,
+  output reg  [19:0]  pf_pasid,
+  output reg  [35:0]  pf_vpn
 );
 
   localparam [4:0] LEAD_LIMIT = 5'd8;
   localparam [4:0] LEAD_FLOOR = 5'b10000;
+
+  // -------------------------------------------------------------------------
+  // Fields of the descriptor being walked
+  // -------------------------------------------------------------------------
+
+  wire [19:0] word_pasid        = start_word[31:12];
+  wire [47:0] word_base         = {start_word[79:64], start_word[63:32]};
+  wire [15:0] word_row_bytes_m1 = start_word[95:80];
+  wire [11:0] word_count1_m1    = start_word[127:116];
+  wire [11:0] word_count2_m1    = start_word[139:128];
+  wire [11:0] word_count3_m1    = start_word[151:140];
+  wire [31:0] word_stride1      = start_word[191:160];
+  wire [31:0] word_stride2      = start_word[223:192];
+  wire [31:0] word_stride3      = start_word[255:224];
+
+  // The walk can run into the next descriptor while the context is still on
+  // the previous one, so it keeps its own copy of the fields
+  wire desc_clk;
+
+  tdma_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gclk        (desc_clk)
+  );
+
+  reg [19:0] pasid;
+  reg [15:0] row_bytes_m1;
+  reg [11:0] count1_m1;
+  reg [11:0] count2_m1;
+  reg [31:0] stride1;
+  reg [31:0] stride2;
+  reg [31:0] stride3;
+
+  always @(posedge desc_clk) begin
+    pasid        <= word_pasid;
+    row_bytes_m1 <= word_row_bytes_m1;
+    count1_m1    <= word_count1_m1;
+    count2_m1    <= word_count2_m1;
+    stride1      <= word_stride1;
+    stride2      <= word_stride2;
+    stride3      <= word_stride3;
+  end
+
+  // -------------------------------------------------------------------------
+  // Page walk
+  // -------------------------------------------------------------------------
 
   // Rows of the lookahead walk
   wire        rows_active;
@@ -43,10 +82,10 @@ module tdma_walk_prefetch (
     .rst       (rst),
     .start     (start),
     .stop      (stop),
-    .base      (base),
-    .start_count1_m1 (start_count1_m1),
-    .start_count2_m1 (start_count2_m1),
-    .start_count3_m1 (start_count3_m1),
+    .base      (word_base),
+    .start_count1_m1 (word_count1_m1),
+    .start_count2_m1 (word_count2_m1),
+    .start_count3_m1 (word_count3_m1),
     .count1_m1 (count1_m1),
     .count2_m1 (count2_m1),
     .stride1   (stride1),
@@ -80,6 +119,7 @@ module tdma_walk_prefetch (
   wire        need_row   = ~page_loaded | (consume & row_done);
 
   assign rows_advance = need_row & rows_active & ~start & ~stop;
+  assign idle         = ~rows_active & ~page_loaded;
 
   // Iterator state
   always @(posedge clk) begin
@@ -120,8 +160,9 @@ module tdma_walk_prefetch (
   wire       lead_up   = skip | issue;
   wire       lead_down = enter & (lead != LEAD_FLOOR);
 
+  // A chained start continues into the next descriptor and keeps the lead
   always @(posedge clk) begin
-    if (rst | start | stop)
+    if (rst | stop | (start & ~chain))
       lead <= 5'd0;
     else if (lead_up & ~lead_down)
       lead <= lead + 5'd1;

@@ -78,18 +78,19 @@ module tdma_walker (
   // Dispatch
   // -------------------------------------------------------------------------
 
-  wire rd_busy;
-  wire wr_busy;
+  wire rd_room;
+  wire wr_room;
 
   wire desc_dir  = desc_word[0];
   // The queue marks a descriptor with a zero row length or count in bit 1
   wire desc_zero = desc_word[1];
 
-  assign desc_ready = desc_dir ? ~wr_busy : ~rd_busy;
+  // An empty descriptor only opens its table entry, so it never waits
+  assign desc_ready = desc_zero | (desc_dir ? wr_room : rd_room);
 
   wire accept  = desc_valid & desc_ready;
-  wire rd_load = accept & ~desc_dir & ~desc_zero;
-  wire wr_load = accept & desc_dir & ~desc_zero;
+  wire rd_take = accept & ~desc_dir & ~desc_zero;
+  wire wr_take = accept & desc_dir & ~desc_zero;
 
   // -------------------------------------------------------------------------
   // Contexts
@@ -107,10 +108,10 @@ module tdma_walker (
     .clk         (clk),
     .rst         (rst),
     .test_mode   (test_mode),
-    .load        (rd_load),
-    .load_id     (desc_id),
-    .load_word   (desc_word),
-    .busy        (rd_busy),
+    .accept      (rd_take),
+    .accept_id     (desc_id),
+    .accept_word   (desc_word),
+    .room        (rd_room),
     .emit        (rd_emit),
     .emit_last   (rd_emit_last),
     .emit_id     (rd_emit_id),
@@ -136,10 +137,10 @@ module tdma_walker (
     .clk         (clk),
     .rst         (rst),
     .test_mode   (test_mode),
-    .load        (wr_load),
-    .load_id     (desc_id),
-    .load_word   (desc_word),
-    .busy        (wr_busy),
+    .accept      (wr_take),
+    .accept_id     (desc_id),
+    .accept_word   (desc_word),
+    .room        (wr_room),
     .emit        (wr_emit),
     .emit_last   (wr_emit_last),
     .emit_id     (wr_emit_id),

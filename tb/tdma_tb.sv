@@ -1448,7 +1448,8 @@ module tdma_tb;
       if (poller_enable && fabric_rst_n && (irq === 1'b1 || (outstanding > 0 && idle >= 64))) begin
         idle = 0;
         ahb_read(REG_COMPLETION, value, resp);
-        if (resp == 2'd0 && poller_enable)
+        // The read popped the entry even if a reset began meanwhile
+        if (resp == 2'd0)
           handle_completion(value);
       end
     end
