@@ -274,16 +274,20 @@ module tdma_replay #(
   wire request_clk;
   tdma_clock_gate u_request_gate (
     .clk         (dma_clk),
-    .enable      (intake_done & intake_new),
+    .enable      (intake_done & intake_new | dma_rst),
     .test_enable (test_mode),
     .gclk        (request_clk)
   );
 
+  // The access type is cleared in reset so that no output is unknown
   always @(posedge request_clk) begin
     prq_req_group <= intake_group;
     prq_req_pasid <= intake_pasid;
     prq_req_vpn   <= intake_vpn;
-    prq_req_write <= intake_dir;
+    if (dma_rst)
+      prq_req_write <= 1'b0;
+    else
+      prq_req_write <= intake_dir;
   end
 
   // group response input register
