@@ -78,4 +78,4 @@ ci-eqcheck:
 
 ci-xprop: xprop
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants

@@ -456,5 +456,7 @@ within each direction.
 Each direction moves one line per cycle when bursts are 2 lines or more, the
 link and ATS round trips are at most 400 cycles, and tiles are 2 KB or more.
 Bursts of 1 line run at half rate. After a translation fault, new writes
-stall once the write history (32 lines) fills, until the oldest parked burst
+stall once the write history (16 lines) fills, until the oldest parked burst
 is replayed, which takes the page response time plus one ATS round trip.
+A parked read stalls writes in the same way. Reads queued behind a stalled
+write descriptor wait too, because descriptors start in submission order.

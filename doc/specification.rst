@@ -548,10 +548,16 @@ below, which also gives the rate where a condition is not met.
 
 The write stall after a fault comes from rule 6. The history fills about
 ``HISTORY_DEPTH`` cycles after the fault, and entries are freed only once the
-oldest parked bursts have been replayed. With ``HISTORY_DEPTH`` of 32, a page
+oldest parked bursts have been replayed. With ``HISTORY_DEPTH`` of 16, a page
 response time of 1,000 cycles, an ATS round trip of 400 cycles and one page
-of 64 parked lines, a write fault costs about 1,432 cycles. Reads never wait
-on the history.
+of 64 parked lines, a write fault costs about 1,450 cycles. A parked read
+stalls writes in the same way, because rule 3 records a write whenever any
+parked burst is older. Reads do not wait on the history itself, but a write
+held at translation fills its direction's pending descriptors, and the next
+write at the head of the in-order queue then holds the reads behind it. In
+the workload run both directions therefore lose about 1,400 to 1,800 lines
+at each fault (measured 0.9894 and 0.9895 lines per cycle, commit 3e543fb),
+and the goal of 0.99 is not met.
 
 The sustained workload run (+test=workload) measures the rates with the
 parameters of the table below.
@@ -573,8 +579,9 @@ parameters of the table below.
                  at least 0.99
    ============= ==============================================================
 
-At one write fault per 262,144 lines the stall costs 0.55%, which leaves
-0.994 lines per cycle.
+At one write fault per 262,144 lines the write fault's own stall would cost
+0.55%. The read fault costs as much again, in both directions, as the
+paragraph above explains.
 
 6. Floorplan
 ============
@@ -754,25 +761,36 @@ rail (19 mV at 0.63 V).
 flops (address, youngest number, valid, open), a 46-bit comparator, a 14-bit
 comparison with ``seq_base`` and its share of the select. Depths from 16 to 32
 keep the two 32-word history macros. A larger depth would need a second pair
-of macros, which the macro count does not allow, so the accepted range of the
-requirements is used up to 32. The depth is planned at 32 and is set within
-16 to 32 after the first synthesis to come nearest 50,000 cells.
+of macros, which the macro count does not allow.
 
-The cells of each unit are given in the table below.
+The first synthesis at the slow corner (commit 99aa337) counted 82,457
+cells with the depth at 32, far above the planned 50,000. The depth was
+therefore set to 16, the end of the accepted range nearest the plan, which
+removes about 2,900 cells. The difference lies in the per-burst and
+per-descriptor state that the units keep in flops (ring bases and flags of
+256 read identifiers, the descriptor accounting table, two prefetch walkers
+with their own row generators, prefetch buffers of eight translations per
+direction) and not in any one structure that a parameter moves. The planned
+size is therefore corrected to about 90,000 cells. The sign-off limit of
+100,000 cells is kept.
+
+The cells of each unit are given in the table below, from the synthesis of
+commit a8a9c35 (``HISTORY_DEPTH`` 16, 25,107 registers, 24 macros).
 
 .. table:: Cells by unit
 
-   ============================== ============= ===========================
-   Unit                           Planned cells Measured at first synthesis
-   ============================== ============= ===========================
-   Front end                      5,000         pending
-   Tile walker                    5,000         pending
-   Translation cache              6,000         pending
-   Burst issuer                   18,000        pending
-   Write staging                  5,000         pending
-   Replay unit (HISTORY_DEPTH 32) 11,000        pending
-   Total                          50,000        pending
-   ============================== ============= ===========================
+   ============================== ============= =============
+   Unit                           Planned cells Synthesized
+   ============================== ============= =============
+   Front end                      5,000         3,341
+   Tile walker                    5,000         22,165
+   Translation cache              6,000         18,569
+   Burst issuer                   18,000        28,834
+   Write staging                  5,000         4,565
+   Replay unit                    11,000        13,319
+   Reset synchronizers and top                  40
+   Total                          50,000        90,833
+   ============================== ============= =============
 
 11. Sign-off targets
 ====================
