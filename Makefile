@@ -79,3 +79,95 @@ ci-eqcheck:
 ci-xprop: xprop
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIGS ?= signoff/tdma.toml signoff/tdma_b.toml
+SIGNOFF_DIR     := $(BUILD)/signoff
+OWN_DIR         := $(BUILD)/signoff_own
+REVISIONS       := tdma tdma_b
+
+# Utilization target of each revision at placement, in percent
+UTILIZATION     := tdma:42 tdma_b:47
+
+results_of = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
+
+# Every stage is rebuilt from the sources; tdma_b follows tdma, whose pins
+# it keeps. Each check then runs even after an earlier one fails.
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(SIGNOFF_DIR)
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory PNR_DESIGN=tdma place cts route final
+	$(MAKE) --no-print-directory PNR_DESIGN=tdma_b place cts route final
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  echo "=== signoff run $$config"; \
+	  $(SIGNOFF) run $$config --out $(SIGNOFF_DIR)/$$name -j $(JOBS) || failed=$$((failed+1)); \
+	done; \
+	echo "=== signoff-own"; \
+	$(MAKE) --no-print-directory signoff-own || failed=$$((failed+1)); \
+	echo "$$failed of the sign-off steps failed"; \
+	test $$failed -eq 0
+
+# The project's own checks on the final layout of both revisions
+.PHONY: signoff-own own-utilization own-vt-share own-port-skew own-scan-shift
+signoff-own:
+	rm -rf $(OWN_DIR)
+	mkdir -p $(OWN_DIR)
+	@passed=0; failed=0; \
+	for step in own-utilization own-vt-share own-port-skew own-scan-shift xprop; do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "=== $$step passed"; \
+	  else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The targets are starting figures, so they are held at placement, before
+# the clock tree and hold repair add their buffers.
+own-utilization:
+	@failed=0; \
+	for pair in $(UTILIZATION); do \
+	  design=$${pair%%:*}; \
+	  python3 scripts/check_utilization.py --def $(call results_of,$$design)/3_place.def \
+	    --target $${pair##*:} > $(OWN_DIR)/utilization_$$design.log || failed=1; \
+	  cat $(OWN_DIR)/utilization_$$design.log; \
+	done; \
+	test $$failed -eq 0
+
+own-vt-share:
+	@failed=0; \
+	for design in $(REVISIONS); do \
+	  python3 scripts/check_vt_share.py --netlist $(call results_of,$$design)/6_final.v \
+	    > $(OWN_DIR)/vt_share_$$design.log || failed=1; \
+	  cat $(OWN_DIR)/vt_share_$$design.log; \
+	done; \
+	test $$failed -eq 0
+
+own-port-skew:
+	@failed=0; \
+	for design in $(REVISIONS); do \
+	  for corner in slow fast; do \
+	    PORT_SKEW_NETLIST=$(call results_of,$$design)/6_final.v \
+	    PORT_SKEW_SPEF=$(call results_of,$$design)/6_final.spef \
+	    PORT_SKEW_SDC=constraints/tdma_func.sdc PORT_SKEW_CORNER=$$corner \
+	    PORT_SKEW_REPORT=$(OWN_DIR)/port_skew_$${design}_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
+	      openroad -no_splash -no_init -threads 2 -exit scripts/port_skew.tcl \
+	      > $(OWN_DIR)/port_skew_$${design}_$$corner.log 2>&1 || failed=1; \
+	    grep -E "PORT SKEW|^(dma_clk|fabric_clk|clock) |farthest" $(OWN_DIR)/port_skew_$${design}_$$corner.log \
+	      || { echo "port_skew.tcl gave no verdict for $$design at $$corner"; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+own-scan-shift:
+	@failed=0; \
+	for design in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory PNR_DESIGN=$$design scan_shift || failed=1; \
+	  cp $(BUILD)/scan_shift/scan_shift.log $(OWN_DIR)/scan_shift_$$design.log || failed=1; \
+	done; \
+	test $$failed -eq 0
