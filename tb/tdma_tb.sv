@@ -640,6 +640,7 @@ module tdma_tb;
   longint    ats_request_count = 0;
   longint    ats_last_cpl_cycle [bit [55:0]];
   longint    ats_seen_cycle     [bit [55:0]];
+  int        ats_page_requests  [bit [55:0]];
 
   always @(posedge dma_clk) begin : ats_responder
     int tag;
@@ -663,6 +664,8 @@ module tdma_tb;
           ats_outstanding++;
           ats_key[tag] = {ats_req_pasid, ats_req_vpn};
           ats_seen_cycle[ats_key[tag]] = dma_cycle;
+          ats_page_requests[ats_key[tag]] = ats_page_requests.exists(ats_key[tag])
+                                            ? ats_page_requests[ats_key[tag]] + 1 : 1;
           page_table.lookup(ats_req_pasid, ats_req_vpn, ats_ppn[tag], ats_read[tag], ats_write[tag]);
           ats_due[tag] = dma_cycle + ats_latency + random_range(0, ats_jitter);
         end
@@ -1977,11 +1980,12 @@ module tdma_tb;
   endtask
 
   // =========================================================================
-  // Run 2: aliasing and ordering
+  // Run 2: aliasing, ordering and history merges
   // =========================================================================
 
   task automatic test_alias();
     localparam bit [19:0] PASID = 20'h00015;
+    localparam int STEAL_ATTEMPTS = 3;
     bit [39:0] page_x;
     bit [39:0] page_y;
     int serial_a;
@@ -2103,6 +2107,93 @@ module tdma_tb;
     submit(make_desc(1'b1, PASID, vaddr(36'h300, 100), 300, take_write_sp(12), 3, 1, 1, 120, 0, 0),
            CODE_OK, serial_w);
     wait_idle(5000);
+
+    // History merges. With a write parked, 8 lines, the same 8 lines again
+    // and 8 new lines fill the 16 entries exactly, because each repeated
+    // line merges into the open entry of its address. The third write must
+    // issue while the park is held.
+    add_page(PASID, 36'h400, WRITE_PPN_BASE + 40'h320, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h401, WRITE_PPN_BASE + 40'h321, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, 36'h400}] = 1'b1;
+    submit(make_desc(1'b1, PASID, vaddr(36'h400, 0), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_a);
+    wait_until_prq(PASID, 36'h400, 2000);
+    aws = aw_count;
+    submit(make_desc(1'b1, PASID, vaddr(36'h401, 0), 512, take_write_sp(8), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_b);
+    submit(make_desc(1'b1, PASID, vaddr(36'h401, 0), 512, take_write_sp(8), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_c);
+    submit(make_desc(1'b1, PASID, vaddr(36'h401, 512), 512, take_write_sp(8), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial_d);
+    for (int waited = 0; waited < 3000 && aw_count < aws + 3; waited++)
+      @(posedge dma_clk);
+    if (aw_count < aws + 3)
+      fail("write held at translation with 8 history entries free: repeated lines took new entries");
+    prq_hold_key.delete({PASID, 36'h400});
+    wait_idle(5000);
+
+    // A replayed read's lookup while W lines stream. With a read parked and
+    // a write parked after it, 4 lines are written and then rewritten 32
+    // times by one descriptor, and the read is released while that stream
+    // passes the lookup point. Each rewritten line must merge into the
+    // entry of its address, whatever cycle the read's lookup takes, so 12
+    // new lines still fit while the write stays parked. The attempts start
+    // the release at different phases of the stream.
+    add_page(PASID, 36'h4ff, WRITE_PPN_BASE + 40'h32f, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    for (int attempt = 0; attempt < STEAL_ATTEMPTS; attempt++) begin
+      bit [35:0] read_vpn;
+      bit [35:0] park_vpn;
+      longint    w_before;
+      int        waited;
+      read_vpn = 36'h410 + 36'(attempt);
+      park_vpn = 36'h420 + 36'(attempt);
+      add_page(PASID, read_vpn, READ_PPN_BASE + 40'h310 + 40'(attempt), 1'b0,
+               tdma_page_table::MAP_ON_REQUEST);
+      add_page(PASID, park_vpn, WRITE_PPN_BASE + 40'h340 + 40'(attempt), 1'b0,
+               tdma_page_table::MAP_ON_REQUEST);
+      prq_hold_key[{PASID, read_vpn}] = 1'b1;
+      prq_hold_key[{PASID, park_vpn}] = 1'b1;
+      submit(make_desc(1'b0, PASID, vaddr(read_vpn, 0), 64, take_read_sp(1), 1, 1, 1, 0, 0, 0),
+             CODE_OK, serial_r);
+      wait_until_prq(PASID, read_vpn, 2000);
+      submit(make_desc(1'b1, PASID, vaddr(park_vpn, 0), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+             CODE_OK, serial_a);
+      wait_until_prq(PASID, park_vpn, 2000);
+      words = make_desc(1'b1, PASID, vaddr(36'h4ff, 0), 256, take_write_sp(4), 1, 1, 1, 0, 0, 0);
+      aws = aw_count;
+      submit(words, CODE_OK, serial_b);
+      wait_write_landed(aws, words, 4000);
+
+      // the rewrite stream, and the read released inside it
+      words = make_desc(1'b1, PASID, vaddr(36'h4ff, 0), 256, take_write_sp(128), 32, 1, 1, 0, 0, 0);
+      aws = aw_count;
+      w_before = w_count;
+      submit(words, CODE_OK, serial_c);
+      waited = 0;
+      while (w_count < w_before + 4 && waited < 4000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      wait_cycles(5 * attempt);
+      prq_hold_key.delete({PASID, read_vpn});
+      wait_write_landed(aws, words, 8000);
+      if (w_count != w_before + 128)
+        fail($sformatf("rewrite stream moved %0d W beats, expected 128", w_count - w_before));
+
+      // 12 new lines
+      words = make_desc(1'b1, PASID, vaddr(36'h4ff, 256), 768, take_write_sp(12), 1, 1, 1, 0, 0, 0);
+      aws = aw_count;
+      submit(words, CODE_OK, serial_d);
+      waited = 0;
+      while (aw_count < aws + 2 && waited < 1500) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      if (aw_count < aws + 2)
+        fail($sformatf("write held at translation with 12 history entries free (attempt %0d)", attempt));
+      prq_hold_key.delete({PASID, park_vpn});
+      wait_idle(5000);
+    end
   endtask
 
   // =========================================================================
@@ -2455,6 +2546,19 @@ module tdma_tb;
 
     // first-touch pages: 4 KB rows, each on a page not yet translated
     rate_phase("first_touch", PASID, FRESH_R, FRESH_W, 4096, 4, 4096, 6, 1'b1);
+
+    // Each fresh page is translated once, by its hint or by its first burst.
+    // A second request means that the bursts of a page missed its prefetched
+    // translation.
+    for (int dir = 0; dir < 2; dir++)
+      for (int p = 0; p < 24; p++) begin
+        bit [55:0] page_key;
+        page_key = {PASID, (dir ? FRESH_W : FRESH_R) + 36'(p)};
+        if (!ats_page_requests.exists(page_key) || ats_page_requests[page_key] != 1)
+          fail($sformatf("first-touch %s page %0d translated %0d times, expected once",
+                         dir ? "write" : "read", p,
+                         ats_page_requests.exists(page_key) ? ats_page_requests[page_key] : 0));
+      end
 
     // write stall per fault: the same write stream with and without one
     // faulting page, the difference in elapsed cycles
@@ -2857,7 +2961,7 @@ module tdma_tb;
   endtask
 
   // =========================================================================
-  // Run 11: register map and translation-hit latency
+  // Run 11: registers, completion codes, hit latency and test-mode reset
   // =========================================================================
 
   task automatic test_registers();
@@ -2872,6 +2976,9 @@ module tdma_tb;
     longint cpl_cycle;
     longint ar_cycle;
     bit [55:0] key;
+    bit [35:0] fault_vpn;
+    bit [255:0] words;
+    int seen_before;
 
     watchdog_ns = 100000;
     power_on();
@@ -3012,6 +3119,46 @@ module tdma_tb;
                        ar_cycle - cpl_cycle));
       wait_idle(5000);
     end
+
+    // failed page response under every identifier: 64 reads of one page,
+    // parked on one group until all are submitted, complete with code 1
+    ats_latency = 30;
+    fault_vpn = 36'h0_0300_0010;
+    key = {PASID, fault_vpn};
+    add_page(PASID, fault_vpn, READ_PPN_BASE + 40'he10, 1'b0, tdma_page_table::FAIL_ON_REQUEST);
+    prq_hold_key[key] = 1'b1;
+    words = make_desc(1'b0, PASID, vaddr(fault_vpn, 128), 64, take_read_sp(1), 1, 1, 1, 0, 0, 0);
+    seen_before = completions_seen;
+    for (int n = 0; n < 64; n++)
+      submit(words, CODE_TRANSLATION_FAULT, serial);
+    wait_until_prq(PASID, fault_vpn, 2000);
+    wait_cycles(300);
+    prq_hold_key.delete(key);
+    wait_idle(20000);
+    if (completions_seen != seen_before + 64)
+      fail($sformatf("%0d completions for 64 faulting descriptors", completions_seen - seen_before));
+
+    // Test mode with scan_en low: the DMA reset pin bypasses its
+    // synchronizer, so the domain enters and leaves reset with the pin.
+    wait_link_quiet(2000);
+    poller_enable = 1'b0;
+    test_mode = 1'b1;
+    wait_cycles(8);
+    if (axi_bready !== 1'b1 || axi_rready !== 1'b1)
+      fail("test mode with dma_rst_n high holds the DMA domain in reset");
+    dma_rst_n = 1'b0;
+    wait_cycles(2);
+    if (axi_bready !== 1'b0 || axi_rready !== 1'b0)
+      fail("dma_rst_n low in test mode not taken within 2 cycles");
+    #32.0;
+    dma_rst_n = 1'b1;
+    wait_cycles(8);
+    if (axi_bready !== 1'b1 || axi_rready !== 1'b1)
+      fail("DMA domain still in reset 8 cycles after dma_rst_n rose in test mode");
+    test_mode = 1'b0;
+    wait_dma_ready(200);
+    resync_status();
+    poller_enable = 1'b1;
   endtask
 
   // =========================================================================
