@@ -82,3 +82,29 @@ and requires it at ``scan_out`` after exactly the chain's length. All eight
 chains (1,241 flops on ``fabric_clk``, 3,404 or 3,405 on each of the seven
 ``dma_clk`` chains) flushed the pattern, in 4.9 s. On a copy of that netlist
 with one scan input of chain 5 tied low, chain 5 failed and the run exited 1.
+
+4. Mutants
+==========
+
+Sign-off's mutant check at commit 3e543fb caught 22 of the 30 mutants drawn
+over all modules (bar 26) and 15 of 20 in control logic (bar 14). New
+checks in the bench killed five of the eight survivors, and the check then
+passed with 27 of 30 and 15 of 20 (run ``build/mut/so`` on the bench of
+commit 06589d5). The three left, and why no port shows them, are given in
+the table below.
+
+.. table:: Surviving mutants of the all-modules draw
+
+   ============================================== ================================================
+   Mutant                                         Why no port shows it
+   ============================================== ================================================
+   write prefetch ``lead[0]`` stuck at 1 in the   the lead reaches its floor only if the walker
+   floor compare (tdma_walk_prefetch.v:161)       runs 16 pages ahead of the look-ahead walk,
+                                                  which skips a page every cycle while behind;
+                                                  the workload was cycle-identical under it
+   reorder bank ``ce`` stuck at 1                 writes stay gated by ``we``; the drain uses a
+   (tdma_sram_256x128.v:14, set 0 bank 3)         bank output only after a real read of that set
+   bit 2 of ``entry_code`` stuck at 0 in the OK   code 4 is set only for an empty descriptor,
+   compare (tdma_walker.v:279)                    which never reaches a context, and failure
+                                                  reports carry only codes 1 and 2
+   ============================================== ================================================
