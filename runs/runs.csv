@@ -8,3 +8,19 @@ route_01,tdma,3a9a12d1,route,16.5,0.0,218.9,0.0,10.3,2,0,18053.5,50.0,cts_01.rst
 place_02,tdma,3a9a12d1,place,-123.3,-36144.8,223.8,0.0,-9.8,0,,15877.7,44.0,place_01.rst
 place_02,tdma_b,3a9a12d1,place,-37.3,-129.3,260.1,0.0,-9.6,19,,15915.3,47.8,place_01.rst
 cts_04,tdma,3a9a12d1,cts,0.1,0.0,265.0,0.0,9.6,,,17855.8,49.5,cts_01.rst
+place_03,tdma,7ec9ead1,place,-257.7,-765.4,197.1,0.0,-8.8,12,,15915.6,43.9,route_02.rst
+cts_05,tdma,7ec9ead1,cts,21.0,0.0,225.6,0.0,9.6,,,17991.4,49.6,route_02.rst
+cts_06,tdma,7ec9ead1,cts,24.9,0.0,185.1,0.0,10.0,,,17030.1,47.0,route_02.rst
+route_02,tdma,7ec9ead1,route,11.1,0.0,177.9,0.0,11.2,12,0,17357.8,47.9,route_02.rst
+route_03,tdma,7ec9ead1,route,20.6,0.0,167.8,0.0,10.3,20,0,17297.7,47.7,route_02.rst
+route_04,tdma,7ec9ead1,route,12.0,0.0,219.9,0.0,10.2,19,0,17221.1,47.5,route_06.rst
+route_05,tdma,7ec9ead1,route,7.6,0.0,238.3,0.0,10.2,13,0,17431.8,48.1,route_06.rst
+place_04,tdma,9da1c4e5,place,-118.9,-3832.5,249.7,0.0,-8.9,27,,16095.6,43.7,route_06.rst
+route_06,tdma,9da1c4e5,route,14.0,0.0,326.7,0.0,11.1,66,0,17433.5,47.3,route_06.rst
+place_04,tdma_b,9da1c4e5,place,-52.1,-69.1,269.5,0.0,-8.9,30,,16128.9,47.5,route_06.rst
+route_06,tdma_b,9da1c4e5,route,-0.6,-0.6,331.4,0.0,10.1,58,0,17721.1,52.2,route_06.rst
+route_03,tdma,7ec9ead1,signoff,40.5,0.0,,,2.6,,,,,route_02.rst
+route_06,tdma,9da1c4e5,signoff,40.5,0.0,337.7,0.0,3.9,,,17433.5,47.3,route_06.rst
+route_07,tdma,9da1c4e5,route,12.5,0.0,326.7,0.0,10.6,66,0,17422.7,47.3,route_06.rst
+route_07,tdma,d8494a2c,final,17.5,0.0,314.7,0.0,10.1,,0,17564.0,47.1,route_07.rst
+route_07,tdma_b,d8494a2c,final,-15.8,-19.8,316.0,0.0,10.1,,0,17695.3,51.4,route_07.rst
