@@ -102,9 +102,12 @@ $(PNR_RESULTS)/5_route.def: $(PNR_RESULTS)/4_cts.def
 	$(call pnr_def,5_route)
 	$(call pnr_timing,5_route,5_route.sdc)
 
+# The GDS merge streams the DEF with the kit's cells. The SRAMs have no
+# layout and stay empty cells (GDS_ALLOW_EMPTY).
 $(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.def
 	$(PNR_FLOW) $(PNR_KEEP) do-finish
 	$(call pnr_def,6_final)
+	$(PNR_FLOW) $(PNR_KEEP) do-gds
 	$(call pnr_image,6_final)
 
 check_floorplan: $(PNR_RESULTS)/3_place.def
