@@ -30,7 +30,7 @@ MACRO_LIBS                   = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NL
 export ADDITIONAL_LEFS       = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS       = $(MACRO_LIBS)
 
-# The register files have an abstract and no layout.
+# The kit ships no layout of the SRAMs and register files, only abstracts.
 export GDS_ALLOW_EMPTY       = fake.*
 
 # ---------------------------------------------------------------------------
@@ -95,11 +95,19 @@ export POST_CTS_TCL          = $(LAYOUT_DIR)/cts_post.tcl
 export TDMA_SDC_FILE         = $(SDC_FILE)
 
 # The SRAM clock pins leave the tree before it is built and join it after,
-# each on a buffer of its own, SRAM_CLOCK_LEVELS tree stages from the
-# registers' clock pins.
+# each on a buffer of its own that taps the register tree SRAM_CLOCK_LEVELS
+# nets up from the nearest leaf, the leaf net counting as one. Two levels
+# clocked the SRAMs 24 to 43 ps after the registers' mean (slow corner), and
+# their 50 ps input hold took thousands of hold cells. Four levels clock them
+# 8 to 84 ps before it.
 export SRAM_CLOCK_PORT       = dma_clk
 export SRAM_CLOCK_LEVELS     = 4
 export SRAM_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
+
+# Delay ahead of the reset synchronizers' set pins for their removal check
+# in scan shift
+export RESET_SET_DELAY_CELL  = BUFx2_ASAP7_75t_R
+export RESET_SET_DELAY_CELLS = 10
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -1,5 +1,5 @@
 # ===========================================================================
-# cts_post.tcl    SRAM clock branch, port budgets, then repair
+# cts_post.tcl    SRAM clock branch, scan order, budgets and repair
 # ===========================================================================
 
 source $::env(LAYOUT_DIR)/util.tcl
@@ -54,11 +54,12 @@ puts "cts_post: [llength $leaf_nets] leaf nets of [$root getName] reach register
 # SRAM clock branch
 # ---------------------------------------------------------------------------
 
-# Each SRAM clock pin gets its own buffer, fed from the tree net that lies
-# SRAM_CLOCK_LEVELS above the nearest leaf net. One level makes the buffer a
-# twin of the leaf buffers. Each level more clocks the SRAM a tree stage
-# earlier, which shortens the paths out of its read port and takes hold
-# margin off its 50 ps input hold time, at the cost of setup into it.
+# Each SRAM clock pin gets its own buffer, fed from a net of the register
+# tree near it: at one level the leaf net itself, at two its parent, which
+# makes the buffer a twin of the leaf buffer, and each level more a tree stage
+# earlier. An early SRAM clock shortens the paths out of its read port and
+# takes hold margin off its 50 ps input hold time, at the cost of setup into
+# it.
 set levels [expr {int($::env(SRAM_CLOCK_LEVELS))}]
 set buffer_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
 set offset [um_to_dbu 1.0]
@@ -153,6 +154,7 @@ proc first_stage {inst} {
   return [regexp {sync_meta} [$inst getName]]
 }
 
+set port_buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
 set chain_file [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -215,6 +217,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   $out_sink disconnect
   $out_sink connect $previous
+
+  # The last flop also drives logic, so the port gets a buffer of its own.
+  if {$out_sink eq $out_bterm} {
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    lassign [$out_bterm getFirstPinLocation] found pin_x pin_y
+    $port_buffer setLocation $pin_x $pin_y
+    $port_buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $out_bterm disconnect
+    $out_bterm connect $port_net
+    [$port_buffer findITerm Y] connect $port_net
+    [$port_buffer findITerm A] connect $previous
+  }
   puts [format "cts_post: chain %d, %d flops on %d clock leaves" $chain [llength $order] [llength $leaves]]
 }
 close $chain_file
@@ -289,5 +304,132 @@ foreach kind {macro scan data} {
 # ---------------------------------------------------------------------------
 
 repair_timing_helper
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# An input that reaches more than a single buffer, or an output whose net
+# also feeds logic, gets a buffer of its own. Repair can take port buffers
+# out (fabric_rst_n in route_03, axi_wready in route_06).
+set port_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set sinks 0
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+      if {![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+  }
+  if {$sinks == 0 || ([$bterm getIoType] eq "INPUT" && $sinks == 1 && $buffered)} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [odb::dbInst_create $block $port_master "port_buffer_$added"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "port_buffer_net_$added"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  $buffer setDoNotTouch 1
+  puts "cts_post: buffer added at port [$bterm getName]"
+  incr added
+}
+
+# ---------------------------------------------------------------------------
+# Reset synchronizer set pins
+# ---------------------------------------------------------------------------
+
+# In scan shift the reset pins are clocked, and the set pins of the reset
+# synchronizers get a removal check that the functional constraints, and so
+# the repair above, leave out. It missed by 87 ps (slow) and 46 ps (fast).
+# A chain of buffers ahead of each synchronizer's set pins adds the delay.
+# In the functional mode these paths are bounded by 1 ns from the reset pin.
+set delay_master [$db findMaster $::env(RESET_SET_DELAY_CELL)]
+set chains_added 0
+foreach inst [$block getInsts] {
+  if {![regexp {sync_out} [$inst getName]] || [$inst findITerm SETN] eq "NULL"} {
+    continue
+  }
+  set set_net [[$inst findITerm SETN] getNet]
+  if {[string match reset_set_delay_net* [$set_net getName]]} {
+    continue
+  }
+  set set_pins {}
+  foreach iterm [$set_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SETN"} {
+      lappend set_pins $iterm
+    }
+  }
+  lassign [[$inst findITerm SETN] getAvgXY] found x y
+  set net $set_net
+  for {set stage 0} {$stage < $::env(RESET_SET_DELAY_CELLS)} {incr stage} {
+    set cell [odb::dbInst_create $block $delay_master "reset_set_delay_${chains_added}_$stage"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "reset_set_delay_net_${chains_added}_$stage"]
+    [$cell findITerm Y] connect $net
+    $cell setDoNotTouch 1
+  }
+  foreach iterm $set_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr chains_added
+}
+puts "cts_post: $chains_added reset synchronizers with delayed set pins"
+
+# ---------------------------------------------------------------------------
+# Test mode net
+# ---------------------------------------------------------------------------
+
+# Case analysis holds test_mode in every mode, so no repair sees its slew.
+# Its buffers and inverters drove up to 34 clock-gate test enables each, at
+# 446 ps of slew (slow corner, extracted) against the 320 ps limit, where the
+# placement estimate read 102 ps. Each is raised to a drive of 8 and kept
+# from later sizing.
+set queue [list [[$block findBTerm test_mode] getNet]]
+set raised 0
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind vt]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst swapMaster [$db findMaster "${kind}x8_ASAP7_75t_$vt"]
+      $inst setDoNotTouch 1
+      incr raised
+    }
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
+puts "cts_post: $raised buffers and inverters of test_mode raised to a drive of 8"
+
 detailed_placement
 check_placement -verbose

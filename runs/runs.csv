@@ -24,3 +24,4 @@ route_06,tdma,9da1c4e5,signoff,40.5,0.0,337.7,0.0,3.9,,,17433.5,47.3,route_06.rs
 route_07,tdma,9da1c4e5,route,12.5,0.0,326.7,0.0,10.6,66,0,17422.7,47.3,route_06.rst
 route_07,tdma,d8494a2c,final,17.5,0.0,314.7,0.0,10.1,,0,17564.0,47.1,route_07.rst
 route_07,tdma_b,d8494a2c,final,-15.8,-19.8,316.0,0.0,10.1,,0,17695.3,51.4,route_07.rst
+route_08,tdma,9da1c4e5,route,14.0,0.0,326.7,0.0,10.1,49,0,17440.8,47.4,route_06.rst
