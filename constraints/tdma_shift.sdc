@@ -82,12 +82,15 @@ proc sync_first_stages {clock} {
 }
 
 # A first stage takes the other domain's signal, which has no phase relation
-# to its clock. The path is held to 1 ns, the functional DMA period, so that
-# the second stage sees a settled value, and it has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [sync_first_stages dma_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [sync_first_stages dma_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks dma_clk] -to [sync_first_stages fabric_clk]
-set_false_path -hold -from [get_clocks dma_clk] -to [sync_first_stages fabric_clk]
+# to its clock. The path from the other domain's registers is held to 1 ns,
+# the functional DMA period, so that the second stage sees a settled value,
+# and it has no hold check. The bound starts at registers, not at the clock:
+# in test mode the reset pins reach the first stages' resets through the
+# bypass, and those paths keep their 4 ns port budget in a 10 ns cycle.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock fabric_clk] -to [sync_first_stages dma_clk]
+set_false_path -hold -from [all_registers -clock fabric_clk] -to [sync_first_stages dma_clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock dma_clk] -to [sync_first_stages fabric_clk]
+set_false_path -hold -from [all_registers -clock dma_clk] -to [sync_first_stages fabric_clk]
 
 # Held words of the submission and completion handshakes. Each is written
 # before its request toggles and is read only after the toggle has passed a
