@@ -183,6 +183,12 @@ passed on it (13 of 13 items), and nothing else was run on it. route_06
 stays the database in ``build/flow/tdma``, and the next ``make final`` there
 builds route_08's scripts.
 
+The run ended at about 08:00 without writing its report, so no whole-run
+verdict exists for route_06. The shift setup misses came from the shift SDC,
+which gave the reset pins the 4 ns port budget and also put them under the
+1 ns crossing bound; commit 8461786 starts that bound at registers, and the
+early sign-off then passes.
+
 6. B stepping
 =============
 
