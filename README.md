@@ -11,7 +11,7 @@ history of younger writes. The block is flat, in ASAP7 at 1.0 GHz, with six
 units and 24 SRAM macros, and is built in two outlines: `tdma` and the
 B stepping `tdma_b`, whose north edge moves 5% of the height south.
 
-![placed tdma](runs/tdma_place.png)
+![tdma after placement, run route_07 (commit a8a9c35)](runs/tdma_place.png)
 
 **Status: not signed off.** Both revisions reach a routed, merged GDS, and
 the bench, the mutant bars, the floorplan and scan checks, equivalence of the
