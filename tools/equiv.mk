@@ -1,5 +1,5 @@
 # ===========================================================================
-# eqcheck.mk    equivalence of the netlists with the RTL
+# equiv.mk    equivalence of the netlists with the RTL
 # ===========================================================================
 
 # Needs SYNTH_RTL, SYNTH_LIBS and SYNTH_DIR from synth.mk.
@@ -60,10 +60,10 @@ define eq_run
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
 endef
 
-.PHONY: eqcheck eqcheck-placed
-eqcheck: $(SYNTH_DIR)/tdma.v
+.PHONY: equiv equiv-placed
+equiv: $(SYNTH_DIR)/tdma.v
 	$(call eq_run,$(EQ_ROOT)/synth,$(SYNTH_DIR)/tdma.v)
 
-eqcheck-placed: $(SYNTH_DIR)/tdma.v
+equiv-placed: $(SYNTH_DIR)/tdma.v
 	test -f $(EQ_PLACED)
 	$(call eq_run,$(EQ_ROOT)/placed,$(EQ_PLACED))
