@@ -10,7 +10,7 @@ JOBS       ?= 8
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/pnr.mk
 include tools/sim.mk
 include model/Makefile.inc
@@ -51,7 +51,7 @@ ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	for step in ci-function ci-synth ci-place ci-floorplan ci-early ci-eqcheck ci-xprop; do \
+	for step in ci-function ci-synth ci-place ci-floorplan ci-early ci-equiv ci-xprop; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "=== $$step passed"; \
 	  else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
@@ -59,7 +59,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-function ci-synth ci-place ci-floorplan ci-early ci-eqcheck ci-xprop
+.PHONY: ci-function ci-synth ci-place ci-floorplan ci-early ci-equiv ci-xprop
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(JOBS)
 
@@ -73,8 +73,8 @@ ci-floorplan:
 ci-early:
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/3_place.def --out $(CI_DIR)/early -j $(JOBS)
 
-ci-eqcheck:
-	$(MAKE) --no-print-directory eqcheck-placed EQ_PLACED=$(PNR_RESULTS)/3_place.v
+ci-equiv:
+	$(MAKE) --no-print-directory equiv-placed EQ_PLACED=$(PNR_RESULTS)/3_place.v
 
 ci-xprop: xprop
 

@@ -77,7 +77,7 @@ each one runs. The sign-off command `signoff` is a needed tool.
 | `make bench` | the testbench runs, as sign-off runs them |
 | `make synth` | synthesis at the slow corner, cells by unit |
 | `make place`, `make cts`, `make route`, `make final` | the layout stages |
-| `make eqcheck` | equivalence of the synthesized netlist with the RTL |
+| `make equiv` | equivalence of the synthesized netlist with the RTL |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make xprop` | four-state check that no control output is unknown after reset |
 | `make signoff` | the whole build to GDS and the whole sign-off |
