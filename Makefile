@@ -7,7 +7,7 @@ SIGNOFF    ?= signoff
 CONFIG     := signoff/tdma.toml
 JOBS       ?= 8
 
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 include tools/synth.mk
 include tools/equiv.mk
