@@ -67,13 +67,14 @@ PNR_SOURCES   = $(PNR_NETLIST) $(PNR_SDC) \
                 $(CURDIR)/flow/config.mk $(PNR_CONFIG) $(wildcard $(CURDIR)/flow/*.tcl) \
                 $(CURDIR)/tools/pnr.mk
 
-.PHONY: floorplan global_place place cts route final check_floorplan
+.PHONY: floorplan global_place place cts route eco final check_floorplan
 
 floorplan: $(PNR_RESULTS)/2_floorplan.def
 global_place: $(PNR_RESULTS)/3_3_place_gp.def
 place: $(PNR_RESULTS)/3_place.def
 cts: $(PNR_RESULTS)/4_cts.def
 route: $(PNR_RESULTS)/5_route.def
+eco: $(PNR_RESULTS)/5_4_eco.def
 final: $(PNR_RESULTS)/6_final.def
 
 $(PNR_RESULTS)/2_floorplan.def: $(PNR_SOURCES)
@@ -102,9 +103,19 @@ $(PNR_RESULTS)/5_route.def: $(PNR_RESULTS)/4_cts.def
 	$(call pnr_def,5_route)
 	$(call pnr_timing,5_route,5_route.sdc)
 
+# The ECO starts from the router's database before fillers (5_2_route), so
+# that it can be run again, and its result takes the place of 5_route for
+# the final stage.
+$(PNR_RESULTS)/5_4_eco.def: $(PNR_RESULTS)/5_route.def
+	$(PNR_FLOW) $(PNR_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb
+	cp $(PNR_RESULTS)/5_4_eco.sdc $(PNR_RESULTS)/5_route.sdc
+	$(call pnr_def,5_4_eco)
+	$(call pnr_timing,5_4_eco,5_4_eco.sdc)
+
 # The GDS merge streams the DEF with the kit's cells. The SRAMs have no
 # layout and stay empty cells (GDS_ALLOW_EMPTY).
-$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.def
+$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_4_eco.def
 	$(PNR_FLOW) $(PNR_KEEP) do-finish
 	$(call pnr_def,6_final)
 	$(PNR_FLOW) $(PNR_KEEP) do-gds
