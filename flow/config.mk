@@ -129,3 +129,15 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
 export HOLD_SLACK_MARGIN     = 10
 export SETUP_SLACK_MARGIN    = 0
 export TNS_END_PERCENT       = 100
+
+# ---------------------------------------------------------------------------
+# ECO on the routed database
+# ---------------------------------------------------------------------------
+
+# Margins in ps and percent of the Liberty limits. Hold keeps the margin of
+# the clock-tree stage. Sign-off read setup 26 ps better than the router on
+# route_06, so setup aims at zero.
+export ECO_SETUP_MARGIN      = 0
+export ECO_HOLD_MARGIN       = 10
+export ECO_SLEW_MARGIN       = 10
+export ECO_CAP_MARGIN        = 10

@@ -249,6 +249,7 @@ detailed_placement
 # clock that the stock step would use.
 set ::clock_tree_built 1
 read_sdc $::env(TDMA_SDC_FILE)
+source $::env(LAYOUT_DIR)/free_scan_enable.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,0 +1,57 @@
+# ===========================================================================
+# eco.tcl    timing and limit repair on the routed database
+# ===========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# Port budgets follow the built tree, as in the clock-tree stage.
+set ::clock_tree_built 1
+read_sdc $::env(TDMA_SDC_FILE)
+source $::env(LAYOUT_DIR)/free_scan_enable.tcl
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Before
+# ---------------------------------------------------------------------------
+
+set extract_args [list -ext_model_file $::env(RCX_RULES)]
+extract_parasitics {*}$extract_args -for_timing
+
+proc eco_summary {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco: %-6s %-4s setup WNS %8.1f ps  hold WNS %8.1f ps" $label $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  puts "eco: $label slew violations [sta::max_slew_violation_count]\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+eco_summary before
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# The margins keep room for fill and for sign-off's own extraction.
+repair_routed_timing \
+  -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args $extract_args \
+  -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)]
+
+eco_summary after
+
+# ---------------------------------------------------------------------------
+# Fillers
+# ---------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
