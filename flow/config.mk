@@ -137,6 +137,7 @@ export TNS_END_PERCENT       = 100
 # Margins in ps and percent of the Liberty limits. Hold keeps the margin of
 # the clock-tree stage. Sign-off read setup 26 ps better than the router on
 # route_06, so setup aims at zero.
+export ECO_CLOCK_SKEW        = 30
 export ECO_SETUP_MARGIN      = 0
 export ECO_HOLD_MARGIN       = 10
 export ECO_SLEW_MARGIN       = 10

@@ -33,6 +33,22 @@ proc eco_summary {label} {
 eco_summary before
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Routed, the tree spread dma_clk over -20 to +38 ps of its registers' mean
+# at the slow corner, and 21 port registers lay more than 30 ps from it.
+# Evened out on the extracted wires, the port registers came within 16 ps
+# at both corners, for about 57 ps more insertion delay.
+repair_clock_tree -max_skew $::env(ECO_CLOCK_SKEW) -extract_args $extract_args
+
+# The port budgets follow the tree's new mean arrival.
+read_sdc $::env(TDMA_SDC_FILE)
+source $::env(LAYOUT_DIR)/free_scan_enable.tcl
+set_propagated_clock [all_clocks]
+eco_summary tree
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 
