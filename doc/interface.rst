@@ -309,9 +309,10 @@ and the descriptor is then aborted with the rest. ``DESC0`` to
 ``DESC7`` keep their values, so a tile that differs in one word needs one
 write and a doorbell.
 
-Descriptors start in submission order. A descriptor waits at the head of the
-queue until the walker context of its direction is free, so a read held behind
-a read also holds a later write.
+Descriptors of one direction start in submission order. A descriptor waits
+until the walker context of its direction can take it, and descriptors of the
+other direction start meanwhile. The order in which a read descriptor and a
+write descriptor start is not defined.
 
 4.2 STATUS
 ----------
@@ -458,5 +459,6 @@ link and ATS round trips are at most 400 cycles, and tiles are 2 KB or more.
 Bursts of 1 line run at half rate. After a translation fault, new writes
 stall once the write history (16 lines) fills, until the oldest parked burst
 is replayed, which takes the page response time plus one ATS round trip.
-A parked read stalls writes in the same way. Reads queued behind a stalled
-write descriptor wait too, because descriptors start in submission order.
+A parked read stalls writes in the same way. Reads go on during the stall
+while identifiers remain, because completions are posted in submission order
+and the stalled write's completion holds back every later one.

@@ -176,7 +176,8 @@ chains 1 to 7 the DMA-domain registers.
 
 The front end decodes the AHB-Lite port, holds ``DESC0`` to ``DESC7``, and on a
 doorbell moves the descriptor across the crossing into the 64-entry queue
-macro. The queue is read by the walker in submission order. Completions come
+macro. Each direction reads the queue in submission order through a head of
+its own, which steps over the slots of the other direction. Completions come
 back through the completion crossing into a 64-entry flop queue in the fabric
 domain, which ``COMPLETION`` pops. ``QUEUE_FREE`` counts a descriptor from its
 doorbell until its completion is popped, so neither queue can overflow. The
@@ -193,12 +194,22 @@ the sending domain until the acknowledge returns.
 ---------------
 
 The walker has a read context and a write context, each with the 4-D counters
-of one descriptor. A descriptor waits at the head of the queue until the
-context of its direction is free. Each row is cut into bursts that end at the
-earliest of the row's end, 8 lines, and a 4 KB page boundary. For every page a
-context will touch, it sends a prefetch hint up to 8 pages ahead of the burst
-it is emitting. It also counts the bursts of each descriptor and posts the
-completion with the first error once every burst has completed.
+of one descriptor and room for two pending descriptors. Each row is cut into
+bursts that end at the earliest of the row's end, 8 lines, and a 4 KB page
+boundary. For every page a context will touch, it sends a prefetch hint up to
+8 pages ahead of the burst it is emitting. It also counts the bursts of each
+descriptor and posts the completion with the first error once every burst has
+completed.
+
+The front end offers the walker the oldest queued descriptor of either
+direction. When the context of that direction has had no room for eight
+cycles and the other direction has a descriptor queued, the front end offers
+that one instead, and the two are then offered in turn until one is taken. A
+held descriptor therefore holds the other direction only once every
+identifier is in use (section 5). The front end sees
+only whether the offered descriptor is taken, and the eight cycles keep the
+queue macro from being read on every other cycle while both contexts are
+full.
 
 3.3 Translation cache
 ---------------------
@@ -551,13 +562,13 @@ The write stall after a fault comes from rule 6. The history fills about
 oldest parked bursts have been replayed. With ``HISTORY_DEPTH`` of 16, a page
 response time of 1,000 cycles, an ATS round trip of 400 cycles and one page
 of 64 parked lines, a write fault costs about 1,450 cycles. A parked read
-stalls writes in the same way, because rule 3 records a write whenever any
-parked burst is older. Reads do not wait on the history itself, but a write
-held at translation fills its direction's pending descriptors, and the next
-write at the head of the in-order queue then holds the reads behind it. In
-the workload run both directions therefore lose about 1,400 to 1,800 lines
-at each fault (measured 0.9894 and 0.9895 lines per cycle, commit 3e543fb),
-and the goal of 0.99 is not met.
+stalls writes in the same way, because rule 5 records a write whenever any
+parked burst is older. Reads never wait on the history, and each direction
+has its own head in the descriptor queue, so reads go on while writes are
+held. They go on only while identifiers remain, because completions are
+posted in submission order and the held write's completion holds back every
+later one. After a write stall the reads therefore lead the writes, and a
+later stall costs reads whatever exceeds the 64 identifiers.
 
 The sustained workload run (+test=workload) measures the rates with the
 parameters of the table below.
@@ -579,9 +590,37 @@ parameters of the table below.
                  at least 0.99
    ============= ==============================================================
 
-At one write fault per 262,144 lines the write fault's own stall would cost
-0.55%. The read fault costs as much again, in both directions, as the
-paragraph above explains.
+The losses in the workload run (bench at the commit that adds per-direction
+dispatch) are given in the table below, in lines, within the 20,000-cycle
+slice that holds each fault.
+
+.. table:: Lines lost at each fault of the workload run
+
+   ========== ===== ====== =====================================================
+   Fault      Reads Writes Cause
+   ========== ===== ====== =====================================================
+   read page  235   1,413  Writes are held by rule 6. Reads lose about 135
+                           lines in the gap left by a wait of about 260 cycles
+                           for the ATS answer of the faulting page, and about
+                           100 more in the next 1,500 cycles, in which the full
+                           reorder ring moves about 0.95 lines per cycle
+   write page 1,209 1,765  Writes wait about 230 cycles for the ATS answer of
+                           the faulting page, then are held by rule 6 and by
+                           the replay of its 64 lines. The read context takes
+                           its last descriptor about 560 cycles into the stall,
+                           when every identifier is in use, and no read line
+                           moves for about 1,150 cycles
+   ========== ===== ====== =====================================================
+
+The rates are 0.9952 lines per cycle for reads and 0.9894 for writes. The
+ATS wait arises because the prefetch walk reaches a new page only through the
+two descriptors pending in a context, about 130 cycles ahead of the burst.
+The write goal of 0.99 is not met. Rule 6 alone costs writes about 2,900
+lines at the two faults, and the goal allows 3,000 in the window.
+
+At one fault in each direction per 262,144 lines, rule 6 stalls writes
+twice, at about 0.55% each, so writes cannot reach 0.99 at this spacing over
+a long run. Reads lose only what exceeds the 64 identifiers.
 
 6. Floorplan
 ============

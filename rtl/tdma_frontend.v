@@ -405,22 +405,57 @@ module tdma_frontend (
   // Descriptor queue, slot = descriptor id
   // -------------------------------------------------------------------------
 
-  reg  [5:0] queue_head;
-  reg  [6:0] queue_count;
-  reg        read_pending;
-  reg        head_loaded;
+  // Each direction has its own head, so a descriptor that its context cannot
+  // take never holds the other direction. Heads and tail carry a wrap bit
+  // above the id, and a head steps over the slots of the other direction.
+  reg  [63:0] slot_write;
+  reg  [6:0]  queue_tail;
+  reg  [6:0]  read_head;
+  reg  [6:0]  write_head;
+  reg         read_pending;
+  reg         head_loaded;
+  reg         offer_write;
+  reg         passed;
+  reg         passed_write;
+  reg  [2:0]  refused_cycles;
 
+  wire read_open   = (read_head != queue_tail);
+  wire write_open  = (write_head != queue_tail);
+  wire read_found  = read_open & ~slot_write[read_head[5:0]];
+  wire write_found = write_open & slot_write[write_head[5:0]];
+  wire read_skip   = read_open & slot_write[read_head[5:0]];
+  wire write_skip  = write_open & ~slot_write[write_head[5:0]];
+
+  // Oldest head first, unless its direction was just refused
+  wire [6:0] head_gap   = write_head - read_head;
+  wire       read_older = ~head_gap[6];
+  wire       pick_write = write_found & (~read_found | (passed ? ~passed_write : ~read_older));
+
+  wire queue_read = ~queue_write & (read_found | write_found) & ~head_loaded & ~read_pending;
   wire queue_pop  = head_loaded & desc_ready;
-  wire queue_read = ~queue_write & (queue_count != 7'd0) & ~head_loaded & ~read_pending;
+  wire read_pop   = queue_pop & ~offer_write;
+  wire write_pop  = queue_pop & offer_write;
+
+  // A refused head gives way after eight cycles when the other direction
+  // has a descriptor. Its context cannot be seen from here, so the two are
+  // then offered in turn, and the wait keeps the macro from being read on
+  // every other cycle while both contexts are full.
+  wire other_found = offer_write ? read_found : write_found;
+  wire give_way    = head_loaded & ~desc_ready & (refused_cycles == 3'd7) & other_found;
 
   tdma_sram_64x256 u_queue_ram (
     .clk   (dma_clk),
     .ce    (queue_write | queue_read),
     .we    (queue_write),
-    .addr  (queue_write ? hold_id : queue_head),
+    .addr  (queue_write ? hold_id : (pick_write ? write_head[5:0] : read_head[5:0])),
     .wdata (hold_word),
     .rdata (desc_word)
   );
+
+  always @(posedge dma_clk) begin
+    if (queue_write)
+      slot_write[hold_id] <= hold_word[0];
+  end
 
   always @(posedge dma_clk) begin
     if (dma_rst) begin
@@ -428,7 +463,7 @@ module tdma_frontend (
       head_loaded  <= 1'b0;
     end else begin
       read_pending <= queue_read;
-      if (queue_write | queue_pop)
+      if (queue_write | queue_pop | give_way)
         head_loaded <= 1'b0;
       else if (read_pending)
         head_loaded <= 1'b1;
@@ -436,24 +471,59 @@ module tdma_frontend (
   end
 
   always @(posedge dma_clk) begin
-    if (dma_rst)
-      queue_count <= 7'd0;
-    else if (queue_write & ~queue_pop)
-      queue_count <= queue_count + 7'd1;
-    else if (~queue_write & queue_pop)
-      queue_count <= queue_count - 7'd1;
+    if (queue_read)
+      offer_write <= pick_write;
   end
 
-  // Ids are consecutive, so an empty queue restarts at the arriving id
   always @(posedge dma_clk) begin
-    if (queue_pop)
-      queue_head <= queue_head + 6'd1;
-    else if (queue_write & (queue_count == 7'd0))
-      queue_head <= hold_id;
+    if (dma_rst | ~head_loaded | desc_ready)
+      refused_cycles <= 3'd0;
+    else if (refused_cycles != 3'd7)
+      refused_cycles <= refused_cycles + 3'd1;
+  end
+
+  always @(posedge dma_clk) begin
+    if (dma_rst | queue_pop)
+      passed <= 1'b0;
+    else if (give_way)
+      passed <= 1'b1;
+  end
+
+  always @(posedge dma_clk) begin
+    if (give_way)
+      passed_write <= offer_write;
+  end
+
+  // Ids are consecutive, so an empty direction restarts at the arriving id
+  wire [6:0] arriving = {queue_tail[6], hold_id};
+
+  always @(posedge dma_clk) begin
+    if (dma_rst)
+      queue_tail <= 7'd0;
+    else if (queue_write)
+      queue_tail <= arriving + 7'd1;
+  end
+
+  always @(posedge dma_clk) begin
+    if (dma_rst)
+      read_head <= 7'd0;
+    else if (queue_write & ~read_open)
+      read_head <= arriving;
+    else if (read_pop | read_skip)
+      read_head <= read_head + 7'd1;
+  end
+
+  always @(posedge dma_clk) begin
+    if (dma_rst)
+      write_head <= 7'd0;
+    else if (queue_write & ~write_open)
+      write_head <= arriving;
+    else if (write_pop | write_skip)
+      write_head <= write_head + 7'd1;
   end
 
   assign desc_valid = head_loaded;
-  assign desc_id    = queue_head;
+  assign desc_id    = offer_write ? write_head[5:0] : read_head[5:0];
 
   // -------------------------------------------------------------------------
   // Completion crossing, DMA half
