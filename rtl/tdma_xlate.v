@@ -702,10 +702,11 @@ module tdma_xlate (
     fill_write <= slot_fill_write[fill_source];
   end
 
+  // Only a valid hit chooses the way, because the tags of ways never
+  // written are unknown.
   always @(posedge dma_clk) begin
     if (fill_state == F_CMP)
-      fill_way <= (tag_eq != 4'd0) ? (tag_eq[0] ? 2'd0 : tag_eq[1] ? 2'd1 : tag_eq[2] ? 2'd2 : 2'd3) :
-                  (valid_row != 4'hf) ? free_way : plru_victim;
+      fill_way <= compare_hit ? hit_way : (valid_row != 4'hf) ? free_way : plru_victim;
   end
 
   // -------------------------------------------------------------------------
