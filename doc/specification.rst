@@ -590,37 +590,36 @@ parameters of the table below.
                  at least 0.99
    ============= ==============================================================
 
-The losses in the workload run (bench at the commit that adds per-direction
-dispatch) are given in the table below, in lines, within the 20,000-cycle
-slice that holds each fault.
+The losses in the workload run (bench at the commit that makes the workload
+follow the table) are given in the table below, in lines, within the
+20,000-cycle slice that holds each fault.
 
 .. table:: Lines lost at each fault of the workload run
 
    ========== ===== ====== =====================================================
    Fault      Reads Writes Cause
    ========== ===== ====== =====================================================
-   read page  235   1,413  Writes are held by rule 6. Reads lose about 135
-                           lines in the gap left by a wait of about 260 cycles
-                           for the ATS answer of the faulting page, and about
-                           100 more in the next 1,500 cycles, in which the full
-                           reorder ring moves about 0.95 lines per cycle
-   write page 1,209 1,765  Writes wait about 230 cycles for the ATS answer of
-                           the faulting page, then are held by rule 6 and by
-                           the replay of its 64 lines. The read context takes
-                           its last descriptor about 560 cycles into the stall,
-                           when every identifier is in use, and no read line
-                           moves for about 1,150 cycles
+   read page  0     1,407  Writes are held by rule 6 for about 1,370 cycles,
+                           from the page request until the retranslation
+                           returns. Reads go on with the next page and replay
+                           the parked page later, so the R channel never idles
+   write page 0     1,488  Writes are held by rule 6 for about 1,360 cycles,
+                           then move about 0.3 lines per cycle while the 64
+                           parked lines are replayed. Reads have about 30
+                           tiles queued and are not held
    ========== ===== ====== =====================================================
 
-The rates are 0.9952 lines per cycle for reads and 0.9894 for writes. The
-ATS wait arises because the prefetch walk reaches a new page only through the
-two descriptors pending in a context, about 130 cycles ahead of the burst.
-The write goal of 0.99 is not met. Rule 6 alone costs writes about 2,900
-lines at the two faults, and the goal allows 3,000 in the window.
+The rates are 1.0000 lines per cycle for reads and 0.9903 for writes. The
+prefetch walk asks for each faulting page about 550 cycles ahead of its first
+burst, so the denied ATS answer is back about 150 cycles before the burst and
+adds no wait. Rule 6 costs writes about 2,900 lines at the two faults, against
+the 3,000 that the goal allows in the window.
 
 At one fault in each direction per 262,144 lines, rule 6 stalls writes
 twice, at about 0.55% each, so writes cannot reach 0.99 at this spacing over
-a long run. Reads lose only what exceeds the 64 identifiers.
+a long run. The window meets the write goal by about 100 lines because its
+300,000 cycles hold two faults, where the spacing of the table gives 2.3 on
+average.
 
 6. Floorplan
 ============

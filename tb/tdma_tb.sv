@@ -1882,21 +1882,23 @@ module tdma_tb;
   // Run 1: sustained workload in both directions
   // =========================================================================
 
-  // Link: 400 cycles from AR to the first R beat, B 200 cycles after the
-  // last W beat. ATS round trip 400 cycles. Page response 1,000 cycles
-  // after the page request. Scratchpad read 8 cycles. Each descriptor moves
-  // one 4,064-byte row (64 lines, 8-line bursts), alternating directions.
-  // The window of 300,000 cycles holds one read-page fault and one
-  // write-page fault, 150,000 cycles apart: one fault in each direction per
-  // 4,096 pages, as the specification's workload states.
-  // The window opens after the first pass over the 48 pages of each
-  // direction, whose first-touch translations the rates run measures.
+  // Link: R 400 cycles after AR, B 400 cycles after the last W beat. ATS
+  // round trip 400 cycles. Page response 1,000 cycles after the page
+  // request. Scratchpad read 8 cycles. Each direction has its own stream
+  // of 64 KB tiles, sixteen page-aligned 4 KB rows, so every burst is 8
+  // lines. The window of 300,000 cycles holds one read-page fault and
+  // one write-page fault, one fault in each direction per 4,096 pages as the
+  // specification's workload states. The window opens after the first pass
+  // over the 48 pages of each direction, whose first-touch translations the
+  // rates run measures.
   task automatic test_workload();
     localparam bit [19:0] PASID       = 20'h00042;
     localparam bit [35:0] READ_VPN    = 36'h0_0001_0000;
     localparam bit [35:0] WRITE_VPN   = 36'h0_0002_0000;
     localparam bit [35:0] FAULT_VPN   = 36'h0_0003_0000;
-    localparam int        PAGES       = 48;
+    localparam int        FAULT_SPAN  = 256;
+    localparam int        FAULT_ROW   = 8;
+    localparam int        POOL_TILES  = 3;
     localparam longint    WARM_UP     = 10000;
     localparam longint    WINDOW      = 300000;
     longint    window_start;
@@ -1909,11 +1911,11 @@ module tdma_tb;
     int        serial;
     int        tile;
     int        faults;
-    bit [35:0] row_vpn [2];
+    bit [35:0] tile_vpn;
 
     read_latency  = 400;
     read_jitter   = 0;
-    write_latency = 200;
+    write_latency = 400;
     ats_latency   = 400;
     ats_jitter    = 0;
     prq_latency   = 1000;
@@ -1921,8 +1923,8 @@ module tdma_tb;
     spr_latency   = 8;
     watchdog_ns   = 400000;
     power_on();
-    add_pages(PASID, READ_VPN, PAGES, READ_PPN_BASE);
-    add_pages(PASID, WRITE_VPN, PAGES, WRITE_PPN_BASE);
+    add_pages(PASID, READ_VPN, 16 * POOL_TILES, READ_PPN_BASE);
+    add_pages(PASID, WRITE_VPN, 16 * POOL_TILES, WRITE_PPN_BASE);
 
     window_start = dma_cycle + WARM_UP;
     window_end   = window_start + WINDOW;
@@ -1945,6 +1947,10 @@ module tdma_tb;
             slice_w   = w_count;
           end
         end
+        for (int dir = 0; dir < 2; dir++)
+          if (prq_seen_cycle.exists({PASID, FAULT_VPN + 36'(FAULT_SPAN * dir + FAULT_ROW)}))
+            $display("workload %s-page fault: page request at cycle %0d", dir ? "write" : "read",
+                     prq_seen_cycle[{PASID, FAULT_VPN + 36'(FAULT_SPAN * dir + FAULT_ROW)}]);
         $display("workload window: cycles %0d to %0d, %0d read lines, %0d write lines, %0.1f descriptors pending on average",
                  window_start, window_end, spw_count - spw_start, w_count - w_start,
                  real'(pending_sum) / real'(WINDOW));
@@ -1954,24 +1960,25 @@ module tdma_tb;
     join_none
 
     // Submission runs past the window end, so the window sees no drain.
+    // Read and write tiles go in turn because completions are posted in
+    // submission order, and a run of one direction in the queue would hold
+    // the identifiers of the other until the run completes.
     tile = 0;
     faults = 0;
     while (dma_cycle < window_end + 1000) begin
       for (int dir = 0; dir < 2; dir++) begin
-        bit [35:0] first_vpn;
-        first_vpn = (dir ? WRITE_VPN : READ_VPN) + 36'((2 * tile) % PAGES);
-        row_vpn[0] = first_vpn;
-        row_vpn[1] = first_vpn + 36'd1;
+        tile_vpn = (dir ? WRITE_VPN : READ_VPN) + 36'(16 * (tile % POOL_TILES));
 
-        // a fresh page that faults, once per direction in the window
+        // fresh region with one faulting page, once per direction in the window
         if (dma_cycle > window_start + 40000 + 150000 * dir && faults[dir] == 1'b0) begin
           faults[dir] = 1'b1;
-          row_vpn[1] = FAULT_VPN + 36'(dir);
-          add_page(PASID, row_vpn[1], (dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h1000 + 40'(dir),
-                   1'b0, tdma_page_table::MAP_ON_REQUEST);
+          tile_vpn = FAULT_VPN + 36'(FAULT_SPAN * dir);
+          for (int page = 0; page < 16; page++)
+            add_page(PASID, tile_vpn + 36'(page),
+                     (dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h1000 + 40'(page), page != FAULT_ROW,
+                     tdma_page_table::MAP_ON_REQUEST);
         end
-        for (int row = 0; row < 2; row++)
-          submit_tile(dir[0], PASID, vaddr(row_vpn[row], 16), 4064, 1, 0, CODE_PREDICT, serial);
+        submit_tile(dir[0], PASID, vaddr(tile_vpn, 0), 4096, 16, 32'd4096, CODE_PREDICT, serial);
       end
       tile++;
     end
