@@ -280,12 +280,14 @@ foreach corner $::env(CORNERS) {
 set margin [expr {$::env(HOLD_SLACK_MARGIN)}]
 set paths [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $margin]
-array set kinds {macro 0 scan 0 data 0}
-array set worst {macro 0 scan 0 data 0}
+array set kinds {port 0 macro 0 scan 0 data 0}
+array set worst {port 0 macro 0 scan 0 data 0}
 foreach path $paths {
   set pin [get_property $path endpoint]
   set slack [get_property $path slack]
-  if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+  if {[get_property $pin is_port]} {
+    set kind port
+  } elseif {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
     set kind macro
   } elseif {[get_property $pin lib_pin_name] eq "SI"} {
     set kind scan
@@ -295,7 +297,7 @@ foreach path $paths {
   incr kinds($kind)
   set worst($kind) [expr {min($worst($kind), $slack)}]
 }
-foreach kind {macro scan data} {
+foreach kind {port macro scan data} {
   puts [format "cts_post: hold under %s ps at fast: %6d %s endpoints, worst %.1f ps" \
     $margin $kinds($kind) $kind $worst($kind)]
 }
