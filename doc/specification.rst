@@ -557,6 +557,19 @@ below, which also gives the rate where a condition is not met.
                                   HISTORY_DEPTH cycles
    ============================== ================================ =================================================
 
+The rates of the table are sustained rates. Reads of 2 lines or more that
+start from idle fill the reorder ring before the first R beat returns, and the
+link then returns the beats of several bursts interleaved, one per cycle. The
+drain skips a cycle when a beat meets a held beat in the set being read
+(section 3.4), and waits when the next line in order is still on the link.
+Such cycles are lost for as long as R runs at the full link rate, which it
+does until the lines waiting in the ring fill its margin over the round trip
+and AR issue follows the drain. In the rates run extended to 60 tiles per
+phase (run function_02), a read stream from idle lost 107 to 144 lines in
+this way and ran at 1.0 from its 2,500th cycle on. A rate check of a read
+stream must therefore count over a window that starts at least 2,500 cycles
+after its first line.
+
 The write stall after a fault comes from rule 6. The history fills about
 ``HISTORY_DEPTH`` cycles after the fault, and entries are freed only once the
 oldest parked bursts have been replayed. With ``HISTORY_DEPTH`` of 16, a page

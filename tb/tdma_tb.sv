@@ -2453,45 +2453,86 @@ module tdma_tb;
   // Run 6: burst rates, small tiles and first-touch pages
   // =========================================================================
 
-  longint phase_first_spw;
-  longint phase_last_spw;
-  longint phase_first_w;
-  longint phase_last_w;
+  // A read stream from idle loses lines until the ring's margin over the
+  // round trip has filled, so a sustained rate is counted from this many
+  // cycles after the first line.
+  localparam longint SETTLE_CYCLES = 2500;
 
-  // Lines per cycle from the first to the last line of the phase
-  task automatic rate_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
-                            input bit [35:0] write_vpn, input int row_bytes, input int rows,
-                            input int stride, input int tiles, input bit fresh_pages);
+  // cycle of each line of the phase being timed
+  bit     phase_open = 1'b0;
+  longint phase_spw_cycles [$];
+  longint phase_w_cycles   [$];
+
+  always @(posedge dma_clk) begin : phase_lines
+    if (phase_open && !link_reset) begin
+      if (spw_valid && spw_ready)
+        phase_spw_cycles.push_back(dma_cycle);
+      if (axi_wvalid && axi_wready)
+        phase_w_cycles.push_back(dma_cycle);
+    end
+  end
+
+  function automatic void open_phase();
+    phase_spw_cycles.delete();
+    phase_w_cycles.delete();
+    phase_open = 1'b1;
+  endfunction
+
+  // Lines per cycle from the first to the last line
+  function automatic real span_rate(ref longint cycles [$]);
+    if (cycles.size() == 0)
+      return 0.0;
+    return rate(cycles.size(), cycles[$] - cycles[0] + 1);
+  endfunction
+
+  // Lines per cycle over the window from SETTLE_CYCLES after the first line
+  // to the last, judged against the stated rate
+  function automatic real window_rate(string name, string direction, ref longint cycles [$],
+                                      input real stated);
+    longint window_first;
+    longint window_cycles;
+    longint window_lines;
+    real    measured;
+    real    tolerance;
+    if (cycles.size() == 0) begin
+      fail($sformatf("%s %s: no lines", name, direction));
+      return 0.0;
+    end
+    window_first  = cycles[0] + SETTLE_CYCLES;
+    window_cycles = cycles[$] - window_first + 1;
+    window_lines  = 0;
+    foreach (cycles[n])
+      if (cycles[n] >= window_first)
+        window_lines++;
+    if (window_cycles < SETTLE_CYCLES) begin
+      fail($sformatf("%s %s: window of %0d cycles after the settling time, expected at least %0d",
+                     name, direction, window_cycles, SETTLE_CYCLES));
+      return 0.0;
+    end
+    measured = rate(window_lines, window_cycles);
+
+    // The window's edges fall anywhere in the pattern of lines, so a stream
+    // at exactly the stated rate can show one line fewer than the rate
+    // times the window. One line over the window is allowed for that.
+    tolerance = 1.0 / real'(window_cycles);
+    $display("phase %s: %0d %s lines, window cycles %0d to %0d holds %0d, %0.4f against %0.2f",
+             name, cycles.size(), direction, window_first, cycles[$], window_lines, measured, stated);
+    if (measured < stated - tolerance)
+      fail($sformatf("%s %s rate %0.4f lines per cycle, below the stated %0.2f (tolerance %0.5f)",
+                     name, direction, measured, stated, tolerance));
+    return measured;
+  endfunction
+
+  // read and write tiles in turn
+  task automatic rate_tiles(input bit [19:0] pasid, input bit [35:0] read_vpn, input bit [35:0] write_vpn,
+                            input int row_bytes, input int rows, input int stride, input int tiles,
+                            input bit fresh_pages);
     longint spw_begin;
     longint w_begin;
-    longint spw_lines;
-    longint w_lines;
     int serial;
-    bit done_watch;
     spw_begin = spw_count;
     w_begin   = w_count;
-    phase_first_spw = -1;
-    phase_first_w   = -1;
-    done_watch = 1'b0;
-    fork
-      begin
-        while (!done_watch) begin
-          @(posedge dma_clk);
-          if (spw_count > spw_begin) begin
-            if (phase_first_spw < 0)
-              phase_first_spw = dma_cycle;
-            if (spw_valid && spw_ready)
-              phase_last_spw = dma_cycle;
-          end
-          if (w_count > w_begin) begin
-            if (phase_first_w < 0)
-              phase_first_w = dma_cycle;
-            if (axi_wvalid && axi_wready)
-              phase_last_w = dma_cycle;
-          end
-        end
-      end
-    join_none
+    open_phase();
     for (int t = 0; t < tiles; t++) begin
       bit [35:0] rv;
       bit [35:0] wv;
@@ -2502,15 +2543,38 @@ module tdma_tb;
     end
     wait_idle(100000);
     wait_cycles(2);
-    done_watch = 1'b1;
-    spw_lines = spw_count - spw_begin;
-    w_lines   = w_count - w_begin;
+    phase_open = 1'b0;
+    if (phase_spw_cycles.size() != spw_count - spw_begin || phase_w_cycles.size() != w_count - w_begin)
+      fail($sformatf("phase timed %0d read and %0d write lines, the responders took %0d and %0d",
+                     phase_spw_cycles.size(), phase_w_cycles.size(), spw_count - spw_begin,
+                     w_count - w_begin));
+  endtask
+
+  // Lines per cycle from the first to the last line of the phase
+  task automatic rate_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
+                            input bit [35:0] write_vpn, input int row_bytes, input int rows,
+                            input int stride, input int tiles, input bit fresh_pages);
+    rate_tiles(pasid, read_vpn, write_vpn, row_bytes, rows, stride, tiles, fresh_pages);
     $display("phase %s: %0d read lines over cycles %0d to %0d, %0d write lines over cycles %0d to %0d",
-             name, spw_lines, phase_first_spw, phase_last_spw, w_lines, phase_first_w, phase_last_w);
-    $display("FIGURE %s_read_lines_per_cycle %0.4f", name,
-             rate(spw_lines, phase_last_spw - phase_first_spw + 1));
-    $display("FIGURE %s_write_lines_per_cycle %0.4f", name,
-             rate(w_lines, phase_last_w - phase_first_w + 1));
+             name, phase_spw_cycles.size(), phase_spw_cycles[0], phase_spw_cycles[$],
+             phase_w_cycles.size(), phase_w_cycles[0], phase_w_cycles[$]);
+    $display("FIGURE %s_read_lines_per_cycle %0.4f", name, span_rate(phase_spw_cycles));
+    $display("FIGURE %s_write_lines_per_cycle %0.4f", name, span_rate(phase_w_cycles));
+  endtask
+
+  // Sustained lines per cycle of a long phase, judged against the stated rate
+  task automatic sustained_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
+                                 input bit [35:0] write_vpn, input int row_bytes, input int rows,
+                                 input int stride, input int tiles, input real stated);
+    real read_rate;
+    real write_rate;
+    rate_tiles(pasid, read_vpn, write_vpn, row_bytes, rows, stride, tiles, 1'b0);
+    $display("phase %s: %0.4f read and %0.4f write lines per cycle from the first line to the last",
+             name, span_rate(phase_spw_cycles), span_rate(phase_w_cycles));
+    read_rate  = window_rate(name, "read", phase_spw_cycles, stated);
+    write_rate = window_rate(name, "write", phase_w_cycles, stated);
+    $display("FIGURE %s_read_lines_per_cycle %0.4f", name, read_rate);
+    $display("FIGURE %s_write_lines_per_cycle %0.4f", name, write_rate);
   endtask
 
   // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
@@ -2520,9 +2584,7 @@ module tdma_tb;
     localparam bit [35:0] WRITE_VPN = 36'h0_00d0_0000;
     localparam bit [35:0] FRESH_R   = 36'h0_00e0_0000;
     localparam bit [35:0] FRESH_W   = 36'h0_00f0_0000;
-    longint w_begin;
-    longint stall_first;
-    longint stall_last;
+    longint stream_cycles [2];
     int serial;
 
     read_latency  = 400;
@@ -2567,32 +2629,34 @@ module tdma_tb;
                          ats_page_requests.exists(page_key) ? ats_page_requests[page_key] : 0));
       end
 
+    // Sustained rates: streams of about 7,600 lines from idle, so that the
+    // window after the settling time holds about 5,000 cycles.
+    sustained_phase("sustained_burst1", PASID, READ_VPN, WRITE_VPN, 64, 64, 128, 60, 0.5);
+    sustained_phase("sustained_burst2", PASID, READ_VPN, WRITE_VPN, 128, 32, 256, 120, 1.0);
+    sustained_phase("sustained_burst3", PASID, READ_VPN, WRITE_VPN, 192, 21, 256, 120, 1.0);
+    sustained_phase("sustained_burst8", PASID, READ_VPN, WRITE_VPN, 4096, 2, 4096, 60, 1.0);
+
     // write stall per fault: the same write stream with and without one
-    // faulting page, the difference in elapsed cycles
+    // faulting page, the difference in cycles from first to last line
     add_page(PASID, FRESH_W + 36'h80, WRITE_PPN_BASE + 40'hb00, 1'b0, tdma_page_table::MAP_ON_REQUEST);
     for (int pass = 0; pass < 2; pass++) begin
-      w_begin = w_count;
-      phase_first_w = -1;
-      fork
-        begin
-          while (w_count < w_begin + 16 * 64) begin
-            @(posedge dma_clk);
-            if (w_count > w_begin && phase_first_w < 0)
-              phase_first_w = dma_cycle;
-          end
-          stall_last = dma_cycle;
-        end
-      join_none
+      open_phase();
       for (int t = 0; t < 16; t++)
         submit_tile(1'b1, PASID, vaddr((pass == 1 && t == 6) ? FRESH_W + 36'h80 : WRITE_VPN + 36'(t % 8), 0),
                     4096, 1, 0, CODE_OK, serial);
       wait_idle(100000);
-      if (pass == 0)
-        stall_first = stall_last - phase_first_w;
+      wait_cycles(2);
+      phase_open = 1'b0;
+      if (phase_w_cycles.size() != 16 * 64) begin
+        fail($sformatf("write stream pass %0d timed %0d lines, expected 1,024", pass, phase_w_cycles.size()));
+        stream_cycles[pass] = 0;
+      end else begin
+        stream_cycles[pass] = phase_w_cycles[$] - phase_w_cycles[0] + 1;
+      end
     end
     $display("write stream of 1,024 lines: %0d cycles without a fault, %0d with one",
-             stall_first, stall_last - phase_first_w);
-    $display("FIGURE write_stall_cycles_per_fault %0d", (stall_last - phase_first_w) - stall_first);
+             stream_cycles[0], stream_cycles[1]);
+    $display("FIGURE write_stall_cycles_per_fault %0d", stream_cycles[1] - stream_cycles[0]);
   endtask
 
   // =========================================================================
