@@ -78,7 +78,7 @@ ci-equiv:
 
 ci-xprop: xprop
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # ---------------------------------------------------------------------------
 # Sign-off
