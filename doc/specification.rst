@@ -822,25 +822,28 @@ per-descriptor state that the units keep in flops (ring bases and flags of
 256 read identifiers, the descriptor accounting table, two prefetch walkers
 with their own row generators, prefetch buffers of eight translations per
 direction) and not in any one structure that a parameter moves. The planned
-size is therefore corrected to about 90,000 cells. The sign-off limit of
+size is therefore corrected to about 85,000 to 90,000 cells. The sign-off limit of
 100,000 cells is kept.
 
 The cells of each unit are given in the table below, from the synthesis of
-commit a8a9c35 (``HISTORY_DEPTH`` 16, 25,107 registers, 24 macros).
+commit 1a39eb4 (``HISTORY_DEPTH`` 16, 25,185 registers, 24 macros). The
+synthesis of commit a8a9c35 counted 90,833 cells for nearly the same RTL,
+because its estimate of the layout found a reset net short and sized up
+cells elsewhere; the count moves by some thousands with such estimates.
 
 .. table:: Cells by unit
 
    ============================== ============= =============
    Unit                           Planned cells Synthesized
    ============================== ============= =============
-   Front end                      5,000         3,341
-   Tile walker                    5,000         22,165
-   Translation cache              6,000         18,569
-   Burst issuer                   18,000        28,834
-   Write staging                  5,000         4,565
-   Replay unit                    11,000        13,319
-   Reset synchronizers and top                  40
-   Total                          50,000        90,833
+   Front end                      5,000         3,642
+   Tile walker                    5,000         20,399
+   Translation cache              6,000         17,309
+   Burst issuer                   18,000        27,621
+   Write staging                  5,000         4,210
+   Replay unit                    11,000        12,246
+   Reset synchronizers and top                  41
+   Total                          50,000        85,468
    ============================== ============= =============
 
 11. Sign-off targets
