@@ -225,3 +225,33 @@ cycles, so its judgement does not rest on the link. The sustained phases use
 cached translations, one seed and no latency jitter. Only the sign-off build
 was run. The simulator, the mutant check and the coverage were not run on the
 corrected bench.
+
+6. Workload
+===========
+
+Two changes moved the workload figures, each run with all twelve runs of the
+bench in the sign-off build. Per-direction dispatch (commit 10013b5) let
+reads go on while a write was held by replay rule 6. The workload run then
+followed the specification's workload table (commit db8e0bb): 64 KB tiles of
+4 KB rows in place of one 4,064-byte row per descriptor, and B 400 cycles
+after the last W beat in place of 200. The figures are given in the table
+below, with the lines lost in the 20,000-cycle slice that holds each fault.
+
+.. table:: Workload figures
+
+   ============================ ====== ====== ================ ================
+   Bench and RTL                Read   Write  Read fault (R/W) Write fault (R/W)
+   ============================ ====== ====== ================ ================
+   commit 3e543fb               0.9894 0.9895 1,396 / 1,398    1,771 / 1,755
+   per-direction dispatch       0.9952 0.9894 235 / 1,413      1,209 / 1,765
+   workload of the table        1.0000 0.9903 0 / 1,407        0 / 1,488
+   ============================ ====== ====== ================ ================
+
+The write figure meets the goal of 0.99 by about 100 lines. Rule 6 alone
+costs writes about 1,450 lines at each fault, and the window holds two
+faults, where the table's spacing gives 2.3 on average over a long run. Every
+tile but the two fault tiles reuses a pool of 48 pages per direction, so the
+run has no ATS traffic between faults, and only seed 1 was run. With the
+hand-over between the directions disabled the bench still passes and the
+figures return to 0.9894 and 0.9895, so only the goals check of sign-off
+would catch its loss.

@@ -25,3 +25,9 @@ route_07,tdma,9da1c4e5,route,12.5,0.0,326.7,0.0,10.6,66,0,17422.7,47.3,route_06.
 route_07,tdma,d8494a2c,final,17.5,0.0,314.7,0.0,10.1,,0,17564.0,47.1,route_07.rst
 route_07,tdma_b,d8494a2c,final,-15.8,-19.8,316.0,0.0,10.1,,0,17695.3,51.4,route_07.rst
 route_08,tdma,9da1c4e5,route,14.0,0.0,326.7,0.0,10.1,49,0,17440.8,47.4,route_06.rst
+route_09,tdma,d8494a2c,route,10.6,0.0,309.5,0.0,10.0,,0,17630.7,47.3,route_09.rst
+route_09,tdma_b,d8494a2c,route,-9.7,-9.7,316.3,0.0,10.1,,0,17702.2,51.4,route_09.rst
+route_10,tdma,d8494a2c,eco,18.0,0.0,322.5,0.0,9.7,,,17578.5,,route_09.rst
+route_10,tdma_b,d8494a2c,eco,-9.0,-11.1,234.8,0.0,11.6,,,17793.0,,route_09.rst
+route_12,tdma_b,a767b6d9,eco,1.3,0.0,291.2,0.0,11.6,,,17696.2,52.4,route_09.rst
+route_13,tdma,a767b6d9,eco,19.0,0.0,298.2,0.0,6.3,,,17632.0,48.1,route_09.rst
