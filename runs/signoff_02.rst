@@ -67,7 +67,7 @@ did not run, and it has no verdict.
 =============
 
 The run of ``tdma`` on the layout of route_13 passed every check that had
-finished when the session ended, 22 of them, with these figures:
+finished when the session ended, 23 of them, with these figures:
 
 .. table:: signoff_03 figures
 
@@ -83,14 +83,20 @@ finished when the session ended, 22 of them, with these figures:
    bench, coverage            16 of 16 and 3 of 3 items
    gatesim                    24 of 24 items (synthesized and final netlists)
    drc, lvs, routing          3, 7 and 6 items, all passed
+   mutants                    27 of 30 and 15 of 20 caught (bars 26 and 14)
    ========================== ==================================================
+
+Of the eight surviving mutants, seven are those of the earlier records.
+Survivor 97 is new: ``u_xlate.u_prefetch_wr.g_entry[3].is_probe`` stuck at 0
+in ``rtl/tdma_xlate_prefetch.v:263``. It needs a better test, which was not
+written in this session.
 
 The worst setup endpoint in the functional mode at SS is the enable of the
 clock gate ``u_issuer/u_w_gate``; the worst hold endpoint at FF is the scan
 input of ``u_staging/spr_req_addr[6]``. Alone on the machine the audit timed
 about 100 to 140 ports a minute in each mode, and beside the other checks 35
 to 60. At the end of the session the functional audit had timed 2,688 ports
-once and about 2,000 twice, the shift audit 2,694 once, and mutants, goals
+once and twice, the shift audit 2,694 once and about 700 twice, and goals
 and record had not reported.
 
 5. What was not run

@@ -15,11 +15,11 @@ B stepping `tdma_b`, whose north edge moves 5% of the height south.
 
 **Status: not signed off.** Both revisions reach a routed, merged GDS after an
 ECO stage. The whole sign-off run signoff_03 of `tdma` (commit 5ace1f7)
-passed every check that finished before the session ended, 22 of them, among
+passed every check that finished before the session ended, 23 of them, among
 them timing at every corner in both modes, electrical limits, bench,
-coverage, gate-level simulation, equivalence, LVS, DRC and IR drop; the
+coverage, mutants, gate-level simulation, equivalence, LVS, DRC and IR drop; the
 constraint audit behind clocks, sdc, constrained and exceptions, and the
-mutant and goal checks, had not finished, so it has no verdict. The
+goal check, had not finished, so it has no verdict. The
 previous whole run (signoff_01) failed only on that audit's time-out, now
 raised with `patience = 3`. The own port-skew check of `tdma` misses by
 1.2 ps at the slow corner. The bench meets both throughput goals.
@@ -59,10 +59,10 @@ are power and IR drop, which take the macros' power from the limits.
 | Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line | bench rates, runs/function_02.rst |
 | Translation hit to AR/AW | 6 cycles | 6 cycles | bench registers run |
 | Coverage | 90% of lines and branches | passed (3 of 3 items), 15 uncovered branches listed by sign-off | signoff_03 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 on the RTL of per-direction dispatch; not finished in signoff_03 | commit 10013b5, signoff_01 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (survivor 97 in the write prefetch buffer is new and has no better test yet) | signoff_03 |
 | Cells | about 50,000 (corrected about 85,000 to 90,000) | 85,468 synthesized | commit 1a39eb4 |
 | Macros | 24 | 24 | synthesis |
-| Sign-off | SIGNOFF PASS on both revisions | no verdict: signoff_03 had not finished (22 checks passed, none failed); signoff_02 stopped (20 passed); signoff_01 FAIL on the audit's time-out | runs/signoff_02.rst |
+| Sign-off | SIGNOFF PASS on both revisions | no verdict: signoff_03 had not finished (23 checks passed, none failed); signoff_02 stopped (20 passed); signoff_01 FAIL on the audit's time-out | runs/signoff_02.rst |
 
 ## Open items and known conflicts
 
