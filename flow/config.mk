@@ -138,17 +138,6 @@ export TNS_END_PERCENT       = 100
 # the clock-tree stage. Sign-off read setup 26 ps better than the router on
 # route_06, so setup aims at zero.
 export ECO_CLOCK_SKEW        = 30
-
-# Port registers beyond PORT_CLOCK_WINDOW ps of the mean move to a leaf whose
-# registers arrive up to PORT_CLOCK_TARGET ps ahead of it, no farther than
-# PORT_CLOCK_REACH um and with fewer than PORT_CLOCK_FANOUT registers. The
-# window keeps 8 ps of the 30 ps limit for the fast corner and sign-off's
-# own extraction. The late registers of tdma lie on whole late leaves of the
-# issuer, so the reach spans a few leaves.
-export PORT_CLOCK_WINDOW     = 22
-export PORT_CLOCK_TARGET     = 10
-export PORT_CLOCK_REACH      = 80
-export PORT_CLOCK_FANOUT     = 40
 export ECO_SETUP_MARGIN      = 0
 export ECO_HOLD_MARGIN       = 10
 export ECO_SLEW_MARGIN       = 10

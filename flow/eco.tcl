@@ -48,16 +48,6 @@ source $::env(LAYOUT_DIR)/free_scan_enable.tcl
 set_propagated_clock [all_clocks]
 eco_summary tree
 
-# One pass. A second pass, and a reach of 150 um, moved registers onto
-# leaves that the first had loaded, and the worst port register came out
-# 74 ps late.
-source $::env(LAYOUT_DIR)/util.tcl
-source $::env(LAYOUT_DIR)/port_clock_balance.tcl
-read_sdc $::env(TDMA_SDC_FILE)
-source $::env(LAYOUT_DIR)/free_scan_enable.tcl
-set_propagated_clock [all_clocks]
-eco_summary ports
-
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
