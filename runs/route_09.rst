@@ -24,6 +24,7 @@ revision. The runs are listed in the table below.
    route_12 36d8e42  a767b6d9 per-direction dispatch and the fill-way fix
    route_13 5ace1f7  a767b6d9 port registers moved to leaves near the mean
                              (``tdma`` only; ``tdma_b`` keeps route_12)
+   route_14 8574b4a  a767b6d9 the moves taken out again (``tdma`` only)
    ======== ======== ======= ====================================================
 
 2. Slew on the scan_en tree
@@ -90,6 +91,7 @@ table below.
    route_12 tdma     +39.2 ps     +39.6 ps     108 / 72
    route_12 tdma_b   +25.9 ps     +25.4 ps     0 / 0
    route_13 tdma     +31.2 ps     +29.1 ps     37 / 0
+   route_14 tdma     +39.2 ps     +39.6 ps     108 / 72
    ======== ======== ============ ============ ==========================
 
 In route_11 the routed tree repair (``repair_clock_tree -max_skew 30``) kept
@@ -105,12 +107,26 @@ reach, and some moved registers came out late through the longer wire, so
 37 remain over 30 ps at the slow corner (worst 31.2 ps,
 ``u_issuer/drop_full[4]``). A second pass and a reach of 150 um were tried;
 the moved registers overloaded their new leaves and the worst came out at
-74.2 ps, so they were left out. The miss stands in ``signoff/pending``.
+74.2 ps, so they were left out.
+
+The whole run signoff_03 on route_13 then failed its clocks check on clock
+pin slew at the typical corner, which sign-off limits to 60 ps on ASAP7:
+
+.. code-block:: text
+
+   fail slew/func/TT: 101.53 ps (at most 60), u_issuer/commit_addr[4]$_DFFE_PP_/CLK; 113 of 25157 pins over
+
+The pins over are those of the moved registers, at the end of clock wires up
+to 80 um long. The same run passed its port-register check, whose window on
+ASAP7 at 1 ns is 50 ps (5% of the period), at 31.9 ps. The moves were
+therefore taken out of the ECO (route_14). Without them the worst register
+clock slew at TT is 35.9 ps, with no pin over 60 ps, and the port registers
+lie up to 39.2 ps from the mean, which meets sign-off's 50 ps and misses the
+30 ps of the plan. The miss stands in ``signoff/pending``.
 
 5. What was not done
 ====================
 
-``tdma_b`` was not run again after the register moves were added, and its
-whole sign-off run is on the layout of route_12. A leaf-level fix (moving
-the late leaves of the issuer a stage up the tree, or a tree built with the
+No whole run was made on route_14. A leaf-level fix for the late leaves of
+the issuer (moving them a stage up the tree, or a tree built with the
 issuer's port registers as a group of their own) was not tried.

@@ -21,8 +21,7 @@ are listed in the table below.
    signoff_01  tdma     route_10 5263ce0  8     107 min      SIGNOFF FAIL
    signoff_02  tdma_b   route_12 556c7da  6     stopped at   none
                                                 74 min
-   signoff_03  tdma     route_13 5ace1f7  6     unfinished   none
-                                                at landing
+   signoff_03  tdma     route_13 5ace1f7  6     122 min      SIGNOFF FAIL
    =========== ======== ======== ======== ===== ============ =================
 
 2. signoff_01
@@ -66,8 +65,20 @@ did not run, and it has no verdict.
 4. signoff_03
 =============
 
-The run of ``tdma`` on the layout of route_13 passed every check that had
-finished when the session ended, 23 of them, with these figures:
+The run of ``tdma`` on the layout of route_13 passed 27 checks and failed one
+item of its clocks check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 7320 s
+           fail slew/func/TT: 101.53 ps (at most 60), u_issuer/commit_addr[4]$_DFFE_PP_/CLK; 113 of 25157 pins over
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL tdma (not signed off): 27 passed; failed: clocks
+
+The pins over the clock slew limit are those of the port registers that the
+ECO of route_13 had moved to other leaves (``runs/route_09.rst``, section 4),
+and the moves were taken out afterwards. The figures of the run are given in
+the table below.
 
 .. table:: signoff_03 figures
 
@@ -75,34 +86,38 @@ finished when the session ended, 23 of them, with these figures:
    Check                      Figure
    ========================== ==================================================
    slack, func                dma_clk setup +44.4 ps (SS), +172.6 (TT), +232.2
-                              (FF); hold +25.7 ps (SS), +16.8 (TT), +12.0 (FF)
+                              (FF); hold +25.7 ps (SS), +16.8 (TT), +12.0 (FF);
+                              TNS 0
    slack, shift               setup +383 ps (SS), hold +12.0 ps (FF), removal
                               of the reset synchronizers +61.5 ps (FF)
+   clocks, port registers     dma_clk 31.9 ps (SS), 29.5 (TT), 29.3 (FF) from the
+                              mean against 50 ps; fabric_clk 3.3 ps at most
    electrical                 13 of 13 items, no pin over a limit
-   ir                         VDD 2.75%, VSS 2.61% against 3%
+   ir                         VDD 2.75%, VSS 2.61% against 3%, at 194.9 mW
+   goals                      read 1.0000, write 0.9903 lines per cycle
    bench, coverage            16 of 16 and 3 of 3 items
-   gatesim                    24 of 24 items (synthesized and final netlists)
-   drc, lvs, routing          3, 7 and 6 items, all passed
    mutants                    27 of 30 and 15 of 20 caught (bars 26 and 14)
+   gatesim                    24 of 24 items (synthesized and final netlists)
+   sdc, constrained,          23, 19 and 3 items, all passed
+   exceptions
+   drc, lvs, routing          3, 7 and 6 items, all passed
    ========================== ==================================================
+
+The worst setup endpoint in the functional mode at SS is the enable of the
+clock gate ``u_issuer/u_w_gate``; the worst hold endpoint at FF is the scan
+input of ``u_staging/spr_req_addr[6]``. Alone on the machine the audit timed
+about 100 to 140 ports a minute in each mode, and beside the other checks 35
+to 60. The run wrote ``runs/signoff.csv``.
 
 Of the eight surviving mutants, seven are those of the earlier records.
 Survivor 97 is new: ``u_xlate.u_prefetch_wr.g_entry[3].is_probe`` stuck at 0
 in ``rtl/tdma_xlate_prefetch.v:263``. It needs a better test, which was not
 written in this session.
 
-The worst setup endpoint in the functional mode at SS is the enable of the
-clock gate ``u_issuer/u_w_gate``; the worst hold endpoint at FF is the scan
-input of ``u_staging/spr_req_addr[6]``. Alone on the machine the audit timed
-about 100 to 140 ports a minute in each mode, and beside the other checks 35
-to 60. At the end of the session the functional audit had timed 2,688 ports
-once and twice, the shift audit 2,694 once and about 700 twice, and goals
-and record had not reported.
-
 5. What was not run
 ===================
 
-No whole run of ``tdma_b`` reached a verdict, and none was made on a layout
-of ``tdma_b`` with the port-register moves. ``make signoff``, which rebuilds
+No whole run of ``tdma_b`` reached a verdict, and no whole run was made on
+the layout of route_14, the one that the flow now builds for ``tdma``. ``make signoff``, which rebuilds
 both revisions from a clean checkout and runs both whole runs and the own
 checks in sequence, was not run as one command.

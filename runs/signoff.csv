@@ -1,0 +1,40 @@
+name,figure,value
+tdma,bench_ar_completion_to_valid_cycles,6
+tdma,bench_aw_completion_to_valid_cycles,6
+tdma,bench_burst1_read_lines_per_cycle,0.5242
+tdma,bench_burst1_write_lines_per_cycle,0.5008
+tdma,bench_burst2_read_lines_per_cycle,0.937
+tdma,bench_burst2_write_lines_per_cycle,1
+tdma,bench_burst3_read_lines_per_cycle,0.9197
+tdma,bench_burst3_write_lines_per_cycle,1
+tdma,bench_cycles,344889
+tdma,bench_first_touch_read_lines_per_cycle,0.9429
+tdma,bench_first_touch_write_lines_per_cycle,1
+tdma,bench_read_lines_per_cycle,1
+tdma,bench_sustained_burst1_read_lines_per_cycle,0.5005
+tdma,bench_sustained_burst1_write_lines_per_cycle,0.5
+tdma,bench_sustained_burst2_read_lines_per_cycle,1
+tdma,bench_sustained_burst2_write_lines_per_cycle,1
+tdma,bench_sustained_burst3_read_lines_per_cycle,1
+tdma,bench_sustained_burst3_write_lines_per_cycle,1
+tdma,bench_sustained_burst8_read_lines_per_cycle,1
+tdma,bench_sustained_burst8_write_lines_per_cycle,1
+tdma,bench_tile512_read_lines_per_cycle,0.3087
+tdma,bench_tile512_write_lines_per_cycle,0.3089
+tdma,bench_warm_read_lines_per_cycle,0.8634
+tdma,bench_warm_write_lines_per_cycle,0.8407
+tdma,bench_write_lines_per_cycle,0.9903
+tdma,bench_write_stall_cycles_per_fault,1263
+tdma,cell_area_um2,17632
+tdma,core_area_um2,56708
+tdma,die_area_um2,58003.9
+tdma,excepted_endpoints,3974
+tdma,exceptions,22
+tdma,hold_slack_ns,0.012026
+tdma,max_delays_ns,1
+tdma,period_ns,1
+tdma,power_mw,194.912
+tdma,setup_slack_ns,0.044448
+tdma,synth_cells,85444
+tdma,timed_endpoints,110201
+tdma,wire_length_um,964876

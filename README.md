@@ -14,15 +14,15 @@ B stepping `tdma_b`, whose north edge moves 5% of the height south.
 ![tdma after placement, run route_13 (commit 5ace1f7)](runs/tdma_place.png)
 
 **Status: not signed off.** Both revisions reach a routed, merged GDS after an
-ECO stage. The whole sign-off run signoff_03 of `tdma` (commit 5ace1f7)
-passed every check that finished before the session ended, 23 of them, among
-them timing at every corner in both modes, electrical limits, bench,
-coverage, mutants, gate-level simulation, equivalence, LVS, DRC and IR drop; the
-constraint audit behind clocks, sdc, constrained and exceptions, and the
-goal check, had not finished, so it has no verdict. The
-previous whole run (signoff_01) failed only on that audit's time-out, now
-raised with `patience = 3`. The own port-skew check of `tdma` misses by
-1.2 ps at the slow corner. The bench meets both throughput goals.
+ECO stage. The whole sign-off run signoff_03 of `tdma` (layout route_13,
+commit 5ace1f7) ended in SIGNOFF FAIL with 27 checks passed and one failed:
+113 register clock pins had 101.5 ps of slew at the typical corner against
+60 ps, all on the long clock wires of port registers that the ECO had moved
+to other leaves. The moves were then taken out (commit 8574b4a); the layout
+that the flow now builds (route_14) reads 35.9 ps at worst, but has had no
+whole run. The bench meets both throughput goals. The port registers of
+`tdma` lie up to 39.6 ps from the mean, inside sign-off's 50 ps but outside
+the plan's 30 ps.
 
 ## RTL freeze
 
@@ -37,8 +37,10 @@ of `tdma` measures 481.68 x 120.42 um (58,004 um2) and that of `tdma_b`
 
 The figures below come from the runs named in each row. Sign-off figures
 come from the whole runs signoff_03 (`tdma`, layout of route_13, commit
-5ace1f7) and signoff_02 (`tdma_b`, layout of route_12, commit 556c7da),
-recorded in `runs/signoff_02.rst`. Timing rests on the SRAMs' typical-only
+5ace1f7) and signoff_02 (`tdma_b`, layout of route_12, commit 556c7da,
+stopped before its verdict), recorded in `runs/signoff_02.rst`. The layout
+route_14 differs from route_13 only in the 103 moved port registers and the
+hold repair after them. Timing rests on the SRAMs' typical-only
 views with a 10% derate, so every SRAM path figure is an estimate, and so
 are power and IR drop, which take the macros' power from the limits.
 
@@ -49,7 +51,8 @@ are power and IR drop, which take the macros' power from the limits.
 | Scan shift timing | 100 MHz | tdma setup +383 ps (SS), hold +12.0 ps (FF), removal +61.5 ps (FF) | signoff_03 |
 | Slew, capacitance | Liberty's limits | no pin over (13 of 13 items) on both revisions | signoff_03, signoff_02 |
 | Scan chains | full scan | 8 chains (1,241 fabric; 3,415 to 3,416 dma) flushed at 100 MHz on both final netlists | `make signoff-own` at 5ace1f7 |
-| Port-register skew | within 30 ps of the mean at every corner | tdma: 31.2 ps (SS, 37 registers over), 29.1 ps (FF): open; tdma_b: 25.9 (SS), 25.4 (FF) | scripts/port_skew.tcl, runs/route_09.rst |
+| Port-register skew | sign-off 50 ps (5% of the period); plan 30 ps | tdma route_14: 39.2 ps (SS), 39.6 ps (FF), over the plan's 30: open; route_13: 31.9 ps in sign-off; tdma_b: 25.9 (SS), 25.4 (FF) | scripts/port_skew.tcl, signoff_03, runs/route_09.rst |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | route_13: 101.5 ps on 113 pins (FAIL); route_14: 35.9 ps, no pin over (own timing run, no whole run) | signoff_03, runs/route_09.rst |
 | Static IR drop | within 3% per rail | tdma VDD 2.75%, VSS 2.61%; tdma_b VDD 2.64%, VSS 2.43% | signoff_03, signoff_02 |
 | Outline | 4:1, long edges N and S | 481.68 x 120.42 um (tdma), 481.68 x 114.48 um (tdma_b) | route_13, route_12 |
 | Utilization | 42% start, about 47% after the strip | 43.9% placed (tdma), 47.6% placed (tdma_b) | `make signoff-own` at 5ace1f7 |
@@ -62,7 +65,7 @@ are power and IR drop, which take the macros' power from the limits.
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (survivor 97 in the write prefetch buffer is new and has no better test yet) | signoff_03 |
 | Cells | about 50,000 (corrected about 85,000 to 90,000) | 85,468 synthesized | commit 1a39eb4 |
 | Macros | 24 | 24 | synthesis |
-| Sign-off | SIGNOFF PASS on both revisions | no verdict: signoff_03 had not finished (23 checks passed, none failed); signoff_02 stopped (20 passed); signoff_01 FAIL on the audit's time-out | runs/signoff_02.rst |
+| Sign-off | SIGNOFF PASS on both revisions | tdma: SIGNOFF FAIL (27 passed, clocks failed on clock pin slew), route_14 not run; tdma_b: stopped after 20 passed, no verdict | runs/signoff_02.rst |
 
 ## Open items and known conflicts
 
@@ -73,11 +76,13 @@ are power and IR drop, which take the macros' power from the limits.
   plus one ATS round trip (design review DR-4). The workload meets the write
   goal by about 100 lines in its window of two faults; at the table's fault
   spacing over a long run writes would reach about 0.989.
-- Port-register skew of `tdma` at the slow corner: 37 registers of the
-  issuer remain up to 31.2 ps from the mean after the ECO's moves.
-- The whole run of `tdma_b` is on the layout of route_12, before the ECO
-  moved port registers; the flow at the head of main would move those of
-  `tdma_b` beyond 22 ps as well.
+- Port-register skew of `tdma`: whole late leaves of the issuer arrive 30 to
+  40 ps after the mean. Moving their registers to other leaves broke the
+  clock slew limit; a fix at the leaves of the tree was not tried.
+- No whole run has been made on route_14 (`tdma`), and no whole run of
+  `tdma_b` has reached a verdict.
+- Mutant survivor 97 (`is_probe` in the write prefetch buffer) has no better
+  test yet.
 - The design measures 85,468 cells against the planned 50,000; the
   specification gives the corrected plan and the cells by unit.
 - The block is flat: there is no hierarchy to time flat, and no partition
