@@ -52,8 +52,8 @@ run signoff_01 then passed with 13 of 13 items.
 ``make eco`` runs ``flow/eco.tcl`` on the router's database before fillers
 (``5_2_route``) and writes ``5_4_eco``, which the final stage takes in place
 of ``5_route``. It times the design on extracted wires, evens out the routed
-tree, moves port registers (section 4), and repairs slew, capacitance, setup
-and hold with routing after each round. Its figures, from the router's own
+tree, and repairs slew, capacitance, setup and hold with routing after each
+round. In route_13 only, it also moved port registers (section 4). Its figures, from the router's own
 extraction, are given in the table below (setup at the slow corner, hold at
 the fast corner).
 

@@ -11,7 +11,7 @@ history of younger writes. The block is flat, in ASAP7 at 1.0 GHz, with six
 units and 24 SRAM macros, and is built in two outlines: `tdma` and the
 B stepping `tdma_b`, whose north edge moves 5% of the height south.
 
-![tdma after placement, run route_13 (commit 5ace1f7)](runs/tdma_place.png)
+![tdma after placement, run route_14 (commit 8574b4a)](runs/tdma_place.png)
 
 **Status: not signed off.** Both revisions reach a routed, merged GDS after an
 ECO stage. The whole sign-off run signoff_03 of `tdma` (layout route_13,
@@ -44,28 +44,28 @@ hold repair after them. Timing rests on the SRAMs' typical-only
 views with a 10% derate, so every SRAM path figure is an estimate, and so
 are power and IR drop, which take the macros' power from the limits.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +44.4 ps (SS), +172.6 (TT), +232.2 (FF); tdma_b +23.6 ps (SS) | signoff_03, signoff_02 |
-| Hold, func | slack >= 0 at SS and FF | tdma +25.7 ps (SS), +12.0 ps (FF); tdma_b +19.8 (SS), +12.0 (FF) | signoff_03, signoff_02 |
-| Scan shift timing | 100 MHz | tdma setup +383 ps (SS), hold +12.0 ps (FF), removal +61.5 ps (FF) | signoff_03 |
-| Slew, capacitance | Liberty's limits | no pin over (13 of 13 items) on both revisions | signoff_03, signoff_02 |
-| Scan chains | full scan | 8 chains (1,241 fabric; 3,415 to 3,416 dma) flushed at 100 MHz on both final netlists | `make signoff-own` at 5ace1f7 |
-| Port-register skew | sign-off 50 ps (5% of the period); plan 30 ps | tdma route_14: 39.2 ps (SS), 39.6 ps (FF), over the plan's 30: open; route_13: 31.9 ps in sign-off; tdma_b: 25.9 (SS), 25.4 (FF) | scripts/port_skew.tcl, signoff_03, runs/route_09.rst |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | route_13: 101.5 ps on 113 pins (FAIL); route_14: 35.9 ps, no pin over (own timing run, no whole run) | signoff_03, runs/route_09.rst |
-| Static IR drop | within 3% per rail | tdma VDD 2.75%, VSS 2.61%; tdma_b VDD 2.64%, VSS 2.43% | signoff_03, signoff_02 |
-| Outline | 4:1, long edges N and S | 481.68 x 120.42 um (tdma), 481.68 x 114.48 um (tdma_b) | route_13, route_12 |
-| Utilization | 42% start, about 47% after the strip | 43.9% placed (tdma), 47.6% placed (tdma_b) | `make signoff-own` at 5ace1f7 |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check and sign-off's routing check | CI, signoff_03 |
-| SLVT share | at most 35% | 5.9% (tdma), 6.1% (tdma_b) of the final netlist | `make signoff-own` at 5ace1f7 |
-| Throughput | 0.99 lines per cycle each way | read 1.0000, write 0.9903 | bench workload, runs/function_02.rst |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line | bench rates, runs/function_02.rst |
-| Translation hit to AR/AW | 6 cycles | 6 cycles | bench registers run |
-| Coverage | 90% of lines and branches | passed (3 of 3 items), 15 uncovered branches listed by sign-off | signoff_03 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (survivor 97 in the write prefetch buffer is new and has no better test yet) | signoff_03 |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 85,468 synthesized | commit 1a39eb4 |
-| Macros | 24 | 24 | synthesis |
-| Sign-off | SIGNOFF PASS on both revisions | tdma: SIGNOFF FAIL (27 passed, clocks failed on clock pin slew), route_14 not run; tdma_b: stopped after 20 passed, no verdict | runs/signoff_02.rst |
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +44.4 ps (SS), +172.6 (TT), +232.2 (FF); tdma_b +23.6 ps (SS) | signoff_03, signoff_02 | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +25.7 ps (SS), +12.0 ps (FF); tdma_b +19.8 (SS), +12.0 (FF) | signoff_03, signoff_02 | met |
+| Scan shift timing | 100 MHz | tdma setup +383 ps (SS), hold +12.0 ps (FF), removal +61.5 ps (FF) | signoff_03 | met |
+| Slew, capacitance | Liberty's limits | no pin over (13 of 13 items) on both revisions | signoff_03, signoff_02 | met |
+| Scan chains | full scan | 8 chains (1,241 fabric; 3,415 to 3,416 dma) flushed at 100 MHz on both final netlists | `make signoff-own` at 5ace1f7 | met |
+| Port-register skew | sign-off 50 ps (5% of the period); plan 30 ps | tdma route_14: 39.2 ps (SS), 39.6 ps (FF), over the plan's 30: open; route_13: 31.9 ps in sign-off; tdma_b: 25.9 (SS), 25.4 (FF) | scripts/port_skew.tcl, signoff_03, runs/route_09.rst | open (plan) |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | route_13: 101.5 ps on 113 pins (FAIL); route_14: 35.9 ps, no pin over (own timing run, no whole run) | signoff_03, runs/route_09.rst | open (no whole run on route_14) |
+| Static IR drop | within 3% per rail | tdma VDD 2.75%, VSS 2.61%; tdma_b VDD 2.64%, VSS 2.43% | signoff_03, signoff_02 | met |
+| Outline | 4:1, long edges N and S | 481.68 x 120.42 um (tdma), 481.68 x 114.48 um (tdma_b) | route_13, route_12 | met |
+| Utilization | 42% start, about 47% after the strip | 43.9% placed (tdma), 47.6% placed (tdma_b) | `make signoff-own` at 5ace1f7 | met |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check and sign-off's routing check | `make ci-floorplan` on route_14, routing check of signoff_03 | met |
+| SLVT share | at most 35% | 5.9% (tdma), 6.1% (tdma_b) of the final netlist | `make signoff-own` at 5ace1f7 | met |
+| Throughput | 0.99 lines per cycle each way | read 1.0000, write 0.9903 | bench workload at db8e0bb (runs/function_02.rst); goals check of signoff_03 at 5ace1f7 | met |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line | bench rates run at ac287d7 (runs/function_02.rst); bench check of signoff_03 | met |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | bench registers run, figures of signoff_03 at 5ace1f7 | met |
+| Coverage | 90% of lines and branches | passed (3 of 3 items), 15 uncovered branches listed by sign-off | signoff_03 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (survivor 97 in the write prefetch buffer is new and has no better test yet) | signoff_03 | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 85,468 synthesized | commit 1a39eb4 | met (corrected plan) |
+| Macros | 24 | 24 | synthesis of commit 1a39eb4 | met |
+| Sign-off | SIGNOFF PASS on both revisions | tdma: SIGNOFF FAIL (27 passed, clocks failed on clock pin slew), route_14 not run; tdma_b: stopped after 20 passed, no verdict | runs/signoff_02.rst | open |
 
 ## Open items and known conflicts
 
@@ -102,7 +102,7 @@ each one runs. The sign-off command `signoff` is a needed tool.
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make xprop` | four-state check that no control output is unknown after reset |
-| `make eco` | timing, limit and port-register repair on the routed database |
+| `make eco` | clock-tree, timing and limit repair on the routed database |
 | `make signoff` | the whole build to GDS, the whole sign-off of both revisions and the own checks |
 | `make signoff-own` | the own checks: utilization, SLVT share, port-register skew, scan shift, reset check |
 
