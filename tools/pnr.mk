@@ -65,7 +65,7 @@ endef
 # a layout script changes.
 PNR_SOURCES   = $(PNR_NETLIST) $(PNR_SDC) \
                 $(CURDIR)/flow/config.mk $(PNR_CONFIG) $(wildcard $(CURDIR)/flow/*.tcl) \
-                $(CURDIR)/tools/pnr.mk
+                $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/eco.tcl
 
 .PHONY: floorplan global_place place cts route eco final check_floorplan
 
@@ -107,7 +107,7 @@ $(PNR_RESULTS)/5_route.def: $(PNR_RESULTS)/4_cts.def
 # that it can be run again, and its result takes the place of 5_route for
 # the final stage.
 $(PNR_RESULTS)/5_4_eco.def: $(PNR_RESULTS)/5_route.def
-	$(PNR_FLOW) $(PNR_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(PNR_FLOW) $(PNR_KEEP) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb
 	cp $(PNR_RESULTS)/5_4_eco.sdc $(PNR_RESULTS)/5_route.sdc
 	$(call pnr_def,5_4_eco)
