@@ -138,7 +138,19 @@ export TNS_END_PERCENT       = 100
 # the clock-tree stage. Sign-off read setup 26 ps better than the router on
 # route_06, so setup aims at zero.
 export ECO_CLOCK_SKEW        = 30
+
+# Late subtrees of the routed tree are brought forward where a port register
+# lies more than CLOCK_LATE_LIMIT ps after the mean, and none of them further
+# than CLOCK_LATE_WINDOW ps before it (clock_late.tcl). The window keeps 8 ps
+# of the 30 ps limit for sign-off's own extraction.
+export CLOCK_LATE_LIMIT      = 30
+export CLOCK_LATE_WINDOW     = 22
 export ECO_SETUP_MARGIN      = 0
+
+# Setup margin of the repair where the late step changed the tree: the port
+# paths into the subtrees it brings forward lose setup, and sign-off's port
+# budgets differ from the flow's by a few ps.
+export ECO_LATE_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN       = 10
 export ECO_SLEW_MARGIN       = 10
 export ECO_CAP_MARGIN        = 10
