@@ -48,13 +48,28 @@ source $::env(LAYOUT_DIR)/free_scan_enable.tcl
 set_propagated_clock [all_clocks]
 eco_summary tree
 
+source $::env(LAYOUT_DIR)/clock_late.tcl
+read_sdc $::env(TDMA_SDC_FILE)
+source $::env(LAYOUT_DIR)/free_scan_enable.tcl
+set_propagated_clock [all_clocks]
+eco_summary late
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 
-# The margins keep room for fill and for sign-off's own extraction.
+# The margins keep room for fill and for sign-off's own extraction. The
+# late step moves port registers earlier, and the paths into them lose
+# setup (tdma: 38.8 ps to 8.7 ps, on the input spw_ready). Sign-off's port
+# budgets and the flow's differ by a few ps (port register skew 31.9 ps
+# there against 39.2 ps here in signoff_03), so where the step changed the
+# tree, setup is repaired to a margin of its own.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {$late_changes > 0} {
+  set setup_margin $::env(ECO_LATE_SETUP_MARGIN)
+}
 repair_routed_timing \
-  -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -setup_margin $setup_margin \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args $extract_args \
   -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)]
