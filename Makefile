@@ -65,13 +65,19 @@ ci-function:
 
 ci-synth: synth
 
-ci-place: place
+ci-place:
+	$(MAKE) --no-print-directory PNR_DESIGN=tdma place
+	$(MAKE) --no-print-directory PNR_DESIGN=tdma_b place
 
+# tdma_b keeps the pins of tdma, which its check compares against.
 ci-floorplan:
-	python3 scripts/check_floorplan.py --def $(PNR_RESULTS)/3_place.def --config $(PNR_CONFIG)
+	python3 scripts/check_floorplan.py --def $(call results_of,tdma)/3_place.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(call results_of,tdma_b)/3_place.def --config flow/config_b.mk \
+	  --base-def $(call results_of,tdma)/3_place.def
 
 ci-early:
-	$(SIGNOFF) run $(CONFIG) --early $(PNR_RESULTS)/3_place.def --out $(CI_DIR)/early -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --early $(call results_of,tdma)/3_place.def --out $(CI_DIR)/early -j $(JOBS)
+	$(SIGNOFF) run signoff/tdma_b.toml --early $(call results_of,tdma_b)/3_place.def --out $(CI_DIR)/early_b -j $(JOBS)
 
 ci-equiv:
 	$(MAKE) --no-print-directory equiv-placed EQ_PLACED=$(PNR_RESULTS)/3_place.v
