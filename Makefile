@@ -91,6 +91,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # ---------------------------------------------------------------------------
 
 SIGNOFF_CONFIGS ?= signoff/tdma.toml signoff/tdma_b.toml
+SIGNOFF_RECORD  ?= --record
 SIGNOFF_DIR     := $(BUILD)/signoff
 OWN_DIR         := $(BUILD)/signoff_own
 REVISIONS       := tdma tdma_b
@@ -112,7 +113,7 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  echo "=== signoff run $$config"; \
-	  $(SIGNOFF) run $$config --out $(SIGNOFF_DIR)/$$name -j $(JOBS) || failed=$$((failed+1)); \
+	  $(SIGNOFF) run $$config --out $(SIGNOFF_DIR)/$$name -j $(JOBS) $(SIGNOFF_RECORD) || failed=$$((failed+1)); \
 	done; \
 	echo "=== signoff-own"; \
 	$(MAKE) --no-print-directory signoff-own || failed=$$((failed+1)); \
