@@ -7,6 +7,8 @@ EQCHECK        ?= eqcheck
 EQ_WALL_S      ?= 7200
 EQ_THREADS     ?= 2
 EQ_PLACED      ?= $(BUILD)/flow/tdma/results/asap7/tdma/base/3_place.v
+EQ_DESIGN      ?= tdma
+EQ_FINAL       ?= $(BUILD)/flow/$(EQ_DESIGN)/results/asap7/$(EQ_DESIGN)/base/6_final.v
 
 comma          := ,
 empty          :=
@@ -60,10 +62,15 @@ define eq_run
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
 endef
 
-.PHONY: equiv equiv-placed
+.PHONY: equiv equiv-placed equiv-final
 equiv: $(SYNTH_DIR)/tdma.v
 	$(call eq_run,$(EQ_ROOT)/synth,$(SYNTH_DIR)/tdma.v)
 
 equiv-placed: $(SYNTH_DIR)/tdma.v
 	test -f $(EQ_PLACED)
 	$(call eq_run,$(EQ_ROOT)/placed,$(EQ_PLACED))
+
+# The routed netlist with its fill, tap and decap cells, which have no pins
+equiv-final: $(SYNTH_DIR)/tdma.v
+	test -f $(EQ_FINAL)
+	$(call eq_run,$(EQ_ROOT)/final_$(EQ_DESIGN),$(EQ_FINAL))
