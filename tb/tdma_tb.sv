@@ -353,6 +353,10 @@ module tdma_tb;
   bit        denied_read    [bit [55:0]];
   bit        denied_write   [bit [55:0]];
 
+  // physical pages that a run keeps closed to one direction
+  bit        closed_to_read  [bit [39:0]];
+  bit        closed_to_write [bit [39:0]];
+
   // =========================================================================
   // Responder settings
   // =========================================================================
@@ -414,6 +418,8 @@ module tdma_tb;
       fail($sformatf("AW ID %0d, not 0", id));
     if (stale_from.exists(address[51:12]) && dma_cycle > stale_from[address[51:12]])
       fail($sformatf("%s to page %h after its translation was invalidated", channel, address[51:12]));
+    if (write ? closed_to_write.exists(address[51:12]) : closed_to_read.exists(address[51:12]))
+      fail($sformatf("%s to page %h, whose translation denies it", channel, address[51:12]));
     if (check_burst_shape) begin
       key = {write, 1'b0, address[51:6], length[2:0], 5'd0};
       if (!allowed_burst.exists(key) || allowed_burst[key] == 0)
@@ -1987,7 +1993,7 @@ module tdma_tb;
   endtask
 
   // =========================================================================
-  // Run 2: aliasing, ordering and history merges
+  // Run 2: aliasing, ordering, history merges and dispatch hand-over
   // =========================================================================
 
   task automatic test_alias();
@@ -2201,6 +2207,102 @@ module tdma_tb;
       prq_hold_key.delete({PASID, park_vpn});
       wait_idle(5000);
     end
+
+    // reads past writes held by the full history
+    hand_over_phase();
+  endtask
+
+  // Submits one 8-line read on each of count fresh pages and waits for
+  // their lines. Returns the cycles from the last doorbell to the last line.
+  task automatic read_batch(input bit [19:0] pasid, input bit [35:0] vpn, input int count,
+                            input int timeout_cycles, output longint span);
+    longint spws;
+    longint last_doorbell;
+    int serial;
+    int waited;
+    spws = spw_count;
+    for (int n = 0; n < count; n++)
+      submit(make_desc(1'b0, pasid, vaddr(vpn + 36'(n), 0), 512, take_read_sp(8), 1, 1, 1, 0, 0, 0),
+             CODE_OK, serial);
+    last_doorbell = dma_cycle;
+    waited = 0;
+    while (spw_count < spws + 8 * count && waited < timeout_cycles) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    span = dma_cycle - last_doorbell;
+    if (spw_count < spws + 8 * count)
+      fail($sformatf("%0d of %0d read lines landed within %0d cycles", spw_count - spws, 8 * count,
+                     timeout_cycles));
+  endtask
+
+  // A write parked on a held page response makes the next write recorded,
+  // so its first 16 lines fill the history and its later bursts are held
+  // before they leave translation. Writes queued behind it fill the write
+  // context, and the next write at the head of the queue is refused. Reads
+  // queued after it must still move every line while the writes stay held,
+  // and may lose at most one turn of the refused head per read against the
+  // same reads with nothing held. A turn is taken as 16 cycles, the eight
+  // refused cycles and as many again for the queue reads of the two offers.
+  task automatic hand_over_phase();
+    localparam bit [19:0] PASID     = 20'h00d15;
+    localparam bit [35:0] PARK_VPN  = 36'h0_0510_0000;
+    localparam bit [35:0] WRITE_VPN = 36'h0_0510_0010;
+    localparam bit [35:0] READ_VPN  = 36'h0_0510_0020;
+    localparam int        WRITES    = 5;
+    localparam int        READS     = 8;
+    localparam int        TURN      = 16;
+    longint aws;
+    longint ws;
+    longint held_aws;
+    longint free_span;
+    longint held_span;
+    int serial;
+
+    read_latency  = 40;
+    read_jitter   = 0;
+    write_latency = 20;
+    ats_latency   = 40;
+    ats_jitter    = 0;
+    prq_latency   = 60;
+    prq_jitter    = 0;
+    add_page(PASID, PARK_VPN, WRITE_PPN_BASE + 40'ha00, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_pages(PASID, WRITE_VPN, 2 + WRITES, WRITE_PPN_BASE + 40'ha10);
+    add_pages(PASID, READ_VPN, 2 * READS, READ_PPN_BASE + 40'ha20);
+
+    // reads with nothing held
+    read_batch(PASID, READ_VPN, READS, 2000, free_span);
+    wait_idle(2000);
+
+    // parked write, then writes held by the full history
+    prq_hold_key[{PASID, PARK_VPN}] = 1'b1;
+    submit(make_desc(1'b1, PASID, vaddr(PARK_VPN, 0), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_until_prq(PASID, PARK_VPN, 2000);
+    aws = aw_count;
+    ws  = w_count;
+    submit(make_desc(1'b1, PASID, vaddr(WRITE_VPN, 0), 4096, take_write_sp(128), 2, 1, 1, 4096, 0, 0),
+           CODE_OK, serial);
+    for (int n = 0; n < WRITES; n++)
+      submit(make_desc(1'b1, PASID, vaddr(WRITE_VPN + 36'(2 + n), 0), 512, take_write_sp(8), 1, 1, 1,
+                       0, 0, 0), CODE_OK, serial);
+    wait_cycles(500);
+    held_aws = aw_count;
+    $display("hand-over: %0d AW and %0d W lines of the held writes before the reads", aw_count - aws,
+             w_count - ws);
+    if (w_count - ws > 16)
+      fail($sformatf("%0d W lines passed with a write parked and 16 history entries", w_count - ws));
+
+    // reads behind the refused write
+    read_batch(PASID, READ_VPN + 36'(READS), READS, 2000 + free_span, held_span);
+    $display("hand-over: reads took %0d cycles behind the refused write, %0d with nothing held",
+             held_span, free_span);
+    if (aw_count != held_aws)
+      fail("writes issued during the reads, so the write context was not held");
+    if (held_span > free_span + READS * TURN)
+      fail($sformatf("reads behind a refused write took %0d cycles, limit %0d", held_span,
+                     free_span + READS * TURN));
+    prq_hold_key.delete({PASID, PARK_VPN});
   endtask
 
   // =========================================================================
@@ -3032,7 +3134,8 @@ module tdma_tb;
   endtask
 
   // =========================================================================
-  // Run 11: registers, completion codes, hit latency and test-mode reset
+  // Run 11: registers, completion codes, hit latency, test-mode reset and
+  // prefetched rights
   // =========================================================================
 
   task automatic test_registers();
@@ -3191,6 +3294,11 @@ module tdma_tb;
       wait_idle(5000);
     end
 
+    // Rights of prefetched translations. This comes before the 64 reads of
+    // one page below, whose hints fill the read buffer with entries that no
+    // burst takes, so later hints wait and some are skipped.
+    prefetch_rights_phase();
+
     // failed page response under every identifier: 64 reads of one page,
     // parked on one group until all are submitted, complete with code 1
     ats_latency = 30;
@@ -3230,6 +3338,74 @@ module tdma_tb;
     wait_dma_ready(200);
     resync_status();
     poller_enable = 1'b1;
+  endtask
+
+  // A context's prefetch buffer takes one entry per hinted page in hint
+  // order, so a round of eight one-page descriptors passes once over its
+  // eight entries. Each round grants the opposite rights to the round before
+  // it in the same direction, and the other direction reaches its pages
+  // first, so their translations are cached before the hints. A right left
+  // over from an entry's last page shows as an AR or AW to a page closed to
+  // that direction, or as a page request for a page that was never denied.
+  localparam int ROUND_PAGES = 8;
+
+  // Pages closed to a direction stay closed, because their requests fail.
+  function automatic void add_page_rights(bit [19:0] pasid, bit [35:0] vpn, bit [39:0] ppn,
+                                          bit read_ok, bit write_ok);
+    page_table.add(pasid, vpn, ppn, 1'b1, read_ok, write_ok, tdma_page_table::FAIL_ON_REQUEST);
+    if (!model_ppn.exists({pasid, vpn}))
+      model_ppn[{pasid, vpn}] = ppn;
+    if (!read_ok)
+      closed_to_read[ppn] = 1'b1;
+    if (!write_ok)
+      closed_to_write[ppn] = 1'b1;
+  endfunction
+
+  // One line in each page of the round, one descriptor at a time, so that
+  // each translation is cached before the next page is reached. Reads take
+  // line 0 and writes line 1, so the two directions never share a line.
+  task automatic rights_round(input bit dir, input bit [19:0] pasid, input bit [35:0] vpn);
+    int serial;
+    for (int page = 0; page < ROUND_PAGES; page++) begin
+      submit(make_desc(dir, pasid, vaddr(vpn + 36'(page), dir ? 64 : 0), 64,
+                       dir ? take_write_sp(1) : take_read_sp(1), 1, 1, 1, 0, 0, 0),
+             CODE_PREDICT, serial);
+      wait_descriptor(serial, 3000);
+    end
+  endtask
+
+  task automatic prefetch_rights_phase();
+    localparam bit [19:0] PASID          = 20'h00a11;
+    localparam bit [35:0] FIRST_VPN      = 36'h0_0500_0000;
+    localparam bit [35:0] READ_ONLY_VPN  = 36'h0_0500_0008;
+    localparam bit [35:0] OPEN_VPN       = 36'h0_0500_0010;
+    localparam bit [35:0] WRITE_ONLY_VPN = 36'h0_0500_0018;
+    localparam bit [35:0] LAST_VPN       = 36'h0_0500_0020;
+
+    read_latency  = 40;
+    write_latency = 20;
+    ats_latency   = 40;
+    prq_latency   = 60;
+    for (int page = 0; page < ROUND_PAGES; page++) begin
+      add_page_rights(PASID, FIRST_VPN + 36'(page), WRITE_PPN_BASE + 40'h900 + 40'(page), 1'b1, 1'b1);
+      add_page_rights(PASID, READ_ONLY_VPN + 36'(page), READ_PPN_BASE + 40'h908 + 40'(page), 1'b1, 1'b0);
+      add_page_rights(PASID, OPEN_VPN + 36'(page), WRITE_PPN_BASE + 40'h910 + 40'(page), 1'b1, 1'b1);
+      add_page_rights(PASID, WRITE_ONLY_VPN + 36'(page), WRITE_PPN_BASE + 40'h918 + 40'(page), 1'b0, 1'b1);
+      add_page_rights(PASID, LAST_VPN + 36'(page), READ_PPN_BASE + 40'h920 + 40'(page), 1'b1, 1'b1);
+    end
+
+    // write entries: open, then closed, then open
+    rights_round(1'b1, PASID, FIRST_VPN);
+    rights_round(1'b0, PASID, READ_ONLY_VPN);
+    rights_round(1'b1, PASID, READ_ONLY_VPN);
+    rights_round(1'b0, PASID, OPEN_VPN);
+    rights_round(1'b1, PASID, OPEN_VPN);
+
+    // read entries: open from the rounds above, then closed, then open
+    rights_round(1'b1, PASID, WRITE_ONLY_VPN);
+    rights_round(1'b0, PASID, WRITE_ONLY_VPN);
+    rights_round(1'b1, PASID, LAST_VPN);
+    rights_round(1'b0, PASID, LAST_VPN);
   endtask
 
   // =========================================================================
