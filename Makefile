@@ -121,12 +121,12 @@ signoff:
 	test $$failed -eq 0
 
 # The project's own checks on the final layout of both revisions
-.PHONY: signoff-own own-utilization own-vt-share own-port-skew own-scan-shift
+.PHONY: signoff-own own-utilization own-vt-share own-port-skew own-scan-shift own-equiv
 signoff-own:
 	rm -rf $(OWN_DIR)
 	mkdir -p $(OWN_DIR)
 	@passed=0; failed=0; \
-	for step in own-utilization own-vt-share own-port-skew own-scan-shift xprop; do \
+	for step in own-utilization own-vt-share own-port-skew own-scan-shift own-equiv xprop; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "=== $$step passed"; \
 	  else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
@@ -176,5 +176,15 @@ own-scan-shift:
 	for design in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory PNR_DESIGN=$$design scan_shift || failed=1; \
 	  cp $(BUILD)/scan_shift/scan_shift.log $(OWN_DIR)/scan_shift_$$design.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The final netlist of each revision against the RTL, scan held off
+own-equiv:
+	@failed=0; \
+	for design in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory equiv-final EQ_DESIGN=$$design > $(OWN_DIR)/equiv_$$design.log 2>&1 || failed=1; \
+	  grep -o "Verdict: [A-Z ]*" $(OWN_DIR)/equiv_$$design.log | tail -n 1 | sed "s/^/$$design /" \
+	    || { echo "no verdict of the equivalence run for $$design"; failed=1; }; \
 	done; \
 	test $$failed -eq 0
