@@ -35,7 +35,21 @@ launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 450 ps (south), and the fabric with 1.0 ns on the west port. The block's port
 registers on both long edges arrive within 30 ps of the mean insertion delay
 of the ``dma_clk`` tree, so the chip tree can treat the block as one sink
-group. In scan shift both clocks run at 100 MHz and ``test_mode`` and
+group. The mean insertion delays from the clock pins to the registers, from
+the routed layouts (route_15 and route_12), are given in the table below.
+
+.. table:: Mean insertion delay and port-register spread
+
+   ============== ======== ========== ========== ===================
+   Clock          Revision Slow       Fast       Port registers
+   ============== ======== ========== ========== ===================
+   ``dma_clk``    tdma     420.5 ps   230.9 ps   within 26.5 ps
+   ``dma_clk``    tdma_b   466.2 ps   252.1 ps   within 25.9 ps
+   ``fabric_clk`` tdma     204.6 ps   109.2 ps   within 3.3 ps
+   ``fabric_clk`` tdma_b   236.7 ps   123.6 ps   within 3.8 ps
+   ============== ======== ========== ========== ===================
+
+In scan shift both clocks run at 100 MHz and ``test_mode`` and
 ``scan_en`` are 1. In functional operation both must be tied to 0.
 
 3. Resets
