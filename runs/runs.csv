@@ -36,3 +36,5 @@ route_13,tdma,a767b6d9,signoff,44.4,0.0,,,12.0,,,,,signoff_02.rst
 route_14,tdma,a767b6d9,eco,19.2,0.0,298.2,0.0,11.8,,,17618.2,48.1,route_09.rst
 route_10,tdma,d8494a2c,signoff,47.7,0.0,,,12.1,,,17579.0,,signoff_02.rst
 route_15,tdma,a767b6d9,eco,0.1,0.0,295.0,0.0,11.4,,,17618.4,48.1,route_15.rst
+route_12,tdma_b,a767b6d9,signoff,23.6,0.0,,,12.0,,,17696.0,,signoff_04.rst
+route_15,tdma,a767b6d9,signoff,21.3,0.0,,,12.1,,,,,signoff_04.rst

@@ -25,16 +25,55 @@ tdma,bench_warm_read_lines_per_cycle,0.8634
 tdma,bench_warm_write_lines_per_cycle,0.8407
 tdma,bench_write_lines_per_cycle,0.9903
 tdma,bench_write_stall_cycles_per_fault,1263
-tdma,cell_area_um2,17632
+tdma,cell_area_um2,17618.4
 tdma,core_area_um2,56708
 tdma,die_area_um2,58003.9
 tdma,excepted_endpoints,3974
 tdma,exceptions,22
-tdma,hold_slack_ns,0.012026
+tdma,hold_slack_ns,0.012103
 tdma,max_delays_ns,1
 tdma,period_ns,1
-tdma,power_mw,194.912
-tdma,setup_slack_ns,0.044448
+tdma,power_mw,194.851
+tdma,setup_slack_ns,0.021253
 tdma,synth_cells,85444
 tdma,timed_endpoints,110201
-tdma,wire_length_um,964876
+tdma,wire_length_um,964519
+tdma_b,bench_ar_completion_to_valid_cycles,6
+tdma_b,bench_aw_completion_to_valid_cycles,6
+tdma_b,bench_burst1_read_lines_per_cycle,0.5242
+tdma_b,bench_burst1_write_lines_per_cycle,0.5008
+tdma_b,bench_burst2_read_lines_per_cycle,0.937
+tdma_b,bench_burst2_write_lines_per_cycle,1
+tdma_b,bench_burst3_read_lines_per_cycle,0.9197
+tdma_b,bench_burst3_write_lines_per_cycle,1
+tdma_b,bench_cycles,344889
+tdma_b,bench_first_touch_read_lines_per_cycle,0.9429
+tdma_b,bench_first_touch_write_lines_per_cycle,1
+tdma_b,bench_read_lines_per_cycle,1
+tdma_b,bench_sustained_burst1_read_lines_per_cycle,0.5005
+tdma_b,bench_sustained_burst1_write_lines_per_cycle,0.5
+tdma_b,bench_sustained_burst2_read_lines_per_cycle,1
+tdma_b,bench_sustained_burst2_write_lines_per_cycle,1
+tdma_b,bench_sustained_burst3_read_lines_per_cycle,1
+tdma_b,bench_sustained_burst3_write_lines_per_cycle,1
+tdma_b,bench_sustained_burst8_read_lines_per_cycle,1
+tdma_b,bench_sustained_burst8_write_lines_per_cycle,1
+tdma_b,bench_tile512_read_lines_per_cycle,0.3087
+tdma_b,bench_tile512_write_lines_per_cycle,0.3089
+tdma_b,bench_warm_read_lines_per_cycle,0.8634
+tdma_b,bench_warm_write_lines_per_cycle,0.8407
+tdma_b,bench_write_lines_per_cycle,0.9903
+tdma_b,bench_write_stall_cycles_per_fault,1263
+tdma_b,cell_area_um2,17696.2
+tdma_b,core_area_um2,53859.7
+tdma_b,die_area_um2,55142.7
+tdma_b,excepted_endpoints,3974
+tdma_b,exceptions,22
+tdma_b,hold_slack_ns,0.011969
+tdma_b,max_delays_ns,1
+tdma_b,period_ns,1
+tdma_b,power_mw,195.074
+tdma_b,setup_slack_ns,0.02359
+tdma_b,synth_cells,85444
+tdma_b,timed_endpoints,110201
+tdma_b,wire_length_um,971117
