@@ -16,8 +16,9 @@ B stepping `tdma_b`, whose north edge moves 5% of the height south.
 **Status: signed off.** Both revisions reach SIGNOFF PASS in a whole
 sign-off run on the layout that the flow builds at HEAD: `tdma` in
 signoff_05 (layout route_15, commit e672acd, 28 checks passed) and `tdma_b`
-in signoff_04 (layout route_12, commit 102d8b0; the flow at HEAD changes
-nothing in it, and its ECO database comes out bit-identical, 28 checks passed). The own checks of
+in signoff_04 (layout route_12, commit 102d8b0, 28 checks passed). The
+flow at HEAD changes nothing in route_12: its ECO database comes out
+bit-identical. The own checks of
 `make signoff-own` pass on both (6 of 6 at e672acd). The late subtree of the
 `dma_clk` tree that held the port registers of `tdma` up to 39.6 ps from the
 mean is brought forward by the ECO stage (`runs/route_15.rst`), so they now
