@@ -89,6 +89,12 @@ the macros' power from the limits.
   eight refused cycles but no bound on the reads, so the 16 cycles are the
   bench's own allowance. The hand-over of a refused read to waiting writes
   has no check.
+- The `dma_clk` tree is built whole by the tree builder, its top levels
+  included, with skew bounded at 30 ps. The specification's clocking section
+  plans a trunk along the long axis placed by the project's own script, with
+  the builder's leaves below it; that script was not written. The port
+  registers meet the 30 ps window through the ECO's late-subtree step
+  instead.
 - The late-subtree step of the ECO costs setup on the input paths into the
   subtree it brings forward (38.8 to 17.0 ps in the ECO's own figures).
 - `make signoff`, which rebuilds both revisions from a clean checkout and
