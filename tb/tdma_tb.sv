@@ -1514,11 +1514,16 @@ module tdma_tb;
   // Pages and host memory
   // =========================================================================
 
-  function automatic void add_page(bit [19:0] pasid, bit [35:0] vpn, bit [39:0] ppn,
-                                   bit present, int mode);
-    page_table.add(pasid, vpn, ppn, present, present, present, mode);
+  function automatic void add_page_with(bit [19:0] pasid, bit [35:0] vpn, bit [39:0] ppn,
+                                        bit present, bit read_ok, bit write_ok, int mode);
+    page_table.add(pasid, vpn, ppn, present, read_ok, write_ok, mode);
     if (!model_ppn.exists({pasid, vpn}))
       model_ppn[{pasid, vpn}] = ppn;
+  endfunction
+
+  function automatic void add_page(bit [19:0] pasid, bit [35:0] vpn, bit [39:0] ppn,
+                                   bit present, int mode);
+    add_page_with(pasid, vpn, ppn, present, present, present, mode);
   endfunction
 
   function automatic void add_pages(bit [19:0] pasid, bit [35:0] vpn, int count, bit [39:0] ppn);
@@ -3352,9 +3357,7 @@ module tdma_tb;
   // Pages closed to a direction stay closed, because their requests fail.
   function automatic void add_page_rights(bit [19:0] pasid, bit [35:0] vpn, bit [39:0] ppn,
                                           bit read_ok, bit write_ok);
-    page_table.add(pasid, vpn, ppn, 1'b1, read_ok, write_ok, tdma_page_table::FAIL_ON_REQUEST);
-    if (!model_ppn.exists({pasid, vpn}))
-      model_ppn[{pasid, vpn}] = ppn;
+    add_page_with(pasid, vpn, ppn, 1'b1, read_ok, write_ok, tdma_page_table::FAIL_ON_REQUEST);
     if (!read_ok)
       closed_to_read[ppn] = 1'b1;
     if (!write_ok)
