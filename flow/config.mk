@@ -94,6 +94,16 @@ export PRE_CTS_TCL           = $(LAYOUT_DIR)/cts_pre.tcl
 export POST_CTS_TCL          = $(LAYOUT_DIR)/cts_post.tcl
 export TDMA_SDC_FILE         = $(SDC_FILE)
 
+# dma_clk enters at the middle of the south edge and feeds a binary trunk
+# of buffers along the core's middle row (clock_trunk.tcl), root first, whose
+# last level are the taps. Each sink goes to the tap above its column, and
+# the tree builder builds the leaves below each tap. Eight taps held the
+# routed port registers of tdma within 12.7 ps of the mean but left 2.5 ps
+# of setup after the ECO; four held them within 22.1 ps and left 16.7 ps.
+export CLOCK_TRUNK_PORT      = dma_clk
+export CLOCK_TRUNK_LEVELS    = 2
+export CLOCK_TRUNK_BUFFERS   = BUFx24_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+
 # The SRAM clock pins leave the tree before it is built and join it after,
 # each on a buffer of its own that taps the register tree SRAM_CLOCK_LEVELS
 # nets up from the nearest leaf, the leaf net counting as one. Two levels

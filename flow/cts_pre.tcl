@@ -22,3 +22,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins disconnected"
+
+source $::env(LAYOUT_DIR)/clock_trunk.tcl
