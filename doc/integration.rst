@@ -36,17 +36,17 @@ launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 registers on both long edges arrive within 30 ps of the mean insertion delay
 of the ``dma_clk`` tree, so the chip tree can treat the block as one sink
 group. The mean insertion delays from the clock pins to the registers, from
-the routed layouts (route_15 and route_12), are given in the table below.
+the routed layouts of run route_16, are given in the table below.
 
 .. table:: Mean insertion delay and port-register spread
 
    ============== ======== ========== ========== ===================
    Clock          Revision Slow       Fast       Port registers
    ============== ======== ========== ========== ===================
-   ``dma_clk``    tdma     420.5 ps   230.9 ps   within 26.5 ps
-   ``dma_clk``    tdma_b   466.2 ps   252.1 ps   within 25.9 ps
-   ``fabric_clk`` tdma     204.6 ps   109.2 ps   within 3.3 ps
-   ``fabric_clk`` tdma_b   236.7 ps   123.6 ps   within 3.8 ps
+   ``dma_clk``    tdma     452.0 ps   248.7 ps   within 22.1 ps
+   ``dma_clk``    tdma_b   463.4 ps   251.1 ps   within 15.8 ps
+   ``fabric_clk`` tdma     203.7 ps   108.9 ps   within 3.1 ps
+   ``fabric_clk`` tdma_b   236.7 ps   125.0 ps   within 3.4 ps
    ============== ======== ========== ========== ===================
 
 In scan shift both clocks run at 100 MHz and ``test_mode`` and

@@ -740,7 +740,25 @@ cell in every row from the floorplan script (DR-12).
 
 The ``dma_clk`` tree starts at the south pin and feeds a balanced trunk along
 the long axis, so that the port registers on both long edges arrive within
-30 ps of the mean. The 24 macro clock pins (about 25 fF each) hang from a
+30 ps of the mean. The trunk is a binary tree of buffers on the core's middle
+row. Its root stands at the middle of the core, two buffers at a quarter and
+three quarters of the core width, and four taps at the odd eighths. Every
+branch of one level has the same length and load. Each register and clock
+gate is clocked from the tap above its column, and the tree builder builds
+the leaves below each tap while the trunk stays as placed. The trunk's cells
+are given in the table below.
+
+.. table:: dma_clk trunk
+
+   ===== ======= ================ =============================
+   Level Buffers Cell             Place (share of core width)
+   ===== ======= ================ =============================
+   0     1       BUFx24           1/2
+   1     2       BUFx24           1/4, 3/4
+   2     4       BUFx16f          1/8, 3/8, 5/8, 7/8 (taps)
+   ===== ======= ================ =============================
+
+The 24 macro clock pins (about 25 fF each) hang from a
 separate branch with one buffer per macro, built after the register tree, and
 that branch feeds no port register (DR-11). Clock gates are ``tdma_clock_gate``
 instances, opened in test mode. ``fabric_clk`` has a small tree in the front
