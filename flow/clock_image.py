@@ -1,0 +1,140 @@
+# ===========================================================================
+# clock_image.py    picture of the dma_clk trunk from a routed DEF
+# ===========================================================================
+
+# Run as: klayout -zz -r flow/clock_image.py -rd input=6_final.def -rd lef_dir=LEF_FOLDER
+#         -rd output=OUT.png -rd width=1000
+# Macros are drawn as outlines, the wires of the builder's clock nets
+# faintly, then the tap nets, and the port net, the trunk's inner nets and
+# its buffers on top.
+
+import re
+
+import pya
+
+NET_START = re.compile(r'^\s*-\s+(\S+)')
+POINT = re.compile(r'\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)')
+
+
+def read_def(path):
+    die = None
+    macros = []
+    trunk_cells = []
+    clock_wires = {}
+    section = None
+    net = None
+    statement = ''
+    with open(path) as text:
+        for line in text:
+            if line.startswith('DIEAREA'):
+                values = [int(v) for v in re.findall(r'-?\d+', line)]
+                die = values[2], values[3]
+            elif line.startswith('COMPONENTS'):
+                section = 'components'
+            elif line.startswith('NETS'):
+                section = 'nets'
+            elif line.startswith('END '):
+                section = None
+            elif section == 'components':
+                statement += line
+                if ';' not in line:
+                    continue
+                fields = statement.split()
+                statement = ''
+                if len(fields) < 3:
+                    continue
+                name, master = fields[1], fields[2]
+                place = re.search(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)', ' '.join(fields))
+                if place is None:
+                    continue
+                x, y = int(place.group(1)), int(place.group(2))
+                if master.startswith('fake'):
+                    macros.append((master, x, y))
+                elif name.startswith('clock_trunk_'):
+                    trunk_cells.append((x, y))
+            elif section == 'nets':
+                start = NET_START.match(line)
+                if start:
+                    net = start.group(1)
+                if net is not None and (net.startswith('clk') or net.startswith('clock_trunk_')
+                                        or net == 'dma_clk'):
+                    clock_wires.setdefault(net, []).extend(wire_segments(line))
+                if ';' in line:
+                    net = None
+    if die is None:
+        raise RuntimeError(f'{path} has no DIEAREA')
+    return die, macros, trunk_cells, clock_wires
+
+
+def wire_segments(line):
+    if 'ROUTED' not in line and 'NEW' not in line:
+        return []
+    segments = []
+    previous = None
+    for x, y in POINT.findall(line):
+        if previous is None:
+            current = int(x), int(y)
+        else:
+            current = (previous[0] if x == '*' else int(x), previous[1] if y == '*' else int(y))
+            segments.append((previous, current))
+        previous = current
+    return segments
+
+
+die, macros, trunk_cells, clock_wires = read_def(input)
+scale = int(width) / die[0]
+height = int(die[1] * scale)
+image = pya.QImage(int(width), height, pya.QImage.Format_RGB32)
+image.fill(pya.QColor(255, 255, 255))
+painter = pya.QPainter(image)
+painter.setRenderHint(pya.QPainter.Antialiasing, True)
+
+
+def point(x, y):
+    return pya.QPointF(x * scale, height - y * scale)
+
+
+def draw_segments(segments, color, pen_width):
+    painter.setPen(pya.QPen(pya.QBrush(color), pen_width))
+    for start, end in segments:
+        painter.drawLine(point(*start), point(*end))
+
+
+painter.setPen(pya.QPen(pya.QBrush(pya.QColor(0, 0, 0)), 2))
+painter.drawRect(pya.QRectF(0, 0, int(width) - 1, height - 1))
+
+for master, x, y in macros:
+    lef = f'{lef_dir}/{master}.lef'
+    with open(lef) as text:
+        size = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', text.read())
+    w, h = float(size.group(1)) * 1000, float(size.group(2)) * 1000
+    painter.setPen(pya.QPen(pya.QBrush(pya.QColor(90, 90, 90)), 1))
+    painter.setBrush(pya.QBrush(pya.QColor(225, 225, 225)))
+    painter.drawRect(pya.QRectF(point(x, y + h), point(x + w, y)))
+painter.setBrush(pya.QBrush())
+
+levels = [int(m.group(1)) for m in (re.match(r'clock_trunk_(\d+)_\d+_net$', n) for n in clock_wires) if m]
+if not levels:
+    raise RuntimeError(f'{input} has no clock trunk nets')
+tap_level = max(levels)
+layers = {'leaf': [], 'tap': [], 'trunk': []}
+for net, segments in clock_wires.items():
+    trunk = re.match(r'clock_trunk_(\d+)_\d+_net$', net)
+    if trunk and int(trunk.group(1)) == tap_level:
+        layers['tap'].extend(segments)
+    elif trunk or net == 'dma_clk':
+        layers['trunk'].extend(segments)
+    else:
+        layers['leaf'].extend(segments)
+draw_segments(layers['leaf'], pya.QColor(150, 180, 230), 1)
+draw_segments(layers['tap'], pya.QColor(240, 140, 20), 2)
+draw_segments(layers['trunk'], pya.QColor(200, 30, 30), 3)
+
+painter.setPen(pya.QPen(pya.QBrush(pya.QColor(0, 0, 0)), 1))
+painter.setBrush(pya.QBrush(pya.QColor(200, 30, 30)))
+for x, y in trunk_cells:
+    painter.drawEllipse(point(x, y), 5, 5)
+painter.end()
+
+if not image.save(output, 'PNG'):
+    raise RuntimeError(f'cannot write {output}')
