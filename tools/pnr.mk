@@ -123,3 +123,25 @@ $(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_4_eco.def
 
 check_floorplan: $(PNR_RESULTS)/3_place.def
 	python3 $(CURDIR)/scripts/check_floorplan.py --def $< --config $(PNR_CONFIG)
+
+# Hand-off views of the final layout. Each corner's timing view is written
+# in a session of its own, with only that corner's libraries loaded.
+VIEWS_DIR     = $(CURDIR)/build/views/$(PNR_DESIGN)
+
+.PHONY: views
+views:
+	test -s $(PNR_RESULTS)/6_final.odb
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(PNR_RESULTS)/6_final.gds $(VIEWS_DIR)/$(PNR_DESIGN).gds
+	cp $(PNR_RESULTS)/6_final.v $(VIEWS_DIR)/$(PNR_DESIGN).v
+	cp $(PNR_RESULTS)/6_final.spef $(VIEWS_DIR)/$(PNR_DESIGN).spef
+	cp $(PNR_RESULTS)/6_final.sdc $(VIEWS_DIR)/$(PNR_DESIGN).sdc
+	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(VIEWS_DIR)/model.sdc
+	for corner in slow fast; do \
+	  $(PNR_FLOW) $(PNR_KEEP) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/write_handoff.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner HANDOFF_CORNER=$$corner HANDOFF_DIR=$(VIEWS_DIR) || exit 1; \
+	  test -s $(VIEWS_DIR)/$(PNR_DESIGN)_$$corner.lib || exit 1; \
+	done
+	test -s $(VIEWS_DIR)/$(PNR_DESIGN).lef
+	rm $(VIEWS_DIR)/model.sdc
