@@ -28,6 +28,7 @@ help:
 	@echo "make synth      synthesis"
 	@echo "make place      floorplan and placement"
 	@echo "make signoff    full build to GDS and the whole sign-off"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions"
 	@echo "make model      protocol models (needs rumur)"
 	@echo "make xprop      four-state reset check"
 
@@ -119,6 +120,17 @@ signoff:
 	$(MAKE) --no-print-directory signoff-own || failed=$$((failed+1)); \
 	echo "$$failed of the sign-off steps failed"; \
 	test $$failed -eq 0
+
+# Hand-off views of both revisions, from their final layouts, and a
+# picture of each revision's dma_clk trunk
+.PHONY: handoff
+handoff:
+	@for design in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory PNR_DESIGN=$$design views || exit 1; \
+	  klayout -zz -r flow/clock_image.py -rd input=$(call results_of,$$design)/6_final.def \
+	    -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef -rd output=$(BUILD)/views/$$design/$${design}_clock.png \
+	    -rd width=1000 || exit 1; \
+	done
 
 # The project's own checks on the final layout of both revisions
 .PHONY: signoff-own own-utilization own-vt-share own-port-skew own-scan-shift own-equiv

@@ -147,3 +147,37 @@ The block relies on the following behaviour of the chip and the host link:
 * the host may hold a page group response until an invalidation is done, but
   must answer every page request eventually
 * ``test_mode`` and ``scan_en`` are 0 in functional operation
+
+8. Hand-off views
+=================
+
+``make handoff`` writes the views of both revisions from their final
+layouts into ``build/views/REVISION/``. They are listed in the table below.
+Both revisions hold the same netlist, so the LEF macro and the Liberty cell
+are both named ``tdma``.
+
+.. table:: Hand-off views
+
+   ====================== ==================================================
+   File                   Content
+   ====================== ==================================================
+   ``REVISION.gds``       layout merged with the kit's cells, SRAMs as empty
+                          cells
+   ``REVISION.lef``       abstract: outline, pins on M4 to M7 and M9,
+                          obstructions over the used layers
+   ``REVISION_slow.lib``  timing view at SS, 0.63 V, 100 C
+   ``REVISION_fast.lib``  timing view at FF
+   ``REVISION.v``         final netlist, tap cells left out
+   ``REVISION.spef``      parasitics of the final layout
+   ``REVISION.sdc``       constraints of the functional mode as the layout
+                          was timed, with the port delays resolved
+   ``REVISION_clock.png`` picture of the ``dma_clk`` trunk
+   ====================== ==================================================
+
+The timing views are written with the clock's source latency at 0, so the
+chip's tree supplies it, and without input drivers, so that no arc carries
+the driver's delay. Each corner's view comes from a session with only that
+corner's libraries loaded. Paths with ``-through`` or ``-to`` exceptions are
+modelled without them, so the views can be tighter than the block is. Both
+views use the one extraction of the final layout. The SRAM arcs inside rest
+on typical-only views, as in the block's own timing.
