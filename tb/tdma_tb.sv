@@ -2215,29 +2215,34 @@ module tdma_tb;
 
     // reads past writes held by the full history
     hand_over_phase();
+
+    // writes past reads held by the full page groups
+    reverse_hand_over_phase();
   endtask
 
-  // Submits one 8-line read on each of count fresh pages and waits for
-  // their lines. Returns the cycles from the last doorbell to the last line.
-  task automatic read_batch(input bit [19:0] pasid, input bit [35:0] vpn, input int count,
-                            input int timeout_cycles, output longint span);
-    longint spws;
+  // Submits one 8-line descriptor of direction dir on each of count fresh
+  // pages and waits for their lines, on spw_ for reads and W for writes.
+  // Returns the cycles from the last doorbell to the last line.
+  task automatic line_batch(input bit dir, input bit [19:0] pasid, input bit [35:0] vpn,
+                            input int count, input int timeout_cycles, output longint span);
+    longint lines_before;
     longint last_doorbell;
     int serial;
     int waited;
-    spws = spw_count;
+    lines_before = dir ? w_count : spw_count;
     for (int n = 0; n < count; n++)
-      submit(make_desc(1'b0, pasid, vaddr(vpn + 36'(n), 0), 512, take_read_sp(8), 1, 1, 1, 0, 0, 0),
-             CODE_OK, serial);
+      submit(make_desc(dir, pasid, vaddr(vpn + 36'(n), 0), 512, dir ? take_write_sp(8) : take_read_sp(8),
+                       1, 1, 1, 0, 0, 0), CODE_OK, serial);
     last_doorbell = dma_cycle;
     waited = 0;
-    while (spw_count < spws + 8 * count && waited < timeout_cycles) begin
+    while ((dir ? w_count : spw_count) < lines_before + 8 * count && waited < timeout_cycles) begin
       @(posedge dma_clk);
       waited++;
     end
     span = dma_cycle - last_doorbell;
-    if (spw_count < spws + 8 * count)
-      fail($sformatf("%0d of %0d read lines landed within %0d cycles", spw_count - spws, 8 * count,
+    if ((dir ? w_count : spw_count) < lines_before + 8 * count)
+      fail($sformatf("%0d of %0d %s lines landed within %0d cycles",
+                     (dir ? w_count : spw_count) - lines_before, 8 * count, dir ? "write" : "read",
                      timeout_cycles));
   endtask
 
@@ -2276,7 +2281,7 @@ module tdma_tb;
     add_pages(PASID, READ_VPN, 2 * READS, READ_PPN_BASE + 40'ha20);
 
     // reads with nothing held
-    read_batch(PASID, READ_VPN, READS, 2000, free_span);
+    line_batch(1'b0, PASID, READ_VPN, READS, 2000, free_span);
     wait_idle(2000);
 
     // parked write, then writes held by the full history
@@ -2299,7 +2304,7 @@ module tdma_tb;
       fail($sformatf("%0d W lines passed with a write parked and 16 history entries", w_count - ws));
 
     // reads behind the refused write
-    read_batch(PASID, READ_VPN + 36'(READS), READS, 2000 + free_span, held_span);
+    line_batch(1'b0, PASID, READ_VPN + 36'(READS), READS, 2000 + free_span, held_span);
     $display("hand-over: reads took %0d cycles behind the refused write, %0d with nothing held",
              held_span, free_span);
     if (aw_count != held_aws)
@@ -2308,6 +2313,80 @@ module tdma_tb;
       fail($sformatf("reads behind a refused write took %0d cycles, limit %0d", held_span,
                      free_span + READS * TURN));
     prq_hold_key.delete({PASID, PARK_VPN});
+  endtask
+
+  // The reverse case. A read over eighteen unmapped pages, whose page
+  // responses are held, takes all 16 page groups, and its later bursts wait
+  // for a group. Two reads pending behind it fill the read context, and the
+  // next read at the head of the queue is refused. Writes queued after it
+  // must be taken and land while the reads stay held. The parked reads are
+  // older than the writes, so every write line is recorded and the writes
+  // are kept to the 16 history entries.
+  //
+  // Each row of the held read is a whole page, and the read runs two pages
+  // beyond the groups. The design takes the first burst without a group
+  // into the replay unit's intake and holds only the next one at
+  // translation, and the margin keeps the read's own later bursts waiting
+  // in the context.
+  task automatic reverse_hand_over_phase();
+    localparam bit [19:0] PASID     = 20'h00d16;
+    localparam bit [35:0] PARK_VPN  = 36'h0_0520_0000;
+    localparam bit [35:0] READ_VPN  = 36'h0_0520_0020;
+    localparam bit [35:0] WRITE_VPN = 36'h0_0520_0030;
+    localparam int        GROUPS    = 16;
+    localparam int        READS     = 3;
+    localparam int        WRITES    = 2;
+    // Each write may lose one turn of the refused read head, taken as 16
+    // cycles. This allowance is the bench's own, because the specification
+    // gives no bound.
+    localparam int        TURN      = 16;
+    longint ars;
+    longint free_span;
+    longint held_span;
+    int serial;
+
+    for (int n = 0; n < GROUPS + 2; n++)
+      add_page(PASID, PARK_VPN + 36'(n), READ_PPN_BASE + 40'hc00 + 40'(n), 1'b0,
+               tdma_page_table::MAP_ON_REQUEST);
+    add_pages(PASID, READ_VPN, READS, READ_PPN_BASE + 40'hc20);
+    add_pages(PASID, WRITE_VPN, 2 * WRITES, WRITE_PPN_BASE + 40'hc30);
+    wait_idle(5000);
+
+    // writes with nothing held
+    line_batch(1'b1, PASID, WRITE_VPN, WRITES, 2000, free_span);
+    wait_idle(2000);
+
+    // every group taken, the read context filled, one read refused
+    ars = ar_count;
+    prq_hold = 1'b1;
+    submit(make_desc(1'b0, PASID, vaddr(PARK_VPN, 0), 4096, take_read_sp(64 * (GROUPS + 2)),
+                     GROUPS + 2, 1, 1, 4096, 0, 0), CODE_OK, serial);
+    wait_until_prq(PASID, PARK_VPN + 36'(GROUPS - 1), 4000);
+    for (int n = 0; n < READS; n++)
+      submit(make_desc(1'b0, PASID, vaddr(READ_VPN + 36'(n), 0), 512, take_read_sp(8), 1, 1, 1, 0, 0, 0),
+             CODE_OK, serial);
+    wait_cycles(500);
+    if (prq_outstanding() != GROUPS)
+      fail($sformatf("%0d page requests outstanding with the read parked, expected %0d",
+                     prq_outstanding(), GROUPS));
+    if (ar_count != ars)
+      fail("reads issued with every page group taken, so the read context was not held");
+
+    // writes behind the refused read
+    line_batch(1'b1, PASID, WRITE_VPN + 36'(WRITES), WRITES, 2000 + free_span, held_span);
+    $display("reverse hand-over: writes took %0d cycles behind the refused read, %0d with nothing held",
+             held_span, free_span);
+    if (ar_count != ars)
+      fail("reads issued during the writes, so the read context was not held");
+    if (ats_seen_cycle.exists({PASID, READ_VPN + 36'(READS - 1)}))
+      fail("the read at the head of the queue was taken, so the read context was not full");
+    if (held_span > free_span + WRITES * TURN)
+      fail($sformatf("writes behind a refused read took %0d cycles, limit %0d", held_span,
+                     free_span + WRITES * TURN));
+
+    // reads complete once the responses are released
+    prq_hold = 1'b0;
+    wait_idle(5000);
   endtask
 
   // =========================================================================
