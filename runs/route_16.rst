@@ -82,6 +82,11 @@ the tree stage and the ECO together.
    ============================== ============ ============ ============ ============
 
 Global routing left no overflow and the router no violation on either
-revision. The run was made on 8 pinned threads, from the floorplan to the
+revision. The stage report, which times the routed database on global-route
+estimates rather than extracted wires, reads -11.6 ps (tdma) and -11.7 ps
+(tdma_b) of setup at the slow corner, the figures in the run table; the
+sign-off figures are +24.9 ps and +23.7 ps. The final picture is
+``runs/tdma_final.png`` and the trunk's is ``runs/tdma_clock.png``
+(``make handoff``). The run was made on 8 pinned threads, from the floorplan to the
 GDS in 3 min 49 s (tdma) and 3 min 26 s (tdma_b). Sign-off figures of the
 new layouts are in the sign-off records.

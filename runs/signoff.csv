@@ -25,19 +25,19 @@ tdma,bench_warm_read_lines_per_cycle,0.8634
 tdma,bench_warm_write_lines_per_cycle,0.8407
 tdma,bench_write_lines_per_cycle,0.9903
 tdma,bench_write_stall_cycles_per_fault,1263
-tdma,cell_area_um2,17618.4
+tdma,cell_area_um2,17369.9
 tdma,core_area_um2,56708
 tdma,die_area_um2,58003.9
 tdma,excepted_endpoints,3974
 tdma,exceptions,22
-tdma,hold_slack_ns,0.012103
+tdma,hold_slack_ns,0.011978
 tdma,max_delays_ns,1
 tdma,period_ns,1
-tdma,power_mw,194.851
-tdma,setup_slack_ns,0.021253
+tdma,power_mw,194.067
+tdma,setup_slack_ns,0.024897
 tdma,synth_cells,85444
 tdma,timed_endpoints,110201
-tdma,wire_length_um,964519
+tdma,wire_length_um,962911
 tdma_b,bench_ar_completion_to_valid_cycles,6
 tdma_b,bench_aw_completion_to_valid_cycles,6
 tdma_b,bench_burst1_read_lines_per_cycle,0.5242
