@@ -40,3 +40,5 @@ route_12,tdma_b,a767b6d9,signoff,23.6,0.0,,,12.0,,,17696.0,,signoff_04.rst
 route_15,tdma,a767b6d9,signoff,21.3,0.0,,,12.1,,,,,signoff_04.rst
 route_16,tdma,a767b6d9,eco,-11.6,-36.3,310.1,0.0,12.4,,0,17369.9,47.4,route_16.rst
 route_16,tdma_b,a767b6d9,eco,-11.7,-11.7,305.1,0.0,10.3,,0,17504.8,51.8,route_16.rst
+route_16,tdma,a767b6d9,signoff,24.9,0.0,,,12.0,,0,17369.9,,signoff_06.rst
+route_16,tdma_b,a767b6d9,signoff,23.7,0.0,,,12.0,,0,17504.8,,signoff_06.rst
