@@ -34,7 +34,7 @@ signoff_06.
                                     power, ir, drc, lvs, corners,
                                     parasitics, slack, electrical,
                                     structure, size, equiv, crossings
-   tdma_b audit   tdma_b   fae5c4d  clocks, sdc, constrained, exceptions  see section 3
+   tdma_b audit   tdma_b   fae5c4d  clocks, sdc, constrained, exceptions  4 passed
    tdma_b func    tdma_b   568896c  lock, design, bench, gatesim, rtl,    6 passed
                                     goals
    ============== ======== ======== ===================================== ================
@@ -102,4 +102,8 @@ shift setup +380.1 ps (SS), hold +12.0 ps and removal +75.9 ps (FF), 0 slew
 or capacitance misses, IR drop 2.64% (VDD) and 2.43% (VSS) at 194.1 mW, no
 DRC marker and no open, short or rule violation. The func run passed the
 bench (16 of 16 items), gate-level simulation of the synthesized and final
-netlists (24 of 24), the rtl check and the goals.
+netlists (24 of 24), the rtl check and the goals. The audit run passed the
+clocks check (port registers 16.0 / 12.8 / 13.5 ps from the mean, clock
+pin slew 35.3 ps at TT with no pin over 60), sdc (23 of 23 items),
+constrained (19 of 19) and exceptions (3 of 3), in 243 minutes beside the
+other runs.

@@ -53,8 +53,8 @@ IR drop, which take the macros' power from the limits.
 | Scan shift timing | 100 MHz | tdma setup +375.9 ps (SS), hold +12.0 ps (FF), removal +92.8 ps (FF); tdma_b setup +380.1 ps (SS), hold +12.0 ps (FF), removal +75.9 ps (FF) | signoff_06; tdma_b layout run | met |
 | Slew, capacitance | Liberty's limits | tdma 13 of 13 items, worst 0.229 ns against 0.32; tdma_b 13 of 13 items, worst 0.221 ns | signoff_06; tdma_b layout run | met |
 | Scan chains | full scan | 8 chains (1,241 fabric; 3,415 to 3,416 dma) flushed at 100 MHz on both final netlists | own checks of signoff_06's command | met |
-| Port-register skew | sign-off 50 ps (5% of the period); plan 30 ps at every corner | tdma 20.4 ps (SS), 22.1 ps (FF) own, 17.7 (SS), 19.6 (TT), 20.3 (FF) in sign-off; tdma_b 15.8 (SS), 13.7 (FF) own, sign-off figure pending (audit run still running) | own checks of signoff_06's command; signoff_06; tdma_b audit run | met |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | tdma 33.9 ps, 0 of 25,157 over; tdma_b pending (audit run still running) | signoff_06; tdma_b audit run | met |
+| Port-register skew | sign-off 50 ps (5% of the period); plan 30 ps at every corner | tdma 20.4 ps (SS), 22.1 ps (FF) own, 17.7 (SS), 19.6 (TT), 20.3 (FF) in sign-off; tdma_b 15.8 (SS), 13.7 (FF) own, 16.0 (SS), 12.8 (TT), 13.5 (FF) in sign-off | own checks of signoff_06's command; signoff_06; tdma_b audit run | met |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | tdma 33.9 ps, 0 of 25,157 over; tdma_b 35.3 ps, 0 of 25,157 over | signoff_06; tdma_b audit run | met |
 | Static IR drop | within 3% per rail | tdma VDD 2.76%, VSS 2.61% at 194.1 mW; tdma_b VDD 2.64%, VSS 2.43% at 194.1 mW | signoff_06; tdma_b layout run | met |
 | Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (equivalence checker); sign-off's equiv and rtl checks passed on both | own checks of signoff_06's command; signoff_06; tdma_b layout and func runs | met |
 | Outline | 4:1, long edges N and S | 481.68 x 120.42 um (tdma), 481.68 x 114.48 um (tdma_b) | route_16 | met |
