@@ -14,6 +14,7 @@ import pya
 
 NET_START = re.compile(r'^\s*-\s+(\S+)')
 POINT = re.compile(r'\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)')
+TRUNK_NET = re.compile(r'clock_trunk_(\d+)_\d+_net$')
 
 
 def read_def(path):
@@ -103,23 +104,25 @@ def draw_segments(segments, color, pen_width):
 painter.setPen(pya.QPen(pya.QBrush(pya.QColor(0, 0, 0)), 2))
 painter.drawRect(pya.QRectF(0, 0, int(width) - 1, height - 1))
 
-for master, x, y in macros:
-    lef = f'{lef_dir}/{master}.lef'
-    with open(lef) as text:
+sizes = {}
+for master in {master for master, x, y in macros}:
+    with open(f'{lef_dir}/{master}.lef') as text:
         size = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', text.read())
-    w, h = float(size.group(1)) * 1000, float(size.group(2)) * 1000
+    sizes[master] = float(size.group(1)) * 1000, float(size.group(2)) * 1000
+for master, x, y in macros:
+    w, h = sizes[master]
     painter.setPen(pya.QPen(pya.QBrush(pya.QColor(90, 90, 90)), 1))
     painter.setBrush(pya.QBrush(pya.QColor(225, 225, 225)))
     painter.drawRect(pya.QRectF(point(x, y + h), point(x + w, y)))
 painter.setBrush(pya.QBrush())
 
-levels = [int(m.group(1)) for m in (re.match(r'clock_trunk_(\d+)_\d+_net$', n) for n in clock_wires) if m]
+levels = [int(m.group(1)) for m in map(TRUNK_NET.match, clock_wires) if m]
 if not levels:
     raise RuntimeError(f'{input} has no clock trunk nets')
 tap_level = max(levels)
 layers = {'leaf': [], 'tap': [], 'trunk': []}
 for net, segments in clock_wires.items():
-    trunk = re.match(r'clock_trunk_(\d+)_\d+_net$', net)
+    trunk = TRUNK_NET.match(net)
     if trunk and int(trunk.group(1)) == tap_level:
         layers['tap'].extend(segments)
     elif trunk or net == 'dma_clk':
