@@ -2220,6 +2220,11 @@ module tdma_tb;
     reverse_hand_over_phase();
   endtask
 
+  // Lines landed so far in direction dir: spw_ for reads, W for writes
+  function automatic longint lines_landed(bit dir);
+    return dir ? w_count : spw_count;
+  endfunction
+
   // Submits one 8-line descriptor of direction dir on each of count fresh
   // pages and waits for their lines, on spw_ for reads and W for writes.
   // Returns the cycles from the last doorbell to the last line.
@@ -2229,20 +2234,20 @@ module tdma_tb;
     longint last_doorbell;
     int serial;
     int waited;
-    lines_before = dir ? w_count : spw_count;
+    lines_before = lines_landed(dir);
     for (int n = 0; n < count; n++)
       submit(make_desc(dir, pasid, vaddr(vpn + 36'(n), 0), 512, dir ? take_write_sp(8) : take_read_sp(8),
                        1, 1, 1, 0, 0, 0), CODE_OK, serial);
     last_doorbell = dma_cycle;
     waited = 0;
-    while ((dir ? w_count : spw_count) < lines_before + 8 * count && waited < timeout_cycles) begin
+    while (lines_landed(dir) < lines_before + 8 * count && waited < timeout_cycles) begin
       @(posedge dma_clk);
       waited++;
     end
     span = dma_cycle - last_doorbell;
-    if ((dir ? w_count : spw_count) < lines_before + 8 * count)
+    if (lines_landed(dir) < lines_before + 8 * count)
       fail($sformatf("%0d of %0d %s lines landed within %0d cycles",
-                     (dir ? w_count : spw_count) - lines_before, 8 * count, dir ? "write" : "read",
+                     lines_landed(dir) - lines_before, 8 * count, dir ? "write" : "read",
                      timeout_cycles));
   endtask
 
