@@ -108,3 +108,13 @@ min    = 0.99
 [[goal]]
 figure = "bench_write_lines_per_cycle"
 min    = 0.99
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Die of the base outline at RTL freeze: 481.68 x 120.42 um, 4:1, sized for
+# 42% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 58004

@@ -2,7 +2,7 @@
 # tdma.toml    Carballo-TDMA sign-off configuration
 # ---------------------------------------------------------------------------
 
-include = "signoff/tdma_common.toml"
+include = ["signoff/tdma.limits.toml", "signoff/tdma_common.toml"]
 
 [files]
 synth = "build/synth/tdma.v"

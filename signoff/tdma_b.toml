@@ -2,7 +2,7 @@
 # tdma_b.toml    B-stepping sign-off configuration
 # ---------------------------------------------------------------------------
 
-include = "signoff/tdma_common.toml"
+include = ["signoff/tdma_b.limits.toml", "signoff/tdma_common.toml"]
 
 [files]
 synth = "build/synth/tdma.v"

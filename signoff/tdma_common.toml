@@ -2,7 +2,8 @@
 # tdma_common.toml    sign-off settings shared by both revisions
 # ---------------------------------------------------------------------------
 
-include = "signoff/tdma.limits.toml"
+# Included by tdma.toml and tdma_b.toml after the limits file of their own
+# name.
 design  = "design.json"
 
 # The audit of the constraints times every port in both modes, which took
