@@ -58,12 +58,14 @@ export DONT_USE_CELLS
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Outline targets, read by floorplan.tcl. FP_STRIP_B is the share of the die
-# height that the B stepping gives away in the north.
-export FP_UTILIZATION        = 0.42
-export FP_ASPECT_RATIO       = 4.0
+# Base die at RTL freeze, read by floorplan.tcl. The B stepping gives away
+# FP_STRIP_B of the base height in the north. FP_UTILIZATION is the starting
+# target that the floorplan check holds the base to.
+export FP_DIE_WIDTH          = 481.68
+export FP_DIE_HEIGHT         = 120.42
 export FP_CORE_MARGIN        = 1.08
 export FP_STRIP_B            = 0.05
+export FP_UTILIZATION        = 0.42
 export FP_NORTH_STRIP       ?= 0.0
 
 export PRE_FLOORPLAN_TCL     = $(LAYOUT_DIR)/floorplan.tcl

@@ -1,5 +1,5 @@
 # ===========================================================================
-# floorplan.tcl    outline and macro columns from the cell area
+# floorplan.tcl    frozen outline and macro columns
 # ===========================================================================
 
 source $::env(LAYOUT_DIR)/util.tcl
@@ -86,30 +86,11 @@ set stage_width [macro_width $stage0(0)]
 # Outline
 # ---------------------------------------------------------------------------
 
-# Utilization is the cell area over the core area that the macros leave. The
-# die is FP_ASPECT_RATIO times as wide as it is high, with the core inset by
-# FP_CORE_MARGIN on every side.
-set utilization $::env(FP_UTILIZATION)
-set aspect      $::env(FP_ASPECT_RATIO)
-set margin      $::env(FP_CORE_MARGIN)
-
-set core_area [expr {$macro_area + $cell_area / $utilization}]
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-set core_rows  [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
-set core_sites [expr {int(ceil(($aspect * $die_height - 2.0 * $margin) / $site_width))}]
-
-# The macro columns stand against the north edge and need a strip below them
-# for the south port registers.
-set least_rows [expr {int(ceil(($column_height + 6.0) / $row_height))}]
-if {$core_rows < $least_rows} {
-  puts "floorplan: core raised from $core_rows to $least_rows rows for the macro columns"
-  set core_rows $least_rows
-  set core_sites [expr {int(ceil(($aspect * ($core_rows * $row_height + 2.0 * $margin) \
-    - 2.0 * $margin) / $site_width))}]
-}
+# The die of each revision is frozen, so a netlist change moves utilization
+# and never the outline. The core is inset by FP_CORE_MARGIN on every side.
+set margin [expr {double($::env(FP_CORE_MARGIN))}]
+set core_sites [expr {int(round(($::env(FP_DIE_WIDTH) - 2.0 * $margin) / $site_width))}]
+set core_rows  [expr {int(round(($::env(FP_DIE_HEIGHT) - 2.0 * $margin) / $row_height))}]
 
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
