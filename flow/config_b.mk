@@ -7,3 +7,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The scratchpad cluster takes a strip of 5% of the die height in the north.
 export DESIGN_NICKNAME = tdma_b
 export FP_NORTH_STRIP  = $(FP_STRIP_B)
+
+# The chains follow those of the base layout beside this one, flop for flop.
+export SCAN_CHAIN_ORDER = $(dir $(WORK_HOME))tdma/results/asap7/tdma/base/scan_chains.txt
