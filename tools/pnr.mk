@@ -67,6 +67,11 @@ PNR_SOURCES   = $(PNR_NETLIST) $(PNR_SDC) \
                 $(CURDIR)/flow/config.mk $(PNR_CONFIG) $(wildcard $(CURDIR)/flow/*.tcl) \
                 $(CURDIR)/tools/pnr.mk $(CURDIR)/tools/eco.tcl
 
+# The B stepping's chains follow those of the base layout.
+ifeq ($(PNR_DESIGN),tdma_b)
+PNR_SOURCES  += $(dir $(PNR_WORK))tdma/results/asap7/tdma/base/scan_chains.txt
+endif
+
 .PHONY: floorplan global_place place cts route eco final check_floorplan
 
 floorplan: $(PNR_RESULTS)/2_floorplan.def
