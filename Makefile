@@ -46,19 +46,46 @@ bench:
 
 CI_DIR := $(BUILD)/ci
 
-# Each step runs even after an earlier one fails; the summary line counts them.
-.PHONY: ci
+# Three chains run side by side, each pinned to cores of its own: the
+# function checks, the layout chain (synthesis to the equivalence of the
+# placed netlist) and the reset check. Each step runs even after an earlier
+# one fails; the summary line counts them.
+CI_FUNCTION_CPUS ?= 0-9
+CI_FUNCTION_JOBS ?= 10
+CI_LAYOUT_CPUS   ?= 10-13
+CI_LAYOUT_JOBS   ?= 4
+CI_XPROP_CPUS    ?= 14
+CI_STEPS         := ci-function ci-synth ci-place ci-floorplan ci-early ci-equiv ci-xprop
+
+.PHONY: ci ci-chain
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-chain CI_CHAIN="ci-function" CI_CPUS=$(CI_FUNCTION_CPUS) \
+	  JOBS=$(CI_FUNCTION_JOBS) & \
+	$(MAKE) --no-print-directory ci-chain CI_CHAIN="ci-synth ci-place ci-floorplan ci-early ci-equiv" \
+	  CI_CPUS=$(CI_LAYOUT_CPUS) JOBS=$(CI_LAYOUT_JOBS) PNR_THREADS=$(CI_LAYOUT_JOBS) \
+	  PNR_CPUS=$(CI_LAYOUT_CPUS) EQ_THREADS=$(CI_LAYOUT_JOBS) & \
+	$(MAKE) --no-print-directory ci-chain CI_CHAIN="ci-xprop" CI_CPUS=$(CI_XPROP_CPUS) & \
+	wait
 	@passed=0; failed=0; \
-	for step in ci-function ci-synth ci-place ci-floorplan ci-early ci-equiv ci-xprop; do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "=== $$step passed"; \
-	  else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
+	for step in $(CI_STEPS); do \
+	  if grep -q "^passed" $(CI_DIR)/$$step.result 2>/dev/null; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "=== $$step FAILED, end of its log:"; tail -n 40 $(CI_DIR)/$$step.log; fi; \
+	  echo "=== $$step $$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo 'gave no result')"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Steps of one chain in turn, each with its log and result in CI_DIR
+ci-chain:
+	@for step in $(CI_CHAIN); do \
+	  start=$$(date +%s); \
+	  if taskset -c $(CI_CPUS) $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; \
+	  then result=passed; else result=FAILED; fi; \
+	  echo "$$result in $$(($$(date +%s) - start)) s" > $(CI_DIR)/$$step.result; \
+	  echo "=== $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done
 
 .PHONY: ci-function ci-synth ci-place ci-floorplan ci-early ci-equiv ci-xprop
 ci-function:
@@ -97,7 +124,7 @@ SIGNOFF_DIR     := $(BUILD)/signoff
 OWN_DIR         := $(BUILD)/signoff_own
 REVISIONS       := tdma tdma_b
 
-# Utilization target of each revision at placement, in percent
+# Starting utilization of each revision, in percent, on the floorplan
 UTILIZATION     := tdma:42 tdma_b:47
 
 results_of = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
@@ -146,13 +173,15 @@ signoff-own:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The targets are starting figures, so they are held at placement, before
-# the clock tree and hold repair add their buffers.
+# The targets are starting figures, so they are judged on the floorplan,
+# with the scan flops in and before placement adds buffers. The placed
+# figure is reported beside.
 own-utilization:
 	@failed=0; \
 	for pair in $(UTILIZATION); do \
 	  design=$${pair%%:*}; \
-	  python3 scripts/check_utilization.py --def $(call results_of,$$design)/3_place.def \
+	  python3 scripts/check_utilization.py --def $(call results_of,$$design)/2_floorplan.def \
+	    --placed $(call results_of,$$design)/3_place.def \
 	    --target $${pair##*:} > $(OWN_DIR)/utilization_$$design.log || failed=1; \
 	  cat $(OWN_DIR)/utilization_$$design.log; \
 	done; \

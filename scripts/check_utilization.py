@@ -68,10 +68,11 @@ def utilization(design, masters):
 
 def main():
     parser = argparse.ArgumentParser(description='Standard-cell area over the core less the macros.')
-    parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--target', type=float, required=True, help='planned utilization, percent')
-    parser.add_argument('--below', type=float, default=2.0, help='points allowed under the target')
-    parser.add_argument('--above', type=float, default=6.0, help='points allowed over the target')
+    parser.add_argument('--def', dest='def_file', required=True,
+                        help='floorplan with the scan flops in, before placement buffers')
+    parser.add_argument('--placed', help='placed layout, whose figure is reported beside')
+    parser.add_argument('--target', type=float, required=True, help='starting utilization, percent')
+    parser.add_argument('--tolerance', type=float, default=1.0, help='points allowed either side')
     parser.add_argument('--lef', action='append', default=[])
     args = parser.parse_args()
 
@@ -79,19 +80,25 @@ def main():
         masters = {}
         for lef in args.lef or kit_lefs():
             read_lef(lef, masters)
-        design = read_whole_def(args.def_file)
-        figure, cells, core, macros, count = utilization(design, masters)
+        figure, cells, core, macros, count = utilization(read_whole_def(args.def_file), masters)
+        placed = utilization(read_whole_def(args.placed), masters) if args.placed else None
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         print(f'UTILIZATION CHECK ERROR: {error}')
         return 2
 
-    low, high = args.target - args.below, args.target + args.above
-    print(f'layout           {args.def_file}')
+    low, high = args.target - args.tolerance, args.target + args.tolerance
+    print(f'floorplan        {args.def_file}')
     print(f'core             {core:10.1f} um2')
     print(f'macros           {macros:10.1f} um2 in {count["macros"]} macros')
     print(f'standard cells   {cells:10.1f} um2 in {count["cells"]} cells '
           f'({count["physical"]} taps, fill and decaps left out)')
-    print(f'utilization      {figure:.1f}% (target {args.target:.0f}%, band {low:.0f} to {high:.0f}%)')
+    print(f'starting         {figure:.1f}% (target {args.target:.0f}%, {low:.0f} to {high:.0f}%)')
+    if placed:
+        if abs(placed[2] - core) > 0.01 or abs(placed[3] - macros) > 0.01:
+            print(f'UTILIZATION CHECK ERROR: {args.placed} has another core or macro area')
+            return 2
+        print(f'placed           {placed[0]:.1f}% ({placed[1]:.1f} um2 in {placed[4]["cells"]} cells, '
+              f'not judged)')
     if not low <= figure <= high:
         print(f'UTILIZATION CHECK FAIL: {figure:.1f}% lies outside {low:.0f} to {high:.0f}%')
         return 1
