@@ -159,6 +159,17 @@ handoff:
 	    -rd width=1000 || exit 1; \
 	done
 
+# Final layout of each revision: cells in the colour of their unit, macros
+# and the dma_clk trunk
+.PHONY: picture
+picture:
+	@mkdir -p $(BUILD)/pictures
+	@for design in $(REVISIONS); do \
+	  klayout -zz -r flow/clock_image.py -rd input=$(call results_of,$$design)/6_final.def \
+	    -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef -rd output=$(BUILD)/pictures/$${design}_layout.png \
+	    -rd width=1000 -rd units=1 || exit 1; \
+	done
+
 # The project's own checks on the final layout of both revisions
 .PHONY: signoff-own own-utilization own-vt-share own-port-skew own-scan-shift own-equiv
 signoff-own:

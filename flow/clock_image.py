@@ -3,10 +3,11 @@
 # ===========================================================================
 
 # Run as: klayout -zz -r flow/clock_image.py -rd input=6_final.def -rd lef_dir=LEF_FOLDER
-#         -rd output=OUT.png -rd width=1000
+#         -rd output=OUT.png -rd width=1000 [-rd units=1]
 # Macros are drawn as outlines, the wires of the builder's clock nets
 # faintly, then the tap nets, and the port net, the trunk's inner nets and
-# its buffers on top.
+# its buffers on top. With units=1 the standard cells are drawn as dots in
+# the colour of their unit in place of the builder's nets.
 
 import re
 
@@ -15,12 +16,27 @@ import pya
 NET_START = re.compile(r'^\s*-\s+(\S+)')
 POINT = re.compile(r'\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)')
 TRUNK_NET = re.compile(r'clock_trunk_(\d+)_\d+_net$')
+UNIT = re.compile(r'^(u_[a-z]+)')
+PHYSICAL = ('FILLER', 'TAPCELL', 'DECAP')
+
+# Units in the colours of the picture; other cells (tree, repair and port
+# buffers, the reset and clock logic at the top) are grey.
+UNIT_COLOURS = {
+    'u_frontend': (60, 150, 60),
+    'u_walker':   (150, 90, 190),
+    'u_xlate':    (40, 110, 200),
+    'u_issuer':   (230, 150, 40),
+    'u_staging':  (40, 170, 170),
+    'u_replay':   (210, 70, 120),
+}
+OTHER_COLOUR = (150, 150, 150)
 
 
 def read_def(path):
     die = None
     macros = []
     trunk_cells = []
+    logic = []
     clock_wires = {}
     section = None
     net = None
@@ -53,6 +69,9 @@ def read_def(path):
                     macros.append((master, x, y))
                 elif name.startswith('clock_trunk_'):
                     trunk_cells.append((x, y))
+                elif not master.startswith(PHYSICAL):
+                    unit = UNIT.match(name)
+                    logic.append((unit.group(1) if unit else None, x, y))
             elif section == 'nets':
                 start = NET_START.match(line)
                 if start:
@@ -64,7 +83,7 @@ def read_def(path):
                     net = None
     if die is None:
         raise RuntimeError(f'{path} has no DIEAREA')
-    return die, macros, trunk_cells, clock_wires
+    return die, macros, trunk_cells, logic, clock_wires
 
 
 def wire_segments(line):
@@ -82,7 +101,9 @@ def wire_segments(line):
     return segments
 
 
-die, macros, trunk_cells, clock_wires = read_def(input)
+die, macros, trunk_cells, logic, clock_wires = read_def(input)
+draw_units = 'units' in globals() and units == '1'
+
 scale = int(width) / die[0]
 height = int(die[1] * scale)
 image = pya.QImage(int(width), height, pya.QImage.Format_RGB32)
@@ -116,6 +137,14 @@ for master, x, y in macros:
     painter.drawRect(pya.QRectF(point(x, y + h), point(x + w, y)))
 painter.setBrush(pya.QBrush())
 
+if draw_units:
+    for unit in [None] + list(UNIT_COLOURS):
+        colour = pya.QColor(*UNIT_COLOURS.get(unit, OTHER_COLOUR))
+        painter.setPen(pya.QPen(pya.QBrush(colour), 1.2))
+        for cell_unit, x, y in logic:
+            if cell_unit == unit or (unit is None and cell_unit not in UNIT_COLOURS):
+                painter.drawPoint(point(x, y))
+
 levels = [int(m.group(1)) for m in map(TRUNK_NET.match, clock_wires) if m]
 if not levels:
     raise RuntimeError(f'{input} has no clock trunk nets')
@@ -129,7 +158,8 @@ for net, segments in clock_wires.items():
         layers['trunk'].extend(segments)
     else:
         layers['leaf'].extend(segments)
-draw_segments(layers['leaf'], pya.QColor(150, 180, 230), 1)
+if not draw_units:
+    draw_segments(layers['leaf'], pya.QColor(150, 180, 230), 1)
 draw_segments(layers['tap'], pya.QColor(240, 140, 20), 2)
 draw_segments(layers['trunk'], pya.QColor(200, 30, 30), 3)
 
