@@ -9,115 +9,358 @@ Carballo-TDMA design review
 1. Findings
 ===========
 
-The plan was reviewed twice against the requirements by reviewers who had no
-part in it, each case worked through step by step. DR-1 to DR-15 come from the
-first review and DR-16 to DR-21 from the second. MC-1 to MC-3 were found
-with the protocol models (Carballo-TDMA specification, section 4.2). Every finding
-is listed in the table below with the fix that was made to the plan and the
-test or run that covers it. Rules and sections refer to the Carballo-TDMA
-specification.
+The plan was reviewed twice against the requirements, and each case was
+worked through step by step. DR-1 to DR-15 come from the first review and
+DR-16 to DR-21 from the second. MC-1 to MC-3 were found with the protocol
+models (Carballo-TDMA specification, section 4.2). Rules and sections refer
+to the Carballo-TDMA specification.
+
+Every finding is listed in the table below with the fix that was made to the
+plan and the run that covers it. A testbench run is named after its
+``+test`` argument (the alias run is ``+test=alias``), and a phase after the
+task of the testbench or the case of the run that holds it. The check behind
+each entry and its result are given in section 2. "Exercised only" marks a
+finding whose failing case a run reaches with no check that would fail on it,
+"uncovered on the RTL" one that only a protocol model checks, and "uncovered"
+one that nothing checks.
 
 .. table:: Review findings
 
-   ===== ============================================ ======== ==================================== ====================
+   ===== ============================================ ======== ==================================== ================================
    ID    Failing case                                 Severity Fix or reason for none               Covered by
-   ===== ============================================ ======== ==================================== ====================
-   DR-1  One-line bursts all land in reorder set 0,   serious  read ID is the tracker index, lines  +test=rates
-         and 8-line segments per ID allow only 64              come from a 512-line ring, set is
-         reads in flight, so 0.13 to 0.5 line per              ring bit 0 so the drain alternates
+   ===== ============================================ ======== ==================================== ================================
+   DR-1  One-line bursts all land in reorder set 0,   serious  read ID is the tracker index, lines  rates run, ``sustained_phase``
+         and 8-line segments per ID allow only 64              come from a 512-line ring, set is    (``sustained_burst1`` to
+         reads in flight, so 0.13 to 0.5 line per              ring bit 0 so the drain alternates   ``sustained_burst3``)
          cycle
-   DR-2  axi_rready decided from the arriving beat    serious  beats take priority over the drain,  +test=workload,
-         set: combinational it has 70 ps, registered           space reserved at AR, axi_rready a   +test=rates, early
-         it loses a beat                                       register low only in reset           sign-off
-   DR-3  History recorded at W acceptance but looked  serious  record at the lookup point in W      history_pipeline,
-         up at W-stage entry: a younger aliased write          order, bursts parked until their     +test=alias
-         waiting under axi_wready low is missed by a           last line passed (rule 5)
+   DR-2  axi_rready decided from the arriving beat    serious  beats take priority over the drain,  port rules and final scoreboard
+         set: combinational it has 70 ps, registered           space reserved at AR, axi_rready a   of every run, whole sign-off
+         it loses a beat                                       register low only in reset           timing
+   DR-3  History recorded at W acceptance but looked  serious  record at the lookup point in W      alias run, write held under
+         up at W-stage entry: a younger aliased write          order, bursts parked until their     ``axi_wready`` low, and
+         waiting under axi_wready low is missed by a           last line passed (rule 5)            history_pipeline
          replay
-   DR-4  A history of 16 to 40 lines fills within     serious  none to the mechanism, which the     +test=storm,
-         about 32 cycles of any fault, so writes               requirements fix. Reads never wait,  +test=workload
-         stall after every fault, not only in storms           the stall per fault is stated
-                                                               (section 5) and the conflict is
+   DR-4  A history of 16 to 40 lines fills within     serious  none to the mechanism, which the     alias run, ``hand_over_phase``,
+         about 32 cycles of any fault, so writes               requirements fix. Reads never wait,  and workload run with the goals
+         stall after every fault, not only in storms           the stall per fault is stated        check. Stall per fault measured
+                                                               (section 5) and the conflict is      only
                                                                listed in the README
-   DR-5  Four pages of prefetch give 256 cycles of    serious  8 pages per context, 16 ATS          +test=rates
-         lead, and a miss held both directions                 requests, a miss holds its own
+   DR-5  Four pages of prefetch give 256 cycles of    serious  8 pages per context, 16 ATS          rates run, ``first_touch``
+         lead, and a miss held both directions                 requests, a miss holds its own       phase. Rate exercised only
                                                                context, translation-bound rate
                                                                stated
-   DR-6  Invalidation waiting for parked bursts       serious  only translated bursts are counted,  replay_messages,
-         deadlocks a host that answers the page group          parked bursts hold no translation    +test=inval
-         after the invalidation                                (rule 12)
-   DR-7  Full history: the next write holds staging   serious  separate queues per direction,       replay_messages,
-         and translation, so the oldest replay can             replay slot and 8 staging lines      +test=storm
+   DR-6  Invalidation waiting for parked bursts       serious  only translated bursts are counted,  invalidate run, invalidation
+         deadlocks a host that answers the page group          parked bursts hold no translation    against a fault, and
+         after the invalidation                                (rule 12)                            replay_messages
+   DR-7  Full history: the next write holds staging   serious  separate queues per direction,       alias run, ``hand_over_phase``,
+         and translation, so the oldest replay can             replay slot and 8 staging lines      and replay_messages
          neither retranslate nor refetch                       kept, reservation at translation
                                                                (rule 6)
-   DR-8  Two parked bursts: a younger group answered  serious  replays in sequence order, no merge  both models,
-         first replays unrecorded, and an entry with           across a park, replayed write ORs    +test=alias
-         writers on both sides of a park fails a               every younger entry (rules 3, 7, 9)
+   DR-8  Two parked bursts: a younger group answered  serious  replays in sequence order, no merge  alias run, two parked writes,
+         first replays unrecorded, and an entry with           across a park, replayed write ORs    and both models. Entry across a
+         writers on both sides of a park fails a               every younger entry (rules 3, 7, 9)  park in the models only
          write
-   DR-9  Reset of one domain alone: AHB writes get    serious  each reset crosses into the other    +test=reset_dma,
-         OKAY during a DMA reset, and the crossing             domain, both halves reset together,  +test=reset_fabric,
-         halves disagree after release                         ERROR during a DMA reset, 32 ns      +test=reset_both
+   DR-9  Reset of one domain alone: AHB writes get    serious  each reset crosses into the other    reset_dma, reset_fabric and
+         OKAY during a DMA reset, and the crossing             domain, both halves reset together,  reset_both runs, ``pulse_reset``
+         halves disagree after release                         ERROR during a DMA reset, 32 ns
                                                                minimum
-   DR-10 One row of macros with 8 to 12 um channels   serious  64x256 over 256x64 columns, column   floorplan check,
-         needs 386 to 459 um against a 390 um core             table of 395 um rebuilt from the     placement
-                                                               measured area (section 6)
-   DR-11 SRAM clock pins on leaves shared with port   minor    macro clock pins on their own branch early sign-off,
-         registers put those registers about 40 ps             with a buffer each (section 7)       sign-off clock check
+   DR-10 One row of macros with 8 to 12 um channels   serious  64x256 over 256x64 columns, column   floorplan check, and placement
+         needs 386 to 459 um against a 390 um core             table of 395 um rebuilt from the     and macros checks of the whole
+                                                               measured area (section 6)            sign-off
+   DR-11 SRAM clock pins on leaves shared with port   minor    macro clock pins on their own branch clocks check of the whole
+         registers put those registers about 40 ps             with a buffer each (section 7)       sign-off and own port-skew check
          late
-   DR-12 Channel rows under 14 um get no taps from    minor    a tap in every channel row           early sign-off
-         the stock script
-   DR-13 A 4,096 guard on 14-bit sequence numbers     minor    compare after subtracting seq_base,  +test=seqwrap
-         lets plain comparisons wrap                           stop within 8,192 (rule 1)
-   DR-14 Single-port translation and tracker macros   minor    kept translation, per-line fields in +test=rates
-         touched once per burst cap one-line bursts            flops, full rate stated for bursts
+   DR-12 Channel rows under 14 um get no taps from    minor    a tap in every channel row           tap rule of the early and the
+         the stock script                                                                           whole sign-off
+   DR-13 A 4,096 guard on 14-bit sequence numbers     minor    compare after subtracting seq_base,  seq_wrap run. Stop at 8,192
+         lets plain comparisons wrap                           stop within 8,192 (rule 1)           measured only
+   DR-14 Single-port translation and tracker macros   minor    kept translation, per-line fields in rates run, ``sustained_burst2``
+         touched once per burst cap one-line bursts            flops, full rate stated for bursts   and ``sustained_burst3``
          at half rate                                          of 2 lines or more
-   DR-15 The 32-bit AHB port needs about 18 cycles    minor    smallest tile for full rate stated   +test=rates
-         per descriptor, so small tiles cannot keep            (section 5)
+   DR-15 The 32-bit AHB port needs about 18 cycles    minor    smallest tile for full rate stated   rates run, ``tile512`` phase.
+         per descriptor, so small tiles cannot keep            (section 5)                          Exercised only
          both directions full
-   DR-16 After an invalidation a burst still uses the serious  every copy removed, and bursts       replay_messages,
-         old physical page through the kept                    looked up before the removal         +test=inval
-         translation of its context or a prefetched            finished are counted or looked up
-         translation, and a removal that takes                 again (rules 11, 12)
-         several cycles lets lookups through in
+   DR-16 After an invalidation a burst still uses the serious  every copy removed, and bursts       invalidate run, cached
+         old physical page through the kept                    looked up before the removal         translation, and
+         translation of its context or a prefetched            finished are counted or looked up    replay_messages. Prefetched copy
+         translation, and a removal that takes                 again (rules 11, 12)                 uncovered on the RTL, removal
+         several cycles lets lookups through in                                                     window exercised only
          between
-   DR-17 A write held after translation by a full     serious  hold such writes before they leave   replay_messages,
-         history has a sequence number and address,            translation, uncounted by            +test=inval
+   DR-17 A write held after translation by a full     serious  hold such writes before they leave   replay_messages only. Uncovered
+         history has a sequence number and address,            translation, uncounted by            on the RTL
          so the invalidation waits for it while the            invalidations (rule 6)
          host withholds the page response, a deadlock
-   DR-18 A replayed write issues AW ahead of an older serious  the replayed AW waits until every    replay_messages,
-         normal write to the same line that is still           older normal write has issued AW     +test=alias
+   DR-18 A replayed write issues AW ahead of an older serious  the replayed AW waits until every    replay_messages only. Uncovered
+         normal write to the same line that is still           older normal write has issued AW     on the RTL
          waiting for AW, which then overwrites it              (rule 4)
-   DR-19 A younger aliased write passes the W stage   serious  W lines compared with the read range both models,
-         between a replayed read history lookup and            until its AR handshake (rule 10)     +test=alias
+   DR-19 A younger aliased write passes the W stage   serious  W lines compared with the read range both models only. Uncovered on
+         between a replayed read history lookup and            until its AR handshake (rule 10)     the RTL
          its AR, and the read returns OK
-   DR-20 R, B, ATS or page responses to requests from serious  the host-link bridge is reset with   +test=reset_dma,
-         before a DMA reset arrive after it and match          the DMA domain and discards old      +test=reset_both
+   DR-20 R, B, ATS or page responses to requests from serious  the host-link bridge is reset with   uncovered (a requirement on the
+         before a DMA reset arrive after it and match          the DMA domain and discards old      host-link bridge)
          new tracker entries or tags                           responses (external interface,
                                                                section 2.1)
-   DR-21 With a row stride that is a multiple of 256  minor    per-context in-order buffer of 8     +test=rates
+   DR-21 With a row stride that is a multiple of 256  minor    per-context in-order buffer of 8     uncovered
          KB every prefetched page maps to one set,             prefetched translations, included in
          and the four ways evict prefetches before             invalidations (rule 14)
          use
-   MC-1  An ATS completion requested before an        serious  every request outstanding at         replay_messages,
-         invalidation arrives after ats_inv_done, is           acceptance is marked stale and       +test=inval
+   MC-1  An ATS completion requested before an        serious  every request outstanding at         replay_messages. Completion
+         invalidation arrives after ats_inv_done, is           acceptance is marked stale and       after done uncovered on the RTL
          cached and used on the freed page                     dropped whenever it arrives (rule
                                                                13)
-   MC-2  An older write line that passes after a      serious  an entry is open only if its writer  history_pipeline,
-         younger park opens an entry left open, and a          is younger than the most recent park +test=alias
+   MC-2  An older write line that passes after a      serious  an entry is open only if its writer  history_pipeline only. Uncovered
+         younger park opens an entry left open, and a          is younger than the most recent park on the RTL
          younger writer merges across that park                (rule 7)
-   MC-3  A burst looked up before an invalidation     serious  a burst looked up before the removal replay_messages,
-         takes its sequence number after the removal,          finished takes the old epoch or is   +test=inval
+   MC-3  A burst looked up before an invalidation     serious  a burst looked up before the removal replay_messages. Exercised only
+         takes its sequence number after the removal,          finished takes the old epoch or is   on the RTL
          is not counted, and is performed after                looked up again (rule 12)
          ats_inv_done
-   ===== ============================================ ======== ==================================== ====================
+   ===== ============================================ ======== ==================================== ================================
 
 2. Coverage
 ===========
 
-The models named above are run by ``make model``. Each model was also run
-with one fix taken out again, for DR-6, DR-7, DR-8, DR-16, DR-17, DR-18, DR-19,
-MC-1, MC-2 and MC-3, for the bypass of rule 8 and for the parked state of a
-two-line replayed burst (rule 5), on edited copies that are not kept, and
-every such run failed. Its trace is the basis of the directed test in the
-last column. The bench tests and the flow
-runs named above had not run when this table was written, so each finding is
-fixed in the plan and the models only until its test has passed.
+2.1 Runs
+--------
+
+Every testbench run ends in the final scoreboard, which applies the
+descriptors, host writes and remaps in submission order to the reference
+model and compares host memory and the scratchpad byte by byte. The port
+rules of the testbench (levels in reset, unknowns, handshakes, burst shapes,
+pages closed to a direction or invalidated) apply in every run. The twelve
+runs passed in the records listed in the table below.
+
+.. table:: Runs of the testbench
+
+   ====================== ======== ===================================================
+   Run                    Commit   Scope
+   ====================== ======== ===================================================
+   signoff_06             fae5c4d  whole sign-off of ``tdma``, bench 16 of 16 items
+                                   and gate-level simulation of the synthesized and
+                                   final netlists, without ``reverse_hand_over_phase``
+   tdma_b func            568896c  bench of ``tdma_b`` in signoff_06, 16 of 16 items,
+                                   every phase of the current testbench
+   function_02, section 5 ac287d7  twelve runs in the sign-off build, before
+                                   ``hand_over_phase``, ``reverse_hand_over_phase``
+                                   and ``prefetch_rights_phase`` were added
+   simulator              cc766d1  ``make sim`` for each of the twelve runs, every one
+                                   BENCH PASS in 0.7 to 4.9 s
+   ====================== ======== ===================================================
+
+The simulator runs use the RTL and testbench of commit cc766d1, which are
+those of commit bdb153f. Their figures agree with those of signoff_06 except
+in the third or fourth decimal of the rates that are printed and not judged
+(0.9904 for writes in the workload run against 0.9903, 0.9360 for reads of
+the ``first_touch`` phase against 0.9429).
+
+``make model`` ran both protocol models at commit cc766d1 on two threads in
+4 min 19 s. ``replay_messages`` explored 16,102,734 states in 127 s and
+``history_pipeline`` 1,780,107 states in 125 s, both with no error, which are
+the state counts given in section 4.2. The models check the rules of the
+specification, not the RTL. When this table was first written, each model
+was also run with one fix taken out again on edited copies that are not
+kept, for DR-6, DR-7, DR-8, DR-16, DR-17, DR-18, DR-19, MC-1, MC-2 and MC-3,
+for the bypass of rule 8 and for the parked state of a two-line replayed
+burst (rule 5), and every such run failed. Those runs were not repeated.
+
+The floorplan check (``make ci-floorplan``) passed on the placed DEFs of
+both revisions of route_16, at 43.9% (``tdma``) and 47.6% (``tdma_b``)
+utilization. The early sign-off of ``tdma`` on the same placed DEF ended in
+SIGNOFF PARTIAL with its five checks passed (lock, the tap rule, sdc,
+constrained and exceptions) in 7 min 19 s.
+
+2.2 Checks
+----------
+
+The check that fails when the failing case of each finding occurs is given
+in the table below with the runs in which it passed.
+
+.. table:: Check of each finding
+
+   ===== ====================================================================== ==============================
+   ID    Check that fails in the failing case                                   Result
+   ===== ====================================================================== ==============================
+   DR-1  ``sustained_phase`` of the rates run times reads and writes of 1-line  passed in signoff_06,
+         bursts from idle and fails when either runs below 0.5 over the window  function_02 and the simulator
+         that starts 2,500 cycles after the first line. The 2- and 3-line
+         phases are judged against 1.0, which needs about 200 reads in flight
+         at the 400-cycle round trip, where the plan before the fix allowed 64.
+   DR-2  The port rules of every run fail when ``axi_rready`` is low 64 cycles  passed in signoff_06,
+         or more after a reset, or high in reset, and a beat lost or taken      function_02 and the simulator,
+         twice fails the final scoreboard. The workload and rates runs keep R   setup +24.9 ps at SS in
+         at one beat per cycle with the ring full. The timing of the registered signoff_06
+         ``axi_rready`` is judged by the timing checks of the whole sign-off
+         only, because the early sign-off uses ideal clocks and judges no
+         slack.
+   DR-3  The first case of the alias run parks an older write, lets a younger   passed in signoff_06,
+         write reach the same line through an aliased page, holds               function_02 and the simulator.
+         ``axi_wready`` low once its AW has issued and then answers the park.   history_pipeline passed
+         The younger line waits past the lookup point while the replay looks it
+         up. The final scoreboard fails when the replay overwrites the younger
+         bytes.
+   DR-4  No fix. ``hand_over_phase`` of the alias run fails when more than 16 W passed in signoff_06 (write
+         lines pass with a write parked, when a write issues while the history  rate 0.9903) and the simulator
+         is full, or when reads behind the held writes take more than 16 cycles (0.9904). function_02 ran
+         per read beyond the same reads with nothing held. The write rate of    before ``hand_over_phase`` was
+         the workload run is held to 0.99 by the goals check of the whole       added
+         sign-off. The stall per fault of the rates run (1,263 cycles) is
+         printed and not judged.
+   DR-5  The ``first_touch`` phase of the rates run streams 4 KB rows over 24   passed in signoff_06,
+         fresh pages in each direction with a 400-cycle ATS round trip, and     function_02 and the simulator.
+         fails when a page is translated more than once, that is when its       Rate 0.9429 and 1.0000 in
+         bursts miss the prefetched translation. Its rate is printed from the   signoff_06, not judged
+         first line to the last and not judged against min(1, 8 L / T_ats) of
+         section 5. No phase judges one direction while the other misses, so a
+         miss that holds only its own context is exercised only.
+   DR-6  The case against a fault in the invalidate run parks a write and a     passed in signoff_06,
+         read on two pages, holds their page responses and invalidates both     function_02 and the simulator.
+         pages. ``finish_invalidation`` fails when ``ats_inv_done`` does not    replay_messages passed
+         follow within 3,000 cycles, which a done that waits for parked bursts
+         would give.
+   DR-7  ``hand_over_phase`` of the alias run parks a write, fills the 16       passed in signoff_06 and the
+         history entries with the next write and holds five more writes behind  simulator. replay_messages
+         it, then answers the park. The replay must retranslate on its slot and passed
+         refetch into the kept staging lines while the history is full, and the
+         run fails when a descriptor is still pending at its end
+         (``finish_run``). The fault_storm run exercises full histories among
+         parked pages of both directions.
+   DR-8  The case of two parked writes in the alias run, each with a younger    passed in signoff_06,
+         write after it, answers the younger group 300 cycles before the older  function_02 and the simulator.
+         one. The final scoreboard fails when the replays run out of order or   Both models passed
+         overwrite a younger write. No case writes one line on both sides of a
+         park, so an entry with writers on both sides of a park is checked by
+         the models only.
+   DR-9  ``pulse_reset`` applies each reset alone and both together for exactly passed in signoff_06,
+         32 ns, four times in traffic and in sweeps over the doorbell crossing  function_02 and the simulator
+         (14 offsets) and the completion crossing (24 offsets). It fails when a
+         descriptor or doorbell write during a DMA reset is not answered ERROR,
+         when ``STATUS``, ``NEXT_ID``, ``QUEUE_FREE``, the descriptor words or
+         ``STATUS.ABORTED`` are wrong after the release, or when the ``STATUS``
+         read in the first cycle after a fabric reset is refused. A completion
+         of an aborted descriptor fails the run.
+   DR-10 The floorplan check (``make ci-floorplan``) fails when one of the 24   floorplan check passed on
+         macros is missing, not fixed upright in its orientation, off the north place_02 and on the placed
+         core edge or overlapping another, or when a cell lies in a keep-out.   DEFs of route_16. signoff_06
+         The placement and macros checks of the whole sign-off fail on an       passed
+         illegal placement and on a macro outside the die or overlapping.
+         Columns that did not fit the core would fail both.
+   DR-11 The clocks check of the whole sign-off fails when a ``dma_clk`` port   passed in signoff_06 at 17.7,
+         register arrives more than 50 ps from the mean, and the own port-skew  19.6 and 20.3 ps (SS, TT, FF),
+         check on the final layout of each revision fails above 30 ps.          own check 20.4 and 22.1 ps
+                                                                                (slow, fast)
+   DR-12 The tap rule, which the early sign-off in CI and the placement check   passed in the early sign-off
+         of the whole sign-off apply, fails when a placed cell lies beyond the  of place_01 and of route_16,
+         kit's tap distance, or more than 2% of the rows do.                    and in signoff_06
+   DR-13 The seq_wrap run moves the numbers on by 9,216 bursts, parks a write   passed in signoff_06,
+         with a younger aliased write behind it and streams 10,240 younger read function_02 and the simulator
+         bursts, so the numbers wrap while the park is held. A second aliased
+         write over lines of the parked write follows the release. The final
+         scoreboard fails when a compare across the wrap misorders the replay
+         and the aliased writes. The stop within 8,192 of ``seq_base`` shows in
+         the number of younger bursts at the release (8,182 in the simulator)
+         and is not judged.
+   DR-14 The ``sustained_burst2`` and ``sustained_burst3`` phases of the rates  passed in signoff_06,
+         run fail when reads or writes of 2- and 3-line bursts run below 1.0    function_02 and the simulator
+         over the window, and ``sustained_burst1`` when 1-line bursts run below
+         0.5.
+   DR-15 No fix. The ``tile512`` phase of the rates run submits 60 one-row      passed in signoff_06,
+         tiles of 512 bytes in each direction and prints the rate. The rate is  function_02 and the simulator.
+         not judged, and the run writes only the descriptor words that changed, Rate 0.3087 and 0.3089 in
+         which matches neither small-tile row of section 5, so the stated       signoff_06, not judged
+         smallest tile is exercised only.
+   DR-16 The case of a cached translation in the invalidate run invalidates and kept and cached copies passed
+         remaps a read page and a write page whose translations sit in the      in signoff_06, function_02 and
+         cache and in the kept translation of each context, then moves lines of the simulator. replay_messages
+         both pages again. An AR or AW to an old page after ``ats_inv_done``    passed
+         fails (``check_address_burst``). No case invalidates a translation
+         that waits in a prefetch buffer. The invalidations during traffic
+         (invalidate and random runs) remap nothing, so a lookup during the
+         removal that takes the old page goes unseen.
+   DR-17 No testbench run holds writes by a full history while an invalidation  replay_messages passed. No
+         waits for a page response that the host withholds until                testbench run
+         ``ats_inv_done``. The case against a fault in the invalidate run has
+         one parked write and no full history.
+   DR-18 No testbench run keeps an older normal write waiting for AW while a    replay_messages passed. No
+         younger write to the same line is replayed, because the testbench      testbench run
+         never holds ``axi_awready`` low for long. The final scoreboard would
+         fail on the overwrite.
+   DR-19 No testbench run lets a younger aliased write pass the lookup point    both models passed. No
+         between the lookup of a replayed read and its AR. In the alias run's   testbench run
+         replayed read of a line that a younger write reached through an alias,
+         the write lands before the release, and the read fails with
+         ``ORDERING`` at its lookup, which is the first part of rule 10 only.
+   DR-20 The fix is a requirement on the host-link bridge (Carballo-TDMA        uncovered
+         external interface, section 2.1). The link responders of the testbench
+         meet it, because they drop every outstanding request at either reset,
+         so the reset runs follow the assumption and check nothing of it.
+         Neither model has a reset.
+   DR-21 No run uses a row stride that is a multiple of 256 KB. The             uncovered
+         ``first_touch`` phase of the rates run takes consecutive pages, which
+         fall in different sets, so its once-per-page check would also pass
+         with the prefetches kept in the cache. ``prefetch_rights_phase`` of
+         the registers run checks the rights of buffered prefetches, not their
+         eviction.
+   MC-1  The case against an ATS completion in flight in the invalidate run     completion before done passed
+         remaps a page while its ATS request is outstanding and a long read     in signoff_06, function_02 and
+         holds ``ats_inv_done`` back. It fails when the stale completion does   the simulator. After done in
+         not arrive before done, so the race is always set up, and when an AR   replay_messages only
+         reaches the old page. A completion that arrives after
+         ``ats_inv_done``, the case of the finding, is not set up.
+   MC-2  No testbench run lets an older write line pass the lookup point after  history_pipeline passed. No
+         a younger park, followed by a still younger write to the same line.    testbench run
+   MC-3  The 8 invalidations during traffic in the invalidate run and the 5 in  replay_messages passed.
+         the random run come at random times in streams of bursts. The          Testbench exercised only
+         invalidation monitor fails when a burst issued by the acceptance is
+         still open at ``ats_inv_done``, but a burst looked up before the
+         removal and issued after the acceptance escapes it, and those pages
+         are not remapped, so its use of the old page after done goes unseen.
+   ===== ====================================================================== ==============================
+
+2.3 Open findings
+-----------------
+
+The findings, or parts of findings, that no testbench run checks on the RTL
+are listed in the table below with a test that would check each. Until such a test has passed, each
+rests on the fix in the plan and, where one is named, on a protocol model.
+
+.. table:: Findings open on the RTL
+
+   ===== ====================== ======================================================================
+   ID    Open                   Test that would cover it
+   ===== ====================== ======================================================================
+   DR-4  stall per fault not    judge the rates run's stall per fault against the formula of section 5
+         judged
+   DR-5  rate exercised only    judge a first-touch stream over a window from 2,500 cycles after its
+                                first line against min(1, 8 L / T_ats) of section 5, and time reads on
+                                cached pages while writes miss on fresh ones
+   DR-8  entry across a park    in the case of two parked writes, let the write after the second park
+         uncovered              also write the line of the write before it
+   DR-13 stop at 8,192 not      fail the seq_wrap run when more than 8,191 younger bursts have passed
+         judged                 at the release
+   DR-15 exercised only         tile phases that write all eight descriptor words, and one word, per
+                                tile, judged against the two small-tile rows of section 5
+   DR-16 prefetched copy        invalidate and remap a page whose translation waits in a prefetch
+         uncovered, removal     buffer, and remap the pages invalidated during traffic so that the
+         window exercised only  stale-page check applies from ``ats_inv_done`` on
+   DR-17 uncovered              park a write with its page response held until ``ats_inv_done``, fill
+                                the history with writes to a second page, and invalidate that page,
+                                which must complete
+   DR-18 uncovered              hold ``axi_awready`` low on an older normal write to a line while a
+                                younger aliased write to it parks and is answered, and let the
+                                scoreboard judge the line
+   DR-19 uncovered              hold the AR of a replayed read after its lookup while a younger
+                                aliased write passes the lookup point, and expect ``ORDERING``
+   DR-20 uncovered              a check of the host-link bridge at chip level, since the block relies
+                                on it
+   DR-21 uncovered              a first-touch phase with a row stride of 256 KB, so that every page
+                                maps to one set, with the once-per-page translation check and the rate
+   MC-1  completion after done  an invalidation that completes before the ATS round trip of a request
+         uncovered              outstanding at its acceptance, with the page remapped, so the late
+                                completion must be dropped and the page requested again
+   MC-2  uncovered              a write younger than a park held under ``axi_wready`` low while a
+                                second park is taken, then a write younger than both to the same line,
+                                with the second park answered last
+   MC-3  exercised only         invalidations with remap during streams to the page, swept over the
+                                cycles of the hit path, with the stale-page check from
+                                ``ats_inv_done``
+   ===== ====================== ======================================================================

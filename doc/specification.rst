@@ -519,7 +519,7 @@ table below.
    ====== ======================================================== ============================
 
 The models leave out bursts of more than two lines, sequence number wrap
-(rule 1 is covered by the seqwrap test), the staging and scratchpad timing,
+(rule 1 is covered by the seq_wrap run), the staging and scratchpad timing,
 the tracker and reorder ring, bus errors, the limits of 16 groups and 256
 parked bursts, overlapped replays, and the W register after the lookup point.
 The message model has one-line bursts only, one translation cache that stands
