@@ -8,5 +8,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export DESIGN_NICKNAME = tdma_b
 export FP_NORTH_STRIP  = $(FP_STRIP_B)
 
-# The chains follow those of the base layout beside this one, flop for flop.
-export SCAN_CHAIN_ORDER = $(dir $(WORK_HOME))tdma/results/asap7/tdma/base/scan_chains.txt
+# The chains follow the final order of the base layout beside this one, flop
+# for flop, which the clock-tree stage then keeps.
+export SCAN_CHAIN_ORDER = $(dir $(WORK_HOME))tdma/results/asap7/tdma/base/4_scan_chains.txt

@@ -195,6 +195,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend order {*}$group_of([lindex $entry 0])
   }
 
+  # The B stepping's chains already follow the base layout's final order.
+  if {[info exists ::env(SCAN_CHAIN_ORDER)] && $::env(SCAN_CHAIN_ORDER) ne ""} {
+    set order $flops
+  }
+
   set last [expr {[llength $order] - 1}]
   set index $last
   while {$index > 0 && [first_stage [lindex $order $index]]} {
