@@ -69,7 +69,7 @@ PNR_SOURCES   = $(PNR_NETLIST) $(PNR_SDC) \
 
 # The B stepping's chains follow those of the base layout.
 ifeq ($(PNR_DESIGN),tdma_b)
-PNR_SOURCES  += $(dir $(PNR_WORK))tdma/results/asap7/tdma/base/scan_chains.txt
+PNR_SOURCES  += $(dir $(PNR_WORK))tdma/results/asap7/tdma/base/4_scan_chains.txt
 endif
 
 .PHONY: floorplan global_place place cts route eco final check_floorplan
