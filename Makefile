@@ -130,22 +130,45 @@ UTILIZATION     := tdma:42 tdma_b:47
 results_of = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 
 # Every stage is rebuilt from the sources; tdma_b follows tdma, whose pins
-# it keeps. Each check then runs even after an earlier one fails.
-.PHONY: signoff
+# and chains it keeps. The own checks run first, then the whole run of each
+# configuration, side by side where SIGNOFF_SIDE_BY_SIDE is 1, each with
+# JOBS jobs and its log in SIGNOFF_DIR. Each step runs even after an earlier
+# one fails.
+SIGNOFF_SIDE_BY_SIDE ?= 0
+
+.PHONY: signoff signoff-runs
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory PNR_DESIGN=tdma place cts route final
 	$(MAKE) --no-print-directory PNR_DESIGN=tdma_b place cts route final
 	@failed=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  echo "=== signoff run $$config"; \
-	  $(SIGNOFF) run $$config --out $(SIGNOFF_DIR)/$$name -j $(JOBS) $(SIGNOFF_RECORD) || failed=$$((failed+1)); \
-	done; \
 	echo "=== signoff-own"; \
 	$(MAKE) --no-print-directory signoff-own || failed=$$((failed+1)); \
+	$(MAKE) --no-print-directory signoff-runs || failed=$$((failed+1)); \
 	echo "$$failed of the sign-off steps failed"; \
+	test $$failed -eq 0
+
+signoff-runs:
+	@mkdir -p $(SIGNOFF_DIR)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  echo "=== signoff run $$config, log in $(SIGNOFF_DIR)/$$name.log"; \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    { $(SIGNOFF) run $$config --out $(SIGNOFF_DIR)/$$name -j $(JOBS) $(SIGNOFF_RECORD) \
+	        > $(SIGNOFF_DIR)/$$name.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$$name.rc; } & \
+	  else \
+	    $(SIGNOFF) run $$config --out $(SIGNOFF_DIR)/$$name -j $(JOBS) $(SIGNOFF_RECORD) \
+	      > $(SIGNOFF_DIR)/$$name.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$$name.rc; \
+	  fi; \
+	done; \
+	wait; \
+	failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  grep -E "^(PASS|FAIL|N/A|OPEN) |^SIGNOFF" $(SIGNOFF_DIR)/$$name.log; \
+	  test "$$(cat $(SIGNOFF_DIR)/$$name.rc)" = 0 || failed=$$((failed+1)); \
+	done; \
 	test $$failed -eq 0
 
 # Hand-off views of both revisions, from their final layouts, and a
