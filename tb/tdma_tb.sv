@@ -399,6 +399,9 @@ module tdma_tb;
   longint burst_issue_cycle  [longint];
   longint burst_finish_cycle [longint];
 
+  // first AR or AW of each physical page, keyed {write, page}
+  longint address_seen_cycle [bit [40:0]];
+
   function automatic void check_address_burst(bit write, bit [7:0] id, bit [51:0] address,
                                               bit [7:0] length, bit [2:0] size, bit [1:0] burst);
     string channel;
@@ -420,6 +423,8 @@ module tdma_tb;
       fail($sformatf("%s to page %h after its translation was invalidated", channel, address[51:12]));
     if (write ? closed_to_write.exists(address[51:12]) : closed_to_read.exists(address[51:12]))
       fail($sformatf("%s to page %h, whose translation denies it", channel, address[51:12]));
+    if (!address_seen_cycle.exists({write, address[51:12]}))
+      address_seen_cycle[{write, address[51:12]}] = dma_cycle;
     if (check_burst_shape) begin
       key = {write, 1'b0, address[51:6], length[2:0], 5'd0};
       if (!allowed_burst.exists(key) || allowed_burst[key] == 0)
@@ -3223,9 +3228,120 @@ module tdma_tb;
   endtask
 
   // =========================================================================
-  // Run 11: registers, completion codes, hit latency, test-mode reset and
-  // prefetched rights
+  // Run 11: registers, completion codes, hit latency, test-mode reset,
+  // prefetched rights and passed pages
   // =========================================================================
+
+  // A tile of 4 KB rows on fresh pages enters a new page every 64 lines.
+  // Hints run 8 pages ahead (section 3.2) and a miss holds its own context
+  // (section 3.3), so with the prefetch path free the last of 8 pages is
+  // requested before the answer for the first page returns. Its first AR or
+  // AW then follows the request of the first page within one ATS round
+  // trip, the 6-cycle hit path, the 448 lines of the pages before it at one
+  // line per cycle (section 5, where 8 L / T_ats exceeds 1) and HINT_CYCLES
+  // for each page. HINT_CYCLES covers the probe and request of one hint and is
+  // the bench's own figure, because the specification gives none.
+  localparam int PASSED_PAGES      = 8;
+  localparam int PASSED_ATS_CYCLES = 400;
+  localparam int HINT_CYCLES       = 8;
+
+  task automatic first_touch_tile(input string name, input bit dir, input bit [19:0] pasid,
+                                  input bit [35:0] vpn, input bit [39:0] ppn);
+    bit [55:0] first_key;
+    bit [55:0] last_key;
+    bit [40:0] last_page;
+    longint    doorbell_cycle;
+    longint    span;
+    longint    limit;
+    int        serial;
+
+    add_pages(pasid, vpn, PASSED_PAGES, ppn);
+    submit_tile(dir, pasid, vaddr(vpn, 0), 4096, PASSED_PAGES, 4096, CODE_OK, serial);
+    doorbell_cycle = dma_cycle;
+    wait_descriptor(serial, 20000);
+
+    first_key = {pasid, vpn};
+    last_key  = {pasid, vpn + 36'(PASSED_PAGES - 1)};
+    last_page = {dir, ppn + 40'(PASSED_PAGES - 1)};
+    if (!ats_seen_cycle.exists(first_key) || !ats_last_cpl_cycle.exists(first_key) ||
+        !ats_seen_cycle.exists(last_key) || !address_seen_cycle.exists(last_page)) begin
+      fail($sformatf("tile %s: no ATS request, answer or %s recorded for its pages", name,
+                     dir ? "AW" : "AR"));
+      return;
+    end
+
+    span  = address_seen_cycle[last_page] - ats_seen_cycle[first_key];
+    limit = ats_latency + 6 + 64 * (PASSED_PAGES - 1) + HINT_CYCLES * PASSED_PAGES;
+    $display("tile %s: page %0d requested at %0d, page 0 requested at %0d and answered at %0d",
+             name, PASSED_PAGES - 1, ats_seen_cycle[last_key], ats_seen_cycle[first_key],
+             ats_last_cpl_cycle[first_key]);
+    $display("tile %s: first %s of page %0d %0d cycles after the request of page 0 (limit %0d), %0d after the doorbell",
+             name, dir ? "AW" : "AR", PASSED_PAGES - 1, span, limit,
+             address_seen_cycle[last_page] - doorbell_cycle);
+    $display("FIGURE passed_%s_cycles %0d", name, span);
+    if (ats_seen_cycle[last_key] > ats_last_cpl_cycle[first_key])
+      fail($sformatf("tile %s: page %0d requested at %0d, after page 0 was answered at %0d, so not by a hint",
+                     name, PASSED_PAGES - 1, ats_seen_cycle[last_key], ats_last_cpl_cycle[first_key]));
+    if (span > limit)
+      fail($sformatf("tile %s: first %s of page %0d %0d cycles after the request of page 0, limit %0d",
+                     name, dir ? "AW" : "AR", PASSED_PAGES - 1, span, limit));
+  endtask
+
+  // One-line descriptors on one page each hint the page again, and every
+  // burst after the first takes the kept translation, so no burst takes
+  // their entries. The context passes them when it moves on, so a first-
+  // touch tile after them must meet the same limit as one before them. In
+  // the second case the later hints of the page still wait for ATS when the
+  // context moves on to a cached page and then to a fresh one. Those entries
+  // must not be reused before their answers return, or the fresh page would
+  // take the translation of the page passed.
+  task automatic passed_pages_phase();
+    localparam bit [19:0] PASID   = 20'h00c0d;
+    localparam int        REPEATS = 12;
+    localparam int        LATE    = 8;
+    int serial;
+
+    ats_latency = PASSED_ATS_CYCLES;
+    ats_jitter  = 0;
+    for (int dir = 0; dir < 2; dir++) begin
+      bit [35:0] vpn;
+      bit [39:0] ppn;
+      vpn = 36'h0_0600_0000 + 36'(dir * 'h100);
+      ppn = (dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'ha00;
+      first_touch_tile(dir ? "write_control" : "read_control", dir[0], PASID, vpn, ppn);
+
+      add_page(PASID, vpn + 36'h10, ppn + 40'h10, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+      for (int n = 0; n < REPEATS; n++)
+        submit(make_desc(dir[0], PASID, vaddr(vpn + 36'h10, 64 * n), 64,
+                         dir ? take_write_sp(1) : take_read_sp(1), 1, 1, 1, 0, 0, 0),
+               CODE_OK, serial);
+      wait_idle(20000);
+
+      first_touch_tile(dir ? "write_after_kept" : "read_after_kept", dir[0], PASID, vpn + 36'h20,
+                       ppn + 40'h20);
+
+      add_page(PASID, vpn + 36'h30, ppn + 40'h30, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+      for (int n = 0; n < LATE; n++) begin
+        submit(make_desc(dir[0], PASID, vaddr(vpn + 36'h30, 64 * n), 64,
+                         dir ? take_write_sp(1) : take_read_sp(1), 1, 1, 1, 0, 0, 0),
+               CODE_OK, serial);
+        // later answers return 100 cycles after the first
+        if (n == 0)
+          wait_cycles(100);
+      end
+      submit(make_desc(dir[0], PASID, vaddr(vpn + 36'h10, 64 * REPEATS), 64,
+                       dir ? take_write_sp(1) : take_read_sp(1), 1, 1, 1, 0, 0, 0),
+             CODE_OK, serial);
+      add_page(PASID, vpn + 36'h50, ppn + 40'h50, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+      submit(make_desc(dir[0], PASID, vaddr(vpn + 36'h50, 0), 64,
+                       dir ? take_write_sp(1) : take_read_sp(1), 1, 1, 1, 0, 0, 0),
+             CODE_OK, serial);
+      wait_idle(20000);
+
+      first_touch_tile(dir ? "write_after_pending" : "read_after_pending", dir[0], PASID,
+                       vpn + 36'h40, ppn + 40'h40);
+    end
+  endtask
 
   task automatic test_registers();
     localparam bit [19:0] PASID = 20'h00055;
@@ -3383,10 +3499,11 @@ module tdma_tb;
       wait_idle(5000);
     end
 
-    // Rights of prefetched translations. This comes before the 64 reads of
-    // one page below, whose hints fill the read buffer with entries that no
-    // burst takes, so later hints wait and some are skipped.
+    // rights of prefetched translations
     prefetch_rights_phase();
+
+    // entries of pages passed on the kept translation
+    passed_pages_phase();
 
     // failed page response under every identifier: 64 reads of one page,
     // parked on one group until all are submitted, complete with code 1
@@ -3405,6 +3522,11 @@ module tdma_tb;
     wait_idle(20000);
     if (completions_seen != seen_before + 64)
       fail($sformatf("%0d completions for 64 faulting descriptors", completions_seen - seen_before));
+
+    // entries of the parked page, passed by the reads above
+    ats_latency = PASSED_ATS_CYCLES;
+    ats_jitter  = 0;
+    first_touch_tile("read_after_fault", 1'b0, PASID, 36'h0_0300_0020, READ_PPN_BASE + 40'he20);
 
     // Test mode with scan_en low: the DMA reset pin bypasses its
     // synchronizer, so the domain enters and leaves reset with the pin.
