@@ -163,6 +163,7 @@ module tdma_xlate (
   wire [2:0]   slot_look_req;
   wire [2:0]   slot_alloc_req;
   wire [2:0]   slot_wait_match;
+  wire [2:0]   slot_last_valid;
   wire [2:0]   slot_fill;
   wire [19:0]  slot_fill_pasid [0:2];
   wire [35:0]  slot_fill_vpn   [0:2];
@@ -257,11 +258,13 @@ module tdma_xlate (
   wire [39:0] prefetch_ppn [0:1];
   wire [1:0] prefetch_read;
   wire [1:0] prefetch_write;
+  wire [1:0] prefetch_look;
   wire [1:0] prefetch_use;
   wire [2:0] alloc_grant_slot;
   wire [3:0] alloc_tag;
   wire [2:0] fill_take;
   wire [2:0] slot_in_ready;
+  wire       rp_pf_look;
   wire       rp_pf_use;
 
   tdma_xlate_slot #(.REPLAY(0)) u_slot_rd (
@@ -300,6 +303,7 @@ module tdma_xlate (
     .pf_ppn        (prefetch_ppn[0]),
     .pf_read       (prefetch_read[0]),
     .pf_write      (prefetch_write[0]),
+    .pf_look       (prefetch_look[0]),
     .pf_use        (prefetch_use[0]),
     .alloc_req     (slot_alloc_req[0]),
     .alloc_grant   (alloc_grant_slot[0]),
@@ -312,6 +316,7 @@ module tdma_xlate (
     .leave         (slot_leave[0]),
     .hold          (1'b0),
     .hold_release  (1'b0),
+    .last_valid    (slot_last_valid[0]),
     .last_fill     (slot_fill[0]),
     .last_pasid    (slot_fill_pasid[0]),
     .last_vpn      (slot_fill_vpn[0]),
@@ -360,6 +365,7 @@ module tdma_xlate (
     .pf_ppn        (prefetch_ppn[1]),
     .pf_read       (prefetch_read[1]),
     .pf_write      (prefetch_write[1]),
+    .pf_look       (prefetch_look[1]),
     .pf_use        (prefetch_use[1]),
     .alloc_req     (slot_alloc_req[1]),
     .alloc_grant   (alloc_grant_slot[1]),
@@ -372,6 +378,7 @@ module tdma_xlate (
     .leave         (slot_leave[1]),
     .hold          (wr_hold),
     .hold_release  (wr_hold_release),
+    .last_valid    (slot_last_valid[1]),
     .last_fill     (slot_fill[1]),
     .last_pasid    (slot_fill_pasid[1]),
     .last_vpn      (slot_fill_vpn[1]),
@@ -420,6 +427,7 @@ module tdma_xlate (
     .pf_ppn        (40'd0),
     .pf_read       (1'b0),
     .pf_write      (1'b0),
+    .pf_look       (rp_pf_look),
     .pf_use        (rp_pf_use),
     .alloc_req     (slot_alloc_req[2]),
     .alloc_grant   (alloc_grant_slot[2]),
@@ -432,6 +440,7 @@ module tdma_xlate (
     .leave         (slot_leave[2]),
     .hold          (1'b0),
     .hold_release  (1'b0),
+    .last_valid    (slot_last_valid[2]),
     .last_fill     (slot_fill[2]),
     .last_pasid    (slot_fill_pasid[2]),
     .last_vpn      (slot_fill_vpn[2]),
@@ -493,7 +502,11 @@ module tdma_xlate (
     .hit_ppn       (prefetch_ppn[0]),
     .hit_read      (prefetch_read[0]),
     .hit_write     (prefetch_write[0]),
+    .look          (prefetch_look[0]),
     .consume       (prefetch_use[0]),
+    .kept_valid    (slot_last_valid[0]),
+    .kept_pasid    (slot_fill_pasid[0]),
+    .kept_vpn      (slot_fill_vpn[0]),
     .inv_flip      (inv_flip),
     .inv_vpn       (inv_vpn),
     .pend_match    (prefetch_pend_match[0])
@@ -532,7 +545,11 @@ module tdma_xlate (
     .hit_ppn       (prefetch_ppn[1]),
     .hit_read      (prefetch_read[1]),
     .hit_write     (prefetch_write[1]),
+    .look          (prefetch_look[1]),
     .consume       (prefetch_use[1]),
+    .kept_valid    (slot_last_valid[1]),
+    .kept_pasid    (slot_fill_pasid[1]),
+    .kept_vpn      (slot_fill_vpn[1]),
     .inv_flip      (inv_flip),
     .inv_vpn       (inv_vpn),
     .pend_match    (prefetch_pend_match[1])

@@ -45,7 +45,13 @@ module tdma_xlate_prefetch (
   output wire [39:0]  hit_ppn,
   output wire         hit_read,
   output wire         hit_write,
+  input  wire         look,
   input  wire         consume,
+
+  // kept translation of the context
+  input  wire         kept_valid,
+  input  wire [19:0]  kept_pasid,
+  input  wire [35:0]  kept_vpn,
 
   // invalidation
   input  wire         inv_flip,
@@ -58,6 +64,7 @@ module tdma_xlate_prefetch (
   localparam PEND  = 3'd2;
   localparam READY = 3'd3;
   localparam SKIP  = 3'd4;
+  localparam DROP  = 3'd5;
 
   localparam P_IDLE  = 2'd0;
   localparam P_LOOK  = 2'd1;
@@ -77,46 +84,92 @@ module tdma_xlate_prefetch (
   reg  [1:0]   probe_state;
   reg  [2:0]   probe_index;
 
-  wire [2:0]   next = head + 3'd1;
-
   // -------------------------------------------------------------------------
-  // Match against the oldest two entries
+  // Match in hint order
   // -------------------------------------------------------------------------
 
-  wire head_live = (count != 4'd0);
-  wire next_live = (count > 4'd1);
+  // A lookup matches the oldest usable entry of its page, and the context has
+  // passed every entry before it. An entry still waiting for ATS is never
+  // popped, so that its tag cannot complete into a reused entry.
+  wire [7:0] entry_settled;
+  wire [7:0] entry_match;
 
-  wire head_eq = head_live & (entry_pasid[head] == key_pasid) & (entry_vpn[head] == key_vpn);
-  // A head still waiting for ATS is never passed, so that its tag cannot
-  // complete into a reused entry.
-  wire head_settled = (entry_state[head] == READY) | (entry_state[head] == SKIP);
-  wire next_eq = next_live & head_settled &
-                 (entry_pasid[next] == key_pasid) & (entry_vpn[next] == key_vpn);
+  genvar e;
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : g_match
+      wire usable = (entry_state[e] == PROBE) | (entry_state[e] == PEND) | (entry_state[e] == READY);
 
-  wire [2:0] match_state = head_eq ? entry_state[head] : entry_state[next];
-  wire [2:0] match_index = head_eq ? head : next;
-  wire       match_any   = head_eq | next_eq;
+      assign entry_settled[e] = (entry_state[e] == READY) | (entry_state[e] == SKIP);
+      assign entry_match[e]   = usable & (entry_pasid[e] == key_pasid) & (entry_vpn[e] == key_vpn);
+    end
+  endgenerate
 
-  assign hit       = match_any & (match_state == READY);
-  assign hit_wait  = match_any & ((match_state == PEND) | (match_state == PROBE));
+  // entries in hint order, head first
+  wire [15:0] settled_twice = {entry_settled, entry_settled};
+  wire [15:0] match_twice   = {entry_match, entry_match};
+  wire [7:0]  place_settled = settled_twice[{1'b0, head} +: 8];
+  wire [7:0]  place_match   = match_twice[{1'b0, head} +: 8];
+  wire [7:0]  place_reach;
+  reg  [2:0]  match_place;
+  integer     m;
+
+  genvar p;
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : g_place
+      if (p == 0) begin : g_head
+        assign place_reach[p] = 1'b1;
+      end else begin : g_behind
+        assign place_reach[p] = place_reach[p - 1] & place_settled[p - 1];
+      end
+    end
+  endgenerate
+
+  always @(*) begin
+    match_place = 3'd0;
+    for (m = 7; m >= 0; m = m - 1) begin
+      if (place_match[m])
+        match_place = m[2:0];
+    end
+  end
+
+  wire       head_live   = (count != 4'd0);
+  wire [2:0] match_index = head + match_place;
+  wire [2:0] match_state = entry_state[match_index];
+  wire       match_any   = (place_match != 8'd0);
+  wire       match_clear = place_reach[match_place];
+
+  assign hit       = match_any & match_clear & (match_state == READY);
+  assign hit_wait  = match_any & match_clear & ((match_state == PEND) | (match_state == PROBE));
   assign hit_ppn   = entry_ppn[match_index];
   assign hit_read  = entry_read[match_index];
   assign hit_write = entry_write[match_index];
 
   // entries up to the used one are consumed, skipped heads drop out alone
-  wire [1:0] use_pop  = ~consume ? 2'd0 : (head_eq ? 2'd1 : 2'd2);
+  wire [3:0] use_pop = consume ? ({1'b0, match_place} + 4'd1) : 4'd0;
+
+  // A lookup whose match lies behind an entry still waiting for ATS takes its
+  // translation from the cache, and every waiting entry before the match
+  // then drops at its completion.
+  wire       pass_far = look & match_any & ~match_clear;
+
+  // A settled head of the page that the context is on has been passed by
+  // bursts that took the kept translation, so it drops out like a skipped one.
+  wire head_kept = kept_valid & (entry_state[head] == READY) &
+                   (entry_pasid[head] == kept_pasid) & (entry_vpn[head] == kept_vpn);
+
   // A settled head that no burst has used while the buffer stayed full and a
   // hint waited for 1,024 cycles is dropped, so a page that the walker never
   // reaches cannot block the buffer for good.
+  wire       head_settled = place_settled[0];
   reg  [9:0] stale_count;
   wire       stale_wait = (count == 4'd8) & hint_valid & head_settled;
   wire       stale_pop  = stale_wait & (stale_count == 10'h3ff);
 
-  wire       skip_pop = ~consume & head_live & ((entry_state[head] == SKIP) | stale_pop);
-  wire [1:0] pop      = use_pop | {1'b0, skip_pop};
+  wire       skip_pop = ~consume & head_live & ((entry_state[head] == SKIP) | stale_pop | head_kept);
+  wire [3:0] pop      = use_pop | {3'd0, skip_pop};
 
   always @(posedge dma_clk) begin
-    if (dma_rst | ~stale_wait | (pop != 2'd0))
+    if (dma_rst | ~stale_wait | (pop != 4'd0))
       stale_count <= 10'd0;
     else
       stale_count <= stale_count + 10'd1;
@@ -127,7 +180,7 @@ module tdma_xlate_prefetch (
   // -------------------------------------------------------------------------
 
   wire hint_take = hint_valid & hint_ready;
-  wire [3:0] count_next = count + {3'd0, hint_take} - {2'd0, pop};
+  wire [3:0] count_next = count + {3'd0, hint_take} - pop;
 
   assign look_req    = (probe_state == P_LOOK);
   assign alloc_index = probe_index;
@@ -141,7 +194,7 @@ module tdma_xlate_prefetch (
       hint_ready  <= 1'b0;
       probe_state <= P_IDLE;
     end else begin
-      head  <= head + {1'b0, pop};
+      head  <= head + pop[2:0];
       count <= count_next;
       if (hint_take)
         tail <= tail + 3'd1;
@@ -197,11 +250,16 @@ module tdma_xlate_prefetch (
   genvar i;
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_entry
+      localparam [2:0] ENTRY = i;
+
       wire is_new   = hint_take & (tail == i);
       wire is_probe = probe_hit & (probe_index == i);
-      wire is_cpl   = cpl_valid & (cpl_index == i) & (entry_state[i] == PEND);
+      wire is_cpl   = cpl_valid & (cpl_index == i) &
+                      ((entry_state[i] == PEND) | (entry_state[i] == DROP));
       wire is_alloc = alloc_req & alloc_grant & (probe_index == i);
-      wire is_pop   = ((pop != 2'd0) & (head == i)) | ((pop == 2'd2) & (next == i));
+      wire [2:0] place = ENTRY - head;
+      wire is_pop   = ({1'b0, place} < pop);
+      wire is_pass  = pass_far & (place < match_place) & (entry_state[i] == PEND);
       wire is_inv   = inv_flip & (entry_vpn[i] == inv_vpn) &
                       ((entry_state[i] == READY) | (entry_state[i] == PEND));
 
@@ -255,7 +313,9 @@ module tdma_xlate_prefetch (
         end else if (is_alloc) begin
           entry_state[i] <= PEND;
         end else if (is_cpl) begin
-          entry_state[i] <= cpl_drop ? SKIP : READY;
+          entry_state[i] <= (cpl_drop | (entry_state[i] == DROP)) ? SKIP : READY;
+        end else if (is_pass) begin
+          entry_state[i] <= DROP;
         end
       end
 

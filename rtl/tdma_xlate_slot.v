@@ -48,6 +48,7 @@ module tdma_xlate_slot #(
   input  wire [39:0]  pf_ppn,
   input  wire         pf_read,
   input  wire         pf_write,
+  output wire         pf_look,
   output wire         pf_use,
 
   // ATS request allocation
@@ -67,7 +68,8 @@ module tdma_xlate_slot #(
   input  wire         hold,
   input  wire         hold_release,
 
-  // last translation fill
+  // last translation and its fill
+  output reg          last_valid,
   output reg          last_fill,
   output reg  [19:0]  last_pasid,
   output reg  [35:0]  last_vpn,
@@ -101,7 +103,6 @@ module tdma_xlate_slot #(
   reg  [1:0]   queue_count;
   reg          current_write;
   reg          queue_write [0:1];
-  reg          last_valid;
 
   wire [102:0] head = queue_data[queue_rptr];
   wire         head_write = queue_write[queue_rptr];
@@ -181,6 +182,7 @@ module tdma_xlate_slot #(
   wire look_wait = looking & ~current_last_hit & pf_wait & (REPLAY == 0);
 
   assign look_req  = looking & ~current_last_hit & ~look_pf & ~look_wait;
+  assign pf_look   = looking & ~current_last_hit & (REPLAY == 0);
   assign pf_use    = look_pf;
   assign alloc_req = (state == ALLOC);
 
