@@ -1102,6 +1102,7 @@ module tdma_tb;
   bit           ahb_error_first = 1'b0;
   int           ahb_wait_count = 0;
   int           fabric_up_cycles = 0;
+  longint       doorbell_cycle = 0;    // end of the last doorbell taken
 
   // Response code 2 marks a transfer cut off by a fabric reset.
   always @(posedge fabric_clk) begin : ahb_manager
@@ -1134,6 +1135,8 @@ module tdma_tb;
         ahb_resp[ahb_data_phase.tag]  = (ahb_hresp === 1'b1) ? 2'd1 : 2'd0;
         ahb_rdata[ahb_data_phase.tag] = ahb_hrdata;
         ahb_done[ahb_data_phase.tag]  = 1'b1;
+        if (ahb_data_phase.write && ahb_data_phase.address == REG_DOORBELL && ahb_hresp !== 1'b1)
+          doorbell_cycle = dma_cycle;
       end
 
       // address phase moves to data phase
@@ -2223,6 +2226,9 @@ module tdma_tb;
 
     // writes past reads held by the full page groups
     reverse_hand_over_phase();
+
+    // reads past held writes with doorbells arriving all the while
+    doorbell_hand_over_phase();
   endtask
 
   // Lines landed so far in direction dir: spw_ for reads, W for writes
@@ -2256,6 +2262,35 @@ module tdma_tb;
                      timeout_cycles));
   endtask
 
+  // Parks a write on page park_vpn, whose response is held, then submits a
+  // two-page write from write_vpn and writes more one-page writes after it.
+  // The first 16 lines of the two-page write fill the history and the rest
+  // wait, the writes behind it fill the write context, and the next write
+  // at the head of the queue is refused. Returns the AW count once settled.
+  task automatic hold_writes(input string name, input bit [19:0] pasid, input bit [35:0] park_vpn,
+                             input bit [35:0] write_vpn, input int writes, output longint held_aws);
+    longint aws;
+    longint ws;
+    int serial;
+    prq_hold_key[{pasid, park_vpn}] = 1'b1;
+    submit(make_desc(1'b1, pasid, vaddr(park_vpn, 0), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_until_prq(pasid, park_vpn, 2000);
+    aws = aw_count;
+    ws  = w_count;
+    submit(make_desc(1'b1, pasid, vaddr(write_vpn, 0), 4096, take_write_sp(128), 2, 1, 1, 4096, 0, 0),
+           CODE_OK, serial);
+    for (int n = 0; n < writes; n++)
+      submit(make_desc(1'b1, pasid, vaddr(write_vpn + 36'(2 + n), 0), 512, take_write_sp(8), 1, 1, 1,
+                       0, 0, 0), CODE_OK, serial);
+    wait_cycles(500);
+    held_aws = aw_count;
+    $display("%s: %0d AW and %0d W lines of the held writes before the reads", name, aw_count - aws,
+             w_count - ws);
+    if (w_count - ws > 16)
+      fail($sformatf("%0d W lines passed with a write parked and 16 history entries", w_count - ws));
+  endtask
+
   // A write parked on a held page response makes the next write recorded,
   // so its first 16 lines fill the history and its later bursts are held
   // before they leave translation. Writes queued behind it fill the write
@@ -2272,12 +2307,9 @@ module tdma_tb;
     localparam int        WRITES    = 5;
     localparam int        READS     = 8;
     localparam int        TURN      = 16;
-    longint aws;
-    longint ws;
     longint held_aws;
     longint free_span;
     longint held_span;
-    int serial;
 
     read_latency  = 40;
     read_jitter   = 0;
@@ -2295,23 +2327,7 @@ module tdma_tb;
     wait_idle(2000);
 
     // parked write, then writes held by the full history
-    prq_hold_key[{PASID, PARK_VPN}] = 1'b1;
-    submit(make_desc(1'b1, PASID, vaddr(PARK_VPN, 0), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
-           CODE_OK, serial);
-    wait_until_prq(PASID, PARK_VPN, 2000);
-    aws = aw_count;
-    ws  = w_count;
-    submit(make_desc(1'b1, PASID, vaddr(WRITE_VPN, 0), 4096, take_write_sp(128), 2, 1, 1, 4096, 0, 0),
-           CODE_OK, serial);
-    for (int n = 0; n < WRITES; n++)
-      submit(make_desc(1'b1, PASID, vaddr(WRITE_VPN + 36'(2 + n), 0), 512, take_write_sp(8), 1, 1, 1,
-                       0, 0, 0), CODE_OK, serial);
-    wait_cycles(500);
-    held_aws = aw_count;
-    $display("hand-over: %0d AW and %0d W lines of the held writes before the reads", aw_count - aws,
-             w_count - ws);
-    if (w_count - ws > 16)
-      fail($sformatf("%0d W lines passed with a write parked and 16 history entries", w_count - ws));
+    hold_writes("hand-over", PASID, PARK_VPN, WRITE_VPN, WRITES, held_aws);
 
     // reads behind the refused write
     line_batch(1'b0, PASID, READ_VPN + 36'(READS), READS, 2000 + free_span, held_span);
@@ -2397,6 +2413,118 @@ module tdma_tb;
     // reads complete once the responses are released
     prq_hold = 1'b0;
     wait_idle(5000);
+  endtask
+
+  // The hand-over of hand_over_phase with doorbells arriving all the while.
+  // Each doorbell writes the queue macro, which unloads the refused write
+  // head for a reload, but the write context has no room throughout, so the
+  // reads must still be taken and land within the same allowance. A second
+  // process rings one write descriptor again and again, from before the
+  // first read until the read lines have landed, and writes descriptor
+  // words only after a read's submission. Those writes queue behind the
+  // held ones, and RINGS keeps them within the 64 identifiers, because no
+  // completion is posted while the oldest write is held.
+  //
+  // dma_clk runs at 1.25 ns in this phase. The crossing takes a doorbell
+  // every five fabric cycles, which is every ten DMA cycles at 1.0 ns and
+  // every eight at 1.25 ns, so the head is reloaded before it has been
+  // refused for eight cycles.
+  task automatic doorbell_hand_over_phase();
+    localparam bit [19:0] PASID     = 20'h00d17;
+    localparam bit [35:0] PARK_VPN  = 36'h0_0530_0000;
+    localparam bit [35:0] WRITE_VPN = 36'h0_0530_0010;
+    localparam bit [35:0] READ_VPN  = 36'h0_0530_0020;
+    localparam bit [35:0] RING_VPN  = 36'h0_0530_0040;
+    localparam int        WRITES    = 5;
+    localparam int        READS     = 8;
+    localparam int        TURN      = 16;
+    localparam int        RINGS     = 48;
+    localparam int        SPACING   = 8;
+    localparam real       PERIOD    = 1.25;
+    real        nominal_period;
+    bit [255:0] ring_words;
+    bit         ringing;
+    int         rings;
+    int         spacing_min;
+    int         spacing_max;
+    longint     held_aws;
+    longint     free_span;
+    longint     held_span;
+
+    read_latency  = 40;
+    read_jitter   = 0;
+    write_latency = 20;
+    ats_latency   = 40;
+    ats_jitter    = 0;
+    prq_latency   = 60;
+    prq_jitter    = 0;
+    add_page(PASID, PARK_VPN, WRITE_PPN_BASE + 40'hb00, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_pages(PASID, WRITE_VPN, 2 + WRITES, WRITE_PPN_BASE + 40'hb10);
+    add_pages(PASID, READ_VPN, 2 * READS, READ_PPN_BASE + 40'hb20);
+    add_page(PASID, RING_VPN, WRITE_PPN_BASE + 40'hb40, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    ring_words = make_desc(1'b1, PASID, vaddr(RING_VPN, 0), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    wait_idle(5000);
+    nominal_period = dma_period;
+    dma_period = PERIOD;
+
+    // reads with nothing held and no doorbells
+    line_batch(1'b0, PASID, READ_VPN, READS, 2000, free_span);
+    wait_idle(2000);
+
+    // parked write, then writes held by the full history
+    hold_writes("doorbell hand-over", PASID, PARK_VPN, WRITE_VPN, WRITES, held_aws);
+
+    // reads behind the refused write, doorbells throughout. The ringer
+    // starts each ring just after a fabric edge, so that a read waiting to
+    // be submitted goes first. The wait costs no rate, because the next
+    // doorbell waits for the acknowledge of this one anyway. Spacing is
+    // taken at the end of each doorbell's data phase, between two rings
+    // with no other doorbell between them.
+    ringing     = 1'b1;
+    rings       = 0;
+    spacing_min = 0;
+    spacing_max = 0;
+    fork
+      begin
+        longint last_cycle;
+        int     last_count;
+        int     serial;
+        last_count = -1;
+        while (ringing && rings < RINGS) begin
+          submit(ring_words, CODE_OK, serial);
+          rings++;
+          if (desc_words.size() == last_count + 1) begin
+            if (spacing_min == 0 || doorbell_cycle - last_cycle < spacing_min)
+              spacing_min = int'(doorbell_cycle - last_cycle);
+            if (doorbell_cycle - last_cycle > spacing_max)
+              spacing_max = int'(doorbell_cycle - last_cycle);
+          end
+          last_cycle = doorbell_cycle;
+          last_count = desc_words.size();
+          @(posedge fabric_clk);
+          #0.1;
+        end
+      end
+      begin
+        line_batch(1'b0, PASID, READ_VPN + 36'(READS), READS, 2000 + free_span, held_span);
+        ringing = 1'b0;
+      end
+    join
+    $display("doorbell hand-over: %0d doorbells every %0d to %0d cycles, dma_clk %0.2f ns", rings,
+             spacing_min, spacing_max, PERIOD);
+    $display("doorbell hand-over: reads took %0d cycles behind the refused write, %0d with nothing held",
+             held_span, free_span);
+    if (spacing_min == 0 || spacing_max > SPACING)
+      fail($sformatf("doorbells every %0d to %0d cycles, the phase needs them at most %0d apart",
+                     spacing_min, spacing_max, SPACING));
+    if (aw_count != held_aws)
+      fail("writes issued during the reads, so the write context was not held");
+    if (held_span > free_span + READS * TURN)
+      fail($sformatf("reads behind a refused write with doorbells every %0d cycles took %0d cycles, limit %0d",
+                     SPACING, held_span, free_span + READS * TURN));
+    prq_hold_key.delete({PASID, PARK_VPN});
+    wait_idle(5000);
+    dma_period = nominal_period;
   endtask
 
   // =========================================================================
@@ -2982,6 +3110,11 @@ module tdma_tb;
       read_register(REG_COMPLETION, value);
       if (value[31])
         fail("completion readable after a fabric reset");
+      for (int w = 0; w < 8; w++) begin
+        read_register(REG_DESC0 + 12'(4 * w), value);
+        if (value != 32'd0)
+          fail($sformatf("DESC%0d %h after a fabric reset", w, value));
+      end
       abort_pending();
       next_id = int'(status[13:8]);
     end else begin
@@ -3358,6 +3491,7 @@ module tdma_tb;
     bit [35:0] fault_vpn;
     bit [255:0] words;
     int seen_before;
+    longint span;
 
     watchdog_ns = 100000;
     power_on();
@@ -3546,9 +3680,17 @@ module tdma_tb;
     if (axi_bready !== 1'b1 || axi_rready !== 1'b1)
       fail("DMA domain still in reset 8 cycles after dma_rst_n rose in test mode");
     test_mode = 1'b0;
-    wait_dma_ready(200);
-    resync_status();
-    poller_enable = 1'b1;
+
+    // Test mode opens every clock gate, so the gated registers, DESC0 to
+    // DESC7 among them, took their inputs on every edge meanwhile. Only a
+    // reset gives them their values again, so a fabric reset follows, and
+    // a descriptor of each direction then has to move its lines.
+    pulse_reset(1'b0, 1'b1, 32.0, 0.0);
+    add_pages(PASID, 36'h0_0300_0020, 2, READ_PPN_BASE + 40'he20);
+    add_pages(PASID, 36'h0_0300_0030, 2, WRITE_PPN_BASE + 40'he30);
+    line_batch(1'b0, PASID, 36'h0_0300_0020, 2, 2000, span);
+    line_batch(1'b1, PASID, 36'h0_0300_0030, 2, 2000, span);
+    wait_idle(5000);
   endtask
 
   // A context's prefetch buffer takes one entry per hinted page in hint
