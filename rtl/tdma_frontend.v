@@ -475,10 +475,14 @@ module tdma_frontend (
       offer_write <= pick_write;
   end
 
+  // A queue write unloads the head only to reload it, and the context can
+  // take nothing meanwhile, so the count goes on through the reload.
+  wire refusing = head_loaded | (refused_cycles != 3'd0);
+
   always @(posedge dma_clk) begin
-    if (dma_rst | ~head_loaded | desc_ready)
+    if (dma_rst | queue_pop | give_way)
       refused_cycles <= 3'd0;
-    else if (refused_cycles != 3'd7)
+    else if (refusing & (refused_cycles != 3'd7))
       refused_cycles <= refused_cycles + 3'd1;
   end
 
