@@ -2229,11 +2229,20 @@ module tdma_tb;
 
     // reads past held writes with doorbells arriving all the while
     doorbell_hand_over_phase();
+
+    // a burst joining its page group past a burst waiting for a group
+    group_join_phase(1'b0);
+    group_join_phase(1'b1);
   endtask
 
   // Lines landed so far in direction dir: spw_ for reads, W for writes
   function automatic longint lines_landed(bit dir);
     return dir ? w_count : spw_count;
+  endfunction
+
+  // Bursts issued so far in direction dir: AR for reads, AW for writes
+  function automatic longint bursts_issued(bit dir);
+    return dir ? aw_count : ar_count;
   endfunction
 
   // Submits one 8-line descriptor of direction dir on each of count fresh
@@ -2350,10 +2359,8 @@ module tdma_tb;
   // are kept to the 16 history entries.
   //
   // Each row of the held read is a whole page, and the read runs two pages
-  // beyond the groups. The design takes the first burst without a group
-  // into the replay unit's intake and holds only the next one at
-  // translation, and the margin keeps the read's own later bursts waiting
-  // in the context.
+  // beyond the groups, so its bursts past the sixteenth page wait in the
+  // read context.
   task automatic reverse_hand_over_phase();
     localparam bit [19:0] PASID     = 20'h00d16;
     localparam bit [35:0] PARK_VPN  = 36'h0_0520_0000;
@@ -2525,6 +2532,148 @@ module tdma_tb;
     prq_hold_key.delete({PASID, PARK_VPN});
     wait_idle(5000);
     dma_period = nominal_period;
+  endtask
+
+  // All 16 page groups are taken by held page responses, fifteen for pages
+  // of direction wait_dir and one for a page of the other direction. A
+  // burst of wait_dir on a new page then finds no group free and must wait
+  // in its context, so a transfer queued behind it in that direction must
+  // not issue its AR or AW. A burst of the other direction on the page that
+  // has a group must join that group at once and leave its context, so the
+  // lines of a transfer queued behind it must land while the first burst
+  // waits. Once the held responses other than the waiting page's are
+  // released, the joined burst is older than the waiting one, so its line
+  // must land while the waiting page's response is still held.
+  task automatic group_join_phase(input bit wait_dir);
+    localparam bit [19:0] PASID  = 20'h00d18;
+    localparam int        GROUPS = 16;
+    bit        join_dir;
+    bit [35:0] base;
+    bit [35:0] join_vpn;
+    bit [35:0] fill_vpn;
+    bit [35:0] wait_vpn;
+    bit [35:0] held_vpn;
+    bit [35:0] pass_vpn;
+    bit [39:0] wait_ppn;
+    bit [39:0] join_ppn;
+    string     wait_name;
+    string     join_name;
+    longint    held_bursts;
+    longint    pass_bursts;
+    longint    join_lines;
+    longint    start;
+    longint    release_cycle;
+    longint    pass_span;
+    longint    land_span;
+    int        serial;
+    int        waited;
+
+    join_dir  = !wait_dir;
+    wait_name = wait_dir ? "write" : "read";
+    join_name = join_dir ? "write" : "read";
+    base      = 36'h0_0540_0000 + (wait_dir ? 36'h100 : 36'h0);
+    join_vpn  = base;
+    fill_vpn  = base + 36'h10;
+    wait_vpn  = base + 36'h20;
+    held_vpn  = base + 36'h30;
+    pass_vpn  = base + 36'h31;
+    wait_ppn  = (wait_dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'he00 + (wait_dir ? 40'h40 : 40'h0);
+    join_ppn  = (join_dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'he00 + (wait_dir ? 40'h40 : 40'h0);
+
+    read_latency  = 40;
+    read_jitter   = 0;
+    write_latency = 20;
+    ats_latency   = 40;
+    ats_jitter    = 0;
+    prq_latency   = 60;
+    prq_jitter    = 0;
+    add_page(PASID, join_vpn, join_ppn, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, pass_vpn, join_ppn + 40'd1, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    for (int n = 0; n < GROUPS - 1; n++)
+      add_page(PASID, fill_vpn + 36'(n), wait_ppn + 40'(n), 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, wait_vpn, wait_ppn + 40'h20, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, held_vpn, wait_ppn + 40'h21, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, join_vpn}] = 1'b1;
+    prq_hold_key[{PASID, wait_vpn}] = 1'b1;
+    for (int n = 0; n < GROUPS - 1; n++)
+      prq_hold_key[{PASID, fill_vpn + 36'(n)}] = 1'b1;
+
+    // every group taken
+    submit(make_desc(join_dir, PASID, vaddr(join_vpn, 0), 64, join_dir ? take_write_sp(1) : take_read_sp(1),
+                     1, 1, 1, 0, 0, 0), CODE_OK, serial);
+    wait_until_prq(PASID, join_vpn, 2000);
+    submit(make_desc(wait_dir, PASID, vaddr(fill_vpn, 0), 64,
+                     wait_dir ? take_write_sp(GROUPS - 1) : take_read_sp(GROUPS - 1), GROUPS - 1, 1, 1,
+                     4096, 0, 0), CODE_OK, serial);
+    wait_until_prq(PASID, fill_vpn + 36'(GROUPS - 2), 4000);
+    if (prq_outstanding() != GROUPS)
+      fail($sformatf("%0d page requests outstanding, expected %0d", prq_outstanding(), GROUPS));
+
+    // a new page with no group free, and a transfer behind it
+    held_bursts = bursts_issued(wait_dir);
+    submit(make_desc(wait_dir, PASID, vaddr(wait_vpn, 0), 64, wait_dir ? take_write_sp(1) : take_read_sp(1),
+                     1, 1, 1, 0, 0, 0), CODE_OK, serial);
+    submit(make_desc(wait_dir, PASID, vaddr(held_vpn, 0), 512, wait_dir ? take_write_sp(8) : take_read_sp(8),
+                     1, 1, 1, 0, 0, 0), CODE_OK, serial);
+    waited = 0;
+    while (!(wait_dir ? denied_write.exists({PASID, wait_vpn}) : denied_read.exists({PASID, wait_vpn}))
+           && waited < 2000) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("no denied translation of the waiting %s page within 2000 cycles", wait_name));
+    wait_cycles(100);
+
+    // the page that has a group, and a transfer behind it
+    pass_bursts = bursts_issued(join_dir);
+    join_lines  = lines_landed(join_dir);
+    submit(make_desc(join_dir, PASID, vaddr(join_vpn, 64), 64, join_dir ? take_write_sp(1) : take_read_sp(1),
+                     1, 1, 1, 0, 0, 0), CODE_OK, serial);
+    start = dma_cycle;
+    submit(make_desc(join_dir, PASID, vaddr(pass_vpn, 0), 512, join_dir ? take_write_sp(8) : take_read_sp(8),
+                     1, 1, 1, 0, 0, 0), CODE_OK, serial);
+    waited = 0;
+    while (lines_landed(join_dir) < join_lines + 8 && waited < 2000) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    pass_span = dma_cycle - start;
+    $display("group join, %s waiting: %0d %s bursts and %0d lines behind the joining burst in %0d cycles, %0d %s bursts behind the waiting one",
+             wait_name, bursts_issued(join_dir) - pass_bursts, join_name, lines_landed(join_dir) - join_lines,
+             pass_span, bursts_issued(wait_dir) - held_bursts, wait_name);
+    if (lines_landed(join_dir) < join_lines + 8)
+      fail($sformatf("%s behind a %s joining its page group did not land while a %s waits for a group",
+                     join_name, join_name, wait_name));
+    if (bursts_issued(wait_dir) != held_bursts)
+      fail($sformatf("%s issued behind a %s waiting for a page group", wait_name, wait_name));
+    if (prq_seen_cycle.exists({PASID, wait_vpn}))
+      fail($sformatf("page request for the waiting %s page with every group taken", wait_name));
+
+    // The groups answered and the waiting page's response held. The first
+    // parked line and the joined line must land after the 8 lines behind.
+    prq_hold_key.delete({PASID, join_vpn});
+    for (int n = 0; n < GROUPS - 1; n++)
+      prq_hold_key.delete({PASID, fill_vpn + 36'(n)});
+    release_cycle = dma_cycle;
+    waited = 0;
+    while (lines_landed(join_dir) < join_lines + 10 && waited < 4000) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    land_span = dma_cycle - release_cycle;
+    $display("group join, %s waiting: joined %s landed %0d cycles after the release, waiting page requested %0d cycles after it",
+             wait_name, join_name, land_span,
+             prq_seen_cycle.exists({PASID, wait_vpn}) ? prq_seen_cycle[{PASID, wait_vpn}] - release_cycle : -1);
+    if (lines_landed(join_dir) < join_lines + 10)
+      fail($sformatf("joined %s not landed within 4000 cycles of its page response with the waiting %s page held",
+                     join_name, wait_name));
+    if (prq_seen_cycle.exists({PASID, wait_vpn}) && prq_seen_cycle[{PASID, wait_vpn}] < release_cycle)
+      fail($sformatf("page request for the waiting %s page before a group was free", wait_name));
+
+    // the waiting burst completes once its page is answered
+    prq_hold_key.delete({PASID, wait_vpn});
+    wait_idle(8000);
   endtask
 
   // =========================================================================
