@@ -264,7 +264,12 @@ module tdma (
   
 
   wire         xr_park_valid;
-  wire         xr_park_ready;
+  wire         xr_park_rd_ready;
+  wire         xr_park_wr_ready;
+  wire [19:0]  xr_park_rd_pasid;
+  wire [35:0]  xr_park_rd_vpn;
+  wire [19:0]  xr_park_wr_pasid;
+  wire [35:0]  xr_park_wr_vpn;
   wire         xr_park_dir;
   wire [5:0]   xr_park_desc;
   wire [19:0]  xr_park_pasid;
@@ -479,7 +484,12 @@ module tdma (
     .ats_inv_vpn   (ats_inv_vpn),
     .ats_inv_done  (ats_inv_done),
     .park_valid    (xr_park_valid),
-    .park_ready    (xr_park_ready),
+    .park_rd_ready (xr_park_rd_ready),
+    .park_wr_ready (xr_park_wr_ready),
+    .park_rd_pasid (xr_park_rd_pasid),
+    .park_rd_vpn   (xr_park_rd_vpn),
+    .park_wr_pasid (xr_park_wr_pasid),
+    .park_wr_vpn   (xr_park_wr_vpn),
     .park_dir      (xr_park_dir),
     .park_desc     (xr_park_desc),
     .park_pasid    (xr_park_pasid),
@@ -515,7 +525,12 @@ module tdma (
     .dma_rst         (dma_rst),
     .test_mode       (test_mode),
     .park_valid      (xr_park_valid),
-    .park_ready      (xr_park_ready),
+    .park_rd_ready   (xr_park_rd_ready),
+    .park_wr_ready   (xr_park_wr_ready),
+    .park_rd_pasid   (xr_park_rd_pasid),
+    .park_rd_vpn     (xr_park_rd_vpn),
+    .park_wr_pasid   (xr_park_wr_pasid),
+    .park_wr_vpn     (xr_park_wr_vpn),
     .park_dir        (xr_park_dir),
     .park_desc       (xr_park_desc),
     .park_pasid      (xr_park_pasid),

@@ -11,7 +11,12 @@ module tdma_replay #(
 
   // parks from translation
   input  wire         park_valid,
-  output reg          park_ready,
+  output wire         park_rd_ready,
+  output wire         park_wr_ready,
+  input  wire [19:0]  park_rd_pasid,
+  input  wire [35:0]  park_rd_vpn,
+  input  wire [19:0]  park_wr_pasid,
+  input  wire [35:0]  park_wr_vpn,
   input  wire         park_dir,
   input  wire [5:0]   park_desc,
   input  wire [19:0]  park_pasid,
@@ -113,9 +118,14 @@ module tdma_replay #(
   reg  [5:0]  intake_last;
   reg  [19:0] intake_sp;
   reg  [13:0] intake_seq;
+  reg         intake_join;
+  reg  [3:0]  intake_group;
 
-  wire        park_take = park_valid & park_ready;
-  wire        intake_done;
+  reg         park_ready;
+  wire        park_take = park_valid & (park_dir ? park_wr_ready : park_rd_ready);
+  wire        intake_done = intake_valid;
+  wire        take_join;
+  wire [3:0]  take_group;
   reg  [1:0]  head_state;
   reg         rsp_valid_q;
   reg  [3:0]  rsp_group_q;
@@ -130,7 +140,7 @@ module tdma_replay #(
         intake_valid <= 1'b1;
       else if (intake_done)
         intake_valid <= 1'b0;
-      park_ready <= ~(park_take | (intake_valid & ~intake_done));
+      park_ready <= ~park_take;
     end
   end
 
@@ -153,6 +163,8 @@ module tdma_replay #(
     intake_last  <= park_last;
     intake_sp    <= park_sp;
     intake_seq   <= park_seq;
+    intake_join  <= take_join;
+    intake_group <= take_group;
   end
 
   // -------------------------------------------------------------------------
@@ -167,26 +179,51 @@ module tdma_replay #(
   wire [35:0] group_vpn   [0:15];
   reg  [8:0]  group_count [0:15];
 
-  wire [15:0] group_match;
+  wire [15:0] rd_match;
+  wire [15:0] wr_match;
+  reg  [15:0] rd_same;
+  reg  [15:0] wr_same;
   wire [15:0] group_release;
   wire [15:0] group_open;
   reg  [3:0]  join_index;
   reg  [3:0]  free_index;
   integer     g;
 
+  // Each context is matched against the groups before its burst leaves, so
+  // a burst that finds no group waits in its own context and never holds
+  // the other direction. The page compare is registered to keep it off the
+  // leave path, and a group opened in this cycle is compared with the
+  // intake page that it loads. A burst that faults in the cycle it enters
+  // its context has hit the kept translation, whose page is that of the
+  // burst before it, so the compare of the previous cycle holds for it.
+  wire rd_intake_same = (intake_pasid == park_rd_pasid) & (intake_vpn == park_rd_vpn);
+  wire wr_intake_same = (intake_pasid == park_wr_pasid) & (intake_vpn == park_wr_vpn);
+
   genvar gi;
   generate
     for (gi = 0; gi < 16; gi = gi + 1) begin : g_group_match
-      assign group_match[gi] = group_valid[gi] & ~group_answered[gi] & (group_dir[gi] == intake_dir) &
-                               (group_pasid[gi] == intake_pasid) & (group_vpn[gi] == intake_vpn);
+      always @(posedge dma_clk) begin
+        if (group_open[gi]) begin
+          rd_same[gi] <= rd_intake_same;
+          wr_same[gi] <= wr_intake_same;
+        end else begin
+          rd_same[gi] <= (group_pasid[gi] == park_rd_pasid) & (group_vpn[gi] == park_rd_vpn);
+          wr_same[gi] <= (group_pasid[gi] == park_wr_pasid) & (group_vpn[gi] == park_wr_vpn);
+        end
+      end
+
+      assign rd_match[gi] = group_valid[gi] & ~group_answered[gi] & ~group_dir[gi] & rd_same[gi];
+      assign wr_match[gi] = group_valid[gi] & ~group_answered[gi] & group_dir[gi] & wr_same[gi];
     end
   endgenerate
+
+  wire [15:0] take_match = park_dir ? wr_match : rd_match;
 
   always @(*) begin
     join_index = 4'd0;
     free_index = 4'd0;
     for (g = 15; g >= 0; g = g - 1) begin
-      if (group_match[g])
+      if (take_match[g])
         join_index = g[3:0];
       if (~group_valid[g])
         free_index = g[3:0];
@@ -197,11 +234,14 @@ module tdma_replay #(
   reg  [7:0]  park_head;
   reg  [7:0]  park_tail;
 
-  wire        intake_join  = (group_match != 16'd0);
-  wire        intake_new   = ~intake_join & (group_valid != 16'hffff) & ~prq_req_valid;
-  wire [3:0]  intake_group = intake_join ? join_index : free_index;
+  wire        group_free  = (group_valid != 16'hffff) & ~prq_req_valid;
+  wire        buffer_free = (park_count != 9'd256);
+  wire        intake_new  = ~intake_join;
 
-  assign intake_done = intake_valid & (intake_join | intake_new) & (park_count != 9'd256);
+  assign park_rd_ready = park_ready & buffer_free & ((rd_match != 16'd0) | group_free);
+  assign park_wr_ready = park_ready & buffer_free & ((wr_match != 16'd0) | group_free);
+  assign take_join     = (take_match != 16'd0);
+  assign take_group    = take_join ? join_index : free_index;
 
   // head consumption, one per replayed or failed burst
   wire        head_consume;

@@ -90,7 +90,12 @@ module tdma_xlate (
 
   // parks to the replay unit
   output wire         park_valid,
-  input  wire         park_ready,
+  input  wire         park_rd_ready,
+  input  wire         park_wr_ready,
+  output wire [19:0]  park_rd_pasid,
+  output wire [35:0]  park_rd_vpn,
+  output wire [19:0]  park_wr_pasid,
+  output wire [35:0]  park_wr_vpn,
   output wire         park_dir,
   output wire [5:0]   park_desc,
   output wire [19:0]  park_pasid,
@@ -922,7 +927,7 @@ module tdma_xlate (
   wire wr_out_free = ~wr_skid_valid;
 
   wire rd_leave_normal = (slot_state[0] == DONE) & seq_ok & rd_out_free;
-  wire rd_leave_park   = (slot_state[0] == FAULT) & seq_ok & park_ready;
+  wire rd_leave_park   = (slot_state[0] == FAULT) & seq_ok & park_rd_ready;
 
   // a read parked in this cycle is older than the write
   wire [3:0] wr_need_lines = {1'b0, slot_len[1]} + 4'd1;
@@ -931,7 +936,7 @@ module tdma_xlate (
   wire       wr_hist_ok    = ~wr_record | wr_room;
 
   wire wr_leave_normal = (slot_state[1] == DONE) & seq_ok & wr_hist_ok & wr_out_free & write_room;
-  wire wr_leave_park   = (slot_state[1] == FAULT) & seq_ok & park_ready & ~rd_leave_park &
+  wire wr_leave_park   = (slot_state[1] == FAULT) & seq_ok & park_wr_ready & ~rd_leave_park &
                          wr_out_free;
 
   assign wr_hold         = (slot_state[1] == DONE) & ~wr_hist_ok;
@@ -956,6 +961,11 @@ module tdma_xlate (
   end
 
   // parks
+  assign park_rd_pasid = slot_pasid[0];
+  assign park_rd_vpn   = slot_vline[0][41:6];
+  assign park_wr_pasid = slot_pasid[1];
+  assign park_wr_vpn   = slot_vline[1][41:6];
+
   assign park_valid = rd_leave_park | wr_leave_park;
   assign park_dir   = ~rd_leave_park;
   assign park_desc  = rd_leave_park ? slot_desc[0]  : slot_desc[1];
