@@ -89,8 +89,8 @@ The 512-bit data pins on the north and south edges are in bit order and
 aligned with the slices that store those bits. The pin-order files list every
 pin with its edge, layer and position.
 
-In the B stepping the north edge is 4.86 um (18 rows, 5% of the height)
-further south. South and west pins are at exactly the same positions as in the
+In the B stepping the north edge is 5.94 um (22 rows, 5% of the base
+height) further south. South and west pins are at exactly the same positions as in the
 base revision, and no west pin lies in the removed strip. North pins keep
 their order and x positions and move south with the edge. Both revisions have
 the same ports and the same timing model arcs. The macros inside may sit

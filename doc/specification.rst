@@ -721,12 +721,19 @@ M9 pins.
 6.3 B stepping
 --------------
 
-The north edge moves south by 18 rows (4.86 um, 5% of the height). South and
-west pins keep their exact positions, and west pins stay clear of the strip.
-North pins keep their order and x positions. The macros may move, and the
-revision is re-placed, re-clocked and re-routed from the frozen netlist. The
-south strip under the columns shrinks from 8.4 um to 3.54 um, so south port
-registers spread along the whole edge.
+The north edge moves south by 22 rows (5.94 um, 5% of the base height of
+120.42 um rounded to rows), which gives the die of 481.68 x 114.48 um. South
+and west pins keep their exact positions, and west pins stay clear of the
+strip. North pins keep their order and x positions. The macros may move, and
+the revision is re-placed, re-clocked and re-routed from the frozen netlist,
+with its scan chains stitched in the final order of the base layout so that
+both revisions hold one netlist. The south strip under the columns shrinks
+from 29.0 um to 23.0 um.
+
+Both dies are frozen from RTL freeze on, so a netlist change moves the
+utilization and never the outline. The frozen netlist starts at 42.0% in the
+base outline and 45.6% in the B stepping, against the requirement's "about
+47%", which the plan's smaller core would have given (section 6.1).
 
 6.4 Power grid
 --------------
