@@ -28,7 +28,9 @@ help:
 	@echo "make synth      synthesis"
 	@echo "make place      floorplan and placement"
 	@echo "make signoff    full build to GDS and the whole sign-off"
-	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both revisions"
+	@echo "make view-check timing views against the routed blocks"
+	@echo "make update-views copy the built views to views/ for a commit"
 	@echo "make model      protocol models (needs rumur)"
 	@echo "make xprop      four-state reset check"
 
@@ -142,6 +144,7 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory PNR_DESIGN=tdma place cts route final
 	$(MAKE) --no-print-directory PNR_DESIGN=tdma_b place cts route final
+	$(MAKE) --no-print-directory handoff
 	@failed=0; \
 	echo "=== signoff-own"; \
 	$(MAKE) --no-print-directory signoff-own || failed=$$((failed+1)); \
@@ -193,13 +196,125 @@ picture:
 	    -rd width=1000 -rd units=1 || exit 1; \
 	done
 
+# The committed views of each revision, which sign-off holds to the ones
+# just built: pin order, abstract and the timing view of each corner
+VIEW_FILES      := _pins.tcl .lef _slow.lib.gz _fast.lib.gz
+
+.PHONY: update-views
+update-views:
+	@for design in $(REVISIONS); do \
+	  mkdir -p views/$$design; \
+	  for suffix in $(VIEW_FILES); do \
+	    test -s $(BUILD)/views/$$design/$$design$$suffix \
+	      || { echo "$(BUILD)/views/$$design/$$design$$suffix is missing, so make handoff first"; exit 1; }; \
+	    cp $(BUILD)/views/$$design/$$design$$suffix views/$$design/ || exit 1; \
+	  done; \
+	done
+
+# ---------------------------------------------------------------------------
+# Timing views against the routed block
+# ---------------------------------------------------------------------------
+
+VIEW_CHECK_DIR  := $(BUILD)/view_check
+VIEW_BAD_DIR    := $(BUILD)/view_check_bad
+VIEW_CORNERS    := slow fast
+VIEW_THREADS    ?= 1
+
+# Sign-off's timing of a revision is read where it is newer than the layout.
+# VIEW_SIGNOFF_tdma and VIEW_SIGNOFF_tdma_b name other sign-off runs.
+signoff_timing   = $(or $(VIEW_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))/timing/func/$(if $(filter slow,$(2)),SS,FF)/sta.tsv
+signoff_of       = $(if $(shell test -s $(call signoff_timing,$(1),$(2)) && \
+                     test $(call signoff_timing,$(1),$(2)) -nt $(call results_of,$(1))/6_final.def && echo yes),$(call signoff_timing,$(1),$(2)),-)
+
+# $(1) revision, $(2) corner, $(3) view file, $(4) table of the block
+define view_session
+	VIEW_CHECK_VIEW=model VIEW_CHECK_CORNER=$(2) VIEW_CHECK_LEF=$(CURDIR)/$(BUILD)/views/$(1)/$(1).lef \
+	  VIEW_CHECK_LIB=$(CURDIR)/$(3) VIEW_CHECK_BLOCK=$(CURDIR)/$(4) FLOW_HOME=$(FLOW_HOME)
+endef
+
+# $(1) revision, $(2) corner
+define view_rules
+$(VIEW_CHECK_DIR)/$(1)/$(2)/block.tsv: $(call results_of,$(1))/6_final.v $(call results_of,$(1))/6_final.spef \
+    constraints/tdma_func.sdc scripts/view_check.tcl
+	mkdir -p $$(@D)
+	cd $$(@D) && VIEW_CHECK_VIEW=block VIEW_CHECK_CORNER=$(2) VIEW_CHECK_OUTPUT=$(CURDIR)/$$@ \
+	  VIEW_CHECK_NETLIST=$(CURDIR)/$(call results_of,$(1))/6_final.v \
+	  VIEW_CHECK_SPEF=$(CURDIR)/$(call results_of,$(1))/6_final.spef \
+	  VIEW_CHECK_SDC=$(CURDIR)/constraints/tdma_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -threads $(VIEW_THREADS) -exit $(CURDIR)/scripts/view_check.tcl \
+	  > block.log 2>&1 || { grep "VIEW CHECK ERROR" block.log || tail -n 5 block.log; exit 1; }
+
+$(VIEW_CHECK_DIR)/$(1)/$(2)/model.tsv: $(VIEW_CHECK_DIR)/$(1)/$(2)/block.tsv $(BUILD)/views/$(1)/$(1)_$(2).lib.gz \
+    $(BUILD)/views/$(1)/$(1).lef scripts/view_check.tcl
+	cd $$(@D) && $(call view_session,$(1),$(2),$(BUILD)/views/$(1)/$(1)_$(2).lib.gz,$$<) \
+	  VIEW_CHECK_OUTPUT=$(CURDIR)/$$@ openroad -no_splash -no_init -threads 1 -exit \
+	  $(CURDIR)/scripts/view_check.tcl > model.log 2>&1 || { grep "VIEW CHECK ERROR" model.log || tail -n 5 model.log; exit 1; }
+endef
+
+$(foreach design,$(REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(design),$(corner)))))
+
+# Every view of both revisions against its block, and against sign-off
+# where a run of the same layout is there
+.PHONY: view-check view-check-bad
+view-check: $(foreach design,$(REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/$(design)/$(corner)/model.tsv))
+	python3 scripts/view_table.py -o $(VIEW_CHECK_DIR)/table.txt \
+	  $(foreach design,$(REVISIONS),$(foreach corner,$(VIEW_CORNERS),--entry $(design) $(corner) \
+	    $(VIEW_CHECK_DIR)/$(design)/$(corner)/block.tsv $(VIEW_CHECK_DIR)/$(design)/$(corner)/model.tsv \
+	    $(BUILD)/views/$(design)/$(design)_$(corner).lib.gz $(call signoff_of,$(design),$(corner))))
+
+# Two views that must fail the check: the fast view of tdma written with
+# both corners loaded, and the slow view of tdma in place of that of tdma_b
+view-check-bad: $(VIEW_CHECK_DIR)/tdma/fast/block.tsv $(VIEW_CHECK_DIR)/tdma_b/slow/block.tsv
+	rm -rf $(VIEW_BAD_DIR)
+	mkdir -p $(VIEW_BAD_DIR)/both_corners $(VIEW_BAD_DIR)/other_revision
+	$(MAKE) --no-print-directory PNR_DESIGN=tdma VIEWS_BAD_DIR=$(CURDIR)/$(VIEW_BAD_DIR)/both_corners views-both-corners
+	cd $(VIEW_BAD_DIR)/both_corners && \
+	  $(call view_session,tdma,fast,$(VIEW_BAD_DIR)/both_corners/tdma_fast.lib,$(VIEW_CHECK_DIR)/tdma/fast/block.tsv) \
+	  VIEW_CHECK_OUTPUT=$(CURDIR)/$(VIEW_BAD_DIR)/both_corners/model.tsv openroad -no_splash -no_init -threads 1 -exit \
+	  $(CURDIR)/scripts/view_check.tcl > model.log 2>&1
+	cd $(VIEW_BAD_DIR)/other_revision && \
+	  $(call view_session,tdma,slow,$(BUILD)/views/tdma/tdma_slow.lib.gz,$(VIEW_CHECK_DIR)/tdma_b/slow/block.tsv) \
+	  VIEW_CHECK_OUTPUT=$(CURDIR)/$(VIEW_BAD_DIR)/other_revision/model.tsv openroad -no_splash -no_init -threads 1 -exit \
+	  $(CURDIR)/scripts/view_check.tcl > model.log 2>&1
+	python3 scripts/view_table.py -o $(VIEW_BAD_DIR)/both_corners/table.txt --entry tdma fast \
+	  $(VIEW_CHECK_DIR)/tdma/fast/block.tsv $(VIEW_BAD_DIR)/both_corners/model.tsv $(VIEW_BAD_DIR)/both_corners/tdma_fast.lib -; \
+	  test $$? -eq 1 && echo "the fast view written with both corners loaded failed the check, as it must"
+	python3 scripts/view_table.py -o $(VIEW_BAD_DIR)/other_revision/table.txt --entry tdma_b slow \
+	  $(VIEW_CHECK_DIR)/tdma_b/slow/block.tsv $(VIEW_BAD_DIR)/other_revision/model.tsv $(BUILD)/views/tdma/tdma_slow.lib.gz -; \
+	  test $$? -eq 1 && echo "the view of tdma in place of that of tdma_b failed the check, as it must"
+
+# ---------------------------------------------------------------------------
+# Kept pins of the B stepping
+# ---------------------------------------------------------------------------
+
+KEPT_PINS_DIR   := $(BUILD)/kept_pins_test
+
+# The check on damaged copies of tdma_b, and the pin-order file of tdma_b
+# sourced into an empty die, which must give back the same pins
+.PHONY: test-kept-pins
+test-kept-pins:
+	rm -rf $(KEPT_PINS_DIR)
+	mkdir -p $(KEPT_PINS_DIR)
+	python3 tests/kept_pins/bad_inputs.py --base $(call results_of,tdma)/6_final.def \
+	  --revision $(call results_of,tdma_b)/6_final.def --work $(KEPT_PINS_DIR)
+	python3 scripts/pin_order.py write $(call results_of,tdma_b)/6_final.def --design tdma_b \
+	  -o $(KEPT_PINS_DIR)/tdma_b_pins.tcl
+	cd $(KEPT_PINS_DIR) && PINS_FROM_DEF=$(CURDIR)/$(call results_of,tdma_b)/6_final.def \
+	  PINS_NETLIST=$(CURDIR)/$(call results_of,tdma_b)/6_final.v PINS_FILE=$(CURDIR)/$(KEPT_PINS_DIR)/tdma_b_pins.tcl \
+	  PINS_DEF=$(CURDIR)/$(KEPT_PINS_DIR)/sourced.def FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/tests/kept_pins/source_pins.tcl > sourced.log 2>&1
+	python3 scripts/pin_order.py write $(KEPT_PINS_DIR)/sourced.def --design tdma_b -o $(KEPT_PINS_DIR)/sourced_pins.tcl
+	sed 1,5d $(KEPT_PINS_DIR)/tdma_b_pins.tcl > $(KEPT_PINS_DIR)/written.txt
+	sed 1,5d $(KEPT_PINS_DIR)/sourced_pins.tcl > $(KEPT_PINS_DIR)/sourced.txt
+	cmp $(KEPT_PINS_DIR)/written.txt $(KEPT_PINS_DIR)/sourced.txt && echo "the sourced pin-order file gave back every pin"
+
 # The project's own checks on the final layout of both revisions
-.PHONY: signoff-own own-utilization own-vt-share own-port-skew own-scan-shift own-equiv
+.PHONY: signoff-own own-utilization own-vt-share own-port-skew own-scan-shift own-equiv own-kept-pins
 signoff-own:
 	rm -rf $(OWN_DIR)
 	mkdir -p $(OWN_DIR)
 	@passed=0; failed=0; \
-	for step in own-utilization own-vt-share own-port-skew own-scan-shift own-equiv xprop; do \
+	for step in own-utilization own-vt-share own-port-skew own-kept-pins own-scan-shift own-equiv xprop; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "=== $$step passed"; \
 	  else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
@@ -245,6 +360,12 @@ own-port-skew:
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# tdma_b keeps the south and west pins of tdma, and the order and x of its
+# north pins.
+own-kept-pins:
+	python3 scripts/pin_order.py compare $(call results_of,tdma)/6_final.def $(call results_of,tdma_b)/6_final.def \
+	  > $(OWN_DIR)/kept_pins.log; status=$$?; cat $(OWN_DIR)/kept_pins.log; exit $$status
 
 own-scan-shift:
 	@failed=0; \

@@ -89,12 +89,12 @@ The 512-bit data pins on the north and south edges are in bit order and
 aligned with the slices that store those bits. The pin-order files list every
 pin with its edge, layer and position.
 
-In the B stepping the north edge is 5.94 um (22 rows, 5% of the base
-height) further south. South and west pins are at exactly the same positions as in the
-base revision, and no west pin lies in the removed strip. North pins keep
-their order and x positions and move south with the edge. Both revisions have
-the same ports and the same timing model arcs. The macros inside may sit
-differently.
+In the B stepping the north edge is 5.94 um (22 rows, 5% of the 120.42 um
+die height of ``tdma``) further south. South and west pins are at exactly the
+same positions as in the base revision, and no west pin lies in the removed
+strip. North pins keep their order and x positions and move south with the
+edge. Both revisions have the same ports and the same timing model arcs. The
+macros inside may sit differently.
 
 5. Power
 ========
@@ -158,21 +158,39 @@ are both named ``tdma``.
 
 .. table:: Hand-off views
 
-   ====================== ==================================================
-   File                   Content
-   ====================== ==================================================
-   ``REVISION.gds``       layout merged with the kit's cells, SRAMs as empty
-                          cells
-   ``REVISION.lef``       abstract: outline, pins on M4 to M7 and M9,
-                          obstructions over the used layers
-   ``REVISION_slow.lib``  timing view at SS, 0.63 V, 100 C
-   ``REVISION_fast.lib``  timing view at FF
-   ``REVISION.v``         final netlist, tap cells left out
-   ``REVISION.spef``      parasitics of the final layout
-   ``REVISION.sdc``       constraints of the functional mode as the layout
-                          was timed, with the port delays resolved
-   ``REVISION_clock.png`` picture of the ``dma_clk`` trunk
-   ====================== ==================================================
+   ======================== ==================================================
+   File                     Content
+   ======================== ==================================================
+   ``REVISION.gds``         layout merged with the kit's cells, SRAMs as empty
+                            cells
+   ``REVISION.lef``         abstract: outline, pins on M4 to M7 and M9,
+                            obstructions over the used layers
+   ``REVISION_slow.lib``    timing view at SS, 0.63 V, 100 C, also gzipped
+   ``REVISION_fast.lib``    timing view at FF, also gzipped
+   ``REVISION.v``           final netlist, tap cells left out
+   ``REVISION.spef``        parasitics of the final layout
+   ``REVISION_func.sdc``    constraints of the functional mode
+   ``REVISION_shift.sdc``   constraints of scan shift
+   ``REVISION_pins.tcl``    pin order, one ``place_pin`` command per signal
+                            pin
+   ``REVISION_clock.png``   picture of the ``dma_clk`` trunk
+   ======================== ==================================================
+
+The pin-order file lists the pins of each edge in order, south and north
+from west to east and west from south to north, with layer, centre and
+size. A chip floorplan can source it as it is. The supply pins on M9 are
+not listed. ``make signoff`` holds the final layout of ``tdma_b`` to that
+of ``tdma`` with the same script: south and west pins must be unchanged,
+and north pins must keep their order, layer, size and x position.
+
+The constraints of each mode are the block's own, read on the final
+layout with both corners loaded and written out with every port delay
+resolved. Each port delay names as its reference pin the register nearest
+the mean clock arrival, so the block can be timed standalone in either
+mode and at either corner with the netlist and SPEF alone. Note that
+OpenSTA passes no clock edge through a clock gate whose test enable is
+held at 1, so in scan shift it leaves the registers behind the gates
+untimed (23,988 endpoints of ``tdma`` on route_16). Sign-off times them.
 
 The timing views are written with the clock's source latency at 0, so the
 chip's tree supplies it, and without input drivers, so that no arc carries
@@ -181,3 +199,28 @@ corner's libraries loaded. Paths with ``-through`` or ``-to`` exceptions are
 modelled without them, so the views can be tighter than the block is. Both
 views use the one extraction of the final layout. The SRAM arcs inside rest
 on typical-only views, as in the block's own timing.
+
+The setup and hold arcs of the timing views carry the block's derates
+(5%, 10% on the SRAMs), but the clock-to-output arcs carry none. The chip
+must therefore apply its cell delay derate to the ``tdma`` instance too,
+as the block's constraints do (0.95 early, 1.05 late), or each output path
+reads about 5% of its delay optimistic on both setup and hold.
+
+The pin order, the abstract and both timing views of each revision are
+committed in ``views/REVISION/``, the timing views gzipped. ``make
+update-views`` copies them there from ``build/views/``, and sign-off fails
+while they differ from the views just built. None is committed yet, because
+the layouts will change with the next netlist.
+
+``make view-check`` times each view at its corner in a wrapper that holds
+one instance of it, with the port budgets of the Carballo-TDMA
+specification, section 8, and the drivers, loads and derates of the
+block's constraints. The port budgets count from the arrival at the
+block's reference register, late on setup paths and early on hold paths,
+as in the block's own timing. The worst input and output slack of each
+interface is compared with the same figure of the routed block, and with
+sign-off's where a sign-off run of the same layout is there. A view fails
+where a figure, or its minimum period, differs from the block's by more
+than 10 ps. On the layouts of route_16 every port figure of both revisions
+lay within 6.1 ps of the block's, and every minimum period within 4.5 ps
+(run views_01).
