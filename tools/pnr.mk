@@ -130,8 +130,14 @@ check_floorplan: $(PNR_RESULTS)/3_place.def
 	python3 $(CURDIR)/scripts/check_floorplan.py --def $< --config $(PNR_CONFIG)
 
 # Hand-off views of the final layout. Each corner's timing view is written
-# in a session of its own, with only that corner's libraries loaded.
+# in a session of its own, with only that corner's libraries loaded. The
+# abstract and the timing views are committed, so their first line, which
+# names the router, says instead how they were made. The constraints of
+# each mode are written with their port delays resolved, and without the
+# library name that set_driving_cell gets from the slow corner, so that a
+# session with either corner can read them.
 VIEWS_DIR     = $(CURDIR)/build/views/$(PNR_DESIGN)
+VIEWS_MODES   = func shift
 
 .PHONY: views
 views:
@@ -141,12 +147,38 @@ views:
 	cp $(PNR_RESULTS)/6_final.gds $(VIEWS_DIR)/$(PNR_DESIGN).gds
 	cp $(PNR_RESULTS)/6_final.v $(VIEWS_DIR)/$(PNR_DESIGN).v
 	cp $(PNR_RESULTS)/6_final.spef $(VIEWS_DIR)/$(PNR_DESIGN).spef
-	cp $(PNR_RESULTS)/6_final.sdc $(VIEWS_DIR)/$(PNR_DESIGN).sdc
 	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(VIEWS_DIR)/model.sdc
 	for corner in slow fast; do \
 	  $(PNR_FLOW) $(PNR_KEEP) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/write_handoff.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner HANDOFF_CORNER=$$corner HANDOFF_DIR=$(VIEWS_DIR) || exit 1; \
 	  test -s $(VIEWS_DIR)/$(PNR_DESIGN)_$$corner.lib || exit 1; \
+	  sed -i "1s|^/\* generated-by: .*|/* Timing view of $(PNR_DESIGN) at the $$corner corner, written by make handoff */|" \
+	    $(VIEWS_DIR)/$(PNR_DESIGN)_$$corner.lib || exit 1; \
+	  gzip -n -9 -c $(VIEWS_DIR)/$(PNR_DESIGN)_$$corner.lib > $(VIEWS_DIR)/$(PNR_DESIGN)_$$corner.lib.gz || exit 1; \
 	done
 	test -s $(VIEWS_DIR)/$(PNR_DESIGN).lef
+	sed -i '1s|^# generated-by: .*|# Abstract of the final layout of $(PNR_DESIGN), written by make handoff|' $(VIEWS_DIR)/$(PNR_DESIGN).lef
 	rm $(VIEWS_DIR)/model.sdc
+	for mode in $(VIEWS_MODES); do \
+	  $(PNR_FLOW) $(PNR_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/write_mode_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	    MODE_SDC=$(CURDIR)/constraints/tdma_$$mode.sdc MODE_SDC_OUTPUT=$(VIEWS_DIR)/mode.sdc || exit 1; \
+	  sed -e 's/^\(set_driving_cell\) -library [^ ]* /\1 /' $(VIEWS_DIR)/mode.sdc \
+	    > $(VIEWS_DIR)/$(PNR_DESIGN)_$$mode.sdc || exit 1; \
+	  grep -q reference_pin $(VIEWS_DIR)/$(PNR_DESIGN)_$$mode.sdc || exit 1; \
+	done
+	rm $(VIEWS_DIR)/mode.sdc
+	python3 $(CURDIR)/scripts/pin_order.py write $(PNR_RESULTS)/6_final.def --design $(PNR_DESIGN) \
+	  -o $(VIEWS_DIR)/$(PNR_DESIGN)_pins.tcl
+
+# A fast view written with both corners loaded, which the view check must
+# refuse
+VIEWS_BAD_DIR ?= $(CURDIR)/build/view_check_bad
+
+.PHONY: views-both-corners
+views-both-corners:
+	mkdir -p $(VIEWS_BAD_DIR)
+	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(VIEWS_BAD_DIR)/model.sdc
+	$(PNR_FLOW) $(PNR_KEEP) CORNERS='slow fast' run RUN_SCRIPT=$(CURDIR)/flow/write_handoff.tcl \
+	  RUN_LOG_NAME_STEM=views_both_corners HANDOFF_CORNER=fast HANDOFF_DIR=$(VIEWS_BAD_DIR)
+	rm $(VIEWS_BAD_DIR)/model.sdc
+	test -s $(VIEWS_BAD_DIR)/$(PNR_DESIGN)_fast.lib
