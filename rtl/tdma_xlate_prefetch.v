@@ -84,34 +84,88 @@ module tdma_xlate_prefetch (
   reg  [1:0]   probe_state;
   reg  [2:0]   probe_index;
 
+  wire [2:0]   next = head + 3'd1;
+
   // -------------------------------------------------------------------------
-  // Match in hint order
+  // Match against the oldest two entries
   // -------------------------------------------------------------------------
 
-  // A lookup matches the oldest usable entry of its page, and the context has
-  // passed every entry before it. An entry still waiting for ATS is never
-  // popped, so that its tag cannot complete into a reused entry.
+  wire head_live = (count != 4'd0);
+  wire next_live = (count > 4'd1);
+
+  wire head_eq = head_live & (entry_pasid[head] == key_pasid) & (entry_vpn[head] == key_vpn);
+  // A head still waiting for ATS is never passed, so that its tag cannot
+  // complete into a reused entry.
+  wire head_settled = (entry_state[head] == READY) | (entry_state[head] == SKIP);
+  wire next_eq = next_live & head_settled &
+                 (entry_pasid[next] == key_pasid) & (entry_vpn[next] == key_vpn);
+
+  wire [2:0] match_state = head_eq ? entry_state[head] : entry_state[next];
+  wire [2:0] match_index = head_eq ? head : next;
+  wire       match_any   = head_eq | next_eq;
+
+  assign hit       = match_any & (match_state == READY);
+  assign hit_wait  = match_any & ((match_state == PEND) | (match_state == PROBE));
+  assign hit_ppn   = entry_ppn[match_index];
+  assign hit_read  = entry_read[match_index];
+  assign hit_write = entry_write[match_index];
+
+  // entries up to the used one are consumed
+  wire [1:0] use_pop = ~consume ? 2'd0 : (head_eq ? 2'd1 : 2'd2);
+
+  // -------------------------------------------------------------------------
+  // Passed pages
+  // -------------------------------------------------------------------------
+
+  // A lookup that misses the oldest two entries finds the oldest usable entry
+  // of its page among all eight, and the context has passed every entry
+  // before it. The search ends in registers and the passed entries drop one
+  // cycle later, which keeps it off the lookup path, so a later lookup of the
+  // page finds its entry at the head.
   wire [7:0] entry_settled;
-  wire [7:0] entry_match;
+  wire [7:0] entry_found;
 
   genvar e;
   generate
-    for (e = 0; e < 8; e = e + 1) begin : g_match
+    for (e = 0; e < 8; e = e + 1) begin : g_search
       wire usable = (entry_state[e] == PROBE) | (entry_state[e] == PEND) | (entry_state[e] == READY);
 
       assign entry_settled[e] = (entry_state[e] == READY) | (entry_state[e] == SKIP);
-      assign entry_match[e]   = usable & (entry_pasid[e] == key_pasid) & (entry_vpn[e] == key_vpn);
+      assign entry_found[e]   = usable & (entry_pasid[e] == key_pasid) & (entry_vpn[e] == key_vpn);
     end
   endgenerate
 
   // entries in hint order, head first
+  wire [15:0] found_twice   = {entry_found, entry_found};
   wire [15:0] settled_twice = {entry_settled, entry_settled};
-  wire [15:0] match_twice   = {entry_match, entry_match};
+  wire [7:0]  place_found   = found_twice[{1'b0, head} +: 8];
   wire [7:0]  place_settled = settled_twice[{1'b0, head} +: 8];
-  wire [7:0]  place_match   = match_twice[{1'b0, head} +: 8];
-  wire [7:0]  place_reach;
-  reg  [2:0]  match_place;
+  reg  [2:0]  found_place;
   integer     m;
+
+  always @(*) begin
+    found_place = 3'd0;
+    for (m = 7; m >= 0; m = m - 1) begin
+      if (place_found[m])
+        found_place = m[2:0];
+    end
+  end
+
+  reg        pass_valid;
+  reg  [2:0] pass_index;
+
+  always @(posedge dma_clk) begin
+    if (dma_rst)
+      pass_valid <= 1'b0;
+    else
+      pass_valid <= look & ~hit & ~hit_wait & (place_found != 8'd0);
+    pass_index <= head + found_place;
+  end
+
+  // Between the search and its use only entries before the found one can
+  // pop, so the found entry is still in place.
+  wire [2:0] pass_place = pass_index - head;
+  wire [7:0] place_reach;
 
   genvar p;
   generate
@@ -124,33 +178,12 @@ module tdma_xlate_prefetch (
     end
   endgenerate
 
-  always @(*) begin
-    match_place = 3'd0;
-    for (m = 7; m >= 0; m = m - 1) begin
-      if (place_match[m])
-        match_place = m[2:0];
-    end
-  end
-
-  wire       head_live   = (count != 4'd0);
-  wire [2:0] match_index = head + match_place;
-  wire [2:0] match_state = entry_state[match_index];
-  wire       match_any   = (place_match != 8'd0);
-  wire       match_clear = place_reach[match_place];
-
-  assign hit       = match_any & match_clear & (match_state == READY);
-  assign hit_wait  = match_any & match_clear & ((match_state == PEND) | (match_state == PROBE));
-  assign hit_ppn   = entry_ppn[match_index];
-  assign hit_read  = entry_read[match_index];
-  assign hit_write = entry_write[match_index];
-
-  // entries up to the used one are consumed, skipped heads drop out alone
-  wire [3:0] use_pop = consume ? ({1'b0, match_place} + 4'd1) : 4'd0;
-
-  // A lookup whose match lies behind an entry still waiting for ATS takes its
-  // translation from the cache, and every waiting entry before the match
-  // then drops at its completion.
-  wire       pass_far = look & match_any & ~match_clear;
+  // Settled entries before the found one pop together. Where one is still
+  // waiting for ATS, the lookup has taken the cache, and every waiting entry
+  // before the found one drops at its completion.
+  wire       pass_clear = place_reach[pass_place];
+  wire [3:0] pass_pop   = (pass_valid & pass_clear) ? {1'b0, pass_place} : 4'd0;
+  wire       pass_far   = pass_valid & ~pass_clear;
 
   // A settled head of the page that the context is on has been passed by
   // bursts that took the kept translation, so it drops out like a skipped one.
@@ -160,13 +193,14 @@ module tdma_xlate_prefetch (
   // A settled head that no burst has used while the buffer stayed full and a
   // hint waited for 1,024 cycles is dropped, so a page that the walker never
   // reaches cannot block the buffer for good.
-  wire       head_settled = place_settled[0];
   reg  [9:0] stale_count;
   wire       stale_wait = (count == 4'd8) & hint_valid & head_settled;
   wire       stale_pop  = stale_wait & (stale_count == 10'h3ff);
 
+  // skipped heads drop out alone
   wire       skip_pop = ~consume & head_live & ((entry_state[head] == SKIP) | stale_pop | head_kept);
-  wire [3:0] pop      = use_pop | {3'd0, skip_pop};
+  wire [3:0] drop_pop = (pass_pop != 4'd0) ? pass_pop : {3'd0, skip_pop};
+  wire [3:0] pop      = consume ? {2'd0, use_pop} : drop_pop;
 
   always @(posedge dma_clk) begin
     if (dma_rst | ~stale_wait | (pop != 4'd0))
@@ -259,7 +293,7 @@ module tdma_xlate_prefetch (
       wire is_alloc = alloc_req & alloc_grant & (probe_index == i);
       wire [2:0] place = ENTRY - head;
       wire is_pop   = ({1'b0, place} < pop);
-      wire is_pass  = pass_far & (place < match_place) & (entry_state[i] == PEND);
+      wire is_pass  = pass_far & (place < pass_place) & (entry_state[i] == PEND);
       wire is_inv   = inv_flip & (entry_vpn[i] == inv_vpn) &
                       ((entry_state[i] == READY) | (entry_state[i] == PEND));
 
