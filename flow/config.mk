@@ -13,7 +13,7 @@ export PLATFORM              = asap7
 export DESIGN_NAME           = tdma
 export DESIGN_NICKNAME      ?= tdma
 
-export SYNTH_NETLIST_FILES   = $(PROJECT_DIR)/build/synth/tdma.v
+export SYNTH_NETLIST_FILES  ?= $(PROJECT_DIR)/build/synth/tdma.v
 export SDC_FILE              = $(PROJECT_DIR)/constraints/tdma_func.sdc
 
 # Synthesis maps to all three Vt flavours, RVT first.
@@ -139,6 +139,10 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_rc.tcl
 # Hold is repaired to 10 ps, which covers the 4 to 6 ps by which flat timing
 # at the top reads worse. 20 ps put hold cells on most scan paths.
 export HOLD_SLACK_MARGIN     = 10
+
+# Both revisions ship one netlist, so repair sizes, buffers and clones gates
+# but rebuilds no logic.
+export SKIP_PIN_SWAP         = 1
 export SETUP_SLACK_MARGIN    = 0
 export TNS_END_PERCENT       = 100
 
