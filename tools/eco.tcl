@@ -71,6 +71,7 @@ if {$late_changes > 0} {
 repair_routed_timing \
   -setup_margin $setup_margin \
   -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -repair_args [list -skip_pin_swap] \
   -extract_args $extract_args \
   -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)]
 
