@@ -116,6 +116,14 @@ export SRAM_CLOCK_PORT       = dma_clk
 export SRAM_CLOCK_LEVELS     = 4
 export SRAM_CLOCK_BUFFER     = BUFx4f_ASAP7_75t_R
 
+# A clock gate whose enable has less than CLOCK_GATE_MARGIN ps of setup after
+# the stage's repair gets a buffer in front of its clock pin, where the
+# registers behind it launch with CLOCK_GATE_ROOM ps to spare
+# (clock_gate_delay.tcl).
+export CLOCK_GATE_MARGIN     = 20
+export CLOCK_GATE_ROOM       = 60
+export CLOCK_GATE_DELAY_CELL = BUFx2_ASAP7_75t_R
+
 # Delay ahead of the reset synchronizers' set pins for their removal check
 # in scan shift
 export RESET_SET_DELAY_CELL  = BUFx2_ASAP7_75t_R

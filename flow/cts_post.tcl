@@ -313,6 +313,13 @@ foreach kind {port macro scan data} {
 
 repair_timing_helper
 
+# Clock gates whose enables still miss are clocked later, and the registers
+# behind them then need hold repair.
+source $::env(LAYOUT_DIR)/clock_gate_delay.tcl
+if {$delayed > 0} {
+  repair_timing_helper
+}
+
 # ---------------------------------------------------------------------------
 # Port buffers
 # ---------------------------------------------------------------------------
