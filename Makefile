@@ -132,10 +132,10 @@ UTILIZATION     := tdma:42 tdma_b:47
 results_of = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 
 # Every stage is rebuilt from the sources; tdma_b follows tdma, whose pins
-# and chains it keeps. The own checks run first, then the whole run of each
-# configuration, side by side where SIGNOFF_SIDE_BY_SIDE is 1, each with
-# JOBS jobs and its log in SIGNOFF_DIR. Each step runs even after an earlier
-# one fails.
+# and chains it keeps. The own checks then run beside the whole run of each
+# configuration, and the whole runs side by side where SIGNOFF_SIDE_BY_SIDE
+# is 1, each with JOBS jobs and its log in SIGNOFF_DIR. Each step runs even
+# after an earlier one fails.
 SIGNOFF_SIDE_BY_SIDE ?= 0
 
 .PHONY: signoff signoff-runs
@@ -145,10 +145,14 @@ signoff:
 	$(MAKE) --no-print-directory PNR_DESIGN=tdma place cts route final
 	$(MAKE) --no-print-directory PNR_DESIGN=tdma_b place cts route final
 	$(MAKE) --no-print-directory handoff
+	mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
-	echo "=== signoff-own"; \
-	$(MAKE) --no-print-directory signoff-own || failed=$$((failed+1)); \
+	echo "=== signoff-own, log in $(SIGNOFF_DIR)/own.log"; \
+	{ $(MAKE) --no-print-directory signoff-own > $(SIGNOFF_DIR)/own.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own.rc; } & \
 	$(MAKE) --no-print-directory signoff-runs || failed=$$((failed+1)); \
+	wait; \
+	grep -E "^=== |CHECK|PASS|FAIL|Verdict" $(SIGNOFF_DIR)/own.log; \
+	test "$$(cat $(SIGNOFF_DIR)/own.rc)" = 0 || failed=$$((failed+1)); \
 	echo "$$failed of the sign-off steps failed"; \
 	test $$failed -eq 0
 

@@ -730,10 +730,12 @@ with its scan chains stitched in the final order of the base layout so that
 both revisions hold one netlist. The south strip under the columns shrinks
 from 29.0 um to 23.0 um.
 
-Both dies are frozen from RTL freeze on, so a netlist change moves the
-utilization and never the outline. The frozen netlist starts at 42.0% in the
-base outline and 45.6% in the B stepping, against the requirement's "about
-47%", which the plan's smaller core would have given (section 6.1).
+Both dies are frozen from the first RTL freeze on, so a netlist change moves
+the utilization and never the outline. The netlist of the first freeze
+started at 42.0% in the base outline and 45.6% in the B stepping, and that of
+the second freeze (section 10.1) starts at 43.3% and 46.9%. The strip takes
+7.8% of the area that the macros leave, so the requirement's 42% and "about
+47%" can both hold within a point only for a base between 42.4% and 43.0%.
 
 6.4 Power grid
 --------------
@@ -851,25 +853,56 @@ size is therefore corrected to about 85,000 to 90,000 cells. The sign-off limit 
 100,000 cells is kept.
 
 The cells of each unit are given in the table below, from the synthesis of
-commit 1a39eb4 (``HISTORY_DEPTH`` 16, 25,185 registers, 24 macros). The
-synthesis of commit a8a9c35 counted 90,833 cells for nearly the same RTL,
-because its estimate of the layout found a reset net short and sized up
-cells elsewhere; the count moves by some thousands with such estimates.
+the freeze commit (``HISTORY_DEPTH`` 16, 25,230 registers, 24 macros). The
+count moves by some thousands with the synthesis's estimate of the layout:
+units whose RTL did not change between the two freezes moved by up to 750
+cells.
 
 .. table:: Cells by unit
 
-   ============================== ============= =============
-   Unit                           Planned cells Synthesized
-   ============================== ============= =============
-   Front end                      5,000         3,642
-   Tile walker                    5,000         20,399
-   Translation cache              6,000         17,309
-   Burst issuer                   18,000        27,621
-   Write staging                  5,000         4,210
-   Replay unit                    11,000        12,246
-   Reset synchronizers and top                  41
-   Total                          50,000        85,468
-   ============================== ============= =============
+   ============================== ============= ============ ===========
+   Unit                           Planned cells First freeze Freeze
+   ============================== ============= ============ ===========
+   Front end                      5,000         3,642        3,742
+   Tile walker                    5,000         20,399       20,975
+   Translation cache              6,000         17,309       19,385
+   Burst issuer                   18,000        27,621       28,169
+   Write staging                  5,000         4,210        4,478
+   Replay unit                    11,000        12,246       14,585
+   Reset synchronizers and top                  41           39
+   Total                          50,000        85,468       91,373
+   ============================== ============= ============ ===========
+
+10.1 RTL freeze
+---------------
+
+The RTL is frozen at commit 4f729aa, the last commit that changes the RTL.
+It replaces the first freeze (commit 1a39eb4), after which three departures
+from this specification were each shown by a directed test that failed on
+the frozen RTL, and one of their fixes was then restructured after a timing
+report. The commits after the first freeze that change the RTL are listed in
+the table below with the failing test or report.
+
+.. table:: RTL changes after the first freeze
+
+   ======= ======================================== ==============================
+   Commit  Change                                   Failing test or report
+   ======= ======================================== ==============================
+   c101e7d prefetch entries of passed pages dropped registers run, passed-pages
+           (rule 14)                                tiles (3,325 cycles, limit 918)
+   4b67437 refused count kept through a reload      alias run, doorbell hand-over
+           after a queue write (section 3.2)        phase (581 cycles, limit 246)
+   1264498 a burst without a free page group waits  alias run, group join phases
+           in its context (rule 2)                  (6 errors)
+   4f729aa the search past the two oldest prefetch  routed tdma_b, setup -36 ps
+           entries ends in a register               into the tag RAM address
+   ======= ======================================== ==============================
+
+The freeze synthesis has 91,373 cells, 1.5% over the corrected plan of 85,000
+to 90,000. The replay unit's page compare and per-direction readies and the
+prefetch search account for about 4,400 cells, and the rest is the estimate's
+variation. After the freeze an RTL change needs a reason from a report or a
+failing test, named in its commit.
 
 11. Sign-off targets
 ====================
