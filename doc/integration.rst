@@ -33,21 +33,29 @@ each other, and every crossing is inside the block.
 The port timing assumes that the scratchpad cluster and the host-link bridge
 launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 450 ps (south), and the fabric with 1.0 ns on the west port. The block's port
-registers on both long edges arrive within 30 ps of the mean insertion delay
-of the ``dma_clk`` tree, so the chip tree can treat the block as one sink
-group. The mean insertion delays from the clock pins to the registers, from
-the routed layouts of run route_16, are given in the table below.
+registers on both long edges arrive close to the mean insertion delay of the
+``dma_clk`` tree, so the chip tree can treat the block as one sink group. The
+mean insertion delays from the clock pins to the registers, from
+the routed layouts of run route_20 (``scripts/port_skew.tcl`` on the final
+netlist and parasitics), are given in the table below with the spread of the
+port registers about that mean.
 
 .. table:: Mean insertion delay and port-register spread
 
-   ============== ======== ========== ========== ===================
+   ============== ======== ========== ========== ======================
    Clock          Revision Slow       Fast       Port registers
-   ============== ======== ========== ========== ===================
-   ``dma_clk``    tdma     452.0 ps   248.7 ps   within 22.1 ps
-   ``dma_clk``    tdma_b   463.4 ps   251.1 ps   within 15.8 ps
-   ``fabric_clk`` tdma     203.7 ps   108.9 ps   within 3.1 ps
-   ``fabric_clk`` tdma_b   236.7 ps   125.0 ps   within 3.4 ps
-   ============== ======== ========== ========== ===================
+   ============== ======== ========== ========== ======================
+   ``dma_clk``    tdma     432.6 ps   242.7 ps   -22.2 to +21.4 ps slow,
+                                                 -25.6 to +23.8 ps fast
+   ``dma_clk``    tdma_b   482.6 ps   269.8 ps   -25.8 to +36.2 ps slow,
+                                                 -16.0 to +23.2 ps fast
+   ``fabric_clk`` tdma     209.7 ps   113.0 ps   within 3.2 ps
+   ``fabric_clk`` tdma_b   189.2 ps   103.2 ps   within 3.4 ps
+   ============== ======== ========== ========== ======================
+
+One port register of ``tdma_b`` (``u_walker/u_read.queue_row[0][35]``)
+arrives 36.2 ps after the mean at the slow corner, beyond the plan's 30 ps
+and within sign-off's 50 ps.
 
 In scan shift both clocks run at 100 MHz and ``test_mode`` and
 ``scan_en`` are 1. In functional operation both must be tied to 0.

@@ -42,3 +42,9 @@ route_16,tdma,a767b6d9,eco,-11.6,-36.3,310.1,0.0,12.4,,0,17369.9,47.4,route_16.r
 route_16,tdma_b,a767b6d9,eco,-11.7,-11.7,305.1,0.0,10.3,,0,17504.8,51.8,route_16.rst
 route_16,tdma,a767b6d9,signoff,24.9,0.0,,,12.0,,0,17369.9,,signoff_06.rst
 route_16,tdma_b,a767b6d9,signoff,23.7,0.0,,,12.0,,0,17504.8,,signoff_06.rst
+route_19,tdma,6c590432,signoff,17.4,0.0,,,8.1,,,,,route_20.rst
+route_19,tdma_b,6c590432,signoff,-0.04,-0.04,,,11.9,,,,,route_20.rst
+route_20,tdma,6c590432,eco,10.5,0.0,318.1,0.0,8.5,,,17901.0,48.9,route_20.rst
+route_20,tdma_b,6c590432,eco,-10.2,-12.0,315.1,0.0,12.6,,,18161.1,53.8,route_20.rst
+route_20,tdma,6c590432,signoff,46.3,0.0,,,11.7,,,,,route_20.rst
+route_20,tdma_b,6c590432,signoff,28.3,0.0,,,12.4,,,,,route_20.rst
