@@ -95,8 +95,10 @@ ci-function:
 
 ci-synth: synth
 
+# tdma_b stitches its chains in the final order of tdma, which its clock-tree
+# stage writes.
 ci-place:
-	$(MAKE) --no-print-directory PNR_DESIGN=tdma place
+	$(MAKE) --no-print-directory PNR_DESIGN=tdma place cts
 	$(MAKE) --no-print-directory PNR_DESIGN=tdma_b place
 
 # tdma_b keeps the pins of tdma, which its check compares against.
