@@ -299,7 +299,9 @@ in the table below with the runs in which it passed.
          fall in different sets, so its once-per-page check would also pass
          with the prefetches kept in the cache. ``prefetch_rights_phase`` of
          the registers run checks the rights of buffered prefetches, not their
-         eviction.
+         eviction. ``passed_pages_phase`` of the same run checks the rest of
+         rule 14, that the entries of passed pages are dropped, and failed on
+         the RTL of the first freeze.
    MC-1  The case against an ATS completion in flight in the invalidate run     completion before done passed
          remaps a page while its ATS request is outstanding and a long read     in signoff_06, function_02 and
          holds ``ats_inv_done`` back. It fails when the stale completion does   the simulator. After done in

@@ -112,6 +112,20 @@ must connect to every M9 power pin. The block holds static IR drop within 3%
 on each rail measured from its own pins, so the chip grid's drop to those pins
 adds to it and must be budgeted at the chip level.
 
+The drop analysis feeds the block from flip-chip bumps above it: 16 um pads
+25 um apart in two rows at y = 30 and 90 um, VDD and VSS in turn and
+staggered from row to row, so that each rail has a bump every 50 um along a
+row. Each pad feeds the M9 straps of its rail under it, at its centre and
+6 um either side. The straps lie at x = 5.68 um (VDD) and 3.08 um (VSS) plus
+multiples of 5.4 um, 89 a rail in both revisions, and both bump rows lie
+inside the B stepping's height, so one bump pattern serves both. A chip that
+feeds the block otherwise must redo the analysis.
+
+The drop of the second freeze's layouts (route_20) has not been measured
+yet, because the whole sign-off runs did not end. On route_16, with the
+same grid and bumps, ``tdma`` read 2.76% on VDD and 2.61% on VSS at
+194.1 mW, and ``tdma_b`` 2.64% and 2.43%.
+
 The macro powers used for the block's IR-drop analysis are given in the table
 below. The cell power is taken from the workload activity at the first power
 analysis.
@@ -128,7 +142,33 @@ analysis.
 Signals use M1 to M7 only. M8 and M9 over the block are taken by its grid and
 are not available for chip routing.
 
-6. Latency and rate
+6. Port budgets
+===============
+
+The block's constraints give each interface the external delays in the
+table below, in both revisions, measured from the mean arrival of the
+block's clock at its registers (section 2). The chip must meet them on its
+side of each pin: a signal into the block must arrive no later than the
+input budget after the clock edge at the block's registers, and a signal out
+of the block is given the output budget to reach its capture register.
+
+.. table:: Port budgets
+
+   ============================ ============== ======== ======== ==========
+   Interface                    Clock          Input    Output   Edge
+   ============================ ============== ======== ======== ==========
+   ``spw_``, ``spr_``           ``dma_clk``    0.40 ns  0.40 ns  north
+   ``axi_``, ``ats_``, ``prq_`` ``dma_clk``    0.45 ns  0.45 ns  south
+   ``ahb_``, ``irq``            ``fabric_clk`` 1.0 ns   1.0 ns   west
+   scan, clock and reset pins   both           0.45 ns  0.45 ns  south, west
+   every port in scan shift     both at 10 ns  4.0 ns   4.0 ns
+   ============================ ============== ======== ======== ==========
+
+Each input is driven through a BUFx4 and each output loaded with 5 fF in the
+block's own timing. The resets are asynchronous and need no budget beyond
+their minimum length (section 3).
+
+7. Latency and rate
 ===================
 
 A burst whose translation hits reaches ``axi_arvalid`` or ``axi_awvalid`` 6
@@ -138,7 +178,7 @@ ATS round trips up to 400 cycles. The conditions for the rate, and the write
 stall after a translation fault, are given in the Carballo-TDMA specification,
 section 5.
 
-7. What the chip must guarantee
+8. What the chip must guarantee
 ===============================
 
 The block relies on the following behaviour of the chip and the host link:
@@ -156,7 +196,7 @@ The block relies on the following behaviour of the chip and the host link:
   must answer every page request eventually
 * ``test_mode`` and ``scan_en`` are 0 in functional operation
 
-8. Hand-off views
+9. Hand-off views
 =================
 
 ``make handoff`` writes the views of both revisions from their final
@@ -217,8 +257,8 @@ reads about 5% of its delay optimistic on both setup and hold.
 The pin order, the abstract and both timing views of each revision are
 committed in ``views/REVISION/``, the timing views gzipped. ``make
 update-views`` copies them there from ``build/views/``, and sign-off fails
-while they differ from the views just built. None is committed yet, because
-the layouts will change with the next netlist.
+while they differ from the views just built. The committed views are those
+of route_20.
 
 ``make view-check`` times each view at its corner in a wrapper that holds
 one instance of it, with the port budgets of the Carballo-TDMA
@@ -232,3 +272,42 @@ where a figure, or its minimum period, differs from the block's by more
 than 10 ps. On the layouts of route_16 every port figure of both revisions
 lay within 6.1 ps of the block's, and every minimum period within 4.5 ps
 (run views_01).
+
+On the layouts of route_20 (make view-check at commit 9186857) every port
+figure of both revisions lies within 4.3 ps of the block's and every minimum
+period within 4.7 ps, as the table below gives by revision and corner. The
+views read output setup about 3 ps worse and input setup about 2 ps better
+than the block, because the block times each port's net to its buffer on
+its routed wires and the view lumps that net into the pin's capacitance.
+
+.. table:: Timing views against the routed blocks, route_20
+
+   ======== ====== ============================== =====================
+   Revision Corner Largest port difference        Minimum period
+   ======== ====== ============================== =====================
+   tdma     slow   -4.22 ps (``prq`` out setup)   +4.63 ps (fabric_clk)
+   tdma     fast   -3.30 ps (``spr`` out setup)   +2.55 ps (fabric_clk)
+   tdma_b   slow   -3.64 ps (``spr`` out setup)   +3.91 ps (fabric_clk)
+   tdma_b   fast   -3.21 ps (``spr`` out setup)   +2.23 ps (dma_clk)
+   ======== ====== ============================== =====================
+
+The full table, with the model's and the block's slack of every interface,
+direction and check, is written to ``build/view_check/table.txt``.
+
+10. Open items
+==============
+
+The items below are open in both revisions and matter at the chip level.
+
+* Every translation fault, of either direction, stalls younger writes for
+  about 1,263 cycles until the oldest parked burst has been replayed
+  (Carballo-TDMA design review, DR-4, and specification, section 5). The
+  requirements allow a full history to stall writes only in fault storms.
+  Reads go on. At the specification's fault spacing writes reach about 0.989
+  lines per cycle over a long run, against 0.99.
+* One ``dma_clk`` port register of ``tdma_b`` arrives 36.2 ps after the
+  registers' mean at the slow corner (section 2).
+* Every figure that involves an SRAM rests on the macros' typical-only
+  timing views, derated by 10%, and the IR drop takes the macro powers of
+  section 5 rather than a simulated figure.
+* The views have not been checked in a chip-level run.

@@ -11,115 +11,155 @@ history of younger writes. The block is flat, in ASAP7 at 1.0 GHz, with six
 units and 24 SRAM macros, and is built in two outlines: `tdma` and the
 B stepping `tdma_b`, whose north edge moves 5% of the height south.
 
-![tdma after placement, run route_14; route_16 has the same placement](runs/tdma_place.png)
+![tdma, final layout of route_20: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
 
-**Status: `tdma` signed off at HEAD; `tdma_b` passes every check in
-partial runs.** The `dma_clk` tree now starts from a balanced trunk along
-the long axis, built by the project's own script, with the tree builder's
-leaves below its four taps (`runs/route_16.rst`, picture
-`runs/tdma_clock.png`). `make signoff SIGNOFF_CONFIGS=signoff/tdma.toml`,
-run as one command on a clean clone of fae5c4d, rebuilt both revisions to
-GDS, gave SIGNOFF PASS for `tdma` in a whole run (signoff_06, 28 checks
-passed) and passed the own checks of both revisions (6 of 6), in 2 h 53
-min. The whole run of `tdma_b` on this layout was not made; each of its
-checks but coverage and mutants, which judge the RTL and bench that both
-revisions share, passed in partial runs on it (`runs/signoff_06.rst`). The
-last whole run of `tdma_b`, signoff_04, passed on the layout before the
-trunk (route_12).
+The picture shows the final layout of `tdma` from run route_20 (commit
+9186857): front end green, walker purple, translation cache blue, issuer
+orange, write staging teal, replay unit red, tree and repair buffers grey.
+
+**Status: neither revision is signed off yet.** The clean `make signoff`
+of both configurations on commit 9186857 (the code of this README) rebuilt
+both revisions to GDS bit-identical to the working build (route_20) and
+ran the own checks and the two whole sign-off runs side by side. The
+session ended before the whole runs did: after 170 minutes 15 checks of
+each revision had passed and none had failed, among them
+slack (45 of 45 on both), electrical, lvs, equivalence, the frozen check of
+`tdma_b` and the rebuilt check of the committed views; bench, coverage,
+mutants, gate-level simulation, DRC, IR drop and the constraint audit had
+not ended (`runs/signoff_07.rst`).
+Of the own checks, five of seven passed; the starting utilization of `tdma`
+(43.3% against 42% +-1) and one port register of `tdma_b` (36.2 ps against
+30 ps) miss, and both stand in `signoff/pending` with their causes.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1a39eb4 (tag `rtl-freeze`), the last commit
-that changes `rtl/`. After freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. At freeze the
-synthesized netlist has 85,468 cells (25,185 registers, 24 macros), the die
-of `tdma` measures 481.68 x 120.42 um (58,004 um2) and that of `tdma_b`
-481.68 x 114.48 um (55,143 um2), with cores of 56,708 and 53,860 um2.
+The RTL is frozen at commit 4f729aa, the last commit that changes `rtl/`.
+It replaces the first freeze at commit 1a39eb4: three departures from the
+specification were each shown by a directed test that failed on that RTL
+and then fixed at their cause (commits c101e7d, 4b67437 and 1264498), and
+the fix of rule 14 was moved off the translation lookup's path after a
+routed timing report (4f729aa). The freeze synthesis has 91,373 cells
+(25,230 registers, 24 macros); the specification, section 10.1, lists the
+changes and their tests. The die of `tdma` measures 481.68 x 120.42 um
+(58,004 um2, core 56,708 um2) and that of `tdma_b` 481.68 x 114.48 um
+(55,143 um2, core 53,860 um2); both are frozen, so a netlist change moves the
+utilization and not the outline. After the freeze an RTL change needs a
+reason from a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
-The figures below come from the runs named in each row, all on layout
-route_16: the whole run signoff_06 of `tdma` and the own checks of the same
-`make signoff` command (commit fae5c4d), and the partial runs of `tdma_b`
-(commits fae5c4d to 568896c, same layout), recorded in
-`runs/signoff_06.rst`. Timing rests on the SRAMs' typical-only views with a
-10% derate, so every SRAM path figure is an estimate, and so are power and
-IR drop, which take the macros' power from the limits.
+The figures below come from the clean `make signoff` on commit 9186857
+(run signoff_07, `runs/signoff_07.rst`): its own checks, and the checks of
+its two whole runs that ended before the session did. Timing figures per
+corner come from the slack runs of the same layouts (route_20,
+`runs/route_20.rst`), whose final DEFs the clean run rebuilt bit for bit.
+Timing rests on the SRAMs' typical-only views with a 10% derate, so every
+SRAM path figure is an estimate, and so are power and IR drop, which take
+the macros' power from the limits.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +24.9 ps (SS), +178.9 (TT), +240.0 (FF); tdma_b +23.7 ps (SS), +180.7 (TT), +237.2 (FF) | signoff_06; tdma_b layout run | met |
-| Hold, func | slack >= 0 at SS and FF | tdma +30.6 ps (SS), +12.0 ps (FF); tdma_b +29.8 ps (SS), +12.0 ps (FF) | signoff_06; tdma_b layout run | met |
-| Scan shift timing | 100 MHz | tdma setup +375.9 ps (SS), hold +12.0 ps (FF), removal +92.8 ps (FF); tdma_b setup +380.1 ps (SS), hold +12.0 ps (FF), removal +75.9 ps (FF) | signoff_06; tdma_b layout run | met |
-| Slew, capacitance | Liberty's limits | tdma 13 of 13 items, worst 0.229 ns against 0.32; tdma_b 13 of 13 items, worst 0.221 ns | signoff_06; tdma_b layout run | met |
-| Scan chains | full scan | 8 chains (1,241 fabric; 3,415 to 3,416 dma) flushed at 100 MHz on both final netlists | own checks of signoff_06's command | met |
-| Port-register skew | sign-off 50 ps (5% of the period); plan 30 ps at every corner | tdma 20.4 ps (SS), 22.1 ps (FF) own, 17.7 (SS), 19.6 (TT), 20.3 (FF) in sign-off; tdma_b 15.8 (SS), 13.7 (FF) own, 16.0 (SS), 12.8 (TT), 13.5 (FF) in sign-off | own checks of signoff_06's command; signoff_06; tdma_b audit run | met |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | tdma 33.9 ps, 0 of 25,157 over; tdma_b 35.3 ps, 0 of 25,157 over | signoff_06; tdma_b audit run | met |
-| Static IR drop | within 3% per rail | tdma VDD 2.76%, VSS 2.61% at 194.1 mW; tdma_b VDD 2.64%, VSS 2.43% at 194.1 mW | signoff_06; tdma_b layout run | met |
-| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (equivalence checker); sign-off's equiv and rtl checks passed on both | own checks of signoff_06's command; signoff_06; tdma_b layout and func runs | met |
-| Outline | 4:1, long edges N and S | 481.68 x 120.42 um (tdma), 481.68 x 114.48 um (tdma_b) | route_16 | met |
-| Utilization | 42% start, about 47% after the strip | 43.9% placed (tdma), 47.6% placed (tdma_b) | own checks of signoff_06's command | met |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | `make ci-floorplan`; signoff_06; tdma_b layout run | met |
-| SLVT share | at most 35% | 4.0% (tdma), 5.1% (tdma_b) of the final netlist | own checks of signoff_06's command | met |
-| Throughput | 0.99 lines per cycle each way | read 1.0000, write 0.9903 | bench workload (runs/function_02.rst); goals of signoff_06 and the tdma_b func run | met |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line | bench rates run (runs/function_02.rst) | met |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | bench registers run, figures of signoff_06 | met |
-| Coverage | 90% of lines and branches | lines 99.1% (1,913 of 1,930), branches 98.5% (982 of 997); the 15 uncovered branches are listed by sign-off | signoff_06 | met |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 16 of 20 | signoff_06 | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 85,468 synthesized | commit 1a39eb4 | met (corrected plan) |
-| Macros | 24 | 24 | synthesis of commit 1a39eb4 | met |
-| Sign-off | SIGNOFF PASS on both revisions | tdma: SIGNOFF PASS, 28 passed (signoff_06, route_16); tdma_b: no whole run on route_16, every check passed in partial runs; SIGNOFF PASS on route_12 (signoff_04) | runs/signoff_06.rst, runs/signoff_04.rst | tdma met, tdma_b open |
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +46.3 ps (SS), +197.5 (TT), +253.9 (FF); tdma_b +28.3 ps (SS), +174.0 (TT), +234.4 (FF); TNS 0 | route_20 slack runs; slack check of signoff_07 passed on both | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +31.7 ps (SS), +11.7 ps (FF); tdma_b +28.9 ps (SS), +12.4 ps (FF) | route_20 slack runs; signoff_07 | met |
+| Scan shift timing | 100 MHz | setup tdma +487.8 ps, tdma_b +453.2 ps (SS); hold +11.7 / +12.4 ps (FF) | route_20 slack runs; signoff_07 | met |
+| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_07 | met |
+| Scan chains | full scan | 8 chains (1,241 fabric; 3,422 x 6 and 3,423 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_07 | met |
+| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -22.2 to +21.4 ps (SS), -25.6 to +23.8 (FF); tdma_b -25.8 to +36.2 ps (SS), -16.0 to +23.2 (FF) | own checks of signoff_07 | tdma met; tdma_b misses the plan's 30 ps by one register (pending) |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | not measured on the second freeze: the constraint audit of signoff_07 had not ended; 33.9 ps (tdma) and 35.3 ps (tdma_b) on route_16 | signoff_06; tdma_b audit run | open |
+| Static IR drop | within 3% per rail | not measured on the second freeze: the IR check of signoff_07 had not ended; 2.76% / 2.61% (tdma) and 2.64% / 2.43% (tdma_b) on route_16 | signoff_06; tdma_b layout run | open |
+| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv check passed on both, its rtl check on tdma | own checks and signoff_07 | met |
+| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_07 | met |
+| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_07 | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | floorplan; goals of the whole runs | met |
+| Utilization | 42% start, about 47% after the strip, one point either side | 43.3% start, 45.2% placed (tdma); 47.0% start, 49.1% placed (tdma_b) | own checks of signoff_07 | tdma misses by 0.3 points (pending) |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI; signoff_07 | met |
+| SLVT share | at most 35% | 4.3% (tdma), 8.3% (tdma_b) of the final netlist | own checks of signoff_07 | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9904; over a long run at the table's fault spacing writes reach about 0.989 (stall of 1,263 cycles a fault, DR-4) | simulator runs of the freeze RTL; specification section 5 | workload met; long run not met (pending) |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line | rates run of the freeze RTL | met |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run of the freeze RTL | met |
+| Coverage | 90% of lines and branches | lines 99.1% (1,939 of 1,956), branches 98.3% (995 of 1,012) on the freeze RTL and bench | CI run of 76d3241 (same RTL and bench as 9186857); not ended in signoff_07 | met |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%, one more proved equivalent, one set aside) and 16 of 20 control mutants (80%) | CI run of 76d3241; not ended in signoff_07 | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,373 synthesized at the freeze; 114,002 (tdma) and 117,097 (tdma_b) in the final layouts | synthesis of 4f729aa; route_20 | over the corrected plan by 1.5% |
+| Macros | 24 | 24 | synthesis of 4f729aa | met |
+| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 4.7 ps of the routed blocks | signoff_07; make view-check on route_20 | met |
+| Sign-off | SIGNOFF PASS on both revisions | no verdict: the whole runs of signoff_07 had passed 15 checks of each revision and failed none when the session ended | runs/signoff_07.rst | open |
+
+## Hand-off views
+
+`make handoff` writes the views of both revisions from their final layouts
+into `build/views/REVISION/`: GDS, LEF abstract, Liberty at the slow and
+fast corners (each from a session with only that corner loaded), netlist,
+SPEF, the SDC of the functional and the scan-shift mode, the pin-order file
+and a picture of the trunk. The pin-order files, the LEF abstracts and the
+gzipped Liberty views are committed in `views/` (`make update-views`), and
+sign-off's rebuilt check holds them to the ones just built. GDS, netlists,
+SPEF and SDC are only built. `make view-check` times each Liberty view as a
+black box against the routed block at the same corner, and the kept-pin
+check compares the pins of `tdma_b` with those of `tdma` on the final DEFs.
+The integration notes describe each view and give the check's table.
+
+## Release 1.0
+
+Release 1.0 has not been made. Commit 9186857 holds the code, the
+constraints, the flow and the committed views that the clean `make signoff`
+of signoff_07 ran; the commits after it change only the documents, `runs/`
+and the CI target (`ci-place`, which must take `tdma` through its clock-tree
+stage before `tdma_b` is placed). The whole runs of signoff_07 did not end within the session, so neither revision has a verdict on it. `signoff run --release` has
+not been run on either revision, and the three items of `signoff/pending`
+stay open.
 
 ## Open items and known conflicts
 
 - The requirements say that a full write history stalls younger writes only
   during fault storms. Under the replay rules any parked burst, a read or a
   write, makes new writes reserve history until the oldest parked burst is
-  replayed, so every fault stalls writes for about the page response time
-  plus one ATS round trip (design review DR-4). The workload meets the write
-  goal by about 100 lines in its window of two faults; at the table's fault
-  spacing over a long run writes would reach about 0.989.
-- A prefetch buffer entry is dropped only when a burst takes it, when it is
-  marked to skip, or by its 1,024-cycle stale timer, not when the walk
-  passes its page as rule 14 of the specification says. In the registers
-  run 64 reads of one faulting page filled the read buffer with eight
-  entries that no burst takes, and later hints waited about 1,025 cycles
-  each. It costs first-touch prefetch, not correctness. The RTL is frozen
-  and no failing test names it yet, so it is not changed.
-- The hand-over checks of the bench (alias run) allow 16 cycles a read
-  behind a refused write, and 16 cycles a write behind a refused read,
-  against the same transfers with nothing held. The specification gives
-  the eight refused cycles but no bound on the transfers, so the 16 cycles
-  are the bench's own allowance.
-- Two departures of the RTL from the specification were found while the
-  reverse hand-over check was written, and are not changed because the RTL
-  is frozen and no failing test names them:
-  - The first burst that finds no page group free is taken into the replay
-    unit's intake register and its context goes on; only the next such
-    burst waits in its context, where rule 2 of the specification (4.1) has the
-    faulting burst wait. While the intake waits, nothing can park in either
-    direction, so by reading (not by a run) a faulting write that could
-    join its group waits behind a read, against "a held write never holds
-    a read and the reverse".
-  - The front end's count of eight refused cycles restarts whenever a new
-    descriptor reaches the queue, where the specification counts the
-    cycles that the context has had no room. By reasoning, doorbells nine
-    cycles apart or closer would hold off the hand-over until they pause.
-    No test covers it.
-- The whole run of `tdma_b` on route_16 was not made, because it would not
-  have ended within the session after that of `tdma` (each takes about 160
-  minutes, most of it in the constraint audit). `make signoff` with both
-  configurations has therefore not been run as one command; with
-  `SIGNOFF_CONFIGS=signoff/tdma.toml` it was. `signoff run --release` has
-  not been run.
-- The ECO's late-subtree step stays in the flow. It acts only where a port
-  register lies beyond 30 ps of the mean, and on route_16 it changes
-  nothing on either revision.
-- CI (`make ci`, through `.ci/run` with an empty HOME) passed 7 of 7 steps
-  on a clean clone of 568896c in 3,047 s. Later commits change only the
-  README and `runs/`.
-- The design measures 85,468 cells against the planned 50,000; the
-  specification gives the corrected plan and the cells by unit.
+  replayed, so every fault stalls writes for about 1,263 cycles (design
+  review DR-4, specification section 5). The workload window measures
+  writes at 0.9904 lines per cycle, two faults in 300,000 cycles; at the
+  table's spacing of one fault in each direction per 262,144 lines, the
+  lines lost at each fault of the workload run (1,407 and 1,488) give about
+  0.989 over a long run. Listed in `signoff/pending` (write_stall_per_fault).
+- `tdma` starts at 43.3% utilization on the floorplan against 42% +-1. The
+  die is frozen, and the netlist of the second freeze is 3% larger than the
+  first (15,853 against 15,376 um2 of cells). `tdma_b` starts at 47.0% and
+  passes. The two bands meet only for a base between 42.4% and 43.0%.
+  Listed in `signoff/pending` (own_utilization).
+- One `dma_clk` port register of `tdma_b` (`u_walker/u_read.queue_row[0][35]`)
+  arrives 36.2 ps after the registers' mean at the slow corner, against the
+  plan's 30 ps; sign-off's limit of 50 ps is met. Listed in `signoff/pending`
+  (own_port_skew).
+- The prefetch walk skips the hint of a page whose first burst the walker
+  has already emitted, though that burst may still wait at its translation
+  slot. In a scratch tile of one-line rows from idle, pages 3 and 4 were
+  never hinted and page 7's first AR came 1,243 cycles after page 0's
+  request, against 473 with every page hinted. Section 3.2 of the
+  specification hints every page that a context will touch. No run covers
+  it, and the RTL is not changed for it.
+- No bench run reaches the branch of the prefetch buffer that pops the
+  entries before a page found beyond the next entry when all of them are
+  settled: with that branch removed, all twelve runs pass with the same
+  logs. A test needs a context that reaches a later page while the earlier
+  entries are settled and not its kept page.
+- The group-join rule of the replay unit rests on a property of the
+  translation slot that no test can break: a burst can fault in the cycle
+  it enters its context only by hitting the kept translation, whose page is
+  that of the burst before. A group that has been answered but not yet
+  released is never joined, so a burst that faults on its page opens a new
+  group and sends a second page request for it; whether rule 2's one
+  request per page allows this is open.
+- The doorbell hand-over phase runs `dma_clk` at 1.25 ns, because the
+  crossing takes one doorbell per ten fabric nanoseconds, which at 1.0 ns is
+  ten `dma_clk` cycles and just slow enough for the old count. The hand-over
+  allowances (16 cycles a read or write) are the bench's own.
+- The design review lists the findings that no testbench run checks on the
+  RTL (DR-17, DR-18, DR-19, MC-2 by the models only; DR-20, DR-21
+  uncovered; DR-5, DR-15, MC-3 exercised only), each with a test that would
+  cover it.
+- Every figure that involves an SRAM rests on the macros' typical-only
+  timing views with a 10% derate, and power and IR drop take the macro
+  powers of the limits.
+- The freeze synthesis has 91,373 cells, 1.5% over the corrected plan of
+  85,000 to 90,000 (specification, section 10.1).
 - The block is flat: there is no hierarchy to time flat, and no partition
   views are built.
 
@@ -138,17 +178,25 @@ each one runs. The sign-off command `signoff` is a needed tool.
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make xprop` | four-state check that no control output is unknown after reset |
 | `make eco` | routed tree repair, late subtrees brought forward, timing and limit repair on the routed database |
-| `make handoff` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC of both revisions, and a picture of each trunk, in `build/views/` |
-| `make signoff` | the whole build to GDS, the whole sign-off of both revisions and the own checks |
-| `make signoff-own` | the own checks: utilization, SLVT share, port-register skew, scan shift, equivalence of the final netlists, reset check |
+| `make handoff` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC of each mode and pin order of both revisions, in `build/views/` |
+| `make update-views` | copies the built pin-order files, abstracts and Liberty views to `views/` |
+| `make view-check` | each Liberty view as a black box against the routed block, interface by interface |
+| `make picture` | the final layout of each revision, cells coloured by unit |
+| `make signoff` | the whole build to GDS, the views, the own checks and the whole sign-off of both revisions (`SIGNOFF_SIDE_BY_SIDE=1` runs the two side by side) |
+| `make signoff-own` | the own checks: utilization, SLVT share, port-register skew, kept pins, scan shift, equivalence of the final netlists, reset check |
 
-The test command is `make ci`. `build/` holds every generated file and
-may be a link to a cache folder.
+The test command is `make ci`. It runs three chains side by side, pinned to
+cores of their own: the function checks on ten, synthesis to the early
+sign-off and equivalence on four, and the reset check on one. On a clean clone of 76d3241, with an empty HOME, `.ci/run` passed 7 of 7
+steps in 2,127 s, while the two whole sign-off runs of signoff_07 shared
+the machine; the function checks (bench, coverage, mutants) are the long
+chain.
+`build/` holds every generated file and may be a link to a cache folder.
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with floorplan and clocking.
 - `doc/interface.rst`: ports, registers, descriptor and ordering outcomes.
-- `doc/design_review.rst`: the review table of the plan.
+- `doc/design_review.rst`: the review table of the plan and the run that covers each finding.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the run table and a record of each run that decided something.
