@@ -151,6 +151,12 @@ stay open.
   crossing takes one doorbell per ten fabric nanoseconds, which at 1.0 ns is
   ten `dma_clk` cycles and just slow enough for the old count. The hand-over
   allowances (16 cycles a read or write) are the bench's own.
+- Eight mutants survive the bench in the CI run of 76d3241 (mutants 0, 3,
+  12 and 27 of the 30, 95, 98, 100 and 109 of the 20 control mutants). Mutant 0
+  changes the usable state of the prefetch buffer's registered search, the
+  branch that no run reaches (above); the others are those of earlier runs
+  or new draws in the walker's prefetch, the issuer and the front end.
+  None has a better test yet.
 - The design review lists the findings that no testbench run checks on the
   RTL (DR-17, DR-18, DR-19, MC-2 by the models only; DR-20, DR-21
   uncovered; DR-5, DR-15, MC-3 exercised only), each with a test that would
