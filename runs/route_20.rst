@@ -126,7 +126,7 @@ the late-subtree step found no series buffer above the register. The
 starting utilization of ``tdma``, 43.3%, lies 0.3 points above the band of
 42% +-1 because the die is frozen and the second-freeze netlist is 3% larger.
 Both are listed in ``signoff/pending``. Congestion rose with the netlist
-(route_16: 85 and 93 gcell edges), all by one or two tracks, and the router
+(route_16: 85 and 93 gcell edges), by one to three tracks, and the router
 left no violation. With the first-freeze netlist, ``tdma_b`` with the chains
 of ``tdma`` (route_17) took 9,377 hold buffers against 9,964 with its own
 (route_16), and the router's setup after the ECO was +2.8 ps against
