@@ -6,13 +6,14 @@
 # registers behind it, so an enable from an input port, whose budget counts
 # from the registers' mean, has that much less of the cycle. On tdma_b the
 # issuer's skid gate missed by 0.04 ps at sign-off (spw_ready, route_19).
-# Where a gate's enable has less than CLOCK_GATE_MARGIN ps of setup at the
-# slow corner, and the paths from and into the registers behind it have
-# room for the delay, the gate's clock pin gets a buffer of its own, which
-# delays the gate and its registers alike. The buffer is dont_touch, so
-# that the routed tree repair keeps it.
+# Where a gate's enable has less than CLOCK_GATE_MARGIN ps of setup after
+# the stage's repair, and the registers behind it launch with
+# CLOCK_GATE_ROOM ps to spare, the gate's clock pin gets a buffer of its
+# own, which delays the gate and its registers alike; cts_post.tcl then
+# repairs hold again. The buffer is dont_touch, so that the routed tree
+# repair keeps it.
 #
-# Sourced by cts_post.tcl once the port budgets follow the tree.
+# Sourced by cts_post.tcl after the stage's repair.
 
 set gate_margin [expr {double($::env(CLOCK_GATE_MARGIN))}]
 set gate_room   [expr {double($::env(CLOCK_GATE_ROOM))}]
