@@ -70,13 +70,13 @@ the macros' power from the limits.
 | Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv check passed on both, its rtl check on tdma | own checks and signoff_07 | met |
 | One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_07 | met |
 | Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_07 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | floorplan; goals of the whole runs | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | floorplan of signoff_07 (sign-off's goals check had not ended) | met |
 | Utilization | 42% start, about 47% after the strip, one point either side | 43.3% start, 45.2% placed (tdma); 47.0% start, 49.1% placed (tdma_b) | own checks of signoff_07 | tdma misses by 0.3 points (pending) |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI; signoff_07 | met |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of 76d3241; signoff_07 | met |
 | SLVT share | at most 35% | 4.3% (tdma), 8.3% (tdma_b) of the final netlist | own checks of signoff_07 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9904; over a long run at the table's fault spacing writes reach about 0.989 (stall of 1,263 cycles a fault, DR-4) | simulator runs of the freeze RTL; specification section 5 | workload met; long run not met (pending) |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line | rates run of the freeze RTL | met |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run of the freeze RTL | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9904; over a long run at the table's fault spacing writes reach about 0.989 (stall of 1,263 cycles a fault, DR-4) | make sim of the twelve runs at 4f729aa; specification section 5 | workload met; long run not met (pending) |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line | rates run, make sim at 4f729aa | met |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run, make sim at 4f729aa | met |
 | Coverage | 90% of lines and branches | lines 99.1% (1,939 of 1,956), branches 98.3% (995 of 1,012) on the freeze RTL and bench | CI run of 76d3241 (same RTL and bench as 9186857); not ended in signoff_07 | met |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%, one more proved equivalent, one set aside) and 16 of 20 control mutants (80%) | CI run of 76d3241; not ended in signoff_07 | met |
 | Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,373 synthesized at the freeze; 114,002 (tdma) and 117,097 (tdma_b) in the final layouts | synthesis of 4f729aa; route_20 | over the corrected plan by 1.5% |
@@ -102,9 +102,10 @@ The integration notes describe each view and give the check's table.
 
 Release 1.0 has not been made. Commit 9186857 holds the code, the
 constraints, the flow and the committed views that the clean `make signoff`
-of signoff_07 ran; the commits after it change only the documents, `runs/`
-and the CI target (`ci-place`, which must take `tdma` through its clock-tree
-stage before `tdma_b` is placed). The whole runs of signoff_07 did not end within the session, so neither revision has a verdict on it. `signoff run --release` has
+of signoff_07 ran; the commits after it change only the documents, `runs/`,
+a comment of `flow/clock_gate_delay.tcl`, one figure in the reason of a
+`signoff/pending` row, and the CI target (`ci-place`, which must take `tdma`
+through its clock-tree stage before `tdma_b` is placed). The whole runs of signoff_07 did not end within the session, so neither revision has a verdict on it. `signoff run --release` has
 not been run on either revision, and the three items of `signoff/pending`
 stay open.
 
