@@ -48,3 +48,5 @@ route_20,tdma,6c590432,eco,10.5,0.0,318.1,0.0,8.5,,,17901.0,48.9,route_20.rst
 route_20,tdma_b,6c590432,eco,-10.2,-12.0,315.1,0.0,12.6,,,18161.1,53.8,route_20.rst
 route_20,tdma,6c590432,signoff,46.3,0.0,,,11.7,,,,,route_20.rst
 route_20,tdma_b,6c590432,signoff,28.3,0.0,,,12.4,,,,,route_20.rst
+signoff_07,tdma,6c590432,signoff,46.3,0.0,,,11.7,,,,,signoff_07.rst
+signoff_07,tdma_b,6c590432,signoff,28.3,0.0,,,12.4,,,,,signoff_07.rst
