@@ -3985,6 +3985,8 @@ module tdma_tb;
   // Run selection
   // =========================================================================
 
+  bit run_armed = 1'b0;
+
   initial begin : run
     if ($value$plusargs("test=%s", test_name)) begin
     end
@@ -4005,25 +4007,124 @@ module tdma_tb;
     $display("run %s seed %0d dma_clk %0.3f ns", test_name, seed, dma_period);
 
     case (test_name)
-      "workload":     test_workload();
-      "alias":        test_alias();
-      "fault_storm":  test_fault_storm();
-      "invalidate":   test_invalidate();
-      "bus_error":    test_bus_error();
-      "rates":        test_rates();
-      "reset_dma":    test_reset(1'b1, 1'b0);
-      "reset_fabric": test_reset(1'b0, 1'b1);
-      "reset_both":   test_reset(1'b1, 1'b1);
-      "seq_wrap":     test_seq_wrap();
-      "registers":    test_registers();
-      "random":       test_random();
+      "workload",
+      "alias",
+      "fault_storm",
+      "invalidate",
+      "bus_error",
+      "rates",
+      "reset_dma",
+      "reset_fabric",
+      "reset_both",
+      "seq_wrap",
+      "registers",
+      "random":
+        run_armed = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
         $finish;
       end
     endcase
-    finish_run();
+  end
+
+  // Each run starts from an initial block of its own. The simulator inlines
+  // every task into the block that calls it, and a single block that held
+  // all twelve runs took about fifty minutes to compile.
+  initial begin : run_workload
+    wait (run_armed);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_alias
+    wait (run_armed);
+    if (test_name == "alias") begin
+      test_alias();
+      finish_run();
+    end
+  end
+
+  initial begin : run_fault_storm
+    wait (run_armed);
+    if (test_name == "fault_storm") begin
+      test_fault_storm();
+      finish_run();
+    end
+  end
+
+  initial begin : run_invalidate
+    wait (run_armed);
+    if (test_name == "invalidate") begin
+      test_invalidate();
+      finish_run();
+    end
+  end
+
+  initial begin : run_bus_error
+    wait (run_armed);
+    if (test_name == "bus_error") begin
+      test_bus_error();
+      finish_run();
+    end
+  end
+
+  initial begin : run_rates
+    wait (run_armed);
+    if (test_name == "rates") begin
+      test_rates();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_dma
+    wait (run_armed);
+    if (test_name == "reset_dma") begin
+      test_reset(1'b1, 1'b0);
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_fabric
+    wait (run_armed);
+    if (test_name == "reset_fabric") begin
+      test_reset(1'b0, 1'b1);
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_both
+    wait (run_armed);
+    if (test_name == "reset_both") begin
+      test_reset(1'b1, 1'b1);
+      finish_run();
+    end
+  end
+
+  initial begin : run_seq_wrap
+    wait (run_armed);
+    if (test_name == "seq_wrap") begin
+      test_seq_wrap();
+      finish_run();
+    end
+  end
+
+  initial begin : run_registers
+    wait (run_armed);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin : run_random
+    wait (run_armed);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
   end
 
 endmodule
