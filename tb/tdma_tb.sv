@@ -379,6 +379,7 @@ module tdma_tb;
   int ats_ready_gap     = 0;
   int prq_ready_gap     = 0;
   bit wready_hold       = 1'b0;
+  bit awready_hold      = 1'b0;
   bit ats_hold          = 1'b0;
   bit prq_hold          = 1'b0;
   bit prq_hold_key      [bit [55:0]];
@@ -632,7 +633,7 @@ module tdma_tb;
         end
       end
 
-      axi_awready <= !chance(awready_gap);
+      axi_awready <= !awready_hold && !chance(awready_gap);
       axi_wready  <= !wready_hold && !chance(wready_gap);
     end
   end
@@ -2233,6 +2234,92 @@ module tdma_tb;
     // a burst joining its page group past a burst waiting for a group
     group_join_phase(1'b0);
     group_join_phase(1'b1);
+
+    // a replayed write behind an older normal write held at AW
+    held_aw_replay_phase();
+  endtask
+
+  // A replayed write must not issue its AW ahead of an older normal write
+  // that is still waiting for its own (rule 4). With axi_awready held low,
+  // three writes and then an older write to line L wait for AW, while a
+  // younger write to L through an alias parks, is answered and is
+  // retranslated. AW is then released in short patterns of ready cycles,
+  // each after an even and an odd count of earlier writes, and the younger
+  // write's bytes must remain on L (Carballo-TDMA external interface,
+  // section 7).
+  task automatic held_aw_replay_phase();
+    localparam bit [19:0] PASID     = 20'h00e18;
+    localparam bit [35:0] FILL_VPN  = 36'h0_0520_0000;
+    localparam bit [35:0] OLDER_VPN = 36'h0_0520_0100;
+    localparam bit [35:0] ALIAS_VPN = 36'h0_0520_0200;
+    localparam int        FILLERS   = 3;
+    localparam int        PATTERNS  = 7;
+    int release_high [PATTERNS] = '{1, 1, 1, 1, 2, 2, 2};
+    int release_low  [PATTERNS] = '{0, 1, 2, 3, 1, 2, 3};
+    int serial;
+    int fill_line;
+
+    add_page(PASID, FILL_VPN, WRITE_PPN_BASE + 40'h500, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    fill_line = 0;
+    for (int pattern = 0; pattern < PATTERNS; pattern++)
+      for (int parity = 0; parity < 2; parity++) begin
+        int         index;
+        bit [39:0]  page;
+        bit [45:0]  line;
+        bit [19:0]  older_sp;
+        bit [19:0]  alias_sp;
+        bit [255:0] words;
+        bit [511:0] expected;
+        bit [511:0] actual;
+        longint     aws;
+
+        index = 2 * pattern + parity;
+        page  = WRITE_PPN_BASE + 40'h510 + 40'(index);
+        line  = {page, 6'(index)};
+        add_page(PASID, OLDER_VPN + 36'(index), page, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+        add_page(PASID, ALIAS_VPN + 36'(index), page, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+
+        // one more write first for the odd count
+        if (parity == 1) begin
+          words = make_desc(1'b1, PASID, vaddr(FILL_VPN, 64 * (fill_line % 64)), 64, take_write_sp(1),
+                            1, 1, 1, 0, 0, 0);
+          fill_line++;
+          aws = aw_count;
+          submit(words, CODE_OK, serial);
+          wait_write_landed(aws, words, 2000);
+        end
+
+        awready_hold = 1'b1;
+        for (int n = 0; n < FILLERS; n++) begin
+          submit(make_desc(1'b1, PASID, vaddr(FILL_VPN, 64 * (fill_line % 64)), 64, take_write_sp(1),
+                           1, 1, 1, 0, 0, 0), CODE_OK, serial);
+          fill_line++;
+        end
+        older_sp = take_write_sp(1);
+        submit(make_desc(1'b1, PASID, vaddr(OLDER_VPN + 36'(index), 64 * index), 64, older_sp, 1, 1, 1,
+                         0, 0, 0), CODE_OK, serial);
+        alias_sp = take_write_sp(1);
+        submit(make_desc(1'b1, PASID, vaddr(ALIAS_VPN + 36'(index), 64 * index), 64, alias_sp, 1, 1, 1,
+                         0, 0, 0), CODE_OK, serial);
+        wait_until_prq(PASID, ALIAS_VPN + 36'(index), 2000);
+        wait_cycles(600);
+
+        // release pattern, taken by awready from the next edge on
+        @(negedge dma_clk);
+        awready_hold = 1'b0;
+        repeat (release_high[pattern]) @(negedge dma_clk);
+        awready_hold = 1'b1;
+        repeat (release_low[pattern]) @(negedge dma_clk);
+        awready_hold = 1'b0;
+        wait_idle(5000);
+
+        expected = sp_actual.read_line(46'(alias_sp));
+        actual   = host_actual.read_line(line);
+        if (actual != expected)
+          fail($sformatf("held AW pattern %0d parity %0d: line %h holds %s bytes, not the younger write's",
+                         pattern, parity, line,
+                         actual == sp_actual.read_line(46'(older_sp)) ? "the older write's" : "other"));
+      end
   endtask
 
   // Lines landed so far in direction dir: spw_ for reads, W for writes
@@ -3050,6 +3137,41 @@ module tdma_tb;
     $display("FIGURE %s_write_lines_per_cycle %0.4f", name, write_rate);
   endtask
 
+  // Sustained lines per cycle of streams on fresh pages. Rows of row_bytes
+  // are packed without gaps, so each direction enters a new page every 64
+  // lines, and the stated rate is min(1, 8 L / T_ats) with L of 64, or 0.5
+  // where every row is a 1-line burst. The walk hints each page once, so
+  // each page is translated once, by its hint.
+  task automatic first_touch_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
+                                   input bit [35:0] write_vpn, input int row_bytes, input int tiles);
+    localparam int TILE_PAGES = 8;
+    real stated;
+    real read_rate;
+    real write_rate;
+    stated = 8.0 * 64.0 / real'(ats_latency);
+    if (stated > 1.0)
+      stated = 1.0;
+    if (row_bytes <= 64 && stated > 0.5)
+      stated = 0.5;
+    rate_tiles(pasid, read_vpn, write_vpn, row_bytes, TILE_PAGES * 4096 / row_bytes, row_bytes, tiles,
+               1'b1);
+    $display("phase %s: %0.4f read and %0.4f write lines per cycle from the first line to the last",
+             name, span_rate(phase_spw_cycles), span_rate(phase_w_cycles));
+    read_rate  = window_rate(name, "read", phase_spw_cycles, stated);
+    write_rate = window_rate(name, "write", phase_w_cycles, stated);
+    $display("FIGURE %s_read_lines_per_cycle %0.4f", name, read_rate);
+    $display("FIGURE %s_write_lines_per_cycle %0.4f", name, write_rate);
+    for (int dir = 0; dir < 2; dir++)
+      for (int p = 0; p < TILE_PAGES * tiles; p++) begin
+        bit [55:0] page_key;
+        page_key = {pasid, (dir ? write_vpn : read_vpn) + 36'(p)};
+        if (!ats_page_requests.exists(page_key) || ats_page_requests[page_key] != 1)
+          fail($sformatf("%s: %s page %0d translated %0d times, expected once", name,
+                         dir ? "write" : "read", p,
+                         ats_page_requests.exists(page_key) ? ats_page_requests[page_key] : 0));
+      end
+  endtask
+
   // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
   task automatic test_rates();
     localparam bit [19:0] PASID     = 20'h00404;
@@ -3057,6 +3179,9 @@ module tdma_tb;
     localparam bit [35:0] WRITE_VPN = 36'h0_00d0_0000;
     localparam bit [35:0] FRESH_R   = 36'h0_00e0_0000;
     localparam bit [35:0] FRESH_W   = 36'h0_00f0_0000;
+    localparam bit [35:0] ROWS_R    = 36'h0_00e1_0000;
+    localparam bit [35:0] ROWS_W    = 36'h0_00f1_0000;
+    localparam int        ROW_TILES = 20;
     longint stream_cycles [2];
     int serial;
 
@@ -3074,6 +3199,10 @@ module tdma_tb;
     add_pages(PASID, WRITE_VPN, 8, WRITE_PPN_BASE + 40'h900);
     add_pages(PASID, FRESH_R, 32, READ_PPN_BASE + 40'ha00);
     add_pages(PASID, FRESH_W, 40, WRITE_PPN_BASE + 40'ha00);
+    add_pages(PASID, ROWS_R, 8 * ROW_TILES, READ_PPN_BASE + 40'h1000);
+    add_pages(PASID, ROWS_W, 8 * ROW_TILES, WRITE_PPN_BASE + 40'h1000);
+    add_pages(PASID, ROWS_R + 36'h100, 8 * ROW_TILES, READ_PPN_BASE + 40'h1100);
+    add_pages(PASID, ROWS_W + 36'h100, 8 * ROW_TILES, WRITE_PPN_BASE + 40'h1100);
 
     // warm the translations of the cached regions
     rate_phase("warm", PASID, READ_VPN, WRITE_VPN, 4096, 2, 4096, 4, 1'b0);
@@ -3108,6 +3237,12 @@ module tdma_tb;
     sustained_phase("sustained_burst2", PASID, READ_VPN, WRITE_VPN, 128, 32, 256, 120, 1.0);
     sustained_phase("sustained_burst3", PASID, READ_VPN, WRITE_VPN, 192, 21, 256, 120, 1.0);
     sustained_phase("sustained_burst8", PASID, READ_VPN, WRITE_VPN, 4096, 2, 4096, 60, 1.0);
+
+    // Streams of 10,240 lines on fresh pages in rows of 2 lines and of 1
+    // line, 32 and 64 rows a page, so that the walk crosses many rows for
+    // each page it hints.
+    first_touch_phase("first_touch_rows2", PASID, ROWS_R, ROWS_W, 128, ROW_TILES);
+    first_touch_phase("first_touch_rows1", PASID, ROWS_R + 36'h100, ROWS_W + 36'h100, 64, ROW_TILES);
 
     // write stall per fault: the same write stream with and without one
     // faulting page, the difference in cycles from first to last line
@@ -3753,6 +3888,9 @@ module tdma_tb;
     repeat (3) @(posedge fabric_clk);
     if (irq !== 1'b0)
       fail("irq high with no completion waiting");
+
+    // the completion queue full with its write position on every entry
+    completion_wrap_phase(PASID);
     poller_enable = 1'b1;
 
     // ATS completion to AR and AW: input register, cache fill and the
@@ -3840,6 +3978,63 @@ module tdma_tb;
     line_batch(1'b0, PASID, 36'h0_0300_0020, 2, 2000, span);
     line_batch(1'b1, PASID, 36'h0_0300_0030, 2, 2000, span);
     wait_idle(5000);
+  endtask
+
+  // Pops one completion and checks that it is the next in submission order.
+  task automatic pop_in_order(input string name, inout int expect_id);
+    bit [31:0] value;
+    read_register(REG_COMPLETION, value);
+    if (!value[31])
+      fail($sformatf("%s: COMPLETION empty, expected identifier %0d", name, expect_id));
+    else if (int'(value[5:0]) != expect_id)
+      fail($sformatf("%s: COMPLETION returned identifier %0d, expected %0d in submission order",
+                     name, value[5:0], expect_id));
+    handle_completion(value);
+    expect_id = (expect_id + 1) % 64;
+  endtask
+
+  task automatic wait_completions_full(input string name, input int position);
+    bit [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      tries++;
+    end while (status[30:24] != 7'd64 && tries < 200);
+    if (status[30:24] != 7'd64)
+      fail($sformatf("%s: CPL_COUNT %0d at step %0d, expected 64", name, status[30:24], position));
+    if (status[6:0] != 7'd0)
+      fail($sformatf("%s: QUEUE_FREE %0d with 64 completions waiting", name, status[6:0]));
+  endtask
+
+  // The completion queue is filled, and then one completion is popped and
+  // one descriptor submitted at a time, so that the queue is full once with
+  // its write position on each of its 64 entries. Every completion must
+  // come out once, in submission order (Carballo-TDMA external interface,
+  // section 4.3).
+  task automatic completion_wrap_phase(input bit [19:0] pasid);
+    bit [31:0]  status;
+    bit [255:0] words;
+    int         expect_id;
+    int         serial;
+
+    read_register(REG_STATUS, status);
+    next_id   = int'(status[13:8]);
+    expect_id = next_id;
+    words = make_desc(1'b0, pasid, 48'h1000, 64, 20'h100, 0, 1, 1, 0, 0, 0);
+    for (int n = 0; n < 64; n++)
+      submit(words, CODE_DESCRIPTOR_ERROR, serial);
+    for (int step = 0; step < 64; step++) begin
+      wait_completions_full("completion wrap", step);
+      pop_in_order("completion wrap", expect_id);
+      submit(words, CODE_DESCRIPTOR_ERROR, serial);
+    end
+    wait_completions_full("completion wrap", 64);
+    for (int n = 0; n < 64; n++)
+      pop_in_order("completion wrap drain", expect_id);
+    read_register(REG_STATUS, status);
+    if (status[6:0] != 7'd64 || status[30:24] != 7'd0)
+      fail($sformatf("completion wrap: STATUS %h after all completions were read", status));
   endtask
 
   // A context's prefetch buffer takes one entry per hinted page in hint
