@@ -9,7 +9,18 @@ tdma,bench_burst3_read_lines_per_cycle,0.9197
 tdma,bench_burst3_write_lines_per_cycle,1
 tdma,bench_cycles,344889
 tdma,bench_first_touch_read_lines_per_cycle,0.9429
+tdma,bench_first_touch_rows1_read_lines_per_cycle,0.5001
+tdma,bench_first_touch_rows1_write_lines_per_cycle,0.5
+tdma,bench_first_touch_rows2_read_lines_per_cycle,1
+tdma,bench_first_touch_rows2_write_lines_per_cycle,1
 tdma,bench_first_touch_write_lines_per_cycle,1
+tdma,bench_passed_read_after_fault_cycles,473
+tdma,bench_passed_read_after_kept_cycles,473
+tdma,bench_passed_read_after_pending_cycles,473
+tdma,bench_passed_read_control_cycles,474
+tdma,bench_passed_write_after_kept_cycles,833
+tdma,bench_passed_write_after_pending_cycles,832
+tdma,bench_passed_write_control_cycles,833
 tdma,bench_read_lines_per_cycle,1
 tdma,bench_sustained_burst1_read_lines_per_cycle,0.5005
 tdma,bench_sustained_burst1_write_lines_per_cycle,0.5
@@ -24,20 +35,20 @@ tdma,bench_tile512_write_lines_per_cycle,0.3089
 tdma,bench_warm_read_lines_per_cycle,0.8634
 tdma,bench_warm_write_lines_per_cycle,0.8407
 tdma,bench_write_lines_per_cycle,0.9903
-tdma,bench_write_stall_cycles_per_fault,1263
-tdma,cell_area_um2,17369.9
+tdma,bench_write_stall_cycles_per_fault,811
+tdma,cell_area_um2,17901
 tdma,core_area_um2,56708
 tdma,die_area_um2,58003.9
 tdma,excepted_endpoints,3974
 tdma,exceptions,22
-tdma,hold_slack_ns,0.011978
+tdma,hold_slack_ns,0.011688
 tdma,max_delays_ns,1
 tdma,period_ns,1
-tdma,power_mw,194.067
-tdma,setup_slack_ns,0.024897
-tdma,synth_cells,85444
-tdma,timed_endpoints,110201
-tdma,wire_length_um,962911
+tdma,power_mw,194.759
+tdma,setup_slack_ns,0.046308
+tdma,synth_cells,91349
+tdma,timed_endpoints,110381
+tdma,wire_length_um,991741
 tdma_b,bench_ar_completion_to_valid_cycles,6
 tdma_b,bench_aw_completion_to_valid_cycles,6
 tdma_b,bench_burst1_read_lines_per_cycle,0.5242
@@ -48,7 +59,18 @@ tdma_b,bench_burst3_read_lines_per_cycle,0.9197
 tdma_b,bench_burst3_write_lines_per_cycle,1
 tdma_b,bench_cycles,344889
 tdma_b,bench_first_touch_read_lines_per_cycle,0.9429
+tdma_b,bench_first_touch_rows1_read_lines_per_cycle,0.5001
+tdma_b,bench_first_touch_rows1_write_lines_per_cycle,0.5
+tdma_b,bench_first_touch_rows2_read_lines_per_cycle,1
+tdma_b,bench_first_touch_rows2_write_lines_per_cycle,1
 tdma_b,bench_first_touch_write_lines_per_cycle,1
+tdma_b,bench_passed_read_after_fault_cycles,473
+tdma_b,bench_passed_read_after_kept_cycles,473
+tdma_b,bench_passed_read_after_pending_cycles,473
+tdma_b,bench_passed_read_control_cycles,474
+tdma_b,bench_passed_write_after_kept_cycles,833
+tdma_b,bench_passed_write_after_pending_cycles,832
+tdma_b,bench_passed_write_control_cycles,833
 tdma_b,bench_read_lines_per_cycle,1
 tdma_b,bench_sustained_burst1_read_lines_per_cycle,0.5005
 tdma_b,bench_sustained_burst1_write_lines_per_cycle,0.5
@@ -63,17 +85,17 @@ tdma_b,bench_tile512_write_lines_per_cycle,0.3089
 tdma_b,bench_warm_read_lines_per_cycle,0.8634
 tdma_b,bench_warm_write_lines_per_cycle,0.8407
 tdma_b,bench_write_lines_per_cycle,0.9903
-tdma_b,bench_write_stall_cycles_per_fault,1263
-tdma_b,cell_area_um2,17696.2
+tdma_b,bench_write_stall_cycles_per_fault,811
+tdma_b,cell_area_um2,18161.1
 tdma_b,core_area_um2,53859.7
 tdma_b,die_area_um2,55142.7
 tdma_b,excepted_endpoints,3974
 tdma_b,exceptions,22
-tdma_b,hold_slack_ns,0.011969
+tdma_b,hold_slack_ns,0.012413
 tdma_b,max_delays_ns,1
 tdma_b,period_ns,1
-tdma_b,power_mw,195.074
-tdma_b,setup_slack_ns,0.02359
-tdma_b,synth_cells,85444
-tdma_b,timed_endpoints,110201
-tdma_b,wire_length_um,971117
+tdma_b,power_mw,196.274
+tdma_b,setup_slack_ns,0.028285
+tdma_b,synth_cells,91349
+tdma_b,timed_endpoints,110381
+tdma_b,wire_length_um,1.09386e+06
