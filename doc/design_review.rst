@@ -45,10 +45,10 @@ one that nothing checks.
          stall after every fault, not only in storms           the stall per fault is stated        check. Stall per fault measured
                                                                (section 5) and the conflict is      only
                                                                listed in the README
-   DR-5  Four pages of prefetch give 256 cycles of    serious  8 pages per context, 16 ATS          rates run, ``first_touch``
-         lead, and a miss held both directions                 requests, a miss holds its own       phase. Rate exercised only
-                                                               context, translation-bound rate
-                                                               stated
+   DR-5  Four pages of prefetch give 256 cycles of    serious  8 pages per context, 16 ATS          rates run, ``first_touch`` and
+         lead, and a miss held both directions                 requests, a miss holds its own       ``first_touch_rows`` phases.
+                                                               context, translation-bound rate      One direction held while the
+                                                               stated                               other misses exercised only
    DR-6  Invalidation waiting for parked bursts       serious  only translated bursts are counted,  invalidate run, invalidation
          deadlocks a host that answers the page group          parked bursts hold no translation    against a fault, and
          after the invalidation                                (rule 12)                            replay_messages
@@ -90,9 +90,9 @@ one that nothing checks.
          history has a sequence number and address,            translation, uncounted by            on the RTL
          so the invalidation waits for it while the            invalidations (rule 6)
          host withholds the page response, a deadlock
-   DR-18 A replayed write issues AW ahead of an older serious  the replayed AW waits until every    replay_messages only. Uncovered
-         normal write to the same line that is still           older normal write has issued AW     on the RTL
-         waiting for AW, which then overwrites it              (rule 4)
+   DR-18 A replayed write issues AW ahead of an older serious  the replayed AW waits until every    alias run,
+         normal write to the same line that is still           older normal write has issued AW     ``held_aw_replay_phase``, and
+         waiting for AW, which then overwrites it              (rule 4)                             replay_messages
    DR-19 A younger aliased write passes the W stage   serious  W lines compared with the read range both models only. Uncovered on
          between a replayed read history lookup and            until its AR handshake (rule 10)     the RTL
          its AR, and the read returns OK
@@ -135,6 +135,10 @@ runs passed in the records listed in the table below.
    ====================== ======== ===================================================
    Run                    Commit   Scope
    ====================== ======== ===================================================
+   signoff_08             f0d6f7d  whole sign-off of ``tdma`` and ``tdma_b``, bench
+                                   16 of 16 items each and gate-level simulation of
+                                   the synthesized and final netlists, every phase of
+                                   the current testbench
    signoff_06             fae5c4d  whole sign-off of ``tdma``, bench 16 of 16 items
                                    and gate-level simulation of the synthesized and
                                    final netlists, without ``reverse_hand_over_phase``
@@ -203,15 +207,21 @@ in the table below with the runs in which it passed.
          is full, or when reads behind the held writes take more than 16 cycles (0.9904). function_02 ran
          per read beyond the same reads with nothing held. The write rate of    before ``hand_over_phase`` was
          the workload run is held to 0.99 by the goals check of the whole       added
-         sign-off. The stall per fault of the rates run (1,263 cycles) is
+         sign-off. The stall per fault of the rates run (1,263 cycles at
+         4f729aa, 811 in signoff_08 behind the new first-touch phases) is
          printed and not judged.
    DR-5  The ``first_touch`` phase of the rates run streams 4 KB rows over 24   passed in signoff_06,
          fresh pages in each direction with a 400-cycle ATS round trip, and     function_02 and the simulator.
          fails when a page is translated more than once, that is when its       Rate 0.9429 and 1.0000 in
-         bursts miss the prefetched translation. Its rate is printed from the   signoff_06, not judged
-         first line to the last and not judged against min(1, 8 L / T_ats) of
-         section 5. No phase judges one direction while the other misses, so a
-         miss that holds only its own context is exercised only.
+         bursts miss the prefetched translation. Its rate is printed and not    signoff_06, not judged.
+         judged. The ``first_touch_rows2`` and ``first_touch_rows1`` phases     ``first_touch_rows`` phases
+         stream 10,240 lines in each direction over fresh pages in rows of 2    passed in signoff_08
+         lines and of 1 line, packed without gaps, and fail when the rate over
+         the window from 2,500 cycles after the first line to the last falls
+         below min(1, 8 L / T_ats) of section 5 (0.5 for 1-line rows), or when
+         a page is translated more than once. No phase judges one direction
+         while the other misses, so a miss that holds only its own context is
+         exercised only.
    DR-6  The case against a fault in the invalidate run parks a write and a     passed in signoff_06,
          read on two pages, holds their page responses and invalidates both     function_02 and the simulator.
          pages. ``finish_invalidation`` fails when ``ats_inv_done`` does not    replay_messages passed
@@ -280,10 +290,14 @@ in the table below with the runs in which it passed.
          waits for a page response that the host withholds until                testbench run
          ``ats_inv_done``. The case against a fault in the invalidate run has
          one parked write and no full history.
-   DR-18 No testbench run keeps an older normal write waiting for AW while a    replay_messages passed. No
-         younger write to the same line is replayed, because the testbench      testbench run
-         never holds ``axi_awready`` low for long. The final scoreboard would
-         fail on the overwrite.
+   DR-18 ``held_aw_replay_phase`` of the alias run holds ``axi_awready`` low    passed in signoff_08.
+         while three writes and an older normal write to a line wait for AW,    replay_messages passed
+         and a younger write to the same line through an alias parks, is
+         answered and is translated again. AW is then released in seven
+         patterns of ready and held cycles, each after an even and an odd
+         count of earlier writes, and the phase fails when the line does not
+         hold the younger write's bytes. It failed on a copy of the RTL whose
+         issuer ignores the count of older writes (mutant 109).
    DR-19 No testbench run lets a younger aliased write pass the lookup point    both models passed. No
          between the lookup of a replayed read and its AR. In the alias run's   testbench run
          replayed read of a line that a younger write reached through an alias,
@@ -332,9 +346,8 @@ rests on the fix in the plan and, where one is named, on a protocol model.
    ===== ====================== ======================================================================
    DR-4  stall per fault not    judge the rates run's stall per fault against the formula of section 5
          judged
-   DR-5  rate exercised only    judge a first-touch stream over a window from 2,500 cycles after its
-                                first line against min(1, 8 L / T_ats) of section 5, and time reads on
-                                cached pages while writes miss on fresh ones
+   DR-5  one direction's miss   time reads on cached pages while writes miss on fresh ones, and the
+         exercised only         reverse
    DR-8  entry across a park    in the case of two parked writes, let the write after the second park
          uncovered              also write the line of the write before it
    DR-13 stop at 8,192 not      fail the seq_wrap run when more than 8,191 younger bursts have passed
@@ -347,9 +360,6 @@ rests on the fix in the plan and, where one is named, on a protocol model.
    DR-17 uncovered              park a write with its page response held until ``ats_inv_done``, fill
                                 the history with writes to a second page, and invalidate that page,
                                 which must complete
-   DR-18 uncovered              hold ``axi_awready`` low on an older normal write to a line while a
-                                younger aliased write to it parks and is answered, and let the
-                                scoreboard judge the line
    DR-19 uncovered              hold the AR of a replayed read after its lookup while a younger
                                 aliased write passes the lookup point, and expect ``ORDERING``
    DR-20 uncovered              a check of the host-link bridge at chip level, since the block relies

@@ -904,6 +904,12 @@ prefetch search account for about 4,400 cells, and the rest is the estimate's
 variation. After the freeze an RTL change needs a reason from a report or a
 failing test, named in its commit.
 
+The candidate for release 1.0 is commit f0d6f7d, which holds this RTL, the
+testbench with its directed phases for the mutants and findings of the
+second freeze, and the layouts of both revisions. Its clean sign-off run is
+signoff_08. Release 1.0 is declared at that commit once ``signoff run
+--release`` passes on both revisions.
+
 11. Sign-off targets
 ====================
 

@@ -14,22 +14,22 @@ B stepping `tdma_b`, whose north edge moves 5% of the height south.
 ![tdma, final layout of route_20: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
 
 The picture shows the final layout of `tdma` from run route_20 (commit
-9186857): front end green, walker purple, translation cache blue, issuer
-orange, write staging teal, replay unit red, tree and repair buffers grey.
+9186857), which the release candidate rebuilds bit for bit: front end green,
+walker purple, translation cache blue, issuer orange, write staging teal,
+replay unit red, tree and repair buffers grey.
 
-**Status: neither revision is signed off yet.** The clean `make signoff`
-of both configurations on commit 9186857 (the code of this README) rebuilt
-both revisions to GDS bit-identical to the working build (route_20) and
-ran the own checks and the two whole sign-off runs side by side. The
-session ended before the whole runs did: after 170 minutes 15 checks of
-each revision had passed and none had failed, among them
-slack (45 of 45 on both), electrical, lvs, equivalence, the frozen check of
-`tdma_b` and the rebuilt check of the committed views; bench, coverage,
-mutants, gate-level simulation, DRC, IR drop and the constraint audit had
-not ended (`runs/signoff_07.rst`).
-Of the own checks, five of seven passed; the starting utilization of `tdma`
-(43.3% against 42% +-1) and one port register of `tdma_b` (36.2 ps against
-30 ps) miss, and both stand in `signoff/pending` with their causes.
+**Status: sign-off passes on both revisions, but neither is signed off.**
+The clean `make signoff` of both configurations at commit f0d6f7d (run
+signoff_08, `runs/signoff_08.rst`) gave SIGNOFF PASS on `tdma` (29 checks
+passed) and on `tdma_b` (30 checks passed, with the frozen check
+against `tdma`). The whole run of `tdma_b` was stopped by the kernel's
+out-of-memory killer while a CI run shared the machine, and was run again on
+the same build. Two of the seven own checks fail, as before: the starting
+utilization of `tdma` (43.3% against 42% +-1) and one port register of
+`tdma_b` (36.2 ps against the plan's 30 ps). Both stand in
+`signoff/pending` with the long-run write rate of DR-4, so the block is not
+signed off by the project's rule that every own check must pass too.
+`signoff run --release` has not been run.
 
 ## RTL freeze
 
@@ -48,41 +48,40 @@ reason from a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
-The figures below come from the clean `make signoff` on commit 9186857
-(run signoff_07, `runs/signoff_07.rst`): its own checks, and the checks of
-its two whole runs that ended before the session did. Timing figures per
-corner come from the slack runs of the same layouts (route_20,
-`runs/route_20.rst`), whose final DEFs the clean run rebuilt bit for bit.
-Timing rests on the SRAMs' typical-only views with a 10% derate, so every
+The figures below come from the clean `make signoff` at commit f0d6f7d
+(run signoff_08, `runs/signoff_08.rst`): its own checks and the reports of
+its two whole sign-off runs, unless the row names another run. Its final
+DEFs are bit-identical to those of route_20. Timing rests on the SRAMs' typical-only views with a 10% derate, so every
 SRAM path figure is an estimate, and so are power and IR drop, which take
 the macros' power from the limits.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +46.3 ps (SS), +197.5 (TT), +253.9 (FF); tdma_b +28.3 ps (SS), +174.0 (TT), +234.4 (FF); TNS 0 | route_20 slack runs; slack check of signoff_07 passed on both | met |
-| Hold, func | slack >= 0 at SS and FF | tdma +31.7 ps (SS), +11.7 ps (FF); tdma_b +28.9 ps (SS), +12.4 ps (FF) | route_20 slack runs; signoff_07 | met |
-| Scan shift timing | 100 MHz | setup tdma +487.8 ps, tdma_b +453.2 ps (SS); hold +11.7 / +12.4 ps (FF) | route_20 slack runs; signoff_07 | met |
-| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_07 | met |
-| Scan chains | full scan | 8 chains (1,241 fabric; 3,422 x 6 and 3,423 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_07 | met |
-| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -22.2 to +21.4 ps (SS), -25.6 to +23.8 (FF); tdma_b -25.8 to +36.2 ps (SS), -16.0 to +23.2 (FF) | own checks of signoff_07 | tdma met; tdma_b misses the plan's 30 ps by one register (pending) |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | not measured on the second freeze: the constraint audit of signoff_07 had not ended; 33.9 ps (tdma) and 35.3 ps (tdma_b) on route_16 | signoff_06; tdma_b audit run | open |
-| Static IR drop | within 3% per rail | not measured on the second freeze: the IR check of signoff_07 had not ended; 2.76% / 2.61% (tdma) and 2.64% / 2.43% (tdma_b) on route_16 | signoff_06; tdma_b layout run | open |
-| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv check passed on both, its rtl check on tdma | own checks and signoff_07 | met |
-| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_07 | met |
-| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_07 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | floorplan of signoff_07 (sign-off's goals check had not ended) | met |
-| Utilization | 42% start, about 47% after the strip, one point either side | 43.3% start, 45.2% placed (tdma); 47.0% start, 49.1% placed (tdma_b) | own checks of signoff_07 | tdma misses by 0.3 points (pending) |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of 76d3241; signoff_07 | met |
-| SLVT share | at most 35% | 4.3% (tdma), 8.3% (tdma_b) of the final netlist | own checks of signoff_07 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9904; over a long run at the table's fault spacing writes reach about 0.989 (stall of 1,263 cycles a fault, DR-4) | make sim of the twelve runs at 4f729aa; specification section 5 | workload met; long run not met (pending) |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line | rates run, make sim at 4f729aa | met |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run, make sim at 4f729aa | met |
-| Coverage | 90% of lines and branches | lines 99.1% (1,939 of 1,956), branches 98.3% (995 of 1,012) on the freeze RTL and bench | CI run of 76d3241 (same RTL and bench as 9186857); not ended in signoff_07 | met |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%, one more proved equivalent, one set aside) and 16 of 20 control mutants (80%) | CI run of 76d3241; not ended in signoff_07 | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,373 synthesized at the freeze; 114,002 (tdma) and 117,097 (tdma_b) in the final layouts | synthesis of 4f729aa; route_20 | over the corrected plan by 1.5% |
-| Macros | 24 | 24 | synthesis of 4f729aa | met |
-| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 4.7 ps of the routed blocks | signoff_07; make view-check on route_20 | met |
-| Sign-off | SIGNOFF PASS on both revisions | no verdict: the whole runs of signoff_07 had passed 15 checks of each revision and failed none when the session ended | runs/signoff_07.rst | open |
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +46.3 ps (SS), +197.5 (TT), +253.9 (FF); tdma_b +28.3 ps (SS), +174.0 (TT), +234.4 (FF); TNS 0 | slack check of signoff_08, 45 of 45 on both | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +31.7 ps (SS), +11.7 ps (FF); tdma_b +28.9 ps (SS), +12.4 ps (FF) | signoff_08 | met |
+| Scan shift timing | 100 MHz | setup tdma +487.8 ps, tdma_b +453.2 ps (SS); hold +11.7 / +12.4 ps (FF) | signoff_08 | met |
+| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_08 | met |
+| Scan chains | full scan | 8 chains (1,241 fabric; 3,422 x 6 and 3,423 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_08 | met |
+| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -22.2 to +21.4 ps (SS), -25.6 to +23.8 (FF); tdma_b -25.8 to +36.2 ps (SS), -16.0 to +23.2 (FF); sign-off's clocks check passes both | own checks and clocks check of signoff_08 | tdma met; tdma_b misses the plan's 30 ps by one register (pending) |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 40.7 ps (tdma), 30.6 ps (tdma_b) | clocks check of signoff_08 | met |
+| Static IR drop | within 3% per rail | tdma 2.76% (VDD) and 2.62% (VSS); tdma_b 2.65% (VDD) and 2.43% (VSS) | ir check of signoff_08 | met |
+| Power | none stated | 194.8 mW (tdma) and 196.3 mW (tdma_b) at TT on the workload, 159.2 mW of it the macros' stated power | power check of signoff_08 | estimate |
+| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_08 | met |
+| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_08 | met |
+| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_08 | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | goals check of signoff_08 | met |
+| Utilization | 42% start, about 47% after the strip, one point either side | 43.3% start, 45.2% placed (tdma); 47.0% start, 49.1% placed (tdma_b) | own checks of signoff_08 | tdma misses by 0.3 points (pending) |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of f0d6f7d; signoff_08 | met |
+| SLVT share | at most 35% | 4.3% (tdma), 8.3% (tdma_b) of the final netlist | own checks of signoff_08 | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench and goals checks of signoff_08; specification section 5 | workload met; long run not met (pending) |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows) and 0.5001 / 0.5000 (1-line rows) | rates run in the bench check of signoff_08 | met |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_08 | met |
+| Coverage | 90% of lines and branches | lines 99.1% (1,939 of 1,956), branches 98.3% (995 of 1,012) | coverage check of signoff_08 | met |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_08 | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,373 synthesized at the freeze (91,142 logic cells, 25,230 registers); 114,002 (tdma) and 117,097 (tdma_b) in the final layouts | synthesis and size check of signoff_08 | over the corrected plan by 1.5% |
+| Macros | 24 | 24 | signoff_08 | met |
+| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 4.7 ps of the routed blocks | signoff_08; make view-check on route_20 (the same layouts) | met |
+| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS on tdma and tdma_b; own checks 5 of 7 | signoff_08 | sign-off met; own checks not met |
 
 ## Hand-off views
 
@@ -100,26 +99,53 @@ The integration notes describe each view and give the check's table.
 
 ## Release 1.0
 
-Release 1.0 has not been made. Commit 9186857 holds the code, the
-constraints, the flow and the committed views that the clean `make signoff`
-of signoff_07 ran; the commits after it change only the documents, `runs/`,
-a comment of `flow/clock_gate_delay.tcl`, one figure in the reason of a
-`signoff/pending` row, and the CI target (`ci-place`, which must take `tdma`
-through its clock-tree stage before `tdma_b` is placed). The whole runs of signoff_07 did not end within the session, so neither revision has a verdict on it. `signoff run --release` has
-not been run on either revision, and the three items of `signoff/pending`
-stay open.
+Release 1.0 has not been made. Commit f0d6f7d is its candidate: the clean
+`make signoff` of signoff_08 ran on it, and the commits after it change only
+the documents, `runs/` and the figures that the whole runs recorded in
+`runs/signoff.csv`. On it, without `--release`, sign-off gave SIGNOFF PASS
+on `tdma` and on `tdma_b`. `signoff run --release` has not been run on
+either revision: each whole run takes about two and a half hours, most of
+it in the constraint audit, and no more than two fit in the machine's
+memory at once, so the release runs could not follow within the session.
+The release also waits on the two own checks that fail (the utilization of
+`tdma` and the port skew of `tdma_b`).
+
+The views of each revision are listed in the table below, with their sizes
+from signoff_08. The pin-order file, the LEF abstract and the gzipped
+Liberty views are committed in `views/`; the others are only built.
+
+| View | tdma | tdma_b | Committed |
+|---|---|---|---|
+| GDS | 167.1 MB | 169.7 MB | no |
+| LEF abstract | 0.44 MB | 0.44 MB | yes |
+| Liberty, slow and fast | 7.2 and 7.2 MB (1.63 and 1.60 MB gzipped) | 7.1 and 7.1 MB (1.61 and 1.58 MB gzipped) | gzipped |
+| Netlist | 25.5 MB | 25.6 MB | no |
+| SPEF | 151.8 MB | 167.5 MB | no |
+| SDC, func and shift | 1.2 and 4.4 MB | 1.3 and 4.5 MB | no |
+| Pin order | 0.27 MB | 0.27 MB | yes |
+
+Closed on this candidate: timing in both modes at every corner, the
+electrical, layout, DRC, LVS, IR-drop, equivalence, crossing and
+constraint checks, the frozen netlist and pins of `tdma_b`, the bench with
+coverage and mutants, and the hand-off views with their check. Open: the
+long-run write rate of DR-4, the starting utilization of `tdma`, the port
+skew of one register of `tdma_b`, and the release runs.
 
 ## Open items and known conflicts
 
 - The requirements say that a full write history stalls younger writes only
   during fault storms. Under the replay rules any parked burst, a read or a
   write, makes new writes reserve history until the oldest parked burst is
-  replayed, so every fault stalls writes for about 1,263 cycles (design
-  review DR-4, specification section 5). The workload window measures
-  writes at 0.9904 lines per cycle, two faults in 300,000 cycles; at the
-  table's spacing of one fault in each direction per 262,144 lines, the
-  lines lost at each fault of the workload run (1,407 and 1,488) give about
-  0.989 over a long run. Listed in `signoff/pending` (write_stall_per_fault).
+  replayed, so every fault stalls writes (design review DR-4, specification
+  section 5). The rates run measured the stall of one write fault as 1,263
+  cycles at 4f729aa, and as 811 cycles in signoff_08, where the new
+  first-touch phases run ahead of the measurement and leave another state
+  behind. The workload window measures writes at 0.9903 lines per cycle,
+  two faults in 300,000 cycles; at the table's spacing of one fault in each
+  direction per 262,144 lines, the lines lost at each fault of the workload
+  run (1,407 and 1,488) give about 0.989 over a long run. Listed in
+  `signoff/pending` (write_stall_per_fault), whose reason still gives the
+  1,263 cycles of the earlier bench.
 - `tdma` starts at 43.3% utilization on the floorplan against 42% +-1. The
   die is frozen, and the netlist of the second freeze is 3% larger than the
   first (15,853 against 15,376 um2 of cells). `tdma_b` starts at 47.0% and
@@ -152,16 +178,27 @@ stay open.
   crossing takes one doorbell per ten fabric nanoseconds, which at 1.0 ns is
   ten `dma_clk` cycles and just slow enough for the old count. The hand-over
   allowances (16 cycles a read or write) are the bench's own.
-- Eight mutants survive the bench in the CI run of 76d3241 (mutants 0, 3,
-  12 and 27 of the 30, 95, 98, 100 and 109 of the 20 control mutants). Mutant 0
-  changes the usable state of the prefetch buffer's registered search, the
-  branch that no run reaches (above); the others are those of earlier runs
-  or new draws in the walker's prefetch, the issuer and the front end.
-  None has a better test yet.
+- Eight mutants survived the bench in the CI run of 76d3241 (mutants 0, 3,
+  12 and 27 of the 30, 95, 98, 100 and 109 of the 20 control mutants).
+  Directed phases now catch 95 and 98 (the rates run's `first_touch_rows`
+  phases), 100 (the registers run's completion-queue phase) and 109 (the
+  alias run's `held_aw_replay_phase`), each shown to fail on a copy of the
+  RTL with the mutation applied by hand. Mutants 3, 12 and 27 change no
+  output, by reading of the RTL: the walker's lead cannot reach its floor,
+  the forced enable of reorder bank s0_b3 adds only reads whose data no
+  one samples, and entry code 4 belongs only to descriptors without
+  bursts. Mutant 0 changes only which passed prefetch entry the registered
+  search drops, on pages that the runs hold cached, and stays a survivor
+  until a run reaches that branch (above).
+- A probe of first-touch streams over tiles of 2 and 3 pages measured 0.72
+  and 0.97 lines per cycle on the RTL. The walk sees the current descriptor
+  and the two pending ones only, so it cannot keep eight pages ahead of
+  small tiles. The specification states no rate for this case, and no run
+  judges it.
 - The design review lists the findings that no testbench run checks on the
-  RTL (DR-17, DR-18, DR-19, MC-2 by the models only; DR-20, DR-21
-  uncovered; DR-5, DR-15, MC-3 exercised only), each with a test that would
-  cover it.
+  RTL (DR-17, DR-19, MC-2 by the models only; DR-20, DR-21 uncovered;
+  DR-15, MC-3 and a part of DR-5 exercised only), each with a test that
+  would cover it.
 - Every figure that involves an SRAM rests on the macros' typical-only
   timing views with a 10% derate, and power and IR drop take the macro
   powers of the limits.
@@ -194,10 +231,14 @@ each one runs. The sign-off command `signoff` is a needed tool.
 
 The test command is `make ci`. It runs three chains side by side, pinned to
 cores of their own: the function checks on ten, synthesis to the early
-sign-off and equivalence on four, and the reset check on one. On a clean clone of 76d3241, with an empty HOME, `.ci/run` passed 7 of 7
-steps in 2,127 s, while the two whole sign-off runs of signoff_07 shared
-the machine; the function checks (bench, coverage, mutants) are the long
-chain.
+sign-off and equivalence on four, and the reset check on one. On a clean
+clone of f0d6f7d, with an empty HOME, `.ci/run` passed 7 of 7 steps in
+1,147 s, within the 20-minute aim, while the two whole sign-off runs of
+signoff_08 shared the machine. The layout chain is now the long one
+(synthesis 66 s, placement of both revisions 320 s, floorplan check 25 s,
+early sign-off 708 s, equivalence 28 s); the function checks (bench,
+coverage, mutants) took 663 s, against 2,127 s before the testbench's runs
+were given initial blocks of their own.
 `build/` holds every generated file and may be a link to a cache folder.
 
 ## Documents
