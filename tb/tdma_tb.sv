@@ -3125,16 +3125,34 @@ module tdma_tb;
   // Sustained lines per cycle of a long phase, judged against the stated rate
   task automatic sustained_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
                                  input bit [35:0] write_vpn, input int row_bytes, input int rows,
-                                 input int stride, input int tiles, input real stated);
+                                 input int stride, input int tiles, input real stated,
+                                 input bit fresh_pages = 1'b0);
     real read_rate;
     real write_rate;
-    rate_tiles(pasid, read_vpn, write_vpn, row_bytes, rows, stride, tiles, 1'b0);
+    rate_tiles(pasid, read_vpn, write_vpn, row_bytes, rows, stride, tiles, fresh_pages);
     $display("phase %s: %0.4f read and %0.4f write lines per cycle from the first line to the last",
              name, span_rate(phase_spw_cycles), span_rate(phase_w_cycles));
     read_rate  = window_rate(name, "read", phase_spw_cycles, stated);
     write_rate = window_rate(name, "write", phase_w_cycles, stated);
     $display("FIGURE %s_read_lines_per_cycle %0.4f", name, read_rate);
     $display("FIGURE %s_write_lines_per_cycle %0.4f", name, write_rate);
+  endtask
+
+  // Each page of a fresh stream is translated once, by its hint or by its
+  // first burst. A second request means that the bursts of a page missed
+  // its prefetched translation.
+  task automatic check_translated_once(input string name, input bit [19:0] pasid,
+                                       input bit [35:0] read_vpn, input bit [35:0] write_vpn,
+                                       input int pages);
+    for (int dir = 0; dir < 2; dir++)
+      for (int p = 0; p < pages; p++) begin
+        bit [55:0] page_key;
+        page_key = {pasid, (dir ? write_vpn : read_vpn) + 36'(p)};
+        if (!ats_page_requests.exists(page_key) || ats_page_requests[page_key] != 1)
+          fail($sformatf("%s %s page %0d translated %0d times, expected once", name,
+                         dir ? "write" : "read", p,
+                         ats_page_requests.exists(page_key) ? ats_page_requests[page_key] : 0));
+      end
   endtask
 
   // Sustained lines per cycle of streams on fresh pages. Rows of row_bytes
@@ -3146,30 +3164,14 @@ module tdma_tb;
                                    input bit [35:0] write_vpn, input int row_bytes, input int tiles);
     localparam int TILE_PAGES = 8;
     real stated;
-    real read_rate;
-    real write_rate;
     stated = 8.0 * 64.0 / real'(ats_latency);
     if (stated > 1.0)
       stated = 1.0;
     if (row_bytes <= 64 && stated > 0.5)
       stated = 0.5;
-    rate_tiles(pasid, read_vpn, write_vpn, row_bytes, TILE_PAGES * 4096 / row_bytes, row_bytes, tiles,
-               1'b1);
-    $display("phase %s: %0.4f read and %0.4f write lines per cycle from the first line to the last",
-             name, span_rate(phase_spw_cycles), span_rate(phase_w_cycles));
-    read_rate  = window_rate(name, "read", phase_spw_cycles, stated);
-    write_rate = window_rate(name, "write", phase_w_cycles, stated);
-    $display("FIGURE %s_read_lines_per_cycle %0.4f", name, read_rate);
-    $display("FIGURE %s_write_lines_per_cycle %0.4f", name, write_rate);
-    for (int dir = 0; dir < 2; dir++)
-      for (int p = 0; p < TILE_PAGES * tiles; p++) begin
-        bit [55:0] page_key;
-        page_key = {pasid, (dir ? write_vpn : read_vpn) + 36'(p)};
-        if (!ats_page_requests.exists(page_key) || ats_page_requests[page_key] != 1)
-          fail($sformatf("%s: %s page %0d translated %0d times, expected once", name,
-                         dir ? "write" : "read", p,
-                         ats_page_requests.exists(page_key) ? ats_page_requests[page_key] : 0));
-      end
+    sustained_phase(name, pasid, read_vpn, write_vpn, row_bytes, TILE_PAGES * 4096 / row_bytes, row_bytes,
+                    tiles, stated, 1'b1);
+    check_translated_once(name, pasid, read_vpn, write_vpn, TILE_PAGES * tiles);
   endtask
 
   // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
@@ -3218,18 +3220,7 @@ module tdma_tb;
     // first-touch pages: 4 KB rows, each on a page not yet translated
     rate_phase("first_touch", PASID, FRESH_R, FRESH_W, 4096, 4, 4096, 6, 1'b1);
 
-    // Each fresh page is translated once, by its hint or by its first burst.
-    // A second request means that the bursts of a page missed its prefetched
-    // translation.
-    for (int dir = 0; dir < 2; dir++)
-      for (int p = 0; p < 24; p++) begin
-        bit [55:0] page_key;
-        page_key = {PASID, (dir ? FRESH_W : FRESH_R) + 36'(p)};
-        if (!ats_page_requests.exists(page_key) || ats_page_requests[page_key] != 1)
-          fail($sformatf("first-touch %s page %0d translated %0d times, expected once",
-                         dir ? "write" : "read", p,
-                         ats_page_requests.exists(page_key) ? ats_page_requests[page_key] : 0));
-      end
+    check_translated_once("first-touch", PASID, FRESH_R, FRESH_W, 24);
 
     // Sustained rates: streams of about 7,600 lines from idle, so that the
     // window after the settling time holds about 5,000 cycles.
