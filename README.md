@@ -100,10 +100,14 @@ The integration notes describe each view and give the check's table.
 ## Release 1.0
 
 Release 1.0 has not been made. Commit f0d6f7d is its candidate: the clean
-`make signoff` of signoff_08 ran on it, and the commits after it change only
-the documents, `runs/` and the figures that the whole runs recorded in
-`runs/signoff.csv`. On it, without `--release`, sign-off gave SIGNOFF PASS
-on `tdma` and on `tdma_b`. `signoff run --release` has not been run on
+`make signoff` of signoff_08 ran on it. The commits after it change the
+documents, `runs/` and the figures that the whole runs recorded in
+`runs/signoff.csv`, and one testbench commit (567725b) that makes the
+first-touch row phases reuse the rates run's sustained-rate task and page
+check. That commit prints the same lines in all twelve runs, and sign-off's
+bench, coverage and mutants checks pass on it with the same figures, but
+the whole runs have not been repeated on it. On f0d6f7d, without
+`--release`, sign-off gave SIGNOFF PASS on `tdma` and on `tdma_b`. `signoff run --release` has not been run on
 either revision: each whole run takes about two and a half hours, most of
 it in the constraint audit, and no more than two fit in the machine's
 memory at once, so the release runs could not follow within the session.
