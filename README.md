@@ -148,8 +148,7 @@ skew of one register of `tdma_b`, and the release runs.
   two faults in 300,000 cycles; at the table's spacing of one fault in each
   direction per 262,144 lines, the lines lost at each fault of the workload
   run (1,407 and 1,488) give about 0.989 over a long run. Listed in
-  `signoff/pending` (write_stall_per_fault), whose reason still gives the
-  1,263 cycles of the earlier bench.
+  `signoff/pending` (write_stall_per_fault) with both stall figures.
 - `tdma` starts at 43.3% utilization on the floorplan against 42% +-1. The
   die is frozen, and the netlist of the second freeze is 3% larger than the
   first (15,853 against 15,376 um2 of cells). `tdma_b` starts at 47.0% and
