@@ -237,7 +237,8 @@ cores of their own: the function checks on ten, synthesis to the early
 sign-off and equivalence on four, and the reset check on one. On a clean
 clone of f0d6f7d, with an empty HOME, `.ci/run` passed 7 of 7 steps in
 1,147 s, within the 20-minute aim, while the two whole sign-off runs of
-signoff_08 shared the machine. The layout chain is now the long one
+signoff_08 shared the machine, and on a clean clone of c5247e8, alone on
+the machine, in 820 s. The layout chain is now the long one
 (synthesis 66 s, placement of both revisions 320 s, floorplan check 25 s,
 early sign-off 708 s, equivalence 28 s); the function checks (bench,
 coverage, mutants) took 663 s, against 2,127 s before the testbench's runs
