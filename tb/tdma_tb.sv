@@ -380,6 +380,7 @@ module tdma_tb;
   int prq_ready_gap     = 0;
   bit wready_hold       = 1'b0;
   bit awready_hold      = 1'b0;
+  bit arready_hold      = 1'b0;
   bit ats_hold          = 1'b0;
   bit prq_hold          = 1'b0;
   bit prq_hold_key      [bit [55:0]];
@@ -522,7 +523,7 @@ module tdma_tb;
         end
       end
 
-      axi_arready <= !chance(arready_gap);
+      axi_arready <= !arready_hold && !chance(arready_gap);
     end
   end
 
@@ -2237,6 +2238,221 @@ module tdma_tb;
 
     // a replayed write behind an older normal write held at AW
     held_aw_replay_phase();
+
+    // a park between the writers of one line
+    park_between_writers_phase();
+
+    // a younger write passing the lookup point while a replayed read waits for AR
+    read_watch_phase();
+  endtask
+
+  // No parked burst may lie between the writers of one history entry (rule
+  // 7, MC-2). A first park makes the writes after it recorded. A write
+  // between the parks is accepted on AW while axi_wready is low, with 16
+  // lines of an older write ahead of it, more than the lines after the
+  // lookup point can hold, so its line is still short of the lookup point
+  // when a second park, a write to the same line through an alias, is taken. The line passes the lookup point after the release
+  // and must open a closed entry, because its writer is older than the most
+  // recent park. A write younger than both then writes the line again, and
+  // the second park is answered last. Its replay must drop the lanes of the
+  // youngest write only, so the line ends with the first write's bytes in
+  // lanes 0 to 15, the second park's in lanes 16 to 39 and the youngest
+  // write's in lanes 40 to 63 (Carballo-TDMA external interface, section 7).
+  task automatic park_between_writers_phase();
+    localparam bit [19:0] PASID      = 20'h00e19;
+    localparam bit [35:0] FILL_VPN   = 36'h0_0560_0000;
+    localparam bit [35:0] FIRST_VPN  = 36'h0_0560_0010;
+    localparam bit [35:0] LINE_VPN   = 36'h0_0560_0020;
+    localparam bit [35:0] ALIAS_VPN  = 36'h0_0560_0030;
+    localparam int        FILL_LINES = 16;
+    localparam int        LINE       = 5;
+    bit [39:0]  page;
+    bit [45:0]  line;
+    bit [19:0]  between_sp;
+    bit [19:0]  alias_sp;
+    bit [19:0]  young_sp;
+    bit [255:0] words;
+    bit [511:0] between_data;
+    bit [511:0] alias_data;
+    bit [511:0] young_data;
+    bit [511:0] actual;
+    bit [7:0]   expected;
+    bit [63:0]  wrong;
+    longint     aws;
+    longint     ws;
+    longint     hold_cycle;
+    longint     between_aw_cycle;
+    longint     park_cycle;
+    longint     release_cycle;
+    int         serial;
+    int         waited;
+
+    page = WRITE_PPN_BASE + 40'h700;
+    line = {page, 6'(LINE)};
+    add_page(PASID, FILL_VPN, WRITE_PPN_BASE + 40'h701, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, FIRST_VPN, WRITE_PPN_BASE + 40'h702, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, LINE_VPN, page, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, ALIAS_VPN, page, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    wait_idle(5000);
+
+    // older lines held at the pins, then the first park
+    wready_hold = 1'b1;
+    hold_cycle  = dma_cycle;
+    aws = aw_count;
+    ws  = w_count;
+    submit(make_desc(1'b1, PASID, vaddr(FILL_VPN, 0), 64 * FILL_LINES, take_write_sp(FILL_LINES), 1, 1, 1,
+                     0, 0, 0), CODE_OK, serial);
+    prq_hold_key[{PASID, FIRST_VPN}] = 1'b1;
+    submit(make_desc(1'b1, PASID, vaddr(FIRST_VPN, 0), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_until_prq(PASID, FIRST_VPN, 2000);
+
+    // the write between the parks, lanes 0 to 31
+    between_sp = take_write_sp(1);
+    submit(make_desc(1'b1, PASID, vaddr(LINE_VPN, 64 * LINE), 32, between_sp, 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_aw_count(aws + 3, 2000);
+    between_aw_cycle = dma_cycle;
+
+    // the second park, lanes 16 to 47 through the alias
+    prq_hold_key[{PASID, ALIAS_VPN}] = 1'b1;
+    alias_sp = take_write_sp(1);
+    submit(make_desc(1'b1, PASID, vaddr(ALIAS_VPN, 64 * LINE + 16), 32, alias_sp, 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_until_prq(PASID, ALIAS_VPN, 2000);
+    park_cycle = prq_seen_cycle[{PASID, ALIAS_VPN}];
+    $display("park between writers: axi_wready low from cycle %0d, AW of the write between the parks taken by cycle %0d, second park requested at cycle %0d, %0d W beats taken meanwhile",
+             hold_cycle, between_aw_cycle, park_cycle, w_count - ws);
+    if (w_count != ws || aw_count != aws + 3)
+      fail($sformatf("park between writers not set up: %0d W beats and %0d AW taken before the second park",
+                     w_count - ws, aw_count - aws));
+
+    // release, and the older lines and the write between the parks land
+    wready_hold = 1'b0;
+    release_cycle = dma_cycle;
+    waited = 0;
+    while (w_count < ws + FILL_LINES + 1 && waited < 2000) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    $display("park between writers: the %0d older lines and the write between the parks taken %0d cycles after the release",
+             FILL_LINES, dma_cycle - release_cycle);
+    if (w_count != ws + FILL_LINES + 1)
+      fail($sformatf("park between writers: %0d W beats after the release, expected %0d", w_count - ws,
+                     FILL_LINES + 1));
+
+    // the youngest write, lanes 40 to 63
+    young_sp = take_write_sp(1);
+    words = make_desc(1'b1, PASID, vaddr(LINE_VPN, 64 * LINE + 40), 24, young_sp, 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial);
+    wait_write_landed(aws, words, 2000);
+
+    // first park answered, then the second
+    prq_hold_key.delete({PASID, FIRST_VPN});
+    wait_cycles(300);
+    prq_hold_key.delete({PASID, ALIAS_VPN});
+    wait_idle(5000);
+
+    // each lane from the youngest write that covers it
+    between_data = sp_actual.read_line(46'(between_sp));
+    alias_data   = sp_actual.read_line(46'(alias_sp));
+    young_data   = sp_actual.read_line(46'(young_sp));
+    actual       = host_actual.read_line(line);
+    wrong        = 64'd0;
+    for (int b = 0; b < 64; b++) begin
+      if (b < 16)
+        expected = between_data[8*b +: 8];
+      else if (b < 40)
+        expected = alias_data[8*b +: 8];
+      else
+        expected = young_data[8*b +: 8];
+      if (actual[8*b +: 8] != expected)
+        wrong[b] = 1'b1;
+    end
+    if (wrong != 64'd0)
+      fail($sformatf("park between writers: line %h differs from the writes in sequence order in lanes %h",
+                     line, wrong));
+  endtask
+
+  // A replayed read is compared with every W line that passes the lookup
+  // point from its lookup until its AR handshake, and a younger line in its
+  // range fails the descriptor with ORDERING (rule 10, DR-19). The read is
+  // parked, and a younger write to a line of its range through an alias is
+  // translated while axi_awready is low, so its line cannot reach the lookup
+  // point. The park is answered with axi_arready low, and once the read
+  // shows its AR, which follows its lookup, the write's AW is let through.
+  // Its W beat must be taken while the AR still waits.
+  task automatic read_watch_phase();
+    localparam bit [19:0] PASID     = 20'h00e1a;
+    localparam bit [35:0] READ_VPN  = 36'h0_0570_0000;
+    localparam bit [35:0] WRITE_VPN = 36'h0_0570_0010;
+    bit [39:0]  page;
+    bit [255:0] words;
+    longint     ars;
+    longint     aws;
+    longint     ws;
+    longint     ar_shown;
+    longint     w_taken;
+    int         serial_read;
+    int         serial;
+    int         waited;
+
+    page = READ_PPN_BASE + 40'h700;
+    add_page(PASID, READ_VPN, page, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, WRITE_VPN, page, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    wait_idle(5000);
+
+    // the read parked, lines 8 to 11
+    prq_hold_key[{PASID, READ_VPN}] = 1'b1;
+    submit(make_desc(1'b0, PASID, vaddr(READ_VPN, 8 * 64), 256, take_read_sp(4), 1, 1, 1, 0, 0, 0),
+           CODE_ORDERING, serial_read);
+    wait_until_prq(PASID, READ_VPN, 2000);
+
+    // the younger write to line 9 waits for AW
+    awready_hold = 1'b1;
+    aws = aw_count;
+    ws  = w_count;
+    words = make_desc(1'b1, PASID, vaddr(WRITE_VPN, 9 * 64 + 4), 40, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    submit(words, CODE_OK, serial);
+    waited = 0;
+    while (!(axi_awvalid === 1'b1 && axi_awaddr[51:12] == page) && waited < 2000) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("read watch: the younger write showed no AW within 2000 cycles");
+
+    // the read answered and its AR held
+    arready_hold = 1'b1;
+    ars = ar_count;
+    prq_hold_key.delete({PASID, READ_VPN});
+    waited = 0;
+    while (!(axi_arvalid === 1'b1 && axi_araddr[51:12] == page) && waited < 2000) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    ar_shown = dma_cycle;
+    if (waited >= 2000)
+      fail("read watch: the replayed read showed no AR within 2000 cycles");
+
+    // the write passes while the AR waits
+    wait_cycles(20);
+    awready_hold = 1'b0;
+    waited = 0;
+    while (w_count == ws && waited < 2000) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    w_taken = dma_cycle;
+    wait_cycles(20);
+    $display("read watch: AR of the replayed read shown at cycle %0d, W beat of the younger write taken at cycle %0d, AR still waiting at cycle %0d",
+             ar_shown, w_taken, dma_cycle);
+    if (aw_count != aws + 1 || w_count != ws + 1 || ar_count != ars || axi_arvalid !== 1'b1)
+      fail($sformatf("read watch not set up: %0d AW, %0d W beats and %0d AR taken, axi_arvalid %b",
+                     aw_count - aws, w_count - ws, ar_count - ars, axi_arvalid));
+    arready_hold = 1'b0;
+    wait_idle(5000);
   endtask
 
   // A replayed write must not issue its AW ahead of an older normal write
@@ -2969,6 +3185,70 @@ module tdma_tb;
       invalidate(PASID, READ_VPN + 36'(n), 1'b0, 40'd0, 5000, accept_cycle, done_cycle);
     end
     wait_idle(10000);
+
+    // against writes held by a full history
+    held_write_invalidation_phase(PASID);
+  endtask
+
+  // Writes held by a full history have no sequence number and no physical
+  // address, so an invalidation never waits for them (rules 6 and 12,
+  // DR-17). A write is parked, and its page response is held until
+  // ats_inv_done. The 16 lines of a write to a second page then fill the
+  // history, and a further write to that page is held at translation. The
+  // second page is invalidated and remapped, and the invalidation must
+  // complete while the park and the held write stay. The held write must
+  // then reach the new page.
+  task automatic held_write_invalidation_phase(input bit [19:0] pasid);
+    localparam bit [35:0] PARK_VPN = 36'h0_0081_0000;
+    localparam bit [35:0] FILL_VPN = 36'h0_0081_0010;
+    localparam int        LINES    = 16;
+    bit [39:0] fill_ppn;
+    bit [39:0] new_ppn;
+    longint    aws;
+    longint    ws;
+    longint    accept_cycle;
+    longint    done_cycle;
+    int        serial;
+    int        serial_held;
+
+    fill_ppn = WRITE_PPN_BASE + 40'h620;
+    new_ppn  = WRITE_PPN_BASE + 40'h621;
+    add_page(pasid, PARK_VPN, WRITE_PPN_BASE + 40'h610, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(pasid, FILL_VPN, fill_ppn, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+
+    // the park, then the history filled and one write held
+    prq_hold_key[{pasid, PARK_VPN}] = 1'b1;
+    submit(make_desc(1'b1, pasid, vaddr(PARK_VPN, 0), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_until_prq(pasid, PARK_VPN, 3000);
+    aws = aw_count;
+    ws  = w_count;
+    submit(make_desc(1'b1, pasid, vaddr(FILL_VPN, 0), 64 * LINES, take_write_sp(LINES), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    submit(make_desc(1'b1, pasid, vaddr(FILL_VPN, 64 * LINES), 64 * LINES, take_write_sp(LINES), 1, 1, 1,
+                     0, 0, 0), CODE_OK, serial_held);
+    wait_cycles(1000);
+    $display("held-write invalidation: %0d AW and %0d W lines since the park, %0d page request held",
+             aw_count - aws, w_count - ws, prq_outstanding());
+    if (aw_count != aws + 2 || w_count != ws + LINES || prq_outstanding() != 1)
+      fail($sformatf("held-write invalidation not set up: %0d AW, %0d W lines, %0d page requests outstanding",
+                     aw_count - aws, w_count - ws, prq_outstanding()));
+
+    // the invalidation completes with the park and the held write in place
+    remap_before_serial = serial_held;
+    invalidate(pasid, FILL_VPN, 1'b1, new_ppn, 3000, accept_cycle, done_cycle);
+    remap_before_serial = -1;
+    if (done_cycle > accept_cycle) begin
+      stale_from[fill_ppn] = done_cycle;
+      $display("held-write invalidation: accepted at cycle %0d, done at cycle %0d, %0d AW since the park",
+               accept_cycle, done_cycle, aw_count - aws);
+    end
+    if (aw_count != aws + 2)
+      fail("held-write invalidation: the held write issued before ats_inv_done");
+
+    // the page response once done
+    prq_hold_key.delete({pasid, PARK_VPN});
+    wait_idle(10000);
   endtask
 
   // =========================================================================
@@ -3140,14 +3420,14 @@ module tdma_tb;
 
   // Each page of a fresh stream is translated once, by its hint or by its
   // first burst. A second request means that the bursts of a page missed
-  // its prefetched translation.
+  // its prefetched translation. The pages of a stream lie page_step apart.
   task automatic check_translated_once(input string name, input bit [19:0] pasid,
                                        input bit [35:0] read_vpn, input bit [35:0] write_vpn,
-                                       input int pages);
+                                       input int pages, input int page_step = 1);
     for (int dir = 0; dir < 2; dir++)
       for (int p = 0; p < pages; p++) begin
         bit [55:0] page_key;
-        page_key = {pasid, (dir ? write_vpn : read_vpn) + 36'(p)};
+        page_key = {pasid, (dir ? write_vpn : read_vpn) + 36'(p * page_step)};
         if (!ats_page_requests.exists(page_key) || ats_page_requests[page_key] != 1)
           fail($sformatf("%s %s page %0d translated %0d times, expected once", name,
                          dir ? "write" : "read", p,
@@ -3174,6 +3454,76 @@ module tdma_tb;
     check_translated_once(name, pasid, read_vpn, write_vpn, TILE_PAGES * tiles);
   endtask
 
+  // Streams on fresh pages 256 KB apart, one 4 KB row a page, so that every
+  // page of both streams falls in one of the 64 sets of the translation
+  // cache. The hints of each context run 8 pages ahead, and a set has 4 ways,
+  // so prefetched translations kept in the set would be evicted before their
+  // bursts came (DR-21). They wait in the prefetch buffer of their context
+  // instead (section 3.3), so each page must still be translated once.
+  // Section 5 states min(1, 8 L / T_ats) for a new page every L lines and
+  // sets no condition on the stride, so the stated rate is 1.0 here, with L
+  // of 64 and T_ats of 400.
+  //
+  // The case is reached only when more answered translations of the set wait
+  // for their first burst than the set has ways. That count is taken at each
+  // answer of the phase, over both directions.
+  task automatic one_set_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
+                               input bit [35:0] write_vpn, input int tiles);
+    localparam int TILE_PAGES = 8;
+    localparam int SET_PAGES  = 64;
+    localparam int WAYS       = 4;
+    real       stated;
+    int        pages;
+    int        waiting;
+    int        waiting_max;
+    longint    answer_cycle [$];
+    longint    use_cycle    [$];
+    bit [55:0] page_key;
+    bit [40:0] page_use;
+
+    pages = TILE_PAGES * tiles;
+    for (int p = 0; p < pages; p++) begin
+      add_page(pasid, read_vpn + 36'(SET_PAGES * p), READ_PPN_BASE + 40'h1200 + 40'(p), 1'b1,
+               tdma_page_table::MAP_ON_REQUEST);
+      add_page(pasid, write_vpn + 36'(SET_PAGES * p), WRITE_PPN_BASE + 40'h1200 + 40'(p), 1'b1,
+               tdma_page_table::MAP_ON_REQUEST);
+    end
+    stated = 8.0 * 64.0 / real'(ats_latency);
+    if (stated > 1.0)
+      stated = 1.0;
+    sustained_phase(name, pasid, read_vpn, write_vpn, 4096, TILE_PAGES, SET_PAGES * 4096, tiles, stated,
+                    1'b1);
+    check_translated_once(name, pasid, read_vpn, write_vpn, pages, SET_PAGES);
+
+    // answered translations waiting for their first AR or AW
+    for (int dir = 0; dir < 2; dir++)
+      for (int p = 0; p < pages; p++) begin
+        page_key = {pasid, (dir ? write_vpn : read_vpn) + 36'(SET_PAGES * p)};
+        page_use = {dir[0], (dir ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h1200 + 40'(p)};
+        if (ats_last_cpl_cycle.exists(page_key) && address_seen_cycle.exists(page_use)) begin
+          answer_cycle.push_back(ats_last_cpl_cycle[page_key]);
+          use_cycle.push_back(address_seen_cycle[page_use]);
+        end
+      end
+    waiting_max = 0;
+    foreach (answer_cycle[n]) begin
+      waiting = 0;
+      foreach (answer_cycle[m])
+        if (answer_cycle[m] <= answer_cycle[n] && use_cycle[m] > answer_cycle[n])
+          waiting++;
+      if (waiting > waiting_max)
+        waiting_max = waiting;
+    end
+    $display("phase %s: %0d pages in each direction, all in set %0d, up to %0d answered translations waiting for their first burst at once",
+             name, pages, read_vpn[5:0], waiting_max);
+    if (read_vpn[5:0] != write_vpn[5:0] || answer_cycle.size() != 2 * pages)
+      fail($sformatf("%s: %0d of %0d pages answered and used, or the streams in two sets", name,
+                     answer_cycle.size(), 2 * pages));
+    if (waiting_max <= WAYS)
+      fail($sformatf("%s: at most %0d answered translations waited at once, not more than the %0d ways",
+                     name, waiting_max, WAYS));
+  endtask
+
   // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
   task automatic test_rates();
     localparam bit [19:0] PASID     = 20'h00404;
@@ -3183,6 +3533,8 @@ module tdma_tb;
     localparam bit [35:0] FRESH_W   = 36'h0_00f0_0000;
     localparam bit [35:0] ROWS_R    = 36'h0_00e1_0000;
     localparam bit [35:0] ROWS_W    = 36'h0_00f1_0000;
+    localparam bit [35:0] SET_R     = 36'h0_00e2_0000;
+    localparam bit [35:0] SET_W     = 36'h0_00f2_0000;
     localparam int        ROW_TILES = 20;
     longint stream_cycles [2];
     int serial;
@@ -3256,6 +3608,9 @@ module tdma_tb;
     $display("write stream of 1,024 lines: %0d cycles without a fault, %0d with one",
              stream_cycles[0], stream_cycles[1]);
     $display("FIGURE write_stall_cycles_per_fault %0d", stream_cycles[1] - stream_cycles[0]);
+
+    // first-touch streams with every page in one cache set
+    one_set_phase("first_touch_one_set", PASID, SET_R, SET_W, ROW_TILES);
   endtask
 
   // =========================================================================
