@@ -135,15 +135,21 @@ runs passed in the records listed in the table below.
    ====================== ======== ===================================================
    Run                    Commit   Scope
    ====================== ======== ===================================================
+   simulator              bfa0ead  ``make sim`` of the twelve runs at seed 1, and of
+                                   the alias, invalidate and rates runs at seeds 1 to
+                                   3, every one BENCH PASS, with the phases for DR-17,
+                                   DR-19, DR-21 and MC-2 that came after the release.
+                                   ``make ci-function`` on a clean clone: bench 16 of
+                                   16 items, coverage and mutants passed
    signoff_08             f0d6f7d  whole sign-off of ``tdma`` and ``tdma_b``, bench
                                    16 of 16 items each and gate-level simulation of
-                                   the synthesized and final netlists, every phase of
-                                   the current testbench
+                                   the synthesized and final netlists, every phase
+                                   before those of bfa0ead
    signoff_06             fae5c4d  whole sign-off of ``tdma``, bench 16 of 16 items
                                    and gate-level simulation of the synthesized and
                                    final netlists, without ``reverse_hand_over_phase``
    tdma_b func            568896c  bench of ``tdma_b`` in signoff_06, 16 of 16 items,
-                                   every phase of the current testbench
+                                   the phases of that commit
    function_02, section 5 ac287d7  twelve runs in the sign-off build, before
                                    ``hand_over_phase``, ``reverse_hand_over_phase``
                                    and ``prefetch_rights_phase`` were added
@@ -286,10 +292,15 @@ in the table below with the runs in which it passed.
          that waits in a prefetch buffer. The invalidations during traffic
          (invalidate and random runs) remap nothing, so a lookup during the
          removal that takes the old page goes unseen.
-   DR-17 No testbench run holds writes by a full history while an invalidation  replay_messages passed. No
-         waits for a page response that the host withholds until                testbench run
-         ``ats_inv_done``. The case against a fault in the invalidate run has
-         one parked write and no full history.
+   DR-17 ``held_write_invalidation_phase`` of the invalidate run parks a write  passed in the simulator at
+         and holds its page response until ``ats_inv_done``, fills the history  bfa0ead, seeds 1 to 3.
+         with the 16 lines of a write to a second page, holds a further write   replay_messages passed
+         to that page at translation, and invalidates and remaps that page. It
+         fails when the invalidation is not done within 3,000 cycles or the
+         held write issues before done, and when the case is not reached (2 AW,
+         16 W lines and one page request held). The old page is stale from
+         done. The phase failed on a copy of the RTL whose invalidation also
+         waits for a held write.
    DR-18 ``held_aw_replay_phase`` of the alias run holds ``axi_awready`` low    passed in signoff_08.
          while three writes and an older normal write to a line wait for AW,    replay_messages passed
          and a younger write to the same line through an alias parks, is
@@ -298,32 +309,46 @@ in the table below with the runs in which it passed.
          count of earlier writes, and the phase fails when the line does not
          hold the younger write's bytes. It failed on a copy of the RTL whose
          issuer ignores the count of older writes (mutant 109).
-   DR-19 No testbench run lets a younger aliased write pass the lookup point    both models passed. No
-         between the lookup of a replayed read and its AR. In the alias run's   testbench run
-         replayed read of a line that a younger write reached through an alias,
-         the write lands before the release, and the read fails with
-         ``ORDERING`` at its lookup, which is the first part of rule 10 only.
+   DR-19 ``read_watch_phase`` of the alias run parks a read of lines 8 to 11,   passed in the simulator at
+         lets a younger write to line 9 through an alias wait for AW, answers   bfa0ead, seeds 1 to 3. Both
+         the park with ``axi_arready`` held low and lets the write through once models passed
+         the read shows its AR. The write's W beat passes the lookup point 28
+         cycles later, before the AR handshake, and the descriptor must
+         complete with ``ORDERING``. The phase fails when that order is not
+         reached. It failed on a copy of the RTL without the watch of W lines,
+         where the read completed OK with the younger write's data. The first
+         part of rule 10, that a read whose lookup matches is not issued, is
+         not checked (section 2.3).
    DR-20 The fix is a requirement on the host-link bridge (Carballo-TDMA        uncovered
          external interface, section 2.1). The link responders of the testbench
          meet it, because they drop every outstanding request at either reset,
          so the reset runs follow the assumption and check nothing of it.
          Neither model has a reset.
-   DR-21 No run uses a row stride that is a multiple of 256 KB. The             uncovered
-         ``first_touch`` phase of the rates run takes consecutive pages, which
-         fall in different sets, so its once-per-page check would also pass
-         with the prefetches kept in the cache. ``prefetch_rights_phase`` of
-         the registers run checks the rights of buffered prefetches, not their
-         eviction. ``passed_pages_phase`` of the same run checks the rest of
-         rule 14, that the entries of passed pages are dropped, and failed on
-         the RTL of the first freeze.
+   DR-21 ``first_touch_one_set`` of the rates run streams 4 KB rows 256 KB      passed in the simulator at
+         apart over 160 fresh pages in each direction, all in one set of the    bfa0ead, seeds 1 to 3, at
+         translation cache, and fails when a page is translated more than once  1.0000 each way
+         or a direction runs below min(1, 8L/T_ats), which is 1.0 here. It also
+         fails unless more answered translations wait for their first burst at
+         once than the set has ways (10 against 4 at seed 1). It failed on a
+         copy of the RTL whose prefetched translations are evicted as from a
+         4-way set (reads at 0.1588, page 9 translated twice), which the
+         ``first_touch`` phases pass.
    MC-1  The case against an ATS completion in flight in the invalidate run     completion before done passed
          remaps a page while its ATS request is outstanding and a long read     in signoff_06, function_02 and
          holds ``ats_inv_done`` back. It fails when the stale completion does   the simulator. After done in
          not arrive before done, so the race is always set up, and when an AR   replay_messages only
          reaches the old page. A completion that arrives after
          ``ats_inv_done``, the case of the finding, is not set up.
-   MC-2  No testbench run lets an older write line pass the lookup point after  history_pipeline passed. No
-         a younger park, followed by a still younger write to the same line.    testbench run
+   MC-2  ``park_between_writers_phase`` of the alias run holds ``axi_wready``   passed in the simulator at
+         low, parks a write, lets a write to lanes 0 to 31 of a line take its   bfa0ead, seeds 1 to 3.
+         AW behind 16 older lines, and then parks a write to lanes 16 to 47 of  history_pipeline passed
+         that line through an alias, with no W beat taken in between. After the
+         release a still younger write covers lanes 40 to 63, and the second
+         park is answered last. The phase fails unless the line holds the first
+         write's bytes in lanes 0 to 15, the second park's in 16 to 39 and the
+         youngest write's in 40 to 63. It failed on a copy of the RTL that
+         opens a new entry whatever the order of its writer and the last park,
+         which the bench of the release passed.
    MC-3  The 8 invalidations during traffic in the invalidate run and the 5 in  replay_messages passed.
          the random run come at random times in streams of bursts. The          Testbench exercised only
          invalidation monitor fails when a burst issued by the acceptance is
@@ -357,21 +382,15 @@ rests on the fix in the plan and, where one is named, on a protocol model.
    DR-16 prefetched copy        invalidate and remap a page whose translation waits in a prefetch
          uncovered, removal     buffer, and remap the pages invalidated during traffic so that the
          window exercised only  stale-page check applies from ``ats_inv_done`` on
-   DR-17 uncovered              park a write with its page response held until ``ats_inv_done``, fill
-                                the history with writes to a second page, and invalidate that page,
-                                which must complete
-   DR-19 uncovered              hold the AR of a replayed read after its lookup while a younger
-                                aliased write passes the lookup point, and expect ``ORDERING``
+   DR-19 read issued after a    fail the alias run's first aliased read when its AR issues after its
+         match                  lookup matched a younger entry. The RTL issues that AR and then
+                                completes the descriptor with ``ORDERING`` (found by a probe, listed
+                                in the README)
    DR-20 uncovered              a check of the host-link bridge at chip level, since the block relies
                                 on it
-   DR-21 uncovered              a first-touch phase with a row stride of 256 KB, so that every page
-                                maps to one set, with the once-per-page translation check and the rate
    MC-1  completion after done  an invalidation that completes before the ATS round trip of a request
          uncovered              outstanding at its acceptance, with the page remapped, so the late
                                 completion must be dropped and the page requested again
-   MC-2  uncovered              a write younger than a park held under ``axi_wready`` low while a
-                                second park is taken, then a write younger than both to the same line,
-                                with the second park answered last
    MC-3  exercised only         invalidations with remap during streams to the page, swept over the
                                 cycles of the hit path, with the stale-page check from
                                 ``ats_inv_done``
