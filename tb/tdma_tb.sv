@@ -2244,6 +2244,108 @@ module tdma_tb;
 
     // a younger write passing the lookup point while a replayed read waits for AR
     read_watch_phase();
+
+    // writers of one line on both sides of a park
+    entry_across_park_phase();
+  endtask
+
+  // No history entry holds writers from both sides of a park (rule 7,
+  // DR-8). As in the case of two parked writes, two writes park in turn,
+  // each followed by a younger write through an alias of the same page, and
+  // the younger group is answered first. Here the write after the second
+  // park also writes the line of the write before it, and its line must
+  // open an entry of its own. Merged into the entry of the earlier writer,
+  // it would make the second park's replay drop that writer's lanes too.
+  // The line must end with the first writer's bytes in lanes 0 to 15, the
+  // second park's in 16 to 47 and the last writer's in 48 to 63.
+  task automatic entry_across_park_phase();
+    localparam bit [19:0] PASID      = 20'h00e1b;
+    localparam bit [35:0] FIRST_VPN  = 36'h0_0580_0000;
+    localparam bit [35:0] SECOND_VPN = 36'h0_0580_0010;
+    localparam bit [35:0] LINE_VPN   = 36'h0_0580_0020;
+    localparam int        LINE       = 41;
+    bit [39:0]  page;
+    bit [45:0]  line;
+    bit [19:0]  before_sp;
+    bit [19:0]  park_sp;
+    bit [19:0]  after_sp;
+    bit [255:0] words;
+    bit [511:0] before_data;
+    bit [511:0] park_data;
+    bit [511:0] after_data;
+    bit [511:0] actual;
+    bit [7:0]   expected;
+    bit [63:0]  wrong;
+    longint     aws;
+    longint     before_cycle;
+    longint     park_cycle;
+    longint     after_cycle;
+    int         serial;
+
+    page = WRITE_PPN_BASE + 40'h710;
+    line = {page, 6'(LINE)};
+    add_page(PASID, FIRST_VPN, page, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, SECOND_VPN, page, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, LINE_VPN, page, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    wait_idle(5000);
+
+    // first park over lines 40 to 42, then lanes 0 to 31 of line 41
+    prq_hold_key[{PASID, FIRST_VPN}] = 1'b1;
+    prq_hold_key[{PASID, SECOND_VPN}] = 1'b1;
+    submit(make_desc(1'b1, PASID, vaddr(FIRST_VPN, 64 * (LINE - 1)), 192, take_write_sp(3), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_until_prq(PASID, FIRST_VPN, 2000);
+    before_sp = take_write_sp(1);
+    words = make_desc(1'b1, PASID, vaddr(LINE_VPN, 64 * LINE), 32, before_sp, 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial);
+    wait_write_landed(aws, words, 4000);
+    before_cycle = dma_cycle;
+
+    // second park, lanes 16 to 63 of line 41 and 0 to 47 of line 42
+    park_sp = take_write_sp(2);
+    submit(make_desc(1'b1, PASID, vaddr(SECOND_VPN, 64 * LINE + 16), 96, park_sp, 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_until_prq(PASID, SECOND_VPN, 2000);
+    park_cycle = prq_seen_cycle[{PASID, SECOND_VPN}];
+
+    // after it, lanes 48 to 63 of line 41 and all of line 42
+    after_sp = take_write_sp(2);
+    words = make_desc(1'b1, PASID, vaddr(LINE_VPN, 64 * LINE + 48), 80, after_sp, 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial);
+    wait_write_landed(aws, words, 4000);
+    after_cycle = dma_cycle;
+    $display("entry across a park: write before the second park landed by cycle %0d, second park requested at cycle %0d, write after it landed by cycle %0d, %0d page requests held",
+             before_cycle, park_cycle, after_cycle, prq_outstanding());
+    if (!(before_cycle < park_cycle && park_cycle < after_cycle) || prq_outstanding() != 2)
+      fail("entry across a park not set up: the writes did not land on both sides of the second park while both were held");
+
+    // younger group answered first
+    prq_hold_key.delete({PASID, SECOND_VPN});
+    wait_cycles(300);
+    prq_hold_key.delete({PASID, FIRST_VPN});
+    wait_idle(8000);
+
+    // each lane from the youngest write that covers it
+    before_data = sp_actual.read_line(46'(before_sp));
+    park_data   = sp_actual.read_line(46'(park_sp));
+    after_data  = sp_actual.read_line(46'(after_sp));
+    actual      = host_actual.read_line(line);
+    wrong       = 64'd0;
+    for (int b = 0; b < 64; b++) begin
+      if (b < 16)
+        expected = before_data[8*b +: 8];
+      else if (b < 48)
+        expected = park_data[8*b +: 8];
+      else
+        expected = after_data[8*b +: 8];
+      if (actual[8*b +: 8] != expected)
+        wrong[b] = 1'b1;
+    end
+    if (wrong != 64'd0)
+      fail($sformatf("entry across a park: line %h differs from the writes in sequence order in lanes %h",
+                     line, wrong));
   endtask
 
   // No parked burst may lie between the writers of one history entry (rule
@@ -3188,6 +3290,12 @@ module tdma_tb;
 
     // against writes held by a full history
     held_write_invalidation_phase(PASID);
+
+    // a translation waiting in the prefetch buffer of the write context
+    prefetched_copy_phase(PASID);
+
+    // an ATS completion arriving after ats_inv_done
+    late_completion_phase(PASID);
   endtask
 
   // Writes held by a full history have no sequence number and no physical
@@ -3249,6 +3357,193 @@ module tdma_tb;
     // the page response once done
     prq_hold_key.delete({pasid, PARK_VPN});
     wait_idle(10000);
+  endtask
+
+  // An invalidation also removes the copy of its translation that waits in
+  // the prefetch buffer of a context (rule 11, DR-16). A write is parked and
+  // the history filled, so that a write over fresh pages is held at
+  // translation (rule 6) while its context hints those pages and their
+  // answers wait in the buffer. A later page of the held write is
+  // invalidated and remapped, which needs no burst to finish. Once the park
+  // is answered the held write reaches that page, which must be translated
+  // again, and no AW may use the old page from ats_inv_done on.
+  task automatic prefetched_copy_phase(input bit [19:0] pasid);
+    localparam bit [35:0] PARK_VPN = 36'h0_0082_0000;
+    localparam bit [35:0] FILL_VPN = 36'h0_0082_0010;
+    localparam bit [35:0] TILE_VPN = 36'h0_0082_0020;
+    localparam int        LINES    = 16;
+    localparam int        PAGES    = 6;
+    localparam int        TARGET   = 4;
+    bit [55:0] target_key;
+    bit [39:0] old_ppn;
+    bit [39:0] new_ppn;
+    longint    aws;
+    longint    answer_cycle;
+    longint    accept_cycle;
+    longint    done_cycle;
+    int        requests;
+    int        serial;
+    int        serial_held;
+    int        waited;
+
+    target_key = {pasid, TILE_VPN + 36'(TARGET)};
+    old_ppn    = WRITE_PPN_BASE + 40'h640 + 40'(TARGET);
+    new_ppn    = WRITE_PPN_BASE + 40'h650;
+    add_page(pasid, PARK_VPN, WRITE_PPN_BASE + 40'h630, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(pasid, FILL_VPN, WRITE_PPN_BASE + 40'h631, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    add_pages(pasid, TILE_VPN, PAGES, WRITE_PPN_BASE + 40'h640);
+
+    // the park, the history filled, and the tile held with its pages hinted
+    prq_hold_key[{pasid, PARK_VPN}] = 1'b1;
+    submit(make_desc(1'b1, pasid, vaddr(PARK_VPN, 0), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    wait_until_prq(pasid, PARK_VPN, 3000);
+    aws = aw_count;
+    submit(make_desc(1'b1, pasid, vaddr(FILL_VPN, 0), 64 * LINES, take_write_sp(LINES), 1, 1, 1, 0, 0, 0),
+           CODE_OK, serial);
+    submit(make_desc(1'b1, pasid, vaddr(TILE_VPN, 0), 4096, take_write_sp(64 * PAGES), PAGES, 1, 1, 4096,
+                     0, 0), CODE_OK, serial_held);
+    waited = 0;
+    while (!ats_last_cpl_cycle.exists(target_key) && waited < 3000) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    wait_cycles(100);
+    answer_cycle = ats_last_cpl_cycle.exists(target_key) ? ats_last_cpl_cycle[target_key] : -1;
+    requests     = ats_page_requests.exists(target_key) ? ats_page_requests[target_key] : 0;
+    $display("prefetched copy: page %0d of the held write requested %0d times and answered at cycle %0d, %0d AW since the park, %0d page request held",
+             TARGET, requests, answer_cycle, aw_count - aws, prq_outstanding());
+    if (answer_cycle < 0 || requests != 1 || aw_count != aws + 2 || prq_outstanding() != 1 ||
+        address_seen_cycle.exists({1'b1, old_ppn}))
+      fail($sformatf("prefetched copy not set up: page %0d requested %0d times, answered %0d, %0d AW since the park",
+                     TARGET, requests, ats_last_cpl_cycle.exists(target_key), aw_count - aws));
+
+    // the page invalidated and remapped while its answer waits
+    remap_before_serial = serial_held;
+    invalidate(pasid, TILE_VPN + 36'(TARGET), 1'b1, new_ppn, 3000, accept_cycle, done_cycle);
+    remap_before_serial = -1;
+    stale_from[old_ppn] = done_cycle;
+    $display("prefetched copy: invalidation accepted at cycle %0d, done at cycle %0d, %0d AW since the park",
+             accept_cycle, done_cycle, aw_count - aws);
+    if (aw_count != aws + 2)
+      fail("prefetched copy: the held write issued before ats_inv_done");
+
+    // the park answered, and the held write reaches the page
+    prq_hold_key.delete({pasid, PARK_VPN});
+    wait_idle(10000);
+    requests = ats_page_requests.exists(target_key) ? ats_page_requests[target_key] : 0;
+    $display("prefetched copy: page %0d requested %0d times, last at cycle %0d, first AW to its new page at cycle %0d",
+             TARGET, requests, ats_seen_cycle[target_key],
+             address_seen_cycle.exists({1'b1, new_ppn}) ? address_seen_cycle[{1'b1, new_ppn}] : -1);
+    if (requests != 2 || ats_seen_cycle[target_key] <= accept_cycle)
+      fail($sformatf("prefetched copy: page %0d requested %0d times, expected once more after the invalidation",
+                     TARGET, requests));
+    if (!address_seen_cycle.exists({1'b1, new_ppn}))
+      fail($sformatf("prefetched copy: no AW to the new page of page %0d", TARGET));
+  endtask
+
+  // An ATS completion requested before an invalidation of its page is never
+  // used, even when it arrives after ats_inv_done (rule 13, MC-1). A read's
+  // page is requested with a long ATS round trip and is invalidated and
+  // remapped while the request is outstanding. No burst holds the page, so
+  // done comes long before the completion. Every request keeps the long
+  // round trip, so the stale completion arrives while the read still waits
+  // for its translation. The page must be requested again, and no AR may
+  // use the old page from done on. In the first case the read comes from
+  // the walker, whose context has hinted the page. In the second it is a
+  // replay, which retranslates on the replay slot after its page response.
+  task automatic late_completion_phase(input bit [19:0] pasid);
+    localparam bit [35:0] PAGE_VPN    = 36'h0_0083_0000;
+    localparam int        LATE_CYCLES = 1500;
+    for (int replayed = 0; replayed < 2; replayed++) begin
+      bit [35:0] vpn;
+      bit [55:0] key;
+      bit [39:0] old_ppn;
+      bit [39:0] new_ppn;
+      string     name;
+      longint    request_cycle;
+      longint    accept_cycle;
+      longint    done_cycle;
+      longint    stale_cycle;
+      longint    new_ar_cycle;
+      int        requests_before;
+      int        stale_tag;
+      int        serial;
+      int        waited;
+
+      vpn     = PAGE_VPN + 36'(replayed);
+      key     = {pasid, vpn};
+      old_ppn = READ_PPN_BASE + 40'h660 + 40'(2 * replayed);
+      new_ppn = old_ppn + 40'd1;
+      name    = replayed ? "late completion, replay" : "late completion";
+      add_page(pasid, vpn, old_ppn, replayed == 0, tdma_page_table::MAP_ON_REQUEST);
+      wait_link_quiet(2000);
+
+      // the request outstanding at acceptance
+      if (replayed) begin
+        prq_hold_key[key] = 1'b1;
+        submit(make_desc(1'b0, pasid, vaddr(vpn, 128), 1000, take_read_sp(16), 1, 1, 1, 0, 0, 0),
+               CODE_OK, serial);
+        wait_until_prq(pasid, vpn, 2000);
+        while (ats_outstanding > 0)
+          @(posedge dma_clk);
+      end
+      requests_before = ats_page_requests.exists(key) ? ats_page_requests[key] : 0;
+      ats_latency = LATE_CYCLES;
+      ats_jitter  = 0;
+      if (replayed)
+        prq_hold_key.delete(key);
+      else
+        submit(make_desc(1'b0, pasid, vaddr(vpn, 128), 1000, take_read_sp(16), 1, 1, 1, 0, 0, 0),
+               CODE_OK, serial);
+      waited = 0;
+      while (!(ats_page_requests.exists(key) && ats_page_requests[key] > requests_before) && waited < 2000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      request_cycle = ats_seen_cycle.exists(key) ? ats_seen_cycle[key] : -1;
+      stale_tag = -1;
+      for (int t = 0; t < 16; t++)
+        if (ats_busy[t] && ats_key[t] == key)
+          stale_tag = t;
+      if (stale_tag < 0) begin
+        fail($sformatf("%s: no ATS request outstanding for page %h", name, vpn));
+        continue;
+      end
+      remap_before_serial = serial;
+      invalidate(pasid, vpn, 1'b1, new_ppn, 3000, accept_cycle, done_cycle);
+      remap_before_serial = -1;
+      stale_from[old_ppn] = done_cycle;
+      if (!(ats_busy[stale_tag] && ats_key[stale_tag] == key) || accept_cycle <= request_cycle)
+        fail($sformatf("%s not set up: request at cycle %0d, accepted at cycle %0d, answered by done at cycle %0d",
+                       name, request_cycle, accept_cycle, done_cycle));
+
+      // the stale completion arrives while the read waits
+      waited = 0;
+      while (ats_busy[stale_tag] && waited < 2 * LATE_CYCLES) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      stale_cycle = dma_cycle;
+      $display("%s: page requested at cycle %0d, invalidation accepted at cycle %0d and done at cycle %0d, stale completion at cycle %0d, %0d AR to either page by then",
+               name, request_cycle, accept_cycle, done_cycle, stale_cycle,
+               address_seen_cycle.exists({1'b0, old_ppn}) + address_seen_cycle.exists({1'b0, new_ppn}));
+      if (address_seen_cycle.exists({1'b0, new_ppn}) || address_seen_cycle.exists({1'b0, old_ppn}))
+        fail($sformatf("%s not set up: the read issued before the stale completion", name));
+
+      // the page requested again and read from its new page
+      wait_idle(3 * LATE_CYCLES);
+      new_ar_cycle = address_seen_cycle.exists({1'b0, new_ppn}) ? address_seen_cycle[{1'b0, new_ppn}] : -1;
+      $display("%s: page requested %0d times since the first request, last at cycle %0d, first AR to its new page at cycle %0d",
+               name, ats_page_requests[key] - requests_before, ats_seen_cycle[key], new_ar_cycle);
+      if (ats_page_requests[key] - requests_before < 2 || ats_seen_cycle[key] <= accept_cycle)
+        fail($sformatf("%s: page requested %0d times, not again after the invalidation", name,
+                       ats_page_requests[key] - requests_before));
+      if (new_ar_cycle < 0)
+        fail($sformatf("%s: no AR to the new page", name));
+      ats_latency = 100;
+      ats_jitter  = 20;
+    end
   endtask
 
   // =========================================================================
@@ -3924,12 +4219,16 @@ module tdma_tb;
     localparam bit [35:0] WRITE_VPN = 36'h0_0210_0000;
     localparam bit [35:0] PARK_VPN  = 36'h0_0220_0000;
     localparam bit [35:0] ALIAS_VPN = 36'h0_0220_0001;
+    localparam int        SEQ_LIMIT = 8191;
     int serial;
     int serial_park;
     bit submitted;
     longint last_ar;
     longint last_ar_count;
     longint parked_bursts;
+    longint parked_ar;
+    longint parked_aw;
+    longint younger_bursts;
 
     read_latency  = 100;
     read_jitter   = 10;
@@ -3952,6 +4251,8 @@ module tdma_tb;
     end
     wait_idle(40000);
     parked_bursts = ar_count + aw_count;
+    parked_ar     = ar_count;
+    parked_aw     = aw_count;
     $display("seq_wrap: %0d bursts before the park", parked_bursts);
 
     // the park, then a younger aliased write and a long read stream
@@ -3983,6 +4284,19 @@ module tdma_tb;
     end
     $display("seq_wrap: park released at cycle %0d after %0d younger bursts",
              dma_cycle, ar_count + aw_count - parked_bursts - 1);
+
+    // Translation must have stopped before a younger number came within
+    // 8,192 of the parked one (rule 1). The stream is longer than that, so
+    // a release before it ended shows the stop, and every burst translated
+    // by then has issued.
+    younger_bursts = ar_count + aw_count - parked_bursts;
+    $display("seq_wrap: %0d bursts younger than the parked write at its release (%0d AR, %0d AW), %0d descriptors pending, limit %0d",
+             younger_bursts, ar_count - parked_ar, aw_count - parked_aw, outstanding, SEQ_LIMIT);
+    if (submitted && outstanding <= 2)
+      fail("seq_wrap: the read stream ended before translation stopped");
+    if (younger_bursts > SEQ_LIMIT)
+      fail($sformatf("seq_wrap: %0d bursts younger than the parked write passed it, more than %0d",
+                     younger_bursts, SEQ_LIMIT));
     prq_hold_key.delete({PASID, PARK_VPN});
     submit(make_desc(1'b1, PASID, vaddr(ALIAS_VPN, 300), 64, take_write_sp(2), 1, 1, 1, 0, 0, 0),
            CODE_OK, serial);
@@ -4324,7 +4638,127 @@ module tdma_tb;
     line_batch(1'b0, PASID, 36'h0_0300_0020, 2, 2000, span);
     line_batch(1'b1, PASID, 36'h0_0300_0030, 2, 2000, span);
     wait_idle(5000);
+
+    // settled entries passed on the cache, then dropped by a later page
+    passed_settled_phase();
   endtask
+
+  // A read lookup that misses the two oldest entries of the prefetch buffer
+  // and finds its page further on drops the settled entries before it (rule
+  // 14). Cached pages are hinted while an older hint of a fresh page still
+  // waits for ATS, so their bursts pass their entries and take the cache,
+  // and the entries stay settled once that answer is in. A tile then fills
+  // the buffer with the entry of its page G eighth, and its fresh pages
+  // after G can be hinted only once G's lookup has dropped the seven
+  // entries before it. Those fresh pages must meet the limit of
+  // first_touch_tile. G's entry is found settled when G is cached, waiting
+  // for its probe when G is fresh and the tile starts on G, and waiting for
+  // ATS when G is fresh and the tile starts with a row on the kept page,
+  // whose bursts need no lookup. In the third case six pages are passed and
+  // the tile's first row adds the seventh entry. A round hints 25 pages in
+  // the first two cases and 23 in the third, so the eight rounds of each
+  // case put G's entry on each of the eight places of the buffer.
+  task automatic passed_settled_phase();
+    localparam bit [19:0] PASID  = 20'h00c0e;
+    localparam int        CASES  = 3;
+    localparam int        ROUNDS = 8;
+    string case_name [CASES] = '{"G cached", "G fresh", "G fresh after a kept row"};
+    int serial;
+
+    watchdog_ns = longint'($time) + 200000;
+    ats_latency = PASSED_ATS_CYCLES;
+    ats_jitter  = 0;
+    for (int index = 0; index < CASES * ROUNDS; index++) begin
+      int        test_case;
+      int        settled;
+      int        fresh;
+      bit        cached_g;
+      bit        kept_row;
+      bit [35:0] vpn;
+      bit [39:0] ppn;
+      bit [35:0] page_g;
+      bit [35:0] spare_vpn;
+      bit [35:0] tile_vpn;
+      bit [55:0] first_fresh;
+      bit [40:0] last_fresh;
+      longint    span;
+      longint    limit;
+
+      test_case   = index / ROUNDS;
+      cached_g    = test_case == 0;
+      kept_row    = test_case == 2;
+      settled     = kept_row ? 6 : 7;
+      fresh       = 7 - kept_row;
+      vpn         = 36'h0_0610_0000 + 36'(index * 'h20);
+      ppn         = READ_PPN_BASE + 40'h2000 + 40'(index * 'h20);
+      page_g      = vpn + 36'(settled + 1);
+      spare_vpn   = vpn + 36'h10;
+      tile_vpn    = kept_row ? vpn + 36'(settled) : page_g;
+      first_fresh = {PASID, page_g + 36'd1};
+      last_fresh  = {1'b0, ppn + 40'(settled + 1 + fresh)};
+      add_pages(PASID, vpn, 'h20, ppn);
+
+      // The passed pages and G or a spare cached, one at a time so that
+      // each is filled before the next
+      for (int page = 1; page <= settled + 1; page++) begin
+        bit [35:0] warm_vpn;
+        if (page <= settled)
+          warm_vpn = vpn + 36'(page);
+        else
+          warm_vpn = cached_g ? page_g : spare_vpn;
+        submit(make_desc(1'b0, PASID, vaddr(warm_vpn, 0), 64, take_read_sp(1), 1, 1, 1, 0, 0, 0), CODE_OK,
+               serial);
+        wait_descriptor(serial, 3000);
+      end
+      wait_idle(5000);
+
+      // An older hint waits for ATS, and the cached pages are passed. The
+      // last one waits for the first answer, which frees the entry that its
+      // hint needs.
+      submit(make_desc(1'b0, PASID, vaddr(vpn, 0), 64, take_read_sp(1), 1, 1, 1, 0, 0, 0), CODE_OK, serial);
+      wait_cycles(100);
+      submit(make_desc(1'b0, PASID, vaddr(vpn, 64), 64, take_read_sp(1), 1, 1, 1, 0, 0, 0), CODE_OK, serial);
+      for (int page = 1; page <= settled; page++) begin
+        if (page == settled)
+          while (!ats_last_cpl_cycle.exists({PASID, vpn}))
+            @(posedge dma_clk);
+        submit(make_desc(1'b0, PASID, vaddr(vpn + 36'(page), 64), 64, take_read_sp(1), 1, 1, 1, 0, 0, 0),
+               CODE_OK, serial);
+      end
+      wait_idle(5000);
+      wait_link_quiet(2000);
+
+      // the tile of eight 4 KB rows
+      submit(make_desc(1'b0, PASID, vaddr(tile_vpn, 0), 4096, take_read_sp(512), 8, 1, 1, 4096, 0, 0),
+             CODE_OK, serial);
+      wait_descriptor(serial, 20000);
+      if (!ats_seen_cycle.exists(first_fresh) || !address_seen_cycle.exists(last_fresh)) begin
+        fail($sformatf("passed settled round %0d: no ATS request or AR recorded for the fresh pages", index));
+        continue;
+      end
+      span  = address_seen_cycle[last_fresh] - ats_seen_cycle[first_fresh];
+      limit = ats_latency + 6 + 64 * (fresh - 1) + HINT_CYCLES * fresh;
+      $display("passed settled round %0d (%s): older page requested %0d times, %0d passed pages %0d times, first AR of the last fresh page %0d cycles after the request of the first (limit %0d)",
+               index, case_name[test_case], ats_page_requests[{PASID, vpn}], settled,
+               passed_requests(PASID, vpn + 36'd1, settled), span, limit);
+      if (ats_page_requests[{PASID, vpn}] != 2 || passed_requests(PASID, vpn + 36'd1, settled) != settled)
+        fail($sformatf("passed settled round %0d not set up: older page requested %0d times, passed pages %0d times",
+                       index, ats_page_requests[{PASID, vpn}], passed_requests(PASID, vpn + 36'd1, settled)));
+      if (span > limit)
+        fail($sformatf("passed settled round %0d: first AR of the last fresh page %0d cycles after the request of the first, limit %0d",
+                       index, span, limit));
+    end
+  endtask
+
+  // ATS requests of count pages from vpn on
+  function automatic int passed_requests(bit [19:0] pasid, bit [35:0] vpn, int count);
+    int requests;
+    requests = 0;
+    for (int page = 0; page < count; page++)
+      if (ats_page_requests.exists({pasid, vpn + 36'(page)}))
+        requests += ats_page_requests[{pasid, vpn + 36'(page)}];
+    return requests;
+  endfunction
 
   // Pops one completion and checks that it is the next in submission order.
   task automatic pop_in_order(input string name, inout int expect_id);
