@@ -56,9 +56,9 @@ one that nothing checks.
          and translation, so the oldest replay can             replay slot and 8 staging lines      and replay_messages
          neither retranslate nor refetch                       kept, reservation at translation
                                                                (rule 6)
-   DR-8  Two parked bursts: a younger group answered  serious  replays in sequence order, no merge  alias run, two parked writes,
-         first replays unrecorded, and an entry with           across a park, replayed write ORs    and both models. Entry across a
-         writers on both sides of a park fails a               every younger entry (rules 3, 7, 9)  park in the models only
+   DR-8  Two parked bursts: a younger group answered  serious  replays in sequence order, no merge  alias run, two parked writes and
+         first replays unrecorded, and an entry with           across a park, replayed write ORs    ``entry_across_park_phase``, and
+         writers on both sides of a park fails a               every younger entry (rules 3, 7, 9)  both models
          write
    DR-9  Reset of one domain alone: AHB writes get    serious  each reset crosses into the other    reset_dma, reset_fabric and
          OKAY during a DMA reset, and the crossing             domain, both halves reset together,  reset_both runs, ``pulse_reset``
@@ -72,8 +72,8 @@ one that nothing checks.
          late
    DR-12 Channel rows under 14 um get no taps from    minor    a tap in every channel row           tap rule of the early and the
          the stock script                                                                           whole sign-off
-   DR-13 A 4,096 guard on 14-bit sequence numbers     minor    compare after subtracting seq_base,  seq_wrap run. Stop at 8,192
-         lets plain comparisons wrap                           stop within 8,192 (rule 1)           measured only
+   DR-13 A 4,096 guard on 14-bit sequence numbers     minor    compare after subtracting seq_base,  seq_wrap run, stop judged at the
+         lets plain comparisons wrap                           stop within 8,192 (rule 1)           release
    DR-14 Single-port translation and tracker macros   minor    kept translation, per-line fields in rates run, ``sustained_burst2``
          touched once per burst cap one-line bursts            flops, full rate stated for bursts   and ``sustained_burst3``
          at half rate                                          of 2 lines or more
@@ -81,36 +81,36 @@ one that nothing checks.
          per descriptor, so small tiles cannot keep            (section 5)                          Exercised only
          both directions full
    DR-16 After an invalidation a burst still uses the serious  every copy removed, and bursts       invalidate run, cached
-         old physical page through the kept                    looked up before the removal         translation, and
-         translation of its context or a prefetched            finished are counted or looked up    replay_messages. Prefetched copy
-         translation, and a removal that takes                 again (rules 11, 12)                 uncovered on the RTL, removal
-         several cycles lets lookups through in                                                     window exercised only
+         old physical page through the kept                    looked up before the removal         translation and
+         translation of its context or a prefetched            finished are counted or looked up    ``prefetched_copy_phase``, and
+         translation, and a removal that takes                 again (rules 11, 12)                 replay_messages. Removal window
+         several cycles lets lookups through in                                                     exercised only
          between
-   DR-17 A write held after translation by a full     serious  hold such writes before they leave   replay_messages only. Uncovered
-         history has a sequence number and address,            translation, uncounted by            on the RTL
-         so the invalidation waits for it while the            invalidations (rule 6)
+   DR-17 A write held after translation by a full     serious  hold such writes before they leave   invalidate run,
+         history has a sequence number and address,            translation, uncounted by            ``held_write_invalidation_phase``,
+         so the invalidation waits for it while the            invalidations (rule 6)               and replay_messages
          host withholds the page response, a deadlock
    DR-18 A replayed write issues AW ahead of an older serious  the replayed AW waits until every    alias run,
          normal write to the same line that is still           older normal write has issued AW     ``held_aw_replay_phase``, and
          waiting for AW, which then overwrites it              (rule 4)                             replay_messages
-   DR-19 A younger aliased write passes the W stage   serious  W lines compared with the read range both models only. Uncovered on
-         between a replayed read history lookup and            until its AR handshake (rule 10)     the RTL
-         its AR, and the read returns OK
+   DR-19 A younger aliased write passes the W stage   serious  W lines compared with the read range alias run, ``read_watch_phase``,
+         between a replayed read history lookup and            until its AR handshake (rule 10)     and both models. Read issued after
+         its AR, and the read returns OK                                                            a match uncovered
    DR-20 R, B, ATS or page responses to requests from serious  the host-link bridge is reset with   uncovered (a requirement on the
          before a DMA reset arrive after it and match          the DMA domain and discards old      host-link bridge)
          new tracker entries or tags                           responses (external interface,
                                                                section 2.1)
-   DR-21 With a row stride that is a multiple of 256  minor    per-context in-order buffer of 8     uncovered
+   DR-21 With a row stride that is a multiple of 256  minor    per-context in-order buffer of 8     rates run, ``first_touch_one_set``
          KB every prefetched page maps to one set,             prefetched translations, included in
          and the four ways evict prefetches before             invalidations (rule 14)
          use
-   MC-1  An ATS completion requested before an        serious  every request outstanding at         replay_messages. Completion
-         invalidation arrives after ats_inv_done, is           acceptance is marked stale and       after done uncovered on the RTL
-         cached and used on the freed page                     dropped whenever it arrives (rule
+   MC-1  An ATS completion requested before an        serious  every request outstanding at         invalidate run,
+         invalidation arrives after ats_inv_done, is           acceptance is marked stale and       ``late_completion_phase``, and
+         cached and used on the freed page                     dropped whenever it arrives (rule    replay_messages
                                                                13)
-   MC-2  An older write line that passes after a      serious  an entry is open only if its writer  history_pipeline only. Uncovered
-         younger park opens an entry left open, and a          is younger than the most recent park on the RTL
-         younger writer merges across that park                (rule 7)
+   MC-2  An older write line that passes after a      serious  an entry is open only if its writer  alias run,
+         younger park opens an entry left open, and a          is younger than the most recent park ``park_between_writers_phase``,
+         younger writer merges across that park                (rule 7)                             and history_pipeline
    MC-3  A burst looked up before an invalidation     serious  a burst looked up before the removal replay_messages. Exercised only
          takes its sequence number after the removal,          finished takes the old epoch or is   on the RTL
          is not counted, and is performed after                looked up again (rule 12)
@@ -135,6 +135,14 @@ runs passed in the records listed in the table below.
    ====================== ======== ===================================================
    Run                    Commit   Scope
    ====================== ======== ===================================================
+   simulator              31fcf3f  ``make sim`` of the twelve runs at seed 1, and of
+                                   the alias, invalidate, seq_wrap and registers runs
+                                   at seeds 1 to 3, every one BENCH PASS, with the
+                                   phases for DR-8, DR-13, DR-16, MC-1 and the prefetch
+                                   drop branch. ``make ci-function`` on a clean clone:
+                                   bench 16 of 16 items, branches 98.8% (1,000 of
+                                   1,012), mutants 27 of 30 with mutant 0 caught, and
+                                   20 of 20
    simulator              bfa0ead  ``make sim`` of the twelve runs at seed 1, and of
                                    the alias, invalidate and rates runs at seeds 1 to
                                    3, every one BENCH PASS, with the phases for DR-17,
@@ -241,11 +249,14 @@ in the table below with the runs in which it passed.
          (``finish_run``). The fault_storm run exercises full histories among
          parked pages of both directions.
    DR-8  The case of two parked writes in the alias run, each with a younger    passed in signoff_06,
-         write after it, answers the younger group 300 cycles before the older  function_02 and the simulator.
-         one. The final scoreboard fails when the replays run out of order or   Both models passed
-         overwrite a younger write. No case writes one line on both sides of a
-         park, so an entry with writers on both sides of a park is checked by
-         the models only.
+         write after it, answers the younger group 300 cycles before the older  function_02 and the simulator;
+         one. The final scoreboard fails when the replays run out of order or   the entry across a park in the
+         overwrite a younger write. ``entry_across_park_phase`` repeats the     simulator at 31fcf3f, seeds 1
+         case with the write after the second park also writing the line of the to 3. Both models passed
+         write before it, so that the line has writers on both sides of a park,
+         and fails unless the line holds each lane of the youngest write that
+         covers it. It failed on a copy of the RTL whose park does not close
+         the open entries.
    DR-9  ``pulse_reset`` applies each reset alone and both together for exactly passed in signoff_06,
          32 ns, four times in traffic and in sweeps over the doorbell crossing  function_02 and the simulator
          (14 offsets) and the completion crossing (24 offsets). It fails when a
@@ -268,13 +279,15 @@ in the table below with the runs in which it passed.
          of the whole sign-off apply, fails when a placed cell lies beyond the  of place_01 and of route_16,
          kit's tap distance, or more than 2% of the rows do.                    and in signoff_06
    DR-13 The seq_wrap run moves the numbers on by 9,216 bursts, parks a write   passed in signoff_06,
-         with a younger aliased write behind it and streams 10,240 younger read function_02 and the simulator
-         bursts, so the numbers wrap while the park is held. A second aliased
-         write over lines of the parked write follows the release. The final
-         scoreboard fails when a compare across the wrap misorders the replay
-         and the aliased writes. The stop within 8,192 of ``seq_base`` shows in
-         the number of younger bursts at the release (8,182 in the simulator)
-         and is not judged.
+         with a younger aliased write behind it and streams 10,240 younger read function_02 and the simulator;
+         bursts, so the numbers wrap while the park is held. A second aliased   the stop judged in the
+         write over lines of the parked write follows the release. The final    simulator at 31fcf3f, seeds 1
+         scoreboard fails when a compare across the wrap misorders the replay   to 3
+         and the aliased writes. At the release the run counts the bursts
+         younger than the parked write (8,183 in the simulator) and fails when
+         more than 8,191 have passed it or the read stream ended before
+         translation stopped. The count failed on a copy of the RTL that stops
+         at 8,208.
    DR-14 The ``sustained_burst2`` and ``sustained_burst3`` phases of the rates  passed in signoff_06,
          run fail when reads or writes of 2- and 3-line bursts run below 1.0    function_02 and the simulator
          over the window, and ``sustained_burst1`` when 1-line bursts run below
@@ -286,12 +299,17 @@ in the table below with the runs in which it passed.
          smallest tile is exercised only.
    DR-16 The case of a cached translation in the invalidate run invalidates and kept and cached copies passed
          remaps a read page and a write page whose translations sit in the      in signoff_06, function_02 and
-         cache and in the kept translation of each context, then moves lines of the simulator. replay_messages
-         both pages again. An AR or AW to an old page after ``ats_inv_done``    passed
-         fails (``check_address_burst``). No case invalidates a translation
-         that waits in a prefetch buffer. The invalidations during traffic
-         (invalidate and random runs) remap nothing, so a lookup during the
-         removal that takes the old page goes unseen.
+         cache and in the kept translation of each context, then moves lines of the simulator; the prefetched
+         both pages again. An AR or AW to an old page after ``ats_inv_done``    copy in the simulator at
+         fails (``check_address_burst``). ``prefetched_copy_phase`` holds a     31fcf3f, seeds 1 to 3.
+         write over six fresh pages at translation behind a park and a full     replay_messages passed
+         history while its pages are hinted, and invalidates and remaps the
+         fourth page once its answer waits in the prefetch buffer. The page
+         must be requested again and its first AW must reach the new page. It
+         failed on a copy of the RTL whose invalidation skips answered prefetch
+         entries. The invalidations during traffic (invalidate and random runs)
+         remap nothing, so a lookup during the removal that takes the old page
+         goes unseen.
    DR-17 ``held_write_invalidation_phase`` of the invalidate run parks a write  passed in the simulator at
          and holds its page response until ``ats_inv_done``, fills the history  bfa0ead, seeds 1 to 3.
          with the 16 lines of a write to a second page, holds a further write   replay_messages passed
@@ -333,12 +351,17 @@ in the table below with the runs in which it passed.
          copy of the RTL whose prefetched translations are evicted as from a
          4-way set (reads at 0.1588, page 9 translated twice), which the
          ``first_touch`` phases pass.
-   MC-1  The case against an ATS completion in flight in the invalidate run     completion before done passed
-         remaps a page while its ATS request is outstanding and a long read     in signoff_06, function_02 and
-         holds ``ats_inv_done`` back. It fails when the stale completion does   the simulator. After done in
-         not arrive before done, so the race is always set up, and when an AR   replay_messages only
-         reaches the old page. A completion that arrives after
-         ``ats_inv_done``, the case of the finding, is not set up.
+   MC-1  The case against an ATS completion in flight in the invalidate run     passed in signoff_06,
+         remaps a page while its ATS request is outstanding and a long read     function_02 and the simulator;
+         holds ``ats_inv_done`` back. It fails when the stale completion does   completion after done in the
+         not arrive before done, so the race is always set up, and when an AR   simulator at 31fcf3f, seeds 1
+         reaches the old page. ``late_completion_phase`` sets up the case of    to 3. replay_messages passed
+         the finding: done comes about 1,500 cycles before the stale
+         completion, once for a read of the walker and once for a replayed read
+         on the replay slot. The page must be requested again and no AR may use
+         the old page from done on. The replay case failed on a copy of the RTL
+         that clears its stale marks at done, and both cases on a copy without
+         stale marks.
    MC-2  ``park_between_writers_phase`` of the alias run holds ``axi_wready``   passed in the simulator at
          low, parks a write, lets a write to lanes 0 to 31 of a line take its   bfa0ead, seeds 1 to 3.
          AW behind 16 older lines, and then parks a write to lanes 16 to 47 of  history_pipeline passed
@@ -373,24 +396,16 @@ rests on the fix in the plan and, where one is named, on a protocol model.
          judged
    DR-5  one direction's miss   time reads on cached pages while writes miss on fresh ones, and the
          exercised only         reverse
-   DR-8  entry across a park    in the case of two parked writes, let the write after the second park
-         uncovered              also write the line of the write before it
-   DR-13 stop at 8,192 not      fail the seq_wrap run when more than 8,191 younger bursts have passed
-         judged                 at the release
    DR-15 exercised only         tile phases that write all eight descriptor words, and one word, per
                                 tile, judged against the two small-tile rows of section 5
-   DR-16 prefetched copy        invalidate and remap a page whose translation waits in a prefetch
-         uncovered, removal     buffer, and remap the pages invalidated during traffic so that the
-         window exercised only  stale-page check applies from ``ats_inv_done`` on
+   DR-16 removal window         remap the pages invalidated during traffic so that the stale-page
+         exercised only         check applies from ``ats_inv_done`` on
    DR-19 read issued after a    fail the alias run's first aliased read when its AR issues after its
          match                  lookup matched a younger entry. The RTL issues that AR and then
                                 completes the descriptor with ``ORDERING`` (found by a probe, listed
                                 in the README)
    DR-20 uncovered              a check of the host-link bridge at chip level, since the block relies
                                 on it
-   MC-1  completion after done  an invalidation that completes before the ATS round trip of a request
-         uncovered              outstanding at its acceptance, with the page remapped, so the late
-                                completion must be dropped and the page requested again
    MC-3  exercised only         invalidations with remap during streams to the page, swept over the
                                 cycles of the hit path, with the stale-page check from
                                 ``ats_inv_done``
