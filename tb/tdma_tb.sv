@@ -2270,12 +2270,6 @@ module tdma_tb;
     bit [19:0]  park_sp;
     bit [19:0]  after_sp;
     bit [255:0] words;
-    bit [511:0] before_data;
-    bit [511:0] park_data;
-    bit [511:0] after_data;
-    bit [511:0] actual;
-    bit [7:0]   expected;
-    bit [63:0]  wrong;
     longint     aws;
     longint     before_cycle;
     longint     park_cycle;
@@ -2327,25 +2321,39 @@ module tdma_tb;
     prq_hold_key.delete({PASID, FIRST_VPN});
     wait_idle(8000);
 
-    // each lane from the youngest write that covers it
-    before_data = sp_actual.read_line(46'(before_sp));
-    park_data   = sp_actual.read_line(46'(park_sp));
-    after_data  = sp_actual.read_line(46'(after_sp));
+    check_three_writers("entry across a park", line, before_sp, park_sp, after_sp, 16, 48);
+  endtask
+
+  // Each lane of a host line from the youngest of three writes that covers
+  // it: the first below second_from, the second up to third_from, the third
+  // from there on.
+  task automatic check_three_writers(input string name, input bit [45:0] line, input bit [19:0] first_sp,
+                                     input bit [19:0] second_sp, input bit [19:0] third_sp,
+                                     input int second_from, input int third_from);
+    bit [511:0] first_data;
+    bit [511:0] second_data;
+    bit [511:0] third_data;
+    bit [511:0] actual;
+    bit [7:0]   expected;
+    bit [63:0]  wrong;
+
+    first_data  = sp_actual.read_line(46'(first_sp));
+    second_data = sp_actual.read_line(46'(second_sp));
+    third_data  = sp_actual.read_line(46'(third_sp));
     actual      = host_actual.read_line(line);
     wrong       = 64'd0;
     for (int b = 0; b < 64; b++) begin
-      if (b < 16)
-        expected = before_data[8*b +: 8];
-      else if (b < 48)
-        expected = park_data[8*b +: 8];
+      if (b < second_from)
+        expected = first_data[8*b +: 8];
+      else if (b < third_from)
+        expected = second_data[8*b +: 8];
       else
-        expected = after_data[8*b +: 8];
+        expected = third_data[8*b +: 8];
       if (actual[8*b +: 8] != expected)
         wrong[b] = 1'b1;
     end
     if (wrong != 64'd0)
-      fail($sformatf("entry across a park: line %h differs from the writes in sequence order in lanes %h",
-                     line, wrong));
+      fail($sformatf("%s: line %h differs from the writes in sequence order in lanes %h", name, line, wrong));
   endtask
 
   // No parked burst may lie between the writers of one history entry (rule
@@ -2353,9 +2361,9 @@ module tdma_tb;
   // between the parks is accepted on AW while axi_wready is low, with 16
   // lines of an older write ahead of it, more than the lines after the
   // lookup point can hold, so its line is still short of the lookup point
-  // when a second park, a write to the same line through an alias, is taken. The line passes the lookup point after the release
-  // and must open a closed entry, because its writer is older than the most
-  // recent park. A write younger than both then writes the line again, and
+  // when a second park, a write to the same line through an alias, is
+  // taken. The line passes the lookup point after the release and must open
+  // a closed entry, because its writer is older than the most recent park. A write younger than both then writes the line again, and
   // the second park is answered last. Its replay must drop the lanes of the
   // youngest write only, so the line ends with the first write's bytes in
   // lanes 0 to 15, the second park's in lanes 16 to 39 and the youngest
@@ -2374,12 +2382,6 @@ module tdma_tb;
     bit [19:0]  alias_sp;
     bit [19:0]  young_sp;
     bit [255:0] words;
-    bit [511:0] between_data;
-    bit [511:0] alias_data;
-    bit [511:0] young_data;
-    bit [511:0] actual;
-    bit [7:0]   expected;
-    bit [63:0]  wrong;
     longint     aws;
     longint     ws;
     longint     hold_cycle;
@@ -2456,25 +2458,7 @@ module tdma_tb;
     prq_hold_key.delete({PASID, ALIAS_VPN});
     wait_idle(5000);
 
-    // each lane from the youngest write that covers it
-    between_data = sp_actual.read_line(46'(between_sp));
-    alias_data   = sp_actual.read_line(46'(alias_sp));
-    young_data   = sp_actual.read_line(46'(young_sp));
-    actual       = host_actual.read_line(line);
-    wrong        = 64'd0;
-    for (int b = 0; b < 64; b++) begin
-      if (b < 16)
-        expected = between_data[8*b +: 8];
-      else if (b < 40)
-        expected = alias_data[8*b +: 8];
-      else
-        expected = young_data[8*b +: 8];
-      if (actual[8*b +: 8] != expected)
-        wrong[b] = 1'b1;
-    end
-    if (wrong != 64'd0)
-      fail($sformatf("park between writers: line %h differs from the writes in sequence order in lanes %h",
-                     line, wrong));
+    check_three_writers("park between writers", line, between_sp, alias_sp, young_sp, 16, 40);
   endtask
 
   // A replayed read is compared with every W line that passes the lookup
