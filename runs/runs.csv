@@ -52,3 +52,5 @@ signoff_07,tdma,6c590432,signoff,46.3,0.0,,,11.7,,,,,signoff_07.rst
 signoff_07,tdma_b,6c590432,signoff,28.3,0.0,,,12.4,,,,,signoff_07.rst
 signoff_08,tdma,6c590432,signoff,46.3,0.0,,,11.7,,0,17901.0,,signoff_08.rst
 signoff_08,tdma_b,6c590432,signoff,28.3,0.0,,,12.4,,0,18161.1,,signoff_08.rst
+signoff_09,tdma,6c590432,signoff,46.3,0.0,,,11.7,,0,17901.0,,signoff_09.rst
+signoff_09,tdma_b,6c590432,signoff,28.3,0.0,,,12.4,,0,18161.1,,signoff_09.rst
