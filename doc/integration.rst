@@ -274,12 +274,15 @@ than 10 ps. On the layouts of route_16 every port figure of both revisions
 lay within 6.1 ps of the block's, and every minimum period within 4.5 ps
 (run views_01).
 
-On the layouts of route_20 (make view-check at commit 9186857) every port
-figure of both revisions lies within 4.3 ps of the block's and every minimum
-period within 4.7 ps, as the table below gives by revision and corner. The
-views read output setup about 3 ps worse and input setup about 2 ps better
-than the block, because the block times each port's net to its buffer on
-its routed wires and the view lumps that net into the pin's capacitance.
+The LEF, Liberty and pin-order views of release 1.0 (commit eb9ef41, run
+signoff_09) equal the committed ones byte for byte, and come from final DEFs
+that are bit-identical to those of route_20. On the layouts of route_20
+(make view-check at commit 9186857) every port figure of both revisions lies
+within 4.3 ps of the block's and every minimum period within 4.7 ps, as the
+table below gives by revision and corner. The views read output setup about
+3 ps worse and input setup about 2 ps better than the block, because the
+block times each port's net to its buffer on its routed wires and the view
+lumps that net into the pin's capacitance.
 
 .. table:: Timing views against the routed blocks, route_20
 

@@ -904,11 +904,11 @@ prefetch search account for about 4,400 cells, and the rest is the estimate's
 variation. After the freeze an RTL change needs a reason from a report or a
 failing test, named in its commit.
 
-The candidate for release 1.0 is commit f0d6f7d, which holds this RTL, the
-testbench with its directed phases for the mutants and findings of the
-second freeze, and the layouts of both revisions. Its clean sign-off run is
-signoff_08. Release 1.0 is declared at that commit once ``signoff run
---release`` passes on both revisions.
+Release 1.0 is commit eb9ef41, which holds this RTL, the testbench with its
+directed phases for the mutants and findings of the second freeze, and the
+layouts of both revisions. Its clean sign-off run is signoff_09, in which
+``signoff run --release`` passed on both revisions. Testbench phases added
+after it change no RTL, constraint or layout.
 
 11. Sign-off targets
 ====================

@@ -14,22 +14,23 @@ B stepping `tdma_b`, whose north edge moves 5% of the height south.
 ![tdma, final layout of route_20: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
 
 The picture shows the final layout of `tdma` from run route_20 (commit
-9186857), which the release candidate rebuilds bit for bit: front end green,
-walker purple, translation cache blue, issuer orange, write staging teal,
-replay unit red, tree and repair buffers grey.
+9186857), which the release build of signoff_09 rebuilds bit for bit: front
+end green, walker purple, translation cache blue, issuer orange, write
+staging teal, replay unit red, tree and repair buffers grey.
 
-**Status: sign-off passes on both revisions, but neither is signed off.**
-The clean `make signoff` of both configurations at commit f0d6f7d (run
-signoff_08, `runs/signoff_08.rst`) gave SIGNOFF PASS on `tdma` (29 checks
-passed) and on `tdma_b` (30 checks passed, with the frozen check
-against `tdma`). The whole run of `tdma_b` was stopped by the kernel's
-out-of-memory killer while a CI run shared the machine, and was run again on
-the same build. Two of the seven own checks fail, as before: the starting
-utilization of `tdma` (43.3% against 42% +-1) and one port register of
+**Status: release 1.0 is commit eb9ef41. Sign-off passes on both
+revisions, with and without `--release`, but neither revision is signed
+off by the project's own rule.** The clean `make signoff` of both
+configurations at eb9ef41 (run signoff_09, `runs/signoff_09.rst`) ran the
+release runs, `signoff run --release`: SIGNOFF PASS on `tdma` (30 checks
+passed) and on `tdma_b` (31 checks passed, with the frozen check against
+`tdma`). The runs without `--release` on the same build gave SIGNOFF PASS on
+both as well, with the same items. Two
+of the seven own checks fail: the starting utilization of `tdma` (43.3%
+against 42% +-1, which the frozen die cannot meet) and one port register of
 `tdma_b` (36.2 ps against the plan's 30 ps). Both stand in
 `signoff/pending` with the long-run write rate of DR-4, so the block is not
-signed off by the project's rule that every own check must pass too.
-`signoff run --release` has not been run.
+signed off by the rule that every own check must pass too.
 
 ## RTL freeze
 
@@ -48,40 +49,43 @@ reason from a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
-The figures below come from the clean `make signoff` at commit f0d6f7d
-(run signoff_08, `runs/signoff_08.rst`): its own checks and the reports of
-its two whole sign-off runs, unless the row names another run. Its final
-DEFs are bit-identical to those of route_20. Timing rests on the SRAMs' typical-only views with a 10% derate, so every
+The figures below come from the clean `make signoff` at the release
+commit eb9ef41 (run signoff_09, `runs/signoff_09.rst`): its own checks and
+the reports of its two release runs, unless the row names another run. Its
+final DEFs are bit-identical to those of signoff_08 and route_20, and its
+release runs held 50 figures of each revision within 2% of those that
+signoff_08 recorded (record check, 52 of 52 items). Timing rests on the
+SRAMs' typical-only views with a 10% derate, so every
 SRAM path figure is an estimate, and so are power and IR drop, which take
 the macros' power from the limits.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +46.3 ps (SS), +197.5 (TT), +253.9 (FF); tdma_b +28.3 ps (SS), +174.0 (TT), +234.4 (FF); TNS 0 | slack check of signoff_08, 45 of 45 on both | met |
-| Hold, func | slack >= 0 at SS and FF | tdma +31.7 ps (SS), +11.7 ps (FF); tdma_b +28.9 ps (SS), +12.4 ps (FF) | signoff_08 | met |
-| Scan shift timing | 100 MHz | setup tdma +487.8 ps, tdma_b +453.2 ps (SS); hold +11.7 / +12.4 ps (FF) | signoff_08 | met |
-| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_08 | met |
-| Scan chains | full scan | 8 chains (1,241 fabric; 3,422 x 6 and 3,423 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_08 | met |
-| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -22.2 to +21.4 ps (SS), -25.6 to +23.8 (FF); tdma_b -25.8 to +36.2 ps (SS), -16.0 to +23.2 (FF); sign-off's clocks check passes both | own checks and clocks check of signoff_08 | tdma met; tdma_b misses the plan's 30 ps by one register (pending) |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 40.7 ps (tdma), 30.6 ps (tdma_b) | clocks check of signoff_08 | met |
-| Static IR drop | within 3% per rail | tdma 2.76% (VDD) and 2.62% (VSS); tdma_b 2.65% (VDD) and 2.43% (VSS) | ir check of signoff_08 | met |
-| Power | none stated | 194.8 mW (tdma) and 196.3 mW (tdma_b) at TT on the workload, 159.2 mW of it the macros' stated power | power check of signoff_08 | estimate |
-| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_08 | met |
-| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_08 | met |
-| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_08 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | goals check of signoff_08 | met |
-| Utilization | 42% start, about 47% after the strip, one point either side | 43.3% start, 45.2% placed (tdma); 47.0% start, 49.1% placed (tdma_b) | own checks of signoff_08 | tdma misses by 0.3 points (pending) |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of f0d6f7d; signoff_08 | met |
-| SLVT share | at most 35% | 4.3% (tdma), 8.3% (tdma_b) of the final netlist | own checks of signoff_08 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench and goals checks of signoff_08; specification section 5 | workload met; long run not met (pending) |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows) and 0.5001 / 0.5000 (1-line rows) | rates run in the bench check of signoff_08 | met |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_08 | met |
-| Coverage | 90% of lines and branches | lines 99.1% (1,939 of 1,956), branches 98.3% (995 of 1,012) | coverage check of signoff_08 | met |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_08 | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,373 synthesized at the freeze (91,142 logic cells, 25,230 registers); 114,002 (tdma) and 117,097 (tdma_b) in the final layouts | synthesis and size check of signoff_08 | over the corrected plan by 1.5% |
-| Macros | 24 | 24 | signoff_08 | met |
-| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 4.7 ps of the routed blocks | signoff_08; make view-check on route_20 (the same layouts) | met |
-| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS on tdma and tdma_b; own checks 5 of 7 | signoff_08 | sign-off met; own checks not met |
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +46.3 ps (SS), +197.5 (TT), +253.9 (FF); tdma_b +28.3 ps (SS), +174.0 (TT), +234.4 (FF); TNS 0 | slack check of signoff_09, 45 of 45 on both | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +31.7 ps (SS), +11.7 ps (FF); tdma_b +28.9 ps (SS), +12.4 ps (FF) | signoff_09 | met |
+| Scan shift timing | 100 MHz | setup tdma +487.8 ps, tdma_b +453.2 ps (SS); hold +11.7 / +12.4 ps (FF) | signoff_09 | met |
+| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_09 | met |
+| Scan chains | full scan | 8 chains (1,241 fabric; 3,422 x 6 and 3,423 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_09 | met |
+| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -22.2 to +21.4 ps (SS), -25.6 to +23.8 (FF); tdma_b -25.8 to +36.2 ps (SS), -16.0 to +23.2 (FF); sign-off's clocks check passes both | own checks and clocks check of signoff_09 | tdma met; tdma_b misses the plan's 30 ps by one register (pending) |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 40.7 ps (tdma), 30.6 ps (tdma_b) | clocks check of signoff_09 | met |
+| Static IR drop | within 3% per rail | tdma 2.76% (VDD) and 2.62% (VSS); tdma_b 2.65% (VDD) and 2.43% (VSS) | ir check of signoff_09 | met |
+| Power | none stated | 194.8 mW (tdma) and 196.3 mW (tdma_b) at TT on the workload, 159.2 mW of it the macros' stated power | power check of signoff_09 | estimate |
+| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_09 | met |
+| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_09 | met |
+| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_09 | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | goals check of signoff_09 | met |
+| Utilization | 42% start, about 47% after the strip, one point either side | 43.3% start, 45.2% placed (tdma); 47.0% start, 49.1% placed (tdma_b) | own checks of signoff_09 | tdma misses by 0.3 points (pending) |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of c5247e8; signoff_09 | met |
+| SLVT share | at most 35% | 4.3% (tdma), 8.3% (tdma_b) of the final netlist | own checks of signoff_09 | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench and goals checks of signoff_09; specification section 5 | workload met; long run not met (pending) |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows) and 0.5001 / 0.5000 (1-line rows) | rates run in the bench check of signoff_09 | met |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_09 | met |
+| Coverage | 90% of lines and branches | lines 99.1% (1,939 of 1,956), branches 98.3% (995 of 1,012) | coverage check of signoff_09 | met |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%, one more proved equivalent, one set aside) and 20 of 20 control mutants; 27 of 30 with the testbench of 31fcf3f | mutants check of signoff_09; CI function checks of 31fcf3f | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,373 synthesized at the freeze (91,142 logic cells, 25,230 registers); 114,002 (tdma) and 117,097 (tdma_b) in the final layouts | synthesis and size check of signoff_09 | over the corrected plan by 1.5% |
+| Macros | 24 | 24 | signoff_09 | met |
+| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 4.3 ps on ports and 4.7 ps on minimum periods of the routed blocks | signoff_09; make view-check on route_20 (the same layouts) | met |
+| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS on tdma and tdma_b, with --release and without; own checks 5 of 7 | signoff_09 | sign-off met; own checks not met |
 
 ## Hand-off views
 
@@ -99,23 +103,25 @@ The integration notes describe each view and give the check's table.
 
 ## Release 1.0
 
-Release 1.0 has not been made. Commit f0d6f7d is its candidate: the clean
-`make signoff` of signoff_08 ran on it. The commits after it change the
-documents, `runs/` and the figures that the whole runs recorded in
-`runs/signoff.csv`, and one testbench commit (567725b) that makes the
-first-touch row phases reuse the rates run's sustained-rate task and page
-check. That commit prints the same lines in all twelve runs, and sign-off's
-bench, coverage and mutants checks pass on it with the same figures, but
-the whole runs have not been repeated on it. On f0d6f7d, without
-`--release`, sign-off gave SIGNOFF PASS on `tdma` and on `tdma_b`. `signoff run --release` has not been run on
-either revision: each whole run takes about two and a half hours, most of
-it in the constraint audit, and no more than two fit in the machine's
-memory at once, so the release runs could not follow within the session.
-The release also waits on the two own checks that fail (the utilization of
-`tdma` and the port skew of `tdma_b`).
+Release 1.0 is commit eb9ef41. A clean clone of it ran `make signoff` with
+both configurations, its whole runs given `--release` (run signoff_09,
+`runs/signoff_09.rst`), and then the whole runs without `--release` on the
+same build. Nothing that those runs read changed after eb9ef41 until the
+testbench commits that follow it (below).
+
+| Revision | With `--release` | Without `--release` | Own checks |
+|---|---|---|---|
+| tdma | SIGNOFF PASS, 30 checks passed, 8,634 s | SIGNOFF PASS, 30 checks passed, 8,564 s | 5 of 7: starting utilization 43.3% fails |
+| tdma_b | SIGNOFF PASS, 31 checks passed, 6,788 s | SIGNOFF PASS, 31 checks passed, 6,421 s | 5 of 7: port skew of one register, 36.2 ps, fails |
+
+Not applicable in every run: antenna (the kit has no antenna rules),
+levels (no hardened block) and faults (no project fault is listed), and
+frozen for `tdma`, which is the base. By the project's rule neither
+revision is signed off, because two own checks fail; both are listed in
+`signoff/pending` with the long-run write rate of DR-4.
 
 The views of each revision are listed in the table below, with their sizes
-from signoff_08. The pin-order file, the LEF abstract and the gzipped
+from signoff_09. The pin-order file, the LEF abstract and the gzipped
 Liberty views are committed in `views/`; the others are only built.
 
 | View | tdma | tdma_b | Committed |
@@ -128,12 +134,26 @@ Liberty views are committed in `views/`; the others are only built.
 | SDC, func and shift | 1.2 and 4.4 MB | 1.3 and 4.5 MB | no |
 | Pin order | 0.27 MB | 0.27 MB | yes |
 
-Closed on this candidate: timing in both modes at every corner, the
+The LEF, Liberty and pin-order views of signoff_09 equal the committed ones
+and those of signoff_08 byte for byte. The timing views were checked by
+`make view-check` on route_20, whose layouts these are: every port figure
+lies within 4.3 ps of the routed block at the same corner and every minimum
+period within 4.7 ps (table in the integration notes, section 9).
+
+Closed in the release: timing in both modes at every corner, the
 electrical, layout, DRC, LVS, IR-drop, equivalence, crossing and
 constraint checks, the frozen netlist and pins of `tdma_b`, the bench with
-coverage and mutants, and the hand-off views with their check. Open: the
-long-run write rate of DR-4, the starting utilization of `tdma`, the port
-skew of one register of `tdma_b`, and the release runs.
+coverage and mutants, the record of the main figures, and the hand-off
+views with their check. Open: the long-run write rate of DR-4, the
+starting utilization of `tdma`, and the port skew of one register of
+`tdma_b`.
+
+After the release commit, commits bfa0ead and 31fcf3f add directed phases
+to the testbench for eight findings of the design review and for the
+prefetch search's drop branch (mutant 0, now caught). They passed in the
+simulator and in the bench, coverage and mutants checks of a clean clone
+(27 of 30 and 20 of 20 mutants), not in a whole sign-off run, and they
+change no RTL, constraint or layout.
 
 ## Open items and known conflicts
 
@@ -157,7 +177,14 @@ skew of one register of `tdma_b`, and the release runs.
 - One `dma_clk` port register of `tdma_b` (`u_walker/u_read.queue_row[0][35]`)
   arrives 36.2 ps after the registers' mean at the slow corner, against the
   plan's 30 ps; sign-off's limit of 50 ps is met. Listed in `signoff/pending`
-  (own_port_skew).
+  (own_port_skew). The register ends scan chain 6 and drives `scan_out[6]`.
+  On a scratch copy of the routed database, its clock pin was moved from
+  its leaf net to the input net of that leaf's buffer and rerouted with no
+  router violation. The router's timing then put it 9.0 ps before the mean
+  at the slow corner and 18.8 ps before it at the fast one, and hold from it
+  to `scan_out[6]` at the fast corner went from 32.0 to 10.5 ps. The change
+  is not in the flow, because the release layout was already under
+  sign-off; it needs the ECO stage and a whole run of `tdma_b`.
 - The prefetch walk skips the hint of a page whose first burst the walker
   has already emitted, though that burst may still wait at its translation
   slot. In a scratch tile of one-line rows from idle, pages 3 and 4 were
@@ -165,11 +192,6 @@ skew of one register of `tdma_b`, and the release runs.
   request, against 473 with every page hinted. Section 3.2 of the
   specification hints every page that a context will touch. No run covers
   it, and the RTL is not changed for it.
-- No bench run reaches the branch of the prefetch buffer that pops the
-  entries before a page found beyond the next entry when all of them are
-  settled: with that branch removed, all twelve runs pass with the same
-  logs. A test needs a context that reaches a later page while the earlier
-  entries are settled and not its kept page.
 - The group-join rule of the replay unit rests on a property of the
   translation slot that no test can break: a burst can fault in the cycle
   it enters its context only by hitting the kept translation, whose page is
@@ -181,27 +203,37 @@ skew of one register of `tdma_b`, and the release runs.
   crossing takes one doorbell per ten fabric nanoseconds, which at 1.0 ns is
   ten `dma_clk` cycles and just slow enough for the old count. The hand-over
   allowances (16 cycles a read or write) are the bench's own.
-- Eight mutants survived the bench in the CI run of 76d3241 (mutants 0, 3,
-  12 and 27 of the 30, 95, 98, 100 and 109 of the 20 control mutants).
-  Directed phases now catch 95 and 98 (the rates run's `first_touch_rows`
-  phases), 100 (the registers run's completion-queue phase) and 109 (the
-  alias run's `held_aw_replay_phase`), each shown to fail on a copy of the
-  RTL with the mutation applied by hand. Mutants 3, 12 and 27 change no
-  output, by reading of the RTL: the walker's lead cannot reach its floor,
-  the forced enable of reorder bank s0_b3 adds only reads whose data no
-  one samples, and entry code 4 belongs only to descriptors without
-  bursts. Mutant 0 changes only which passed prefetch entry the registered
-  search drops, on pages that the runs hold cached, and stays a survivor
-  until a run reaches that branch (above).
+- Rule 10 of the replay rules says that a replayed read whose lookup
+  matches a younger write is not issued. The RTL issues its AR anyway and
+  then completes the descriptor with `ORDERING`, which the interface allows
+  for the data (the lines of a failed descriptor are not defined), so the
+  only effect is one unneeded read on the host link. Seen in a trace of the
+  alias run's first aliased read at seed 1 (AR of line 400c005 at cycle
+  1,715). No run judges it, and the RTL is not changed for it.
+- In `passed_settled_phase` of the registers run, the burst that drops the
+  passed prefetch entries takes the cache, and a fresh page whose entry is
+  still waiting for its answer is then translated twice. The specification
+  does not forbid it, and the phase does not judge it.
+- Mutants 3, 12 and 27 of the 30 survive the bench (CI run of 31fcf3f, 27
+  of 30 and 20 of 20 control mutants). They change no output, by reading of
+  the RTL: the walker's lead cannot reach its floor, the forced enable of
+  reorder bank s0_b3 adds only reads whose data no one samples, and entry
+  code 4 belongs only to descriptors without bursts. Mutant 0, in the
+  prefetch search's drop branch, is caught since `passed_settled_phase`
+  (31fcf3f); the bench of the release caught 26 of 30.
 - A probe of first-touch streams over tiles of 2 and 3 pages measured 0.72
   and 0.97 lines per cycle on the RTL. The walk sees the current descriptor
   and the two pending ones only, so it cannot keep eight pages ahead of
   small tiles. The specification states no rate for this case, and no run
   judges it.
-- The design review lists the findings that no testbench run checks on the
-  RTL (DR-17, DR-19, MC-2 by the models only; DR-20, DR-21 uncovered;
-  DR-15, MC-3 and a part of DR-5 exercised only), each with a test that
-  would cover it.
+- The design review lists what no testbench run checks on the RTL, each
+  with a test that would cover it: DR-20 (a requirement on the host-link
+  bridge) and the unissued read of DR-19 uncovered, DR-4 and DR-15 not
+  judged, and DR-5, MC-3 and the removal window of DR-16 exercised only.
+  Directed phases for DR-8, DR-13, DR-16, DR-17, DR-19, DR-21, MC-1 and
+  MC-2 came after the release commit (bfa0ead and 31fcf3f); they passed in
+  the simulator and in the bench check of a clean clone, not in a whole
+  sign-off run.
 - Every figure that involves an SRAM rests on the macros' typical-only
   timing views with a 10% derate, and power and IR drop take the macro
   powers of the limits.
@@ -235,14 +267,13 @@ each one runs. The sign-off command `signoff` is a needed tool.
 The test command is `make ci`. It runs three chains side by side, pinned to
 cores of their own: the function checks on ten, synthesis to the early
 sign-off and equivalence on four, and the reset check on one. On a clean
-clone of f0d6f7d, with an empty HOME, `.ci/run` passed 7 of 7 steps in
-1,147 s, within the 20-minute aim, while the two whole sign-off runs of
-signoff_08 shared the machine, and on a clean clone of c5247e8, alone on
-the machine, in 820 s. The layout chain is now the long one
-(synthesis 66 s, placement of both revisions 320 s, floorplan check 25 s,
-early sign-off 708 s, equivalence 28 s); the function checks (bench,
-coverage, mutants) took 663 s, against 2,127 s before the testbench's runs
-were given initial blocks of their own.
+clone of 67a0d3d, with an empty HOME, `.ci/run` passed 7 of 7 steps in
+880 s, within the 20-minute aim, while a whole sign-off run of signoff_09
+shared the machine (on a clean clone of c5247e8, alone on the machine, it
+took 820 s). The layout chain is the long one (synthesis 41 s, placement
+of both revisions 242 s, floorplan check 16 s, early sign-off 552 s,
+equivalence 28 s); the function checks (bench, coverage, mutants) took
+571 s.
 `build/` holds every generated file and may be a link to a cache folder.
 
 ## Documents
