@@ -11,7 +11,8 @@ signoff_09: make signoff and release runs at commit eb9ef41
 
 ``make signoff SIGNOFF_SIDE_BY_SIDE=1 JOBS=4 SIGNOFF_RECORD=--release`` was
 started at 15:35 on a clean clone of commit eb9ef41, the release commit,
-with ``build/`` empty and ``../shared`` beside the clone for the lock check.
+with ``build/`` empty and the locked limits beside the clone for the lock
+check.
 The variable passes ``--release`` to the whole runs in place of
 ``--record``, so the two whole runs inside ``make signoff`` are the release
 runs. Synthesis and both layouts reached their GDS at 15:43 and the views
