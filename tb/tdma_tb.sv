@@ -2363,9 +2363,10 @@ module tdma_tb;
   // lookup point can hold, so its line is still short of the lookup point
   // when a second park, a write to the same line through an alias, is
   // taken. The line passes the lookup point after the release and must open
-  // a closed entry, because its writer is older than the most recent park. A write younger than both then writes the line again, and
-  // the second park is answered last. Its replay must drop the lanes of the
-  // youngest write only, so the line ends with the first write's bytes in
+  // a closed entry, because its writer is older than the most recent park.
+  // A write younger than both then writes the line again, and the second
+  // park is answered last. Its replay must drop the lanes of the youngest
+  // write only, so the line ends with the first write's bytes in
   // lanes 0 to 15, the second park's in lanes 16 to 39 and the youngest
   // write's in lanes 40 to 63 (Carballo-TDMA external interface, section 7).
   task automatic park_between_writers_phase();
