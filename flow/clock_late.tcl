@@ -11,7 +11,7 @@
 # 30 ps at every corner (CLOCK_LATE_LIMIT). Each change costs setup on the
 # port paths into the subtree and hold cells, so only subtrees with a port
 # register beyond the limit are touched, and none is brought further than
-# CLOCK_LATE_WINDOW ps before the mean. Two steps, each judged on extracted
+# CLOCK_LATE_WINDOW ps before the mean. Three steps, each judged on extracted
 # wires:
 #
 # 1. A series buffer (one whose only load is another tree buffer) comes out
@@ -28,6 +28,8 @@
 #    registers +7.9 to +31.8 ps) swapped, 2.3 ps of setup were left at the
 #    slow corner after repair; with the one behind clkbuf_6_36_0 alone
 #    (+27.8 to +31.8 ps), 9.3 ps.
+# 3. A port register still beyond the limit moves ahead of its leaf buffer
+#    (below).
 #
 # Sourced by the ECO stage after the tree repair, which sets $extract_args.
 
@@ -275,4 +277,68 @@ puts [format "clock_late: fast corner, mean %.1f ps, %d tree buffers under %d su
 if {$swapped > 0} {
   extract_parasitics {*}$extract_args -for_timing
 }
-set late_changes [expr {[llength $removed] + $swapped}]
+
+# ---------------------------------------------------------------------------
+# 3. Port registers still beyond the limit
+# ---------------------------------------------------------------------------
+
+# A port register that the first two steps leave beyond the limit takes its
+# clock from the input net of its leaf buffer, one buffer delay earlier, if
+# that net lies within the limit at both corners. On tdma (route_21), 30 port
+# registers under one trunk tap arrived 34 to 37 ps after the mean at the
+# slow corner with no series buffer above them; the input nets of their leaf
+# buffers lay 9 to 11 ps before it at both corners.
+foreach corner {slow fast} {
+  set times($corner) [lmap entry $late_clock_pins { late_arrival [lindex $entry 0] $corner }]
+  set means($corner) [expr {[tcl::mathop::+ {*}$times($corner)] / double([llength $times($corner)])}]
+}
+
+set moved {}
+foreach entry $late_clock_pins slow_time $times(slow) fast_time $times(fast) {
+  lassign $entry pin inst pin_name on
+  set slow_offset [expr {$slow_time - $means(slow)}]
+  set fast_offset [expr {$fast_time - $means(fast)}]
+  if {!$on || (abs($slow_offset) <= $late_limit && abs($fast_offset) <= $late_limit)} {
+    continue
+  }
+  set clock_iterm [$inst findITerm $pin_name]
+  set leaf [$clock_iterm getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+    puts [format "clock_late: %s at %+.1f / %+.1f ps has no leaf buffer and stays" \
+      [$inst getName] $slow_offset $fast_offset]
+    continue
+  }
+  set buffer [$driver getInst]
+  set parent [[$buffer findITerm A] getNet]
+  set new_slow [expr {[late_arrival [get_pins [$buffer getName]/A] slow] - $means(slow)}]
+  set new_fast [expr {[late_arrival [get_pins [$buffer getName]/A] fast] - $means(fast)}]
+  set fits [expr {abs($new_slow) <= $late_limit && abs($new_fast) <= $late_limit}]
+  puts [format "clock_late: %s at %+.1f / %+.1f ps (slow / fast), ahead of %s %+.1f / %+.1f ps%s" \
+    [$inst getName] $slow_offset $fast_offset [$buffer getName] $new_slow $new_fast \
+    [expr {$fits ? ", moved there" : ", stays"}]]
+  if {$fits} {
+    lappend moved [list $clock_iterm $leaf $parent]
+  }
+}
+puts "clock_late: [llength $moved] port registers moved ahead of their leaf buffers"
+
+if {[llength $moved] > 0} {
+  global_route -start_incremental
+  foreach entry $moved {
+    lassign $entry clock_iterm leaf parent
+    $clock_iterm disconnect
+    $clock_iterm connect $parent
+    foreach net [list $leaf $parent] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route
+  extract_parasitics {*}$extract_args -for_timing
+}
+
+set late_changes [expr {[llength $removed] + $swapped + [llength $moved]}]
