@@ -379,10 +379,13 @@ foreach bterm [$block getBTerms] {
 # the repair above, leave out. It missed by 87 ps (slow) and 46 ps (fast).
 # A chain of buffers ahead of each synchronizer's set pins adds the delay.
 # In the functional mode these paths are bounded by 1 ns from the reset pin.
+# Placement can split the set net of one synchronizer's two stages (tdma,
+# route_21: u_dma_sync/sync_meta missed removal by 31 ps at the fast corner),
+# so each stage's net gets its chain.
 set delay_master [$db findMaster $::env(RESET_SET_DELAY_CELL)]
 set chains_added 0
 foreach inst [$block getInsts] {
-  if {![regexp {sync_out} [$inst getName]] || [$inst findITerm SETN] eq "NULL"} {
+  if {![regexp {sync_(out|meta)} [$inst getName]] || [$inst findITerm SETN] eq "NULL"} {
     continue
   }
   set set_net [[$inst findITerm SETN] getNet]
