@@ -23,13 +23,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # as dense.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# Strap offsets count from the die's corner, not the core's, so that the
+# straps, their track alignment and the bump points of the sign-off settings
+# stay put when the core margin changes.
+proc strap_offset {from_die} {
+  return [expr {$from_die - $::env(FP_CORE_MARGIN)}]
+}
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.4  -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset [strap_offset 1.380]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset [strap_offset 1.593]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset [strap_offset 3.080]
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.4  -offset [strap_offset 3.080]
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 5.4  -offset [strap_offset 3.080]
 
 # Cut pitches keep the generated via arrays inside the deck's via spacing.
 add_pdn_connect -grid core -layers {M1 M2}
