@@ -17,12 +17,12 @@ xprop:
 	grep -q "XPROP PASS" $(BUILD)/sim/xprop.log
 
 # Testbench run in the simulator: make sim TEST=workload
-TEST         ?= regs
+TEST         ?= registers
 .PHONY: sim
 sim:
 	mkdir -p $(BUILD)/sim
 	$(SIM) sim $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES) --top tdma_tb \
-	  --seed $(SIM_SEED) +test=$(TEST) 2>&1 | tee $(BUILD)/sim/$(TEST).log
+	  --seed $(SIM_SEED) +seed=$(SIM_SEED) +test=$(TEST) 2>&1 | tee $(BUILD)/sim/$(TEST).log
 	tail -n 1 $(BUILD)/sim/$(TEST).log | grep -qx "BENCH PASS"
 
 # Scan shift at 100 MHz through every chain of a stitched netlist
