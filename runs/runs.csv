@@ -54,3 +54,9 @@ signoff_08,tdma,6c590432,signoff,46.3,0.0,,,11.7,,0,17901.0,,signoff_08.rst
 signoff_08,tdma_b,6c590432,signoff,28.3,0.0,,,12.4,,0,18161.1,,signoff_08.rst
 signoff_09,tdma,6c590432,signoff,46.3,0.0,,,11.7,,0,17901.0,,signoff_09.rst
 signoff_09,tdma_b,6c590432,signoff,28.3,0.0,,,12.4,,0,18161.1,,signoff_09.rst
+route_21,tdma,6c590432,eco,1.7,0.0,331.6,0.0,10.3,,,18134.8,48.7,route_21.rst
+route_21,tdma_b,6c590432,eco,-31.1,-390.2,285.4,0.0,8.6,,,18080.5,52.5,route_21.rst
+route_21,tdma,6c590432,signoff,29.2,0.0,,,10.4,,,,,route_21.rst
+route_21,tdma_b,6c590432,signoff,22.0,0.0,,,8.9,,,,,route_21.rst
+signoff_10,tdma,6c590432,signoff,29.2,0.0,,,10.4,,0,18134.8,,signoff_10.rst
+signoff_10,tdma_b,6c590432,signoff,22.0,0.0,,,8.9,,0,18080.5,,signoff_10.rst
