@@ -135,6 +135,11 @@ runs passed in the records listed in the table below.
    ====================== ======== ===================================================
    Run                    Commit   Scope
    ====================== ======== ===================================================
+   signoff_10             1fd1e4a  whole sign-off of ``tdma`` and ``tdma_b``, bench
+                                   16 of 16 items each with every phase of bfa0ead
+                                   and 31fcf3f, branches 98.8% (1,000 of 1,012),
+                                   mutants 27 of 30 and 20 of 20, and gate-level
+                                   simulation of the synthesized and final netlists
    simulator              31fcf3f  ``make sim`` of the twelve runs at seed 1, and of
                                    the alias, invalidate, seq_wrap and registers runs
                                    at seeds 1 to 3, every one BENCH PASS, with the

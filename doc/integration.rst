@@ -36,7 +36,7 @@ launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 registers on both long edges arrive close to the mean insertion delay of the
 ``dma_clk`` tree, so the chip tree can treat the block as one sink group. The
 mean insertion delays from the clock pins to the registers, from
-the routed layouts of run route_20 (``scripts/port_skew.tcl`` on the final
+the routed layouts of run route_21 (``scripts/port_skew.tcl`` on the final
 netlist and parasitics), are given in the table below with the spread of the
 port registers about that mean.
 
@@ -45,17 +45,16 @@ port registers about that mean.
    ============== ======== ========== ========== ======================
    Clock          Revision Slow       Fast       Port registers
    ============== ======== ========== ========== ======================
-   ``dma_clk``    tdma     432.6 ps   242.7 ps   -22.2 to +21.4 ps slow,
-                                                 -25.6 to +23.8 ps fast
-   ``dma_clk``    tdma_b   482.6 ps   269.8 ps   -25.8 to +36.2 ps slow,
-                                                 -16.0 to +23.2 ps fast
-   ``fabric_clk`` tdma     209.7 ps   113.0 ps   within 3.2 ps
-   ``fabric_clk`` tdma_b   189.2 ps   103.2 ps   within 3.4 ps
+   ``dma_clk``    tdma     462.6 ps   259.2 ps   -25.4 to +22.8 ps slow,
+                                                 -19.3 to +16.2 ps fast
+   ``dma_clk``    tdma_b   486.9 ps   269.3 ps   -15.9 to +15.3 ps slow,
+                                                 -14.5 to +12.0 ps fast
+   ``fabric_clk`` tdma     190.7 ps   104.9 ps   within 2.8 ps
+   ``fabric_clk`` tdma_b   215.3 ps   114.2 ps   within 3.6 ps
    ============== ======== ========== ========== ======================
 
-One port register of ``tdma_b`` (``u_walker/u_read.queue_row[0][35]``)
-arrives 36.2 ps after the mean at the slow corner, beyond the plan's 30 ps
-and within sign-off's 50 ps.
+Every port register of both revisions lies within the plan's 30 ps of the
+mean at both corners.
 
 In scan shift both clocks run at 100 MHz and ``test_mode`` and
 ``scan_en`` are 1. In functional operation both must be tied to 0.
@@ -104,6 +103,11 @@ strip. North pins keep their order and x positions and move south with the
 edge. Both revisions have the same ports and the same timing model arcs. The
 macros inside may sit differently.
 
+Against release 1.0, the core inset of two rows (Carballo-TDMA
+specification, section 6.3) moves 2,572 of the 2,745 pins of each revision
+by up to 0.576 um along their edge. Edges, layers, sizes and order are
+unchanged, and the die and the supply straps have not moved.
+
 5. Power
 ========
 
@@ -118,12 +122,13 @@ staggered from row to row, so that each rail has a bump every 50 um along a
 row. Each pad feeds the M9 straps of its rail under it, at its centre and
 6 um either side. The straps lie at x = 5.68 um (VDD) and 3.08 um (VSS) plus
 multiples of 5.4 um, 89 a rail in both revisions, and both bump rows lie
-inside the B stepping's height, so one bump pattern serves both. A chip that
+inside the B stepping's height, so one bump pattern serves both. The strap
+positions count from the die corner and are the same as in release 1.0. A chip that
 feeds the block otherwise must redo the analysis.
 
-Sign-off's IR-drop check of run signoff_08, on the layouts of route_20,
-read 2.76% on VDD and 2.62% on VSS for ``tdma`` at 194.8 mW, and 2.65% and
-2.43% for ``tdma_b`` at 196.3 mW, each within the plan's 3%. The worst point
+Sign-off's IR-drop check of run signoff_10, on the layouts of route_21,
+read 2.79% on VDD and 2.57% on VSS for ``tdma`` at 196.1 mW, and 2.62% and
+2.38% for ``tdma_b`` at 194.9 mW, each within the plan's 3%. The worst point
 of every rail lies at the replay unit's history register file
 (``u_replay/u_hist_rf0``).
 
@@ -259,7 +264,7 @@ The pin order, the abstract and both timing views of each revision are
 committed in ``views/REVISION/``, the timing views gzipped. ``make
 update-views`` copies them there from ``build/views/``, and sign-off fails
 while they differ from the views just built. The committed views are those
-of route_20.
+of route_21.
 
 ``make view-check`` times each view at its corner in a wrapper that holds
 one instance of it, with the port budgets of the Carballo-TDMA
@@ -274,26 +279,30 @@ than 10 ps. On the layouts of route_16 every port figure of both revisions
 lay within 6.1 ps of the block's, and every minimum period within 4.5 ps
 (run views_01).
 
-The LEF, Liberty and pin-order views of release 1.0 (commit eb9ef41, run
-signoff_09) equal the committed ones byte for byte, and come from final DEFs
-that are bit-identical to those of route_20. On the layouts of route_20
-(make view-check at commit 9186857) every port figure of both revisions lies
-within 4.3 ps of the block's and every minimum period within 4.7 ps, as the
-table below gives by revision and corner. The views read output setup about
-3 ps worse and input setup about 2 ps better than the block, because the
-block times each port's net to its buffer on its routed wires and the view
-lumps that net into the pin's capacitance.
+The LEF, Liberty and pin-order views of signoff_10 (commit 1fd1e4a) equal
+the committed ones byte for byte, and come from final DEFs that are
+bit-identical to those of route_21. On that build every port figure of both
+revisions lies within 8.4 ps of the block's and every minimum period within
+5.5 ps, as the table below gives by revision and corner. Most differences
+are about 2 to 4 ps: the views read output setup worse and input setup
+better than the block, because the block times each port's net to its
+buffer on its routed wires and the view lumps that net into the pin's
+capacitance. The largest, on the hold of ``spw_ready``, reads the view
+8.4 ps more pessimistic than the block.
 
-.. table:: Timing views against the routed blocks, route_20
+.. table:: Timing views against the routed blocks, route_21
 
-   ======== ====== ============================== =====================
-   Revision Corner Largest port difference        Minimum period
-   ======== ====== ============================== =====================
-   tdma     slow   -4.22 ps (``prq`` out setup)   +4.63 ps (fabric_clk)
-   tdma     fast   -3.30 ps (``spr`` out setup)   +2.55 ps (fabric_clk)
-   tdma_b   slow   -3.64 ps (``spr`` out setup)   +3.91 ps (fabric_clk)
-   tdma_b   fast   -3.21 ps (``spr`` out setup)   +2.23 ps (dma_clk)
-   ======== ====== ============================== =====================
+   ======== ====== ================================ =====================
+   Revision Corner Largest port difference          Minimum period
+   ======== ====== ================================ =====================
+   tdma     slow   -3.89 ps (``spw`` out setup)     +4.92 ps (fabric_clk)
+   tdma     fast   -5.20 ps (``spw`` in hold)       +2.70 ps (fabric_clk)
+   tdma_b   slow   -8.37 ps (``spw`` in hold)       +5.54 ps (fabric_clk)
+   tdma_b   fast   -3.18 ps (``prq`` out setup)     +2.82 ps (fabric_clk)
+   ======== ====== ================================ =====================
+
+The views of release 1.0 (route_20) lay within 4.3 ps on every port figure
+and 4.7 ps on every minimum period.
 
 The full table, with the model's and the block's slack of every interface,
 direction and check, is written to ``build/view_check/table.txt``.
@@ -309,8 +318,6 @@ The items below are open in both revisions and matter at the chip level.
   requirements allow a full history to stall writes only in fault storms.
   Reads go on. At the specification's fault spacing writes reach about 0.989
   lines per cycle over a long run, against 0.99.
-* One ``dma_clk`` port register of ``tdma_b`` arrives 36.2 ps after the
-  registers' mean at the slow corner (section 2).
 * Every figure that involves an SRAM rests on the macros' typical-only
   timing views, derated by 10%, and the IR drop takes the macro powers of
   section 5 rather than a simulated figure.

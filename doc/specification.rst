@@ -731,11 +731,14 @@ both revisions hold one netlist. The south strip under the columns shrinks
 from 29.0 um to 23.0 um.
 
 Both dies are frozen from the first RTL freeze on, so a netlist change moves
-the utilization and never the outline. The netlist of the first freeze
-started at 42.0% in the base outline and 45.6% in the B stepping, and that of
-the second freeze (section 10.1) starts at 43.3% and 46.9%. The strip takes
-7.8% of the area that the macros leave, so the requirement's 42% and "about
-47%" can both hold within a point only for a base between 42.4% and 43.0%.
+the utilization and never the outline. The core is inset from the die by
+two rows (0.54 um) on every side. Pins sit on the die edge and the grid has
+no ring, so the inset needs no more. The netlist of the first freeze started
+at 42.0% in the base outline and 45.6% in the B stepping with an inset of
+four rows, and that of the second freeze (section 10.1) at 43.3% and 46.9%.
+With two rows it starts at 42.6% and 46.1%. The strip takes 7.7% of the
+area that the macros leave, so the requirement's 42% and "about 47%" can
+both hold within a point only for a base between 42.5% and 43.0%.
 
 6.4 Power grid
 --------------
@@ -909,6 +912,11 @@ directed phases for the mutants and findings of the second freeze, and the
 layouts of both revisions. Its clean sign-off run is signoff_09, in which
 ``signoff run --release`` passed on both revisions. Testbench phases added
 after it change no RTL, constraint or layout.
+
+The layouts were built again with the core inset of section 6.3 in run
+route_21, with the same RTL and netlist. Commit 1fd1e4a holds them and
+their views, and its clean sign-off run, signoff_10, passed on both
+revisions with every own check.
 
 11. Sign-off targets
 ====================

@@ -11,26 +11,25 @@ history of younger writes. The block is flat, in ASAP7 at 1.0 GHz, with six
 units and 24 SRAM macros, and is built in two outlines: `tdma` and the
 B stepping `tdma_b`, whose north edge moves 5% of the height south.
 
-![tdma, final layout of route_20: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
+![tdma, final layout of route_21: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
 
-The picture shows the final layout of `tdma` from run route_20 (commit
-9186857), which the release build of signoff_09 rebuilds bit for bit: front
+The picture shows the final layout of `tdma` from run route_21 (commit
+1fd1e4a), which the clean build of signoff_10 rebuilds bit for bit: front
 end green, walker purple, translation cache blue, issuer orange, write
 staging teal, replay unit red, tree and repair buffers grey.
 
-**Status: release 1.0 is commit eb9ef41. Sign-off passes on both
-revisions, with and without `--release`, but neither revision is signed
-off by the project's own rule.** The clean `make signoff` of both
-configurations at eb9ef41 (run signoff_09, `runs/signoff_09.rst`) ran the
-release runs, `signoff run --release`: SIGNOFF PASS on `tdma` (30 checks
-passed) and on `tdma_b` (31 checks passed, with the frozen check against
-`tdma`). The runs without `--release` on the same build gave SIGNOFF PASS on
-both as well, with the same items. Two
-of the seven own checks fail: the starting utilization of `tdma` (43.3%
-against 42% +-1, which the frozen die cannot meet) and one port register of
-`tdma_b` (36.2 ps against the plan's 30 ps). Both stand in
-`signoff/pending` with the long-run write rate of DR-4, so the block is not
-signed off by the rule that every own check must pass too.
+**Status: at commit 1fd1e4a (run signoff_10) both revisions pass
+sign-off, SIGNOFF PASS on `tdma` and `tdma_b` from one clean
+`make signoff`, and all seven own checks pass.** The clean `make signoff`
+of both configurations (`runs/signoff_10.rst`) built the layouts of
+route_21, which take a core inset of two rows instead of four and bring
+late port registers forward, and ran the whole runs with `--record`:
+SIGNOFF PASS on `tdma` (29 checks passed) and on `tdma_b` (30 checks
+passed, with the frozen check against `tdma`). One requirement stays open
+in `signoff/pending` for both revisions, the long-run write rate of DR-4,
+which the RTL sets (open items below).
+Release 1.0 (commit eb9ef41) carries the earlier layouts of route_20;
+`signoff run --release` has not been run on 1fd1e4a.
 
 ## RTL freeze
 
@@ -42,50 +41,50 @@ the fix of rule 14 was moved off the translation lookup's path after a
 routed timing report (4f729aa). The freeze synthesis has 91,373 cells
 (25,230 registers, 24 macros); the specification, section 10.1, lists the
 changes and their tests. The die of `tdma` measures 481.68 x 120.42 um
-(58,004 um2, core 56,708 um2) and that of `tdma_b` 481.68 x 114.48 um
-(55,143 um2, core 53,860 um2); both are frozen, so a netlist change moves the
-utilization and not the outline. After the freeze an RTL change needs a
-reason from a report or a failing test, named in its commit.
+(58,004 um2, core 57,355 um2) and that of `tdma_b` 481.68 x 114.48 um
+(55,143 um2, core 54,500 um2); both are frozen, so a netlist change moves the
+utilization and not the outline. The core is inset two rows (0.54 um) from
+the die since route_21. After the freeze an RTL change needs a reason from
+a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
-The figures below come from the clean `make signoff` at the release
-commit eb9ef41 (run signoff_09, `runs/signoff_09.rst`): its own checks and
-the reports of its two release runs, unless the row names another run. Its
-final DEFs are bit-identical to those of signoff_08 and route_20, and its
-release runs held 50 figures of each revision within 2% of those that
-signoff_08 recorded (record check, 52 of 52 items). Timing rests on the
-SRAMs' typical-only views with a 10% derate, so every
-SRAM path figure is an estimate, and so are power and IR drop, which take
-the macros' power from the limits.
+The figures below come from the clean `make signoff` at commit 1fd1e4a
+(run signoff_10, `runs/signoff_10.rst`): its own checks and the reports of
+its two whole runs, unless the row names another run. Its final DEFs are
+bit-identical to those of route_21, and its whole runs recorded 52 figures
+of each revision in `runs/signoff.csv`. Timing rests on the SRAMs'
+typical-only views with a 10% derate, so every SRAM path figure is an
+estimate, and so are power and IR drop, which take the macros' power from
+the limits.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +46.3 ps (SS), +197.5 (TT), +253.9 (FF); tdma_b +28.3 ps (SS), +174.0 (TT), +234.4 (FF); TNS 0 | slack check of signoff_09, 45 of 45 on both | met |
-| Hold, func | slack >= 0 at SS and FF | tdma +31.7 ps (SS), +11.7 ps (FF); tdma_b +28.9 ps (SS), +12.4 ps (FF) | signoff_09 | met |
-| Scan shift timing | 100 MHz | setup tdma +487.8 ps, tdma_b +453.2 ps (SS); hold +11.7 / +12.4 ps (FF) | signoff_09 | met |
-| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_09 | met |
-| Scan chains | full scan | 8 chains (1,241 fabric; 3,422 x 6 and 3,423 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_09 | met |
-| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -22.2 to +21.4 ps (SS), -25.6 to +23.8 (FF); tdma_b -25.8 to +36.2 ps (SS), -16.0 to +23.2 (FF); sign-off's clocks check passes both | own checks and clocks check of signoff_09 | tdma met; tdma_b misses the plan's 30 ps by one register (pending) |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 40.7 ps (tdma), 30.6 ps (tdma_b) | clocks check of signoff_09 | met |
-| Static IR drop | within 3% per rail | tdma 2.76% (VDD) and 2.62% (VSS); tdma_b 2.65% (VDD) and 2.43% (VSS) | ir check of signoff_09 | met |
-| Power | none stated | 194.8 mW (tdma) and 196.3 mW (tdma_b) at TT on the workload, 159.2 mW of it the macros' stated power | power check of signoff_09 | estimate |
-| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_09 | met |
-| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_09 | met |
-| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_09 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | goals check of signoff_09 | met |
-| Utilization | 42% start, about 47% after the strip, one point either side | 43.3% start, 45.2% placed (tdma); 47.0% start, 49.1% placed (tdma_b) | own checks of signoff_09 | tdma misses by 0.3 points (pending) |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of c5247e8; signoff_09 | met |
-| SLVT share | at most 35% | 4.3% (tdma), 8.3% (tdma_b) of the final netlist | own checks of signoff_09 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench and goals checks of signoff_09; specification section 5 | workload met; long run not met (pending) |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows) and 0.5001 / 0.5000 (1-line rows) | rates run in the bench check of signoff_09 | met |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_09 | met |
-| Coverage | 90% of lines and branches | lines 99.1% (1,939 of 1,956), branches 98.3% (995 of 1,012) | coverage check of signoff_09 | met |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%, one more proved equivalent, one set aside) and 20 of 20 control mutants; 27 of 30 with the testbench of 31fcf3f | mutants check of signoff_09; CI function checks of 31fcf3f | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,373 synthesized at the freeze (91,142 logic cells, 25,230 registers); 114,002 (tdma) and 117,097 (tdma_b) in the final layouts | synthesis and size check of signoff_09 | over the corrected plan by 1.5% |
-| Macros | 24 | 24 | signoff_09 | met |
-| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 4.3 ps on ports and 4.7 ps on minimum periods of the routed blocks | signoff_09; make view-check on route_20 (the same layouts) | met |
-| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS on tdma and tdma_b, with --release and without; own checks 5 of 7 | signoff_09 | sign-off met; own checks not met |
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +29.2 ps (SS), +166.0 (TT), +225.6 (FF); tdma_b +22.0 ps (SS), +156.0 (TT), +215.3 (FF); TNS 0 | slack check of signoff_10, 45 of 45 on both | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +24.0 ps (SS), +10.4 ps (FF); tdma_b +24.1 ps (SS), +8.9 ps (FF) | signoff_10 | met |
+| Scan shift timing | 100 MHz | setup tdma +488.6 ps, tdma_b +468.7 ps (SS); hold +10.4 / +8.9 ps and reset removal +55.0 / +78.0 ps (FF) | signoff_10 | met |
+| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_10 | met |
+| Scan chains | full scan | 8 chains (1,241 fabric; 3,422 x 6 and 3,423 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_10 | met |
+| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -25.4 to +22.8 ps (SS), -19.3 to +16.2 (FF); tdma_b -15.9 to +15.3 ps (SS), -14.5 to +12.0 (FF); sign-off's clocks check 23.2 and 18.2 ps at SS | own checks and clocks check of signoff_10 | met |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 34.5 ps (tdma), 33.3 ps (tdma_b) | clocks check of signoff_10 | met |
+| Static IR drop | within 3% per rail | tdma 2.79% (VDD) and 2.57% (VSS); tdma_b 2.62% (VDD) and 2.38% (VSS) | ir check of signoff_10 | met |
+| Power | none stated | 196.1 mW (tdma) and 194.9 mW (tdma_b) at TT on the workload, 159.2 mW of it the macros' stated power | power check of signoff_10 | estimate |
+| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_10 | met |
+| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_10 | met |
+| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_10 | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | goals check of signoff_10 | met |
+| Utilization | 42% start, about 47% after the strip, one point either side | 42.6% start, 44.4% placed (tdma); 46.1% start, 48.2% placed (tdma_b) | own checks of signoff_10 | met |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of 3020a0c; signoff_10 | met |
+| SLVT share | at most 35% | 8.0% (tdma), 7.6% (tdma_b) of the final netlist | own checks of signoff_10 | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench and goals checks of signoff_10; specification section 5 | workload met; long run not met (pending) |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows) | rates run in the bench check of signoff_10 | met |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_10 | met |
+| Coverage | 90% of lines and branches | lines 99.1% (1,939 of 1,956), branches 98.8% (1,000 of 1,012) | coverage check of signoff_10 | met |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_10 | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,373 synthesized at the freeze (91,142 logic cells, 25,230 registers); 116,499 (tdma) and 117,782 (tdma_b) in the final layouts | synthesis and size check of signoff_10 | over the corrected plan by 1.5% |
+| Macros | 24 | 24 | signoff_10 | met |
+| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 8.4 ps on ports and 5.5 ps on minimum periods of the routed blocks | signoff_10; make view-check on its build | met |
+| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS on tdma and tdma_b; own checks 7 of 7 | signoff_10 | met |
 
 ## Hand-off views
 
@@ -101,59 +100,52 @@ black box against the routed block at the same corner, and the kept-pin
 check compares the pins of `tdma_b` with those of `tdma` on the final DEFs.
 The integration notes describe each view and give the check's table.
 
-## Release 1.0
+## Release 1.0 and the layouts since
 
 Release 1.0 is commit eb9ef41. A clean clone of it ran `make signoff` with
 both configurations, its whole runs given `--release` (run signoff_09,
-`runs/signoff_09.rst`), and then the whole runs without `--release` on the
-same build. Nothing that those runs read changed after eb9ef41 until the
-testbench commits that follow it (below).
+`runs/signoff_09.rst`): SIGNOFF PASS on both revisions, with and without
+`--release`, and 5 of 7 own checks. The starting utilization of `tdma`
+(43.3%) and the skew of one port register of `tdma_b` (36.2 ps against the
+plan's 30 ps) failed.
 
-| Revision | With `--release` | Without `--release` | Own checks |
-|---|---|---|---|
-| tdma | SIGNOFF PASS, 30 checks passed, 8,634 s | SIGNOFF PASS, 30 checks passed, 8,564 s | 5 of 7: starting utilization 43.3% fails |
-| tdma_b | SIGNOFF PASS, 31 checks passed, 6,788 s | SIGNOFF PASS, 31 checks passed, 6,421 s | 5 of 7: port skew of one register, 36.2 ps, fails |
+Three flow changes since then make the layouts of route_21
+(`runs/route_21.rst`), which signoff_10 signs off with every own check
+passing:
 
-Not applicable in every run: antenna (the kit has no antenna rules),
-levels (no hardened block) and faults (no project fault is listed), and
-frozen for `tdma`, which is the base. By the project's rule neither
-revision is signed off, because two own checks fail; both are listed in
-`signoff/pending` with the long-run write rate of DR-4.
+- the core is inset two rows (0.54 um) from the frozen die instead of
+  four, and the strap offsets count from the die corner, so the straps and
+  the bump points stay put (b2e58b1);
+- the routed tree's last step moves a port register that is still beyond
+  30 ps ahead of its leaf buffer (b6b6f0e), which brought 30 port
+  registers of `tdma` from 34 to 37 ps late to about 10 ps early;
+- each reset synchronizer stage gets its own set-pin delay chain (7e6d2ac),
+  which the new placement needed for removal in scan shift.
+
+The views were written again (1fd1e4a). Against release 1.0, 2,572 of the
+2,745 pins of each revision move by up to 0.576 um along their edge, with
+edges, layers, sizes and order unchanged. The testbench phases of bfa0ead
+and 31fcf3f, which came after the release commit, ran in both whole runs
+of signoff_10. `signoff run --release` has not been run on 1fd1e4a.
 
 The views of each revision are listed in the table below, with their sizes
-from signoff_09. The pin-order file, the LEF abstract and the gzipped
+from signoff_10. The pin-order file, the LEF abstract and the gzipped
 Liberty views are committed in `views/`; the others are only built.
 
 | View | tdma | tdma_b | Committed |
 |---|---|---|---|
-| GDS | 167.1 MB | 169.7 MB | no |
+| GDS | 168.0 MB | 175.7 MB | no |
 | LEF abstract | 0.44 MB | 0.44 MB | yes |
-| Liberty, slow and fast | 7.2 and 7.2 MB (1.63 and 1.60 MB gzipped) | 7.1 and 7.1 MB (1.61 and 1.58 MB gzipped) | gzipped |
-| Netlist | 25.5 MB | 25.6 MB | no |
-| SPEF | 151.8 MB | 167.5 MB | no |
-| SDC, func and shift | 1.2 and 4.4 MB | 1.3 and 4.5 MB | no |
+| Liberty, slow and fast | 7.1 and 7.2 MB (1.61 and 1.58 MB gzipped) | 7.1 and 7.1 MB (1.62 and 1.58 MB gzipped) | gzipped |
+| Netlist | 26.0 MB | 25.7 MB | no |
+| SPEF | 153.6 MB | 177.4 MB | no |
+| SDC, func and shift | 1.2 and 4.4 MB | 1.2 and 4.4 MB | no |
 | Pin order | 0.27 MB | 0.27 MB | yes |
 
-The LEF, Liberty and pin-order views of signoff_09 equal the committed ones
-and those of signoff_08 byte for byte. The timing views were checked by
-`make view-check` on route_20, whose layouts these are: every port figure
-lies within 4.3 ps of the routed block at the same corner and every minimum
-period within 4.7 ps (table in the integration notes, section 9).
-
-Closed in the release: timing in both modes at every corner, the
-electrical, layout, DRC, LVS, IR-drop, equivalence, crossing and
-constraint checks, the frozen netlist and pins of `tdma_b`, the bench with
-coverage and mutants, the record of the main figures, and the hand-off
-views with their check. Open: the long-run write rate of DR-4, the
-starting utilization of `tdma`, and the port skew of one register of
-`tdma_b`.
-
-After the release commit, commits bfa0ead and 31fcf3f add directed phases
-to the testbench for eight findings of the design review and for the
-prefetch search's drop branch (mutant 0, now caught). They passed in the
-simulator and in the bench, coverage and mutants checks of a clean clone
-(27 of 30 and 20 of 20 mutants), not in a whole sign-off run, and they
-change no RTL, constraint or layout.
+The timing views were checked by `make view-check` on the build of
+signoff_10: every port figure lies within 8.4 ps of the routed block at the
+same corner and every minimum period within 5.5 ps (table in the
+integration notes, section 9).
 
 ## Open items and known conflicts
 
@@ -162,29 +154,13 @@ change no RTL, constraint or layout.
   write, makes new writes reserve history until the oldest parked burst is
   replayed, so every fault stalls writes (design review DR-4, specification
   section 5). The rates run measured the stall of one write fault as 1,263
-  cycles at 4f729aa, and as 811 cycles in signoff_08, where the new
+  cycles at 4f729aa, and as 811 cycles in signoff_08 and signoff_10, where the new
   first-touch phases run ahead of the measurement and leave another state
   behind. The workload window measures writes at 0.9903 lines per cycle,
   two faults in 300,000 cycles; at the table's spacing of one fault in each
   direction per 262,144 lines, the lines lost at each fault of the workload
   run (1,407 and 1,488) give about 0.989 over a long run. Listed in
   `signoff/pending` (write_stall_per_fault) with both stall figures.
-- `tdma` starts at 43.3% utilization on the floorplan against 42% +-1. The
-  die is frozen, and the netlist of the second freeze is 3% larger than the
-  first (15,853 against 15,376 um2 of cells). `tdma_b` starts at 47.0% and
-  passes. The two bands meet only for a base between 42.4% and 43.0%.
-  Listed in `signoff/pending` (own_utilization).
-- One `dma_clk` port register of `tdma_b` (`u_walker/u_read.queue_row[0][35]`)
-  arrives 36.2 ps after the registers' mean at the slow corner, against the
-  plan's 30 ps; sign-off's limit of 50 ps is met. Listed in `signoff/pending`
-  (own_port_skew). The register ends scan chain 6 and drives `scan_out[6]`.
-  On a scratch copy of the routed database, its clock pin was moved from
-  its leaf net to the input net of that leaf's buffer and rerouted with no
-  router violation. The router's timing then put it 9.0 ps before the mean
-  at the slow corner and 18.8 ps before it at the fast one, and hold from it
-  to `scan_out[6]` at the fast corner went from 32.0 to 10.5 ps. The change
-  is not in the flow, because the release layout was already under
-  sign-off; it needs the ECO stage and a whole run of `tdma_b`.
 - The prefetch walk skips the hint of a page whose first burst the walker
   has already emitted, though that burst may still wait at its translation
   slot. In a scratch tile of one-line rows from idle, pages 3 and 4 were
@@ -214,8 +190,8 @@ change no RTL, constraint or layout.
   passed prefetch entries takes the cache, and a fresh page whose entry is
   still waiting for its answer is then translated twice. The specification
   does not forbid it, and the phase does not judge it.
-- Mutants 3, 12 and 27 of the 30 survive the bench (CI run of 31fcf3f, 27
-  of 30 and 20 of 20 control mutants). They change no output, by reading of
+- Mutants 3, 12 and 27 of the 30 survive the bench (signoff_10, 27 of 30
+  and 20 of 20 control mutants). They change no output, by reading of
   the RTL: the walker's lead cannot reach its floor, the forced enable of
   reorder bank s0_b3 adds only reads whose data no one samples, and entry
   code 4 belongs only to descriptors without bursts. Mutant 0, in the
@@ -231,9 +207,11 @@ change no RTL, constraint or layout.
   bridge) and the unissued read of DR-19 uncovered, DR-4 and DR-15 not
   judged, and DR-5, MC-3 and the removal window of DR-16 exercised only.
   Directed phases for DR-8, DR-13, DR-16, DR-17, DR-19, DR-21, MC-1 and
-  MC-2 came after the release commit (bfa0ead and 31fcf3f); they passed in
-  the simulator and in the bench check of a clean clone, not in a whole
-  sign-off run.
+  MC-2 came after the release commit (bfa0ead and 31fcf3f) and passed in
+  both whole runs of signoff_10.
+- The two whole runs of signoff_10, side by side at four jobs each, took
+  the machine to 48.1 of its 48.3 GB for about 20 s, with no process
+  killed. The next pair should run one after the other or with fewer jobs.
 - Every figure that involves an SRAM rests on the macros' typical-only
   timing views with a 10% derate, and power and IR drop take the macro
   powers of the limits.
@@ -267,13 +245,13 @@ each one runs. The sign-off command `signoff` is a needed tool.
 The test command is `make ci`. It runs three chains side by side, pinned to
 cores of their own: the function checks on ten, synthesis to the early
 sign-off and equivalence on four, and the reset check on one. On a clean
-clone of 67a0d3d, with an empty HOME, `.ci/run` passed 7 of 7 steps in
-880 s, within the 20-minute aim, while a whole sign-off run of signoff_09
-shared the machine (on a clean clone of c5247e8, alone on the machine, it
-took 820 s). The layout chain is the long one (synthesis 41 s, placement
-of both revisions 242 s, floorplan check 16 s, early sign-off 552 s,
-equivalence 28 s); the function checks (bench, coverage, mutants) took
-571 s.
+clone of 3020a0c, with an empty HOME, `.ci/run` passed 7 of 7 steps in
+1,222 s, 22 s over the 20-minute aim, while the whole run of `tdma` in
+signoff_10 shared the machine for its first 12 minutes (on a clean clone of
+c5247e8, alone on the machine, it took 820 s). The layout chain is the long
+one (synthesis 49 s, placement of both revisions 417 s, floorplan check
+16 s, early sign-off 702 s, equivalence 38 s); the function checks (bench,
+coverage, mutants) took 616 s.
 `build/` holds every generated file and may be a link to a cache folder.
 
 ## Documents
