@@ -122,9 +122,11 @@ staggered from row to row, so that each rail has a bump every 50 um along a
 row. Each pad feeds the M9 straps of its rail under it, at its centre and
 6 um either side. The straps lie at x = 5.68 um (VDD) and 3.08 um (VSS) plus
 multiples of 5.4 um, 89 a rail in both revisions, and both bump rows lie
-inside the B stepping's height, so one bump pattern serves both. The strap
-positions count from the die corner and are the same as in release 1.0. A chip that
-feeds the block otherwise must redo the analysis.
+inside the B stepping's height, so one bump pattern serves both. Strap
+positions count from the die corner. Every strap of release 1.0 keeps its
+place. route_21 adds one VDD strap on M9 at the east edge, and in
+``tdma_b`` one VDD strap on M8 at the north edge. A chip that feeds the
+block otherwise must redo the analysis.
 
 Sign-off's IR-drop check of run signoff_10, on the layouts of route_21,
 read 2.79% on VDD and 2.57% on VSS for ``tdma`` at 196.1 mW, and 2.62% and

@@ -26,7 +26,8 @@ sit on the die edge on M4 to M7, and the grid has no ring.
 * ``FP_CORE_MARGIN`` is 0.54 um. The strap offsets of ``flow/pdn.tcl`` now
   count from the die corner, so every strap and the bump points of the
   sign-off settings stay where they were. One VDD strap on M9 is added at
-  the east edge (89 a rail).
+  the east edge (89 a rail), and in ``tdma_b`` one VDD strap on M8 at the
+  north edge.
 * ``flow/clock_late.tcl`` has a third step: a port register still beyond
   the limit after the first two takes its clock from the input net of its
   leaf buffer, if that net lies within the limit at both corners.
