@@ -18,8 +18,9 @@ set_clock_uncertainty -hold  10 [get_clocks {dma_clk fabric_clk}]
 # ---------------------------------------------------------------------------
 
 # Scan shift with test mode on, so the reset pins bypass the synchronizers
-# and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# and every clock gate is held open. scan_en is left free on its port budget
+# below, so its tree to the scan-enable pins, and with it the step from shift
+# to capture, is timed here and in no other mode.
 set_case_analysis 1 [get_ports test_mode]
 
 # ---------------------------------------------------------------------------

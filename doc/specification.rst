@@ -159,13 +159,15 @@ The sign-off modes are listed in the table below.
    ===== ======= ========= ================== =============================
    func  0       0         dma_clk 1.0 GHz,   operation and timing sign-off
                            fabric_clk 500 MHz
-   shift 1       1         both 100 MHz       scan shift, reset
+   shift timed   1         both 100 MHz       scan shift and capture, reset
                                               synchronizers bypassed, clock
                                               gates open
    ===== ======= ========= ================== =============================
 
 In ``shift`` the reset pins reach the registers directly and every clock gate
-is opened by ``test_mode``. Chain 0 holds the fabric-domain registers and
+is opened by ``test_mode``. ``scan_en`` is not held in this mode, so its tree
+to the scan-enable pins is timed on the 4 ns port budget of scan shift, and
+so is the change from shift to capture. Chain 0 holds the fabric-domain registers and
 chains 1 to 7 the DMA-domain registers.
 
 3. Units and pipeline
