@@ -101,11 +101,15 @@ ci-place:
 	$(MAKE) --no-print-directory PNR_DESIGN=tdma place cts
 	$(MAKE) --no-print-directory PNR_DESIGN=tdma_b place
 
-# tdma_b keeps the pins of tdma, which its check compares against.
+# tdma_b keeps the pins of tdma, which its check compares against. The
+# starting utilization of both revisions is then held to its one-point band
+# on the floorplans, as in sign-off.
 ci-floorplan:
 	python3 scripts/check_floorplan.py --def $(call results_of,tdma)/3_place.def --config flow/config.mk
 	python3 scripts/check_floorplan.py --def $(call results_of,tdma_b)/3_place.def --config flow/config_b.mk \
 	  --base-def $(call results_of,tdma)/3_place.def
+	mkdir -p $(CI_DIR)/utilization
+	$(MAKE) --no-print-directory own-utilization OWN_DIR=$(CI_DIR)/utilization
 
 ci-early:
 	$(SIGNOFF) run $(CONFIG) --early $(call results_of,tdma)/3_place.def --out $(CI_DIR)/early -j $(JOBS)
