@@ -30,6 +30,10 @@ each other, and every crossing is inside the block.
    ``fabric_clk`` 500 MHz   west            60 ps setup
    ============== ========= =============== ================================
 
+The block is specified at these frequencies only. Other frequencies, and
+other ratios between the clocks, are outside its specification
+(Carballo-TDMA external interface, section 2).
+
 The port timing assumes that the scratchpad cluster and the host-link bridge
 launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 450 ps (south), and the fabric with 1.0 ns on the west port. The block's port
@@ -71,8 +75,12 @@ While a domain is in reset no port behind it accepts a transfer.
 The host-link bridge must be reset together with the DMA domain (by
 ``dma_rst_n`` or ``fabric_rst_n``), and must discard every R beat, B response,
 ATS completion and page group response to a request issued before that reset.
-The block keeps no memory of those requests, and a late response would be
-taken for a new one.
+The scratchpad's read port must in the same way return no read response to a
+request issued before that reset, because ``spr_rsp_valid`` has no ready and
+its latency is not bounded against the 32 ns reset. The block keeps no memory
+of those requests, and a late response would be taken for a new one. The
+AHB-Lite manager must be reset by ``fabric_rst_n``, and a transfer in progress
+at its assertion is abandoned.
 
 4. Pins and the B stepping
 ==========================
@@ -191,8 +199,10 @@ section 5.
 
 The block relies on the following behaviour of the chip and the host link:
 
-* the host-link bridge is reset with the DMA domain and discards responses to
-  requests from before the reset (section 3)
+* the host-link bridge and the scratchpad's read port are reset with the DMA
+  domain and return no response to a request from before the reset
+  (section 3)
+* the AHB-Lite manager is reset by ``fabric_rst_n`` (section 3)
 * ATS completions, page group responses, scratchpad read responses and R and
   B beats are never back-pressured, and arrive only for requests the block
   made, at most one completion per ATS tag and one response per page group

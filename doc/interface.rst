@@ -36,6 +36,10 @@ asserted asynchronously and released through synchronizers.
    ``fabric_rst_n`` in     fabric       fabric domain reset
    ================ ====== ============ ==========================================
 
+Functional operation is specified at these two frequencies only. Other
+frequencies, and other ratios between the clocks, are outside this
+specification.
+
 2.1 Reset behaviour
 -------------------
 
@@ -48,7 +52,10 @@ The effect of each reset is given in the table below.
    ======================= ===================================== ==========================================
    ``dma_rst_n`` alone     cleared: every queued and in-flight   registers kept; descriptor and doorbell
                            descriptor is aborted without a       writes get ERROR while the DMA domain is
-                           completion                            in reset; ``STATUS.ABORTED`` is set
+                           completion                            in reset; ``STATUS.ABORTED`` is set when
+                                                                 the reset finds a descriptor whose
+                                                                 completion has not reached the
+                                                                 completion queue
    ``fabric_rst_n`` alone  cleared, as for ``dma_rst_n``         cleared, every register to its reset value
    both                    cleared                               cleared
    ======================= ===================================== ==========================================
@@ -58,10 +65,10 @@ queue credits and the completion queue. Completions that have already reached
 the completion queue before a DMA reset stay readable, and ``QUEUE_FREE`` then
 counts them as used.
 
-Each reset must be held low for at least 32 ns. This covers the two-stage
-synchronizer in each domain (2 ns in the DMA domain, 4 ns in the fabric
-domain) and a full descriptor or completion handshake between the domains
-(8 fabric cycles).
+Each reset must be held low for at least 32 ns (32 ``dma_clk`` and 16
+``fabric_clk`` cycles). This covers the two-stage synchronizer in each domain
+(2 ns in the DMA domain, 4 ns in the fabric domain) and a full descriptor or
+completion handshake between the domains (8 fabric cycles).
 
 While a domain's logic is in reset, no port behind it accepts a transfer. The
 AXI4 ``axi_rready`` and ``axi_bready``, ``ats_inv_ready``, ``spw_valid``,
@@ -70,7 +77,10 @@ AXI4 ``axi_rready`` and ``axi_bready``, ``ats_inv_ready``, ``spw_valid``,
 completions, page group responses, R or B beats that belong to requests made
 before a DMA-domain reset. The host-link bridge's port logic must therefore be
 reset together with the DMA domain (``dma_rst_n`` or ``fabric_rst_n``), and it
-must discard responses to requests issued before that reset.
+must discard responses to requests issued before that reset. The scratchpad's
+read port must likewise return no ``spr_rsp_valid`` for a request made before
+a DMA-domain reset, because ``spr_rsp_valid`` has no ready and its latency is
+not bounded against the 32 ns reset.
 
 2.2 Test mode
 -------------
@@ -83,8 +93,15 @@ open. In functional operation both pins are held at 0.
 ============
 
 Ports are grouped by interface. The prefix of each group and its edge are
-fixed. Outputs are driven from registers and inputs are registered next to
-their pins, except where the table says otherwise.
+fixed. Outputs are driven from registers. Inputs are registered next to their
+pins, except the ready inputs (``axi_arready``, ``axi_awready``,
+``axi_wready``, ``spw_ready``, ``spr_req_ready``, ``ats_req_ready`` and
+``prq_req_ready``), which drive load and clock-gate enables directly. Their
+budget is given in the Carballo-TDMA specification, section 8.
+
+Every valid and ready pair (AXI4 AW, W and AR, ``spw_``, ``spr_req_``,
+``ats_req_`` and ``prq_req_``) keeps valid and its payload steady from the
+cycle valid is asserted until the cycle in which ready is high.
 
 3.1 AHB-Lite subordinate (west, ``fabric_clk``)
 -----------------------------------------------
@@ -113,10 +130,15 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 1. An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low,
 as AHB-Lite requires. Reads have no wait states. While the fabric domain is
 in reset, ``ahb_hreadyout`` is low, so that no transfer is taken before the
-registers leave reset. The manager must not start transfers during a fabric
-reset. A doorbell write has no wait
-states while the descriptor holding register is free, and otherwise waits
-until it is free.
+registers leave reset. The AHB-Lite manager must be reset by ``fabric_rst_n``
+as well, so that a transfer in progress at its assertion is abandoned and
+none starts during the reset.
+
+A doorbell write has no wait states while the descriptor holding register is
+free, and otherwise waits until it is free. After a doorbell the register
+stays busy for 3 ``fabric_clk`` cycles, while the request toggle crosses to
+the DMA domain and the acknowledge returns. Doorbells therefore complete at
+most once every 5 ``fabric_clk`` cycles (10 ns).
 
 3.2 AXI4 manager (south, ``dma_clk``)
 -------------------------------------
@@ -211,9 +233,13 @@ The page is requested again.
 3.4 Page requests (south, ``dma_clk``)
 --------------------------------------
 
-The page request ports are listed below. One page request is sent for each
-faulting page and direction, and the request's group index (0 to 15) names
-it until its response.
+The page request ports are listed below. A burst that faults joins the group
+of its page and direction while that group waits for its response, and
+otherwise opens a new group and sends a page request. A page whose group has
+been answered but not yet released can therefore be requested again, under
+another group index. The group index (0 to 15) names a group from its request
+until its release, which follows the response and the replay or failure of
+every burst of the group.
 
 .. table:: Page request ports
 
@@ -258,6 +284,11 @@ written to the host. Scratchpad addresses are line numbers (20 bits, 64 MB).
 Read responses return in request order, one or more cycles after the
 request, at most one per cycle. At most 64 requests are outstanding.
 
+The reads of a write burst are queued before it is translated, so a burst
+that parks still makes them, and its replay reads the lines again. Reads made
+for a parked burst can come after its descriptor's completion, and their data
+is discarded.
+
 3.6 Scan (west)
 ---------------
 
@@ -280,7 +311,8 @@ chains 1 to 7 the DMA-domain registers.
 
 The registers are 32 bits wide and are reached through the AHB-Lite port.
 Reserved bits read 0 and ignore writes. An access to an unmapped address, or
-with ``ahb_hsize`` other than 2, receives an ERROR response.
+with ``ahb_hsize`` other than 2, receives an ERROR response. A transfer that
+receives ERROR changes no register. ``DESC0`` to ``DESC7`` reset to 0.
 
 .. table:: Register map
 
@@ -292,7 +324,7 @@ with ``ahb_hsize`` other than 2, receives an ERROR response.
    0x01C    ``DESC7``      RW   descriptor word 7
    0x020    ``DOORBELL``   W    submits ``DESC0`` to ``DESC7``; reads 0
    0x024    ``STATUS``     RW1C queue state and abort flag
-   0x028    ``COMPLETION`` R    pops one completion
+   0x028    ``COMPLETION`` R    pops one completion; writes are ignored
    0x02C    ``IRQ_ENABLE`` RW   interrupt enables
    ======== ============== ==== ====================================================
 
@@ -302,12 +334,13 @@ with ``ahb_hsize`` other than 2, receives an ERROR response.
 A write to ``DOORBELL`` copies ``DESC0`` to ``DESC7`` into the submission path
 and gives the descriptor the identifier ``STATUS.NEXT_ID``, which then
 increments modulo 64. The write receives ERROR, and nothing is submitted, when
-``STATUS.QUEUE_FREE`` is 0 or the DMA domain is in reset, as seen through the
-fabric side's synchronizer (``STATUS.DMA_RESET``). A doorbell whose address
-phase comes before that synchronizer has seen a new DMA reset receives OKAY,
-and the descriptor is then aborted with the rest. ``DESC0`` to
-``DESC7`` keep their values, so a tile that differs in one word needs one
-write and a doorbell.
+``STATUS.QUEUE_FREE`` is 0 or ``STATUS.DMA_RESET`` is 1 in its address phase,
+or when ``STATUS.DMA_RESET`` becomes 1 while the write waits for the holding
+register. Otherwise it receives OKAY. ``STATUS.DMA_RESET`` shows the DMA
+reset through the fabric side's synchronizer, so a doorbell can receive OKAY
+just before the reset is seen there, and its descriptor is then aborted with
+the rest. ``DESC0`` to ``DESC7`` keep their values, so a tile that differs in
+one word needs one write and a doorbell.
 
 Descriptors of one direction start in submission order. A descriptor waits
 until the walker context of its direction can take it, and descriptors of the
@@ -327,7 +360,8 @@ The fields of ``STATUS`` are listed below.
    6:0     ``QUEUE_FREE``   RO   64 minus descriptors submitted and not yet popped
    13:8    ``NEXT_ID``      RO   identifier of the next submitted descriptor
    16      ``DMA_RESET``    RO   the DMA domain is in reset
-   17      ``ABORTED``      W1C  set when a DMA reset aborts work
+   17      ``ABORTED``      W1C  set when a DMA reset finds a descriptor whose
+                                 completion has not reached the completion queue
    30:24   ``CPL_COUNT``    RO   completions waiting in the completion queue
    ======= ================ ==== ======================================================
 
@@ -391,6 +425,9 @@ and ``STRIDE3`` (bytes).
    7      31:0    ``STRIDE3``
    ====== ======= ==================== =============================================
 
+``STRIDE1`` to ``STRIDE3`` are unsigned. Bits that no field uses (``DESC0``
+bits 11:1 and ``DESC4`` bits 31:24) are reserved.
+
 Row (i1, i2, i3), with i1 the fastest index, starts at host address
 ``HOST_BASE + i1*STRIDE1 + i2*STRIDE2 + i3*STRIDE3`` (modulo 2\ :sup:`48`).
 It covers the host lines from its first byte to its last byte. The tile is
@@ -406,7 +443,8 @@ Each row is cut into bursts. A burst ends at the earliest of the row's end,
 6. Status codes
 ===============
 
-A descriptor's completion carries the first error seen among its bursts, or 0.
+A descriptor's completion carries the code of the first error to arrive among
+its bursts, first in time and not in burst order, or 0.
 
 .. table:: Completion codes
 
@@ -415,8 +453,8 @@ A descriptor's completion carries the first error seen among its bursts, or 0.
    ==== ====================== ===============================================================
    0    ``OK``                 every line moved
    1    ``TRANSLATION_FAULT``  a failed page group response, or a second fault on retranslation
-   2    ``ORDERING``           a replayed read line was written by a younger write through an
-                               alias (section 7)
+   2    ``ORDERING``           a replayed read line was written by a younger write through any
+                               virtual page (section 7)
    3    ``BUS_ERROR``          an R or B beat with SLVERR or DECERR
    4    ``DESCRIPTOR_ERROR``   ``ROW_BYTES`` or a count is 0
    ==== ====================== ===============================================================
@@ -439,13 +477,14 @@ The outcome where two requests meet on one address or resource is given below.
    Two writes to one host line through two virtual      the younger write's bytes remain: a replayed write drops
    pages, the older one replayed after a fault          every byte lane that a younger write has written
    A replayed read of a host line that a younger write  the read's descriptor completes with ``ORDERING``
-   reached through an alias before the read's AR
+   reached through any virtual page before its AR
    Rows of one write descriptor that overlap in host    the later row's bytes remain
    memory
    A read and a write descriptor on one host line       order free: software orders them by completions
    A read descriptor and a write descriptor on one      order free
    scratchpad line
    Two read descriptors on one scratchpad line          order free
+   Read bursts on AR                                    order free
    ==================================================== ========================================================
 
 ``Younger`` and ``older`` refer to translation order, which is walker order
@@ -455,7 +494,10 @@ within each direction.
 =============
 
 Each direction moves one line per cycle when bursts are 2 lines or more, the
-link and ATS round trips are at most 400 cycles, and tiles are 2 KB or more.
+link and ATS round trips are at most 400 cycles, and each tile is long enough
+to cover the AHB-Lite transfers that submit it and pop its completion. The
+smallest such tile for one descriptor word and for all eight words written per
+tile is given in the Carballo-TDMA specification, section 5.
 Bursts of 1 line run at half rate. After a translation fault, new writes
 stall once the write history (16 lines) fills, until the oldest parked burst
 is replayed, which takes the page response time plus one ATS round trip.

@@ -173,8 +173,8 @@ integration notes, section 9).
   it enters its context only by hitting the kept translation, whose page is
   that of the burst before. A group that has been answered but not yet
   released is never joined, so a burst that faults on its page opens a new
-  group and sends a second page request for it; whether rule 2's one
-  request per page allows this is open.
+  group and sends a second page request for it, which the interface,
+  section 3.4, allows.
 - The doorbell hand-over phase runs `dma_clk` at 1.25 ns, because the
   crossing takes one doorbell per ten fabric nanoseconds, which at 1.0 ns is
   ten `dma_clk` cycles and just slow enough for the old count. The hand-over
