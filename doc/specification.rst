@@ -87,7 +87,7 @@ below.
    ========== ====== ====== ================================================
 
 Every crossing between the domains goes through ``tdma_sync`` two-flop
-synchronizers behind a four-phase handshake, in the front end only. The
+synchronizers behind a two-phase toggle handshake, in the front end only. The
 descriptor crossing carries one 256-bit descriptor per handshake, and the
 completion crossing one 10-bit completion.
 
@@ -110,9 +110,10 @@ ports is given in the Carballo-TDMA external interface, section 2.1.
    Reset              DMA domain                             Fabric domain
    ================== ====================================== =======================================
    dma_rst_n alone    every control register cleared, queued registers and completion queue kept,
-                      and in-flight descriptors dropped      STATUS.ABORTED set, descriptor and
-                      without a completion, history, groups, doorbell writes answered with ERROR
-                      tracker and reorder ring emptied       until the DMA domain leaves reset
+                      and in-flight descriptors dropped      STATUS.ABORTED set if a descriptor was
+                      without a completion, history, groups, pending, descriptor and doorbell writes
+                      tracker and reorder ring emptied       answered with ERROR until the DMA
+                                                             domain leaves reset
    fabric_rst_n alone cleared as for dma_rst_n, through the  every register and the completion queue
                       synchronized fabric reset              cleared
    both               cleared                                cleared
@@ -129,7 +130,8 @@ minimum length is derived in the table below.
    Reset into the DMA domain through two dma_clk flops          2 ns
    Reset into the fabric domain through two fabric_clk flops    4 ns
    Both halves of each crossing held in reset for one           16 ns
-   four-phase handshake (8 fabric_clk cycles)
+   two-phase handshake, request and acknowledge (8 fabric_clk
+   cycles)
    A transfer in its AHB data phase ends with the two-cycle     4 ns
    ERROR response
    Phase of an asynchronous edge at each of the three crossings 6 ns
@@ -359,9 +361,11 @@ review.
 2.  An ATS completion that denies the access parks every burst of that page
     and direction as it reaches translation. A parked burst takes a sequence
     number, an entry of the replay buffer and a page group, and holds no
-    physical address. One page request is sent for each faulting page and
-    direction, with up to 16 groups outstanding. Later pages proceed. When no
-    group or buffer entry is free, the faulting burst waits in its context.
+    physical address. A parked burst joins the group of its page and
+    direction while that group waits for its response, and otherwise opens
+    a new group with a page request of its own, with up to 16 groups
+    outstanding. Later pages proceed. When no group or buffer entry is
+    free, the faulting burst waits in its context.
 
 3.  Parked bursts are replayed in sequence order, oldest first. A group whose
     response arrives early waits for the older groups. The page of a group is
@@ -544,18 +548,34 @@ below, which also gives the rate where a condition is not met.
                                                                    tiles queued
    Bursts of 1 line (DR-1, DR-14) 0.5                              the tracker macro is touched at allocation and at
                                                                    completion
-   Small tiles (DR-15)            L / 36                           tiles of L lines, both directions, all eight
-                                                                   descriptor words written for each tile, full rate
-                                                                   from 36 lines (2,304 bytes)
-   Small tiles, one word changed  L / 8                            one descriptor word and the doorbell written for
-                                                                   each tile, full rate from 8 lines
+   Small tiles (DR-15)            L / 40                           tiles of L lines, both directions, all eight
+                                                                   descriptor words, the doorbell and one
+                                                                   ``COMPLETION`` read for each tile, full rate from
+                                                                   40 lines (2,560 bytes)
+   Small tiles, one word changed  L / 20                           one descriptor word, the doorbell and one
+                                                                   ``COMPLETION`` read for each tile, full rate from
+                                                                   20 lines (1,280 bytes)
    New page every L lines (DR-5)  min(1, 8 L / T_ats)              first-touch pages, 8 pages of prefetch, T_ats the
                                                                    ATS round trip (400 cycles gives full rate from L
-                                                                   = 50)
+                                                                   = 50), tiles of 4 pages or more
    Writes after a fault (DR-4)    stall of T_resp +                T_resp the page response time, R the parked lines
                                   T_ats + R -                      of the group that must be replayed first
                                   HISTORY_DEPTH cycles
    ============================== ================================ =================================================
+
+The small-tile rows assume that the AHB-Lite manager issues the transfers of
+each tile back to back. A sustained stream must pop one completion per tile,
+so the rows count that read. With eight words the port takes 10
+``fabric_clk`` cycles per tile, which gives a tile of each direction every
+40 ``dma_clk`` cycles. With one word the crossing's limit of one doorbell per
+5 ``fabric_clk`` cycles (Carballo-TDMA external interface, section 3.1) sets
+the rate, a tile of each direction every 20 ``dma_clk`` cycles, and the word
+write and the ``COMPLETION`` read fit inside it.
+
+The prefetch walk hints the pages of the current descriptor and of the two
+pending behind it in its context only. A tile of 4 pages or more keeps
+8 pages hinted ahead of the burst being emitted at every tile boundary. The
+rate of first-touch tiles of fewer pages is not given.
 
 The rates of the table are sustained rates. Reads of 2 lines or more that
 start from idle fill the reorder ring before the first R beat returns, and the
@@ -566,9 +586,12 @@ Such cycles are lost for as long as R runs at the full link rate, which it
 does until the lines waiting in the ring fill its margin over the round trip
 and AR issue follows the drain. In the rates run extended to 60 tiles per
 phase (run function_02), a read stream from idle lost 107 to 144 lines in
-this way and ran at 1.0 from its 2,500th cycle on. A rate check of a read
-stream must therefore count over a window that starts at least 2,500 cycles
-after its first line.
+this way and ran at 1.0 from its 2,500th cycle on. A rate of the table is
+therefore met when a stream moves at least the rate times the window, less
+one line, over a window that starts 2,500 cycles after the stream's first
+line, ends at its last line and is at least 2,500 cycles long. The one line
+allows for the window's edges, which fall anywhere in the pattern of lines.
+A stall is met when it is at most 5% longer than the stall the table gives.
 
 The write stall after a fault comes from rule 6. The history fills about
 ``HISTORY_DEPTH`` cycles after the fault, and entries are freed only once the
@@ -782,17 +805,26 @@ end region. Scan shift at 100 MHz uses the same trees.
 The slow corner is SS at 0.63 V and 100 C with 5% OCV. Hold is signed off at
 SS and FF. The SRAM views are typical-only, so their arcs carry a 10% derate,
 which makes a macro read about 240 ps. Every port is registered next to its
-pin. The budgets left inside the block are given in the table below.
+pin, except the ready inputs (``axi_arready``, ``axi_awready``,
+``axi_wready``, ``spw_ready``, ``spr_req_ready``, ``ats_req_ready`` and
+``prq_req_ready``). They drive load and clock-gate enables directly. A clock
+gate is clocked about 300 ps ahead of the registers behind it, so an input
+that reaches a gate's enable has that much less of the cycle. ``spw_ready``
+reaches the enables of two gates (the scratchpad write and skid registers of
+the issuer) and ``axi_wready`` that of the W register's gate. The budgets
+left inside the block are given in the table below.
 
 .. table:: Port budgets
 
-   ==================================== ========== ======= ======== =========== ===========
-   Interface                            Clock      Period  External Uncertainty Left inside
-   ==================================== ========== ======= ======== =========== ===========
-   ``spw_``, ``spr_`` (north)           dma_clk    1000 ps 400 ps   30 ps       570 ps
-   ``axi_``, ``ats_``, ``prq_`` (south) dma_clk    1000 ps 450 ps   30 ps       520 ps
-   ``ahb_``, ``irq`` (west)             fabric_clk 2000 ps 1000 ps  60 ps       940 ps
-   ==================================== ========== ======= ======== =========== ===========
+   ========================================= ========== ======= ======== =========== ============
+   Interface                                 Clock      Period  External Uncertainty Left inside
+   ========================================= ========== ======= ======== =========== ============
+   ``spw_``, ``spr_`` (north)                dma_clk    1000 ps 400 ps   30 ps       570 ps
+   ``axi_``, ``ats_``, ``prq_`` (south)      dma_clk    1000 ps 450 ps   30 ps       520 ps
+   ``spw_ready`` to the clock-gate enables   dma_clk    1000 ps 400 ps   30 ps       about 270 ps
+   ``axi_wready`` to the clock-gate enable   dma_clk    1000 ps 450 ps   30 ps       about 220 ps
+   ``ahb_``, ``irq`` (west)                  fabric_clk 2000 ps 1000 ps  60 ps       940 ps
+   ========================================= ========== ======= ======== =========== ============
 
 The paths expected to bind each have a cycle of their own. Their estimates
 are given in the table below. They rest on the typical-only SRAM views and

@@ -190,7 +190,7 @@ reason = "in test mode the reset pins bypass the synchronizers and the tester dr
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_frontend/submit_req", "u_frontend/cpl_ack", "u_frontend/submit_ack", "u_frontend/cpl_req"]
-reason = "one-bit toggles of the two four-phase handshakes between the fabric and DMA domains, each into a two-flop synchronizer"
+reason = "one-bit toggles of the two two-phase handshakes between the fabric and DMA domains, each into a two-flop synchronizer"
 
 # Words held stable from their request toggle until the acknowledge returns
 [[crossing]]

@@ -200,8 +200,7 @@ integration notes, section 9).
 - A probe of first-touch streams over tiles of 2 and 3 pages measured 0.72
   and 0.97 lines per cycle on the RTL. The walk sees the current descriptor
   and the two pending ones only, so it cannot keep eight pages ahead of
-  small tiles. The specification states no rate for this case, and no run
-  judges it.
+  small tiles. No run judges it.
 - The design review lists what no testbench run checks on the RTL, each
   with a test that would cover it: DR-20 (a requirement on the host-link
   bridge) and the unissued read of DR-19 uncovered, DR-4 and DR-15 not
