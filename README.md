@@ -173,8 +173,8 @@ integration notes, section 9).
   it enters its context only by hitting the kept translation, whose page is
   that of the burst before. A group that has been answered but not yet
   released is never joined, so a burst that faults on its page opens a new
-  group and sends a second page request for it; whether rule 2's one
-  request per page allows this is open.
+  group and sends a second page request for it, which the interface,
+  section 3.4, allows.
 - The doorbell hand-over phase runs `dma_clk` at 1.25 ns, because the
   crossing takes one doorbell per ten fabric nanoseconds, which at 1.0 ns is
   ten `dma_clk` cycles and just slow enough for the old count. The hand-over
@@ -200,8 +200,7 @@ integration notes, section 9).
 - A probe of first-touch streams over tiles of 2 and 3 pages measured 0.72
   and 0.97 lines per cycle on the RTL. The walk sees the current descriptor
   and the two pending ones only, so it cannot keep eight pages ahead of
-  small tiles. The specification states no rate for this case, and no run
-  judges it.
+  small tiles. No run judges it.
 - The design review lists what no testbench run checks on the RTL, each
   with a test that would cover it: DR-20 (a requirement on the host-link
   bridge) and the unissued read of DR-19 uncovered, DR-4 and DR-15 not
