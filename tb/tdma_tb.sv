@@ -349,6 +349,9 @@ module tdma_tb;
   // physical pages that must not be used after a cycle
   longint    stale_from     [bit [39:0]];
 
+  // physical lines that no AR may cover while a phase holds them
+  bit        read_barred    [bit [45:0]];
+
   // ATS denials seen, by page
   bit        denied_read    [bit [55:0]];
   bit        denied_write   [bit [55:0]];
@@ -425,6 +428,13 @@ module tdma_tb;
       fail($sformatf("%s to page %h after its translation was invalidated", channel, address[51:12]));
     if (write ? closed_to_write.exists(address[51:12]) : closed_to_read.exists(address[51:12]))
       fail($sformatf("%s to page %h, whose translation denies it", channel, address[51:12]));
+    if (!write)
+      for (int k = 0; k <= int'(length[2:0]); k++)
+        if (read_barred.exists(address[51:6] + 46'(k))) begin
+          fail($sformatf("AR line %h length %0d covers line %h of a replayed read that failed its lookup",
+                         address[51:6], length + 1, address[51:6] + 46'(k)));
+          break;
+        end
     if (!address_seen_cycle.exists({write, address[51:12]}))
       address_seen_cycle[{write, address[51:12]}] = dma_cycle;
     if (check_burst_shape) begin
@@ -2023,6 +2033,7 @@ module tdma_tb;
     int serial_c;
     int serial_d;
     longint aws;
+    longint ars;
     bit [255:0] words;
 
     read_latency  = 60;
@@ -2090,7 +2101,8 @@ module tdma_tb;
     prq_hold_key.delete({PASID, 36'h103});
     wait_idle(8000);
 
-    // Replayed read of a line that a younger write reached through an alias
+    // Replayed read of a line that a younger write reached through an alias.
+    // The lookup before its AR matches, so the burst fails without an AR.
     page_y = READ_PPN_BASE + 40'h300;
     add_page(PASID, 36'h200, page_y, 1'b0, tdma_page_table::MAP_ON_REQUEST);
     add_page(PASID, 36'h201, page_y, 1'b1, tdma_page_table::MAP_ON_REQUEST);
@@ -2102,8 +2114,33 @@ module tdma_tb;
     aws = aw_count;
     submit(words, CODE_OK, serial_w);
     wait_write_landed(aws, words, 4000);
+    for (int k = 5; k < 9; k++)
+      read_barred[{page_y, 6'(k)}] = 1'b1;
     prq_hold_key.delete({PASID, 36'h200});
     wait_idle(5000);
+    read_barred.delete();
+
+    // The same with two parked read bursts, the younger write on the second
+    // only: the first issues its AR and the second fails without one.
+    add_page(PASID, 36'h206, page_y + 40'd3, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h207, page_y + 40'd3, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, 36'h206}] = 1'b1;
+    submit(make_desc(1'b0, PASID, vaddr(36'h206, 0), 768, take_read_sp(12), 1, 1, 1, 0, 0, 0),
+           CODE_ORDERING, serial_r);
+    wait_until_prq(PASID, 36'h206, 2000);
+    words = make_desc(1'b1, PASID, vaddr(36'h207, 9 * 64), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial_w);
+    wait_write_landed(aws, words, 4000);
+    for (int k = 8; k < 12; k++)
+      read_barred[{page_y + 40'd3, 6'(k)}] = 1'b1;
+    ars = ar_count;
+    prq_hold_key.delete({PASID, 36'h206});
+    wait_idle(5000);
+    read_barred.delete();
+    if (ar_count != ars + 1)
+      fail($sformatf("two-burst replayed read with a younger write on its second burst issued %0d AR, expected 1",
+                     ar_count - ars));
 
     // Replayed read after a younger write to another line: no ordering error
     add_page(PASID, 36'h202, page_y + 40'd1, 1'b0, tdma_page_table::MAP_ON_REQUEST);
