@@ -268,10 +268,12 @@ module tdma_tb;
   end
 
   // fabric_clk at 2.0 ns with an odd phase offset
+  localparam real FABRIC_PERIOD = 2.0;
+
   initial begin
     #0.37;
     forever begin
-      #1.0;
+      #(FABRIC_PERIOD / 2.0);
       fabric_clk = ~fabric_clk;
     end
   end
@@ -1258,6 +1260,11 @@ module tdma_tb;
   bit         submit_busy = 1'b0;
   int         completions_seen = 0;
 
+  // Completion order. Descriptors below order_floor were pending at the
+  // last DMA reset, so a later descriptor may complete ahead of them.
+  bit         check_completion_order = 1'b0;
+  int         order_floor = 0;
+
   // Translation of a virtual line by the table as it stands now
   function automatic bit [45:0] current_physical(bit [19:0] pasid, bit [41:0] vline);
     bit [55:0] key;
@@ -1450,6 +1457,13 @@ module tdma_tb;
       return;
     end
     serial = id_serial[id];
+    if (check_completion_order)
+      for (int i = 0; i < 64; i++)
+        if (id_busy[i] && id_serial[i] < serial && (serial < order_floor || id_serial[i] >= order_floor)) begin
+          fail($sformatf("completion of descriptor %0d (id %0d) read while older descriptor %0d (id %0d) is pending",
+                         serial, id, id_serial[i], i));
+          break;
+        end
     id_busy[id] = 1'b0;
     outstanding--;
     desc_state[serial]      = STATE_DONE;
@@ -3938,11 +3952,35 @@ module tdma_tb;
   localparam bit [35:0] RESET_READ_VPN  = 36'h0_0100_0000;
   localparam bit [35:0] RESET_WRITE_VPN = 36'h0_0110_0000;
 
+  // The front end keeps its queue state through a DMA reset and takes that
+  // reset as data, so the reset it sees may change only in the time step of
+  // a fabric_clk rising edge. A zero-delay run samples an asynchronous edge
+  // cleanly, so this timing is the only sign there of a reset that two
+  // fabric registers could take on different edges.
+  bit      fabric_reset_check = 1'b0;
+  realtime fabric_rise_time = -1.0;
+  int      fabric_reset_rises = 0;
+
+  always @(posedge fabric_clk)
+    fabric_rise_time = $realtime;
+
+  always @(dut.u_frontend.fab_dma_rst) begin : front_end_dma_reset_timing
+    if (fabric_reset_check) begin
+      if ($realtime != fabric_rise_time)
+        fail($sformatf("front end DMA reset went to %b at %0.3f ns, %0.3f ns after a fabric_clk rising edge",
+                       dut.u_frontend.fab_dma_rst, $realtime, $realtime - fabric_rise_time));
+      if (dut.u_frontend.fab_dma_rst === 1'b1)
+        fabric_reset_rises++;
+    end
+  end
+
   // Asserts the chosen resets for length_ns, checks what the domain in reset
   // must do, and presents an AHB access and an ATS invalidation in the
   // first cycle after release. Pending descriptors end as completed or aborted.
+  // An edge_lead_ns of 0 or more places the assertion that long before a
+  // fabric_clk rising edge.
   task automatic pulse_reset(input bit use_dma, input bit use_fabric, input real length_ns,
-                             input real fabric_delay_ns);
+                             input real fabric_delay_ns, input real edge_lead_ns = -1.0);
     bit [31:0] status;
     bit [31:0] value;
     bit [1:0]  resp;
@@ -3957,6 +3995,9 @@ module tdma_tb;
     bit [255:0] probe_words;
     bit [1:0]  probe_resp;
     int        probe_serial;
+    int        popped_before;
+    int        queued_before;
+    int        rises_before;
     real       start;
 
     poller_enable = 1'b0;
@@ -3966,6 +4007,19 @@ module tdma_tb;
     for (int w = 0; w < 8; w++)
       kept[w] = desc_register[w];
     pending_before = outstanding;
+    probe_resp = 2'd1;
+
+    // With the poller off, entries only join the queue until the reset.
+    queued_before = -1;
+    if (edge_lead_ns >= 0.0) begin
+      read_register(REG_STATUS, status);
+      queued_before = int'(status[30:24]);
+      @(posedge fabric_clk);
+      #(FABRIC_PERIOD - edge_lead_ns);
+    end
+    if (use_dma)
+      order_floor = desc_words.size();
+    rises_before = fabric_reset_rises;
 
     // assertion at an arbitrary point of both clocks
     start = $realtime;
@@ -4045,6 +4099,8 @@ module tdma_tb;
     end
 
     wait_dma_ready(400);
+    if (fabric_reset_check && fabric_reset_rises == rises_before)
+      fail($sformatf("front end DMA reset did not rise for the DMA reset at %0.3f ns", start));
     read_register(REG_STATUS, status);
     if (use_fabric) begin
       for (int w = 0; w < 8; w++)
@@ -4076,7 +4132,17 @@ module tdma_tb;
           fail($sformatf("DESC%0d %h after a DMA reset, expected %h kept", w, value, kept[w]));
       end
       cpl_before = int'(status[30:24]);
+      popped_before = completions_seen;
       drain_completions();
+
+      // only the first-cycle doorbell can add a completion after the reset
+      if (completions_seen - popped_before < cpl_before ||
+          completions_seen - popped_before > cpl_before + (probe_resp == 2'd0 ? 1 : 0))
+        fail($sformatf("%0d completions read after a DMA reset with CPL_COUNT %0d (reset at %0.3f ns)",
+                       completions_seen - popped_before, cpl_before, start));
+      if (completions_seen - popped_before < queued_before)
+        fail($sformatf("%0d completions read after a DMA reset, %0d were queued before it (reset at %0.3f ns)",
+                       completions_seen - popped_before, queued_before, start));
       aborted_count = outstanding;
       abort_pending();
       read_register(REG_STATUS, status);
@@ -4145,6 +4211,8 @@ module tdma_tb;
     watchdog_ns   = 150000;
     check_sp_once = 1'b0;
     power_on();
+    fabric_reset_check     = use_dma && !use_fabric;
+    check_completion_order = use_dma && !use_fabric;
     add_pages(RESET_PASID, RESET_READ_VPN, 8, READ_PPN_BASE + 40'hc00);
     add_pages(RESET_PASID, RESET_WRITE_VPN, 8, WRITE_PPN_BASE + 40'hc00);
     add_page(RESET_PASID, RESET_READ_VPN + 36'd8, READ_PPN_BASE + 40'hc08, 1'b0,
@@ -4220,6 +4288,28 @@ module tdma_tb;
       end
       #(real'(k / 2) * 1.7);
       pulse_reset(use_dma, use_fabric, 32.0, 0.0);
+    end
+
+    // DMA resets mid-traffic at set leads before a fabric_clk edge, first
+    // tens of ps and then anywhere in the cycle. Completions collect in the
+    // queue while the poller is off. The front-end timing check fails on a
+    // reset taken asynchronously. The port checks of pulse_reset (ABORTED,
+    // QUEUE_FREE, CPL_COUNT against the entries read, completion order) pass
+    // in a zero-delay run either way, because every fabric register samples
+    // the asynchronous edge at the same instant.
+    if (use_dma && !use_fabric) begin
+      for (int k = 0; k < 12; k++) begin
+        real lead;
+        lead = k < 6 ? 0.010 * real'(k + 1) : 0.001 * real'(random_range(1, 1999));
+        read_latency = random_range(20, 200);
+        ats_latency  = random_range(10, 100);
+        reset_traffic(10, 2000);
+        poller_enable = 1'b0;
+        wait_cycles(random_range(20, 400));
+        pulse_reset(1'b1, 1'b0, 32.0, 0.0, lead);
+      end
+      read_latency = 20;
+      ats_latency  = 20;
     end
 
     // traffic after all that
