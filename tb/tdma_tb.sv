@@ -3855,6 +3855,88 @@ module tdma_tb;
                      name, waiting_max, WAYS));
   endtask
 
+  // Write stall at a read-page fault, with the workload's latencies. A write
+  // stream of 4 KB rows on fresh pages runs at the full rate, so its
+  // context's prefetch buffer is full and the next hint waits. One read row
+  // on a page that ATS denies is then parked, and rule 6 holds the writes
+  // for about T_resp + T_ats, longer than 1,024 cycles. The loss may exceed
+  // T_resp + T_ats + R - HISTORY_DEPTH lines by 5% at most, and each write
+  // page is translated once, because a held context keeps its prefetched
+  // translations. lead_lines moves the hold against the page boundaries.
+  task automatic fault_hold_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
+                                  input bit [35:0] write_vpn, input bit [39:0] write_ppn,
+                                  input int lead_lines);
+    localparam int TILES        = 3;
+    localparam int HISTORY      = 16;
+    localparam int PARKED_LINES = 64;
+    localparam int WINDOW       = 2500;
+    localparam int HOLD_MIN     = 1024;
+    int     serial;
+    int     stated;
+    int     limit;
+    int     lost;
+    int     window_lines;
+    longint fault_cycle;
+    longint w_begin;
+    longint gap;
+    longint gap_max;
+    bit [55:0] page_key;
+
+    for (int p = 0; p < 16 * TILES; p++)
+      add_page(pasid, write_vpn + 36'(p), write_ppn + 40'(p), 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    add_page(pasid, read_vpn, READ_PPN_BASE + 40'h1400, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+
+    // write stream, then the faulting read once it runs
+    open_phase();
+    w_begin = w_count;
+    for (int t = 0; t < TILES; t++)
+      submit_tile(1'b1, pasid, vaddr(write_vpn + 36'(16 * t), 0), 4096, 16, 32'd4096, CODE_OK, serial);
+    while (w_count < w_begin + lead_lines)
+      @(posedge dma_clk);
+    submit_tile(1'b0, pasid, vaddr(read_vpn, 0), 4096, 1, 32'd0, CODE_OK, serial);
+    wait_until_prq(pasid, read_vpn, 2000);
+    fault_cycle = prq_seen_cycle[{pasid, read_vpn}];
+    wait_idle(100000);
+    wait_cycles(2);
+    phase_open = 1'b0;
+
+    // lines lost over the window from the page request
+    window_lines = 0;
+    gap_max = 0;
+    foreach (phase_w_cycles[n]) begin
+      if (phase_w_cycles[n] >= fault_cycle && phase_w_cycles[n] < fault_cycle + WINDOW)
+        window_lines++;
+      if (n > 0 && phase_w_cycles[n] >= fault_cycle) begin
+        gap = phase_w_cycles[n] - phase_w_cycles[n - 1];
+        if (gap > gap_max)
+          gap_max = gap;
+      end
+    end
+    lost   = WINDOW - window_lines;
+    stated = prq_latency + ats_latency + PARKED_LINES - HISTORY;
+    limit  = stated + stated / 20;
+    $display("phase %s: read page requested at cycle %0d after %0d write lines, writes held for up to %0d cycles, %0d write lines lost in %0d cycles (stated %0d, limit %0d)",
+             name, fault_cycle, lead_lines, gap_max, lost, WINDOW, stated, limit);
+    $display("FIGURE %s_write_lines_lost %0d", name, lost);
+    if (phase_w_cycles.size() == 0 || phase_w_cycles[$] < fault_cycle + WINDOW)
+      fail($sformatf("%s: the write stream ended inside the window", name));
+    if (gap_max < HOLD_MIN)
+      fail($sformatf("%s: writes held for at most %0d cycles after the fault, not the %0d that the phase needs",
+                     name, gap_max, HOLD_MIN));
+    if (lost > limit)
+      fail($sformatf("%s: %0d write lines lost at a read-page fault, more than %0d (stated %0d)", name, lost,
+                     limit, stated));
+
+    // each write page asked of ATS once, by its hint
+    for (int p = 0; p < 16 * TILES; p++) begin
+      page_key = {pasid, write_vpn + 36'(p)};
+      if (!ats_page_requests.exists(page_key) || ats_page_requests[page_key] != 1)
+        fail($sformatf("%s: write page %0d requested %0d times, the last at cycle %0d, expected once", name, p,
+                       ats_page_requests.exists(page_key) ? ats_page_requests[page_key] : 0,
+                       ats_seen_cycle.exists(page_key) ? ats_seen_cycle[page_key] : -1));
+    end
+  endtask
+
   // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
   task automatic test_rates();
     localparam bit [19:0] PASID     = 20'h00404;
@@ -3866,7 +3948,10 @@ module tdma_tb;
     localparam bit [35:0] ROWS_W    = 36'h0_00f1_0000;
     localparam bit [35:0] SET_R     = 36'h0_00e2_0000;
     localparam bit [35:0] SET_W     = 36'h0_00f2_0000;
+    localparam bit [35:0] HOLD_R    = 36'h0_00e3_0000;
+    localparam bit [35:0] HOLD_W    = 36'h0_00f3_0000;
     localparam int        ROW_TILES = 20;
+    localparam int        HOLD_PHASES = 3;
     longint stream_cycles [2];
     int serial;
 
@@ -3942,6 +4027,13 @@ module tdma_tb;
 
     // first-touch streams with every page in one cache set
     one_set_phase("first_touch_one_set", PASID, SET_R, SET_W, ROW_TILES);
+
+    // write stall at a read-page fault, the workload's link and page response
+    write_latency = 400;
+    prq_latency   = 1000;
+    for (int k = 0; k < HOLD_PHASES; k++)
+      fault_hold_phase($sformatf("fault_hold%0d", k), PASID, HOLD_R + 36'(k), HOLD_W + 36'(256 * k),
+                       WRITE_PPN_BASE + 40'h1400 + 40'(256 * k), 620 + 8 * k);
   endtask
 
   // =========================================================================
