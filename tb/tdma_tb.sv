@@ -268,10 +268,12 @@ module tdma_tb;
   end
 
   // fabric_clk at 2.0 ns with an odd phase offset
+  localparam real FABRIC_PERIOD = 2.0;
+
   initial begin
     #0.37;
     forever begin
-      #1.0;
+      #(FABRIC_PERIOD / 2.0);
       fabric_clk = ~fabric_clk;
     end
   end
@@ -349,6 +351,9 @@ module tdma_tb;
   // physical pages that must not be used after a cycle
   longint    stale_from     [bit [39:0]];
 
+  // physical lines that no AR may cover while a phase holds them
+  bit        read_barred    [bit [45:0]];
+
   // ATS denials seen, by page
   bit        denied_read    [bit [55:0]];
   bit        denied_write   [bit [55:0]];
@@ -425,6 +430,13 @@ module tdma_tb;
       fail($sformatf("%s to page %h after its translation was invalidated", channel, address[51:12]));
     if (write ? closed_to_write.exists(address[51:12]) : closed_to_read.exists(address[51:12]))
       fail($sformatf("%s to page %h, whose translation denies it", channel, address[51:12]));
+    if (!write)
+      for (int k = 0; k <= int'(length[2:0]); k++)
+        if (read_barred.exists(address[51:6] + 46'(k))) begin
+          fail($sformatf("AR line %h length %0d covers line %h of a replayed read that failed its lookup",
+                         address[51:6], length + 1, address[51:6] + 46'(k)));
+          break;
+        end
     if (!address_seen_cycle.exists({write, address[51:12]}))
       address_seen_cycle[{write, address[51:12]}] = dma_cycle;
     if (check_burst_shape) begin
@@ -1248,6 +1260,11 @@ module tdma_tb;
   bit         submit_busy = 1'b0;
   int         completions_seen = 0;
 
+  // Completion order. Descriptors below order_floor were pending at the
+  // last DMA reset, so a later descriptor may complete ahead of them.
+  bit         check_completion_order = 1'b0;
+  int         order_floor = 0;
+
   // Translation of a virtual line by the table as it stands now
   function automatic bit [45:0] current_physical(bit [19:0] pasid, bit [41:0] vline);
     bit [55:0] key;
@@ -1440,6 +1457,13 @@ module tdma_tb;
       return;
     end
     serial = id_serial[id];
+    if (check_completion_order)
+      for (int i = 0; i < 64; i++)
+        if (id_busy[i] && id_serial[i] < serial && (serial < order_floor || id_serial[i] >= order_floor)) begin
+          fail($sformatf("completion of descriptor %0d (id %0d) read while older descriptor %0d (id %0d) is pending",
+                         serial, id, id_serial[i], i));
+          break;
+        end
     id_busy[id] = 1'b0;
     outstanding--;
     desc_state[serial]      = STATE_DONE;
@@ -2023,6 +2047,7 @@ module tdma_tb;
     int serial_c;
     int serial_d;
     longint aws;
+    longint ars;
     bit [255:0] words;
 
     read_latency  = 60;
@@ -2090,7 +2115,8 @@ module tdma_tb;
     prq_hold_key.delete({PASID, 36'h103});
     wait_idle(8000);
 
-    // Replayed read of a line that a younger write reached through an alias
+    // Replayed read of a line that a younger write reached through an alias.
+    // The lookup before its AR matches, so the burst fails without an AR.
     page_y = READ_PPN_BASE + 40'h300;
     add_page(PASID, 36'h200, page_y, 1'b0, tdma_page_table::MAP_ON_REQUEST);
     add_page(PASID, 36'h201, page_y, 1'b1, tdma_page_table::MAP_ON_REQUEST);
@@ -2102,8 +2128,33 @@ module tdma_tb;
     aws = aw_count;
     submit(words, CODE_OK, serial_w);
     wait_write_landed(aws, words, 4000);
+    for (int k = 5; k < 9; k++)
+      read_barred[{page_y, 6'(k)}] = 1'b1;
     prq_hold_key.delete({PASID, 36'h200});
     wait_idle(5000);
+    read_barred.delete();
+
+    // The same with two parked read bursts, the younger write on the second
+    // only: the first issues its AR and the second fails without one.
+    add_page(PASID, 36'h206, page_y + 40'd3, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, 36'h207, page_y + 40'd3, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    prq_hold_key[{PASID, 36'h206}] = 1'b1;
+    submit(make_desc(1'b0, PASID, vaddr(36'h206, 0), 768, take_read_sp(12), 1, 1, 1, 0, 0, 0),
+           CODE_ORDERING, serial_r);
+    wait_until_prq(PASID, 36'h206, 2000);
+    words = make_desc(1'b1, PASID, vaddr(36'h207, 9 * 64), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial_w);
+    wait_write_landed(aws, words, 4000);
+    for (int k = 8; k < 12; k++)
+      read_barred[{page_y + 40'd3, 6'(k)}] = 1'b1;
+    ars = ar_count;
+    prq_hold_key.delete({PASID, 36'h206});
+    wait_idle(5000);
+    read_barred.delete();
+    if (ar_count != ars + 1)
+      fail($sformatf("two-burst replayed read with a younger write on its second burst issued %0d AR, expected 1",
+                     ar_count - ars));
 
     // Replayed read after a younger write to another line: no ordering error
     add_page(PASID, 36'h202, page_y + 40'd1, 1'b0, tdma_page_table::MAP_ON_REQUEST);
@@ -3804,6 +3855,88 @@ module tdma_tb;
                      name, waiting_max, WAYS));
   endtask
 
+  // Write stall at a read-page fault, with the workload's latencies. A write
+  // stream of 4 KB rows on fresh pages runs at the full rate, so its
+  // context's prefetch buffer is full and the next hint waits. One read row
+  // on a page that ATS denies is then parked, and rule 6 holds the writes
+  // for about T_resp + T_ats, longer than 1,024 cycles. The loss may exceed
+  // T_resp + T_ats + R - HISTORY_DEPTH lines by 5% at most, and each write
+  // page is translated once, because a held context keeps its prefetched
+  // translations. lead_lines moves the hold against the page boundaries.
+  task automatic fault_hold_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
+                                  input bit [35:0] write_vpn, input bit [39:0] write_ppn,
+                                  input int lead_lines);
+    localparam int TILES        = 3;
+    localparam int HISTORY      = 16;
+    localparam int PARKED_LINES = 64;
+    localparam int WINDOW       = 2500;
+    localparam int HOLD_MIN     = 1024;
+    int     serial;
+    int     stated;
+    int     limit;
+    int     lost;
+    int     window_lines;
+    longint fault_cycle;
+    longint w_begin;
+    longint gap;
+    longint gap_max;
+    bit [55:0] page_key;
+
+    for (int p = 0; p < 16 * TILES; p++)
+      add_page(pasid, write_vpn + 36'(p), write_ppn + 40'(p), 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    add_page(pasid, read_vpn, READ_PPN_BASE + 40'h1400, 1'b0, tdma_page_table::MAP_ON_REQUEST);
+
+    // write stream, then the faulting read once it runs
+    open_phase();
+    w_begin = w_count;
+    for (int t = 0; t < TILES; t++)
+      submit_tile(1'b1, pasid, vaddr(write_vpn + 36'(16 * t), 0), 4096, 16, 32'd4096, CODE_OK, serial);
+    while (w_count < w_begin + lead_lines)
+      @(posedge dma_clk);
+    submit_tile(1'b0, pasid, vaddr(read_vpn, 0), 4096, 1, 32'd0, CODE_OK, serial);
+    wait_until_prq(pasid, read_vpn, 2000);
+    fault_cycle = prq_seen_cycle[{pasid, read_vpn}];
+    wait_idle(100000);
+    wait_cycles(2);
+    phase_open = 1'b0;
+
+    // lines lost over the window from the page request
+    window_lines = 0;
+    gap_max = 0;
+    foreach (phase_w_cycles[n]) begin
+      if (phase_w_cycles[n] >= fault_cycle && phase_w_cycles[n] < fault_cycle + WINDOW)
+        window_lines++;
+      if (n > 0 && phase_w_cycles[n] >= fault_cycle) begin
+        gap = phase_w_cycles[n] - phase_w_cycles[n - 1];
+        if (gap > gap_max)
+          gap_max = gap;
+      end
+    end
+    lost   = WINDOW - window_lines;
+    stated = prq_latency + ats_latency + PARKED_LINES - HISTORY;
+    limit  = stated + stated / 20;
+    $display("phase %s: read page requested at cycle %0d after %0d write lines, writes held for up to %0d cycles, %0d write lines lost in %0d cycles (stated %0d, limit %0d)",
+             name, fault_cycle, lead_lines, gap_max, lost, WINDOW, stated, limit);
+    $display("FIGURE %s_write_lines_lost %0d", name, lost);
+    if (phase_w_cycles.size() == 0 || phase_w_cycles[$] < fault_cycle + WINDOW)
+      fail($sformatf("%s: the write stream ended inside the window", name));
+    if (gap_max < HOLD_MIN)
+      fail($sformatf("%s: writes held for at most %0d cycles after the fault, not the %0d that the phase needs",
+                     name, gap_max, HOLD_MIN));
+    if (lost > limit)
+      fail($sformatf("%s: %0d write lines lost at a read-page fault, more than %0d (stated %0d)", name, lost,
+                     limit, stated));
+
+    // each write page asked of ATS once, by its hint
+    for (int p = 0; p < 16 * TILES; p++) begin
+      page_key = {pasid, write_vpn + 36'(p)};
+      if (!ats_page_requests.exists(page_key) || ats_page_requests[page_key] != 1)
+        fail($sformatf("%s: write page %0d requested %0d times, the last at cycle %0d, expected once", name, p,
+                       ats_page_requests.exists(page_key) ? ats_page_requests[page_key] : 0,
+                       ats_seen_cycle.exists(page_key) ? ats_seen_cycle[page_key] : -1));
+    end
+  endtask
+
   // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
   task automatic test_rates();
     localparam bit [19:0] PASID     = 20'h00404;
@@ -3815,7 +3948,10 @@ module tdma_tb;
     localparam bit [35:0] ROWS_W    = 36'h0_00f1_0000;
     localparam bit [35:0] SET_R     = 36'h0_00e2_0000;
     localparam bit [35:0] SET_W     = 36'h0_00f2_0000;
+    localparam bit [35:0] HOLD_R    = 36'h0_00e3_0000;
+    localparam bit [35:0] HOLD_W    = 36'h0_00f3_0000;
     localparam int        ROW_TILES = 20;
+    localparam int        HOLD_PHASES = 3;
     longint stream_cycles [2];
     int serial;
 
@@ -3891,6 +4027,13 @@ module tdma_tb;
 
     // first-touch streams with every page in one cache set
     one_set_phase("first_touch_one_set", PASID, SET_R, SET_W, ROW_TILES);
+
+    // write stall at a read-page fault, the workload's link and page response
+    write_latency = 400;
+    prq_latency   = 1000;
+    for (int k = 0; k < HOLD_PHASES; k++)
+      fault_hold_phase($sformatf("fault_hold%0d", k), PASID, HOLD_R + 36'(k), HOLD_W + 36'(256 * k),
+                       WRITE_PPN_BASE + 40'h1400 + 40'(256 * k), 620 + 8 * k);
   endtask
 
   // =========================================================================
@@ -3901,11 +4044,35 @@ module tdma_tb;
   localparam bit [35:0] RESET_READ_VPN  = 36'h0_0100_0000;
   localparam bit [35:0] RESET_WRITE_VPN = 36'h0_0110_0000;
 
+  // The front end keeps its queue state through a DMA reset and takes that
+  // reset as data, so the reset it sees may change only in the time step of
+  // a fabric_clk rising edge. A zero-delay run samples an asynchronous edge
+  // cleanly, so this timing is the only sign there of a reset that two
+  // fabric registers could take on different edges.
+  bit      fabric_reset_check = 1'b0;
+  realtime fabric_rise_time = -1.0;
+  int      fabric_reset_rises = 0;
+
+  always @(posedge fabric_clk)
+    fabric_rise_time = $realtime;
+
+  always @(dut.u_frontend.fab_dma_rst) begin : front_end_dma_reset_timing
+    if (fabric_reset_check) begin
+      if ($realtime != fabric_rise_time)
+        fail($sformatf("front end DMA reset went to %b at %0.3f ns, %0.3f ns after a fabric_clk rising edge",
+                       dut.u_frontend.fab_dma_rst, $realtime, $realtime - fabric_rise_time));
+      if (dut.u_frontend.fab_dma_rst === 1'b1)
+        fabric_reset_rises++;
+    end
+  end
+
   // Asserts the chosen resets for length_ns, checks what the domain in reset
   // must do, and presents an AHB access and an ATS invalidation in the
   // first cycle after release. Pending descriptors end as completed or aborted.
+  // An edge_lead_ns of 0 or more places the assertion that long before a
+  // fabric_clk rising edge.
   task automatic pulse_reset(input bit use_dma, input bit use_fabric, input real length_ns,
-                             input real fabric_delay_ns);
+                             input real fabric_delay_ns, input real edge_lead_ns = -1.0);
     bit [31:0] status;
     bit [31:0] value;
     bit [1:0]  resp;
@@ -3920,6 +4087,9 @@ module tdma_tb;
     bit [255:0] probe_words;
     bit [1:0]  probe_resp;
     int        probe_serial;
+    int        popped_before;
+    int        queued_before;
+    int        rises_before;
     real       start;
 
     poller_enable = 1'b0;
@@ -3929,6 +4099,19 @@ module tdma_tb;
     for (int w = 0; w < 8; w++)
       kept[w] = desc_register[w];
     pending_before = outstanding;
+    probe_resp = 2'd1;
+
+    // With the poller off, entries only join the queue until the reset.
+    queued_before = -1;
+    if (edge_lead_ns >= 0.0) begin
+      read_register(REG_STATUS, status);
+      queued_before = int'(status[30:24]);
+      @(posedge fabric_clk);
+      #(FABRIC_PERIOD - edge_lead_ns);
+    end
+    if (use_dma)
+      order_floor = desc_words.size();
+    rises_before = fabric_reset_rises;
 
     // assertion at an arbitrary point of both clocks
     start = $realtime;
@@ -4008,6 +4191,8 @@ module tdma_tb;
     end
 
     wait_dma_ready(400);
+    if (fabric_reset_check && fabric_reset_rises == rises_before)
+      fail($sformatf("front end DMA reset did not rise for the DMA reset at %0.3f ns", start));
     read_register(REG_STATUS, status);
     if (use_fabric) begin
       for (int w = 0; w < 8; w++)
@@ -4039,7 +4224,17 @@ module tdma_tb;
           fail($sformatf("DESC%0d %h after a DMA reset, expected %h kept", w, value, kept[w]));
       end
       cpl_before = int'(status[30:24]);
+      popped_before = completions_seen;
       drain_completions();
+
+      // only the first-cycle doorbell can add a completion after the reset
+      if (completions_seen - popped_before < cpl_before ||
+          completions_seen - popped_before > cpl_before + (probe_resp == 2'd0 ? 1 : 0))
+        fail($sformatf("%0d completions read after a DMA reset with CPL_COUNT %0d (reset at %0.3f ns)",
+                       completions_seen - popped_before, cpl_before, start));
+      if (completions_seen - popped_before < queued_before)
+        fail($sformatf("%0d completions read after a DMA reset, %0d were queued before it (reset at %0.3f ns)",
+                       completions_seen - popped_before, queued_before, start));
       aborted_count = outstanding;
       abort_pending();
       read_register(REG_STATUS, status);
@@ -4108,6 +4303,8 @@ module tdma_tb;
     watchdog_ns   = 150000;
     check_sp_once = 1'b0;
     power_on();
+    fabric_reset_check     = use_dma && !use_fabric;
+    check_completion_order = use_dma && !use_fabric;
     add_pages(RESET_PASID, RESET_READ_VPN, 8, READ_PPN_BASE + 40'hc00);
     add_pages(RESET_PASID, RESET_WRITE_VPN, 8, WRITE_PPN_BASE + 40'hc00);
     add_page(RESET_PASID, RESET_READ_VPN + 36'd8, READ_PPN_BASE + 40'hc08, 1'b0,
@@ -4183,6 +4380,28 @@ module tdma_tb;
       end
       #(real'(k / 2) * 1.7);
       pulse_reset(use_dma, use_fabric, 32.0, 0.0);
+    end
+
+    // DMA resets mid-traffic at set leads before a fabric_clk edge, first
+    // tens of ps and then anywhere in the cycle. Completions collect in the
+    // queue while the poller is off. The front-end timing check fails on a
+    // reset taken asynchronously. The port checks of pulse_reset (ABORTED,
+    // QUEUE_FREE, CPL_COUNT against the entries read, completion order) pass
+    // in a zero-delay run either way, because every fabric register samples
+    // the asynchronous edge at the same instant.
+    if (use_dma && !use_fabric) begin
+      for (int k = 0; k < 12; k++) begin
+        real lead;
+        lead = k < 6 ? 0.010 * real'(k + 1) : 0.001 * real'(random_range(1, 1999));
+        read_latency = random_range(20, 200);
+        ats_latency  = random_range(10, 100);
+        reset_traffic(10, 2000);
+        poller_enable = 1'b0;
+        wait_cycles(random_range(20, 400));
+        pulse_reset(1'b1, 1'b0, 32.0, 0.0, lead);
+      end
+      read_latency = 20;
+      ats_latency  = 20;
     end
 
     // traffic after all that
