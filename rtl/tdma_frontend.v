@@ -6,6 +6,7 @@ module tdma_frontend (
   input  wire         fabric_clk,
   input  wire         dma_clk,
   input  wire         fab_rst,
+  input  wire         fab_dma_hold,
   input  wire         fab_dma_rst,
   input  wire         dma_rst,
   input  wire         test_mode,
@@ -45,8 +46,16 @@ module tdma_frontend (
   localparam [3:0] REG_COMPLETION = 4'd10;
   localparam [3:0] REG_IRQ_ENABLE = 4'd11;
 
-  // Both halves of each crossing stay in reset while either domain is
-  wire fab_cross_rst = fab_rst | fab_dma_rst;
+  // Both halves of each crossing stay in reset while either domain is. The
+  // fabric half is held from the asynchronous assertion, ahead of the DMA
+  // half clearing its toggles, so that no cleared toggle looks like a new
+  // request. Registers that keep their state through a DMA reset take only
+  // fab_dma_rst, which reaches them on one fabric_clk edge. Until it does,
+  // a doorbell is taken with OKAY and left uncommitted by the held crossing,
+  // and a completion toggle cleared by the hold is never pushed. Both stay
+  // counted in outstanding and are aborted when fab_dma_rst arrives.
+  wire fab_cross_hold = fab_rst | fab_dma_hold;
+  wire fab_cross_rst  = fab_rst | fab_dma_rst;
 
   // =========================================================================
   // Fabric domain
@@ -339,7 +348,7 @@ module tdma_frontend (
   end
 
   always @(posedge fabric_clk) begin
-    if (fab_cross_rst)
+    if (fab_cross_hold)
       submit_req <= 1'b0;
     else if (commit)
       submit_req <= ~submit_req;
@@ -349,7 +358,7 @@ module tdma_frontend (
 
   tdma_sync #(.WIDTH(1)) u_submit_ack_sync (
     .clk (fabric_clk),
-    .rst (fab_cross_rst),
+    .rst (fab_cross_hold),
     .d   (submit_ack),
     .q   (submit_ack_sync)
   );
@@ -362,13 +371,13 @@ module tdma_frontend (
 
   tdma_sync #(.WIDTH(1)) u_cpl_req_sync (
     .clk (fabric_clk),
-    .rst (fab_cross_rst),
+    .rst (fab_cross_hold),
     .d   (cpl_req),
     .q   (cpl_req_sync)
   );
 
   always @(posedge fabric_clk) begin
-    if (fab_cross_rst)
+    if (fab_cross_hold)
       cpl_ack <= 1'b0;
     else if (cpl_push)
       cpl_ack <= ~cpl_ack;

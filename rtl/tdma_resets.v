@@ -10,6 +10,7 @@ module tdma_resets (
   input  wire test_mode,
   output wire dma_rst,
   output wire fab_rst,
+  output wire fab_dma_hold,
   output wire fab_dma_rst
 );
 
@@ -31,12 +32,32 @@ module tdma_resets (
     .rst       (fab_rst)
   );
 
-  // DMA reset as seen by the fabric side
+  // DMA reset as seen by the fabric half of each crossing
   tdma_reset_sync u_fab_dma_sync (
     .clk       (fabric_clk),
     .arst_n    (dma_rst_n),
     .test_mode (test_mode),
-    .rst       (fab_dma_rst)
+    .rst       (fab_dma_hold)
+  );
+
+  // DMA reset as fabric registers that keep their state take it as data.
+  // The hold is set asynchronously, so its assertion passes two more flops
+  // and every such register sees it on one fabric_clk edge. It follows the
+  // hold by two cycles either way, so it is never released first.
+  reg fab_dma_sync_meta;
+  reg fab_dma_sync_out;
+
+  always @(posedge fabric_clk) begin
+    fab_dma_sync_meta <= fab_dma_hold;
+    fab_dma_sync_out  <= fab_dma_sync_meta;
+  end
+
+  // test bypass, as in the reset synchronizers
+  AO21x1_ASAP7_75t_R u_fab_dma_bypass (
+    .A1 (test_mode),
+    .A2 (fab_dma_hold),
+    .B  (fab_dma_sync_out),
+    .Y  (fab_dma_rst)
   );
 
 endmodule
