@@ -94,6 +94,7 @@ module tdma_replay #(
   localparam H_IDLE  = 2'd0;
   localparam H_CHECK = 2'd1;
   localparam H_FAIL  = 2'd2;
+  localparam H_ISSUE = 2'd3;
 
   localparam W_NEW   = 2'd0;
   localparam W_SENT  = 2'd1;
@@ -1085,11 +1086,11 @@ module tdma_replay #(
         watch_armed[watch_done_ptr] <= 1'b0;
         watch_done_ptr <= watch_done_ptr + 2'd1;
       end
-      if (watch_load) begin
+      if (watch_load & ~steal_fail) begin
         watch_valid[watch_tail]  <= 1'b1;
         watch_armed[watch_tail]  <= 1'b1;
-        watch_failed[watch_tail] <= steal_fail;
-        watch_report[watch_tail] <= steal_fail;
+        watch_failed[watch_tail] <= 1'b0;
+        watch_report[watch_tail] <= 1'b0;
         watch_tail <= watch_tail + 2'd1;
       end
     end
@@ -1122,6 +1123,7 @@ module tdma_replay #(
   // -------------------------------------------------------------------------
 
   reg         fail_pending;
+  reg         fail_ordering;
 
   wire        fail_sent;
   wire        flight_ok  = (flight_count < 3'd4);
@@ -1133,8 +1135,11 @@ module tdma_replay #(
   wire        gate_write = head_ok & head_dir & ~reads_out & flight_ok & ~rp_valid;
   wire        gate_read  = head_ok & ~head_dir & watch_room & flight_ok & ~flight_live & ~steal & ~rp_valid;
 
+  // A read issues in the cycle after its lookup, so that the match decides
+  // only state flops. A matched read is failed like a faulted burst and
+  // never issued.
   assign watch_load   = (head_state == H_CHECK) & steal;
-  assign replay_issue = ((head_state == H_IDLE) & gate_write) | watch_load;
+  assign replay_issue = ((head_state == H_IDLE) & gate_write) | (head_state == H_ISSUE);
   assign head_consume = replay_issue | ((head_state == H_FAIL) & fail_sent);
 
   always @(posedge dma_clk) begin
@@ -1153,15 +1158,22 @@ module tdma_replay #(
             head_state    <= H_CHECK;
             steal_request <= 1'b1;
           end else if (head_bad) begin
-            head_state   <= H_FAIL;
-            fail_pending <= 1'b1;
+            head_state    <= H_FAIL;
+            fail_pending  <= 1'b1;
+            fail_ordering <= 1'b0;
           end
         end
         H_CHECK: begin
-          if (steal)
-            head_state <= H_IDLE;
-          else
+          if (steal) begin
+            head_state    <= steal_fail ? H_FAIL : H_ISSUE;
+            fail_pending  <= steal_fail;
+            fail_ordering <= 1'b1;
+          end else begin
             steal_request <= 1'b1;
+          end
+        end
+        H_ISSUE: begin
+          head_state <= H_IDLE;
         end
         default: begin
           if (fail_sent)
@@ -1247,7 +1259,7 @@ module tdma_replay #(
   always @(posedge dma_clk) begin
     if (fail_pending) begin
       df_desc <= head_desc;
-      df_code <= CODE_FAULT;
+      df_code <= fail_ordering ? CODE_ORDERING : CODE_FAULT;
       df_done <= 1'b1;
     end else if (report_found) begin
       df_desc <= watch_desc[report_index];
