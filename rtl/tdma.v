@@ -116,7 +116,6 @@ module tdma (
 
   wire dma_rst;
   wire fab_rst;
-  wire fab_dma_hold;
   wire fab_dma_rst;
 
   tdma_resets u_resets (
@@ -127,7 +126,6 @@ module tdma (
     .test_mode    (test_mode),
     .dma_rst      (dma_rst),
     .fab_rst      (fab_rst),
-    .fab_dma_hold (fab_dma_hold),
     .fab_dma_rst  (fab_dma_rst)
   );
 
@@ -336,7 +334,6 @@ module tdma (
     .fabric_clk    (fabric_clk),
     .dma_clk       (dma_clk),
     .fab_rst       (fab_rst),
-    .fab_dma_hold  (fab_dma_hold),
     .fab_dma_rst   (fab_dma_rst),
     .dma_rst       (dma_rst),
     .test_mode     (test_mode),

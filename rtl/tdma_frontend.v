@@ -6,7 +6,6 @@ module tdma_frontend (
   input  wire         fabric_clk,
   input  wire         dma_clk,
   input  wire         fab_rst,
-  input  wire         fab_dma_hold,
   input  wire         fab_dma_rst,
   input  wire         dma_rst,
   input  wire         test_mode,
@@ -47,15 +46,11 @@ module tdma_frontend (
   localparam [3:0] REG_IRQ_ENABLE = 4'd11;
 
   // Both halves of each crossing stay in reset while either domain is. The
-  // fabric half is held from the asynchronous assertion, ahead of the DMA
-  // half clearing its toggles, so that no cleared toggle looks like a new
-  // request. Registers that keep their state through a DMA reset take only
-  // fab_dma_rst, which reaches them on one fabric_clk edge. Until it does,
-  // a doorbell is taken with OKAY and left uncommitted by the held crossing,
-  // and a completion toggle cleared by the hold is never pushed. Both stay
-  // counted in outstanding and are aborted when fab_dma_rst arrives.
-  wire fab_cross_hold = fab_rst | fab_dma_hold;
-  wire fab_cross_rst  = fab_rst | fab_dma_rst;
+  // fabric half takes the DMA reset as every fabric register does, on one
+  // fabric_clk edge within 6 ns of its assertion. The DMA half clears its
+  // completion toggle only after 8 cycles of reset, so the cleared toggle
+  // reaches the fabric half after that and never looks like a completion.
+  wire fab_cross_rst = fab_rst | fab_dma_rst;
 
   // =========================================================================
   // Fabric domain
@@ -348,7 +343,7 @@ module tdma_frontend (
   end
 
   always @(posedge fabric_clk) begin
-    if (fab_cross_hold)
+    if (fab_cross_rst)
       submit_req <= 1'b0;
     else if (commit)
       submit_req <= ~submit_req;
@@ -358,7 +353,7 @@ module tdma_frontend (
 
   tdma_sync #(.WIDTH(1)) u_submit_ack_sync (
     .clk (fabric_clk),
-    .rst (fab_cross_hold),
+    .rst (fab_cross_rst),
     .d   (submit_ack),
     .q   (submit_ack_sync)
   );
@@ -371,13 +366,13 @@ module tdma_frontend (
 
   tdma_sync #(.WIDTH(1)) u_cpl_req_sync (
     .clk (fabric_clk),
-    .rst (fab_cross_hold),
+    .rst (fab_cross_rst),
     .d   (cpl_req),
     .q   (cpl_req_sync)
   );
 
   always @(posedge fabric_clk) begin
-    if (fab_cross_hold)
+    if (fab_cross_rst)
       cpl_ack <= 1'b0;
     else if (cpl_push)
       cpl_ack <= ~cpl_ack;
@@ -554,10 +549,16 @@ module tdma_frontend (
 
   assign done_ready = ~(cpl_req ^ cpl_ack_sync);
 
+  // DMA reset of the last seven cycles
+  reg [6:0] reset_history;
+
+  always @(posedge dma_clk)
+    reset_history <= {reset_history[5:0], dma_rst};
+
   always @(posedge dma_clk) begin
-    if (dma_rst)
+    if (dma_rst & (&reset_history))
       cpl_req <= 1'b0;
-    else if (done_valid & done_ready)
+    else if (done_valid & done_ready & ~dma_rst)
       cpl_req <= ~cpl_req;
   end
 

@@ -10,7 +10,6 @@ module tdma_resets (
   input  wire test_mode,
   output wire dma_rst,
   output wire fab_rst,
-  output wire fab_dma_hold,
   output wire fab_dma_rst
 );
 
@@ -32,7 +31,9 @@ module tdma_resets (
     .rst       (fab_rst)
   );
 
-  // DMA reset as seen by the fabric half of each crossing
+  // DMA reset into the fabric domain, asserted asynchronously
+  wire fab_dma_hold;
+
   tdma_reset_sync u_fab_dma_sync (
     .clk       (fabric_clk),
     .arst_n    (dma_rst_n),
@@ -40,10 +41,9 @@ module tdma_resets (
     .rst       (fab_dma_hold)
   );
 
-  // DMA reset as fabric registers that keep their state take it as data.
-  // The hold is set asynchronously, so its assertion passes two more flops
-  // and every such register sees it on one fabric_clk edge. It follows the
-  // hold by two cycles either way, so it is never released first.
+  // DMA reset as the fabric registers take it. The synchronizer above is
+  // set asynchronously, so its assertion passes two more flops and reaches
+  // every fabric register on one fabric_clk edge.
   reg fab_dma_sync_meta;
   reg fab_dma_sync_out;
 
