@@ -45,7 +45,11 @@ module tdma_frontend (
   localparam [3:0] REG_COMPLETION = 4'd10;
   localparam [3:0] REG_IRQ_ENABLE = 4'd11;
 
-  // Both halves of each crossing stay in reset while either domain is
+  // Both halves of each crossing stay in reset while either domain is. The
+  // fabric half takes the DMA reset as every fabric register does, on one
+  // fabric_clk edge within 6 ns of its assertion. The DMA half clears its
+  // completion toggle only after 8 cycles of reset, so the cleared toggle
+  // reaches the fabric half after that and never looks like a completion.
   wire fab_cross_rst = fab_rst | fab_dma_rst;
 
   // =========================================================================
@@ -545,10 +549,16 @@ module tdma_frontend (
 
   assign done_ready = ~(cpl_req ^ cpl_ack_sync);
 
+  // DMA reset of the last seven cycles
+  reg [6:0] reset_history;
+
+  always @(posedge dma_clk)
+    reset_history <= {reset_history[5:0], dma_rst};
+
   always @(posedge dma_clk) begin
-    if (dma_rst)
+    if (dma_rst & (&reset_history))
       cpl_req <= 1'b0;
-    else if (done_valid & done_ready)
+    else if (done_valid & done_ready & ~dma_rst)
       cpl_req <= ~cpl_req;
   end
 
