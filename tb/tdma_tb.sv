@@ -404,6 +404,11 @@ module tdma_tb;
   // first AR or AW of each physical page, keyed {write, page}
   longint address_seen_cycle [bit [40:0]];
 
+  // bursts in issue order, {write, line}, while a phase logs them
+  bit        burst_logging = 1'b0;
+  bit [46:0] burst_log       [$];
+  longint    burst_log_cycle [$];
+
   function automatic void check_address_burst(bit write, bit [7:0] id, bit [51:0] address,
                                               bit [7:0] length, bit [2:0] size, bit [1:0] burst);
     string channel;
@@ -427,6 +432,10 @@ module tdma_tb;
       fail($sformatf("%s to page %h, whose translation denies it", channel, address[51:12]));
     if (!address_seen_cycle.exists({write, address[51:12]}))
       address_seen_cycle[{write, address[51:12]}] = dma_cycle;
+    if (burst_logging) begin
+      burst_log.push_back({write, address[51:6]});
+      burst_log_cycle.push_back(dma_cycle);
+    end
     if (check_burst_shape) begin
       key = {write, 1'b0, address[51:6], length[2:0], 5'd0};
       if (!allowed_burst.exists(key) || allowed_burst[key] == 0)
@@ -655,6 +664,10 @@ module tdma_tb;
   longint    ats_seen_cycle     [bit [55:0]];
   int        ats_page_requests  [bit [55:0]];
 
+  // Latency of one request of a page, keyed {request number, PASID, VPN},
+  // the first request being number 1. Other requests take ats_latency.
+  int        ats_request_latency [bit [63:0]];
+
   always @(posedge dma_clk) begin : ats_responder
     int tag;
     int start;
@@ -680,7 +693,10 @@ module tdma_tb;
           ats_page_requests[ats_key[tag]] = ats_page_requests.exists(ats_key[tag])
                                             ? ats_page_requests[ats_key[tag]] + 1 : 1;
           page_table.lookup(ats_req_pasid, ats_req_vpn, ats_ppn[tag], ats_read[tag], ats_write[tag]);
-          ats_due[tag] = dma_cycle + ats_latency + random_range(0, ats_jitter);
+          if (ats_request_latency.exists({8'(ats_page_requests[ats_key[tag]]), ats_key[tag]}))
+            ats_due[tag] = dma_cycle + ats_request_latency[{8'(ats_page_requests[ats_key[tag]]), ats_key[tag]}];
+          else
+            ats_due[tag] = dma_cycle + ats_latency + random_range(0, ats_jitter);
         end
       end
 
@@ -3281,6 +3297,9 @@ module tdma_tb;
 
     // an ATS completion arriving after ats_inv_done
     late_completion_phase(PASID);
+
+    // a prefetch entry invalidated while its request is outstanding
+    pending_prefetch_phase(PASID);
   endtask
 
   // Writes held by a full history have no sequence number and no physical
@@ -3528,6 +3547,108 @@ module tdma_tb;
         fail($sformatf("%s: no AR to the new page", name));
       ats_latency = 100;
       ats_jitter  = 20;
+    end
+  endtask
+
+  // Every burst carries the frame of its own page when a prefetched request
+  // is invalidated while outstanding and the answers come late and out of
+  // order (rules 13 and 14). A descriptor of one-line rows, each on its own
+  // page, has its pages hinted ahead. The request of one page is answered
+  // after 800 cycles and invalidated as soon as it is seen. The first
+  // requests of the pages eight and sixteen rows later are answered after
+  // 1,500 and 3,000 cycles, and every other request after 30. The bursts
+  // must leave in row order, each with its row's frame, and the invalidated
+  // page must be requested again.
+  task automatic pending_prefetch_phase(input bit [19:0] pasid);
+    localparam int ROWS = 32;
+    localparam int LATE = 800;
+    for (int round = 0; round < 2; round++) begin
+      bit        write;
+      int        target;
+      bit [35:0] vpn;
+      bit [39:0] ppn;
+      bit [55:0] key;
+      string     name;
+      longint    request_cycle;
+      longint    accept_cycle;
+      longint    done_cycle;
+      int        bursts;
+      int        serial;
+
+      write  = round == 0;
+      target = write ? 8 : 6;
+      vpn    = write ? 36'h0_0084_0000 : 36'h0_0085_0000;
+      ppn    = (write ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h800;
+      key    = {pasid, vpn + 36'(target)};
+      name   = write ? "pending prefetch, write" : "pending prefetch, read";
+      add_pages(pasid, vpn, ROWS, ppn);
+      wait_link_quiet(2000);
+
+      // late answers for the target and the pages eight and sixteen rows on
+      ats_latency = 30;
+      ats_jitter  = 0;
+      ats_request_latency[{8'd1, key}] = LATE;
+      ats_request_latency[{8'd1, pasid, vpn + 36'(target + 8)}] = 1500;
+      ats_request_latency[{8'd1, pasid, vpn + 36'(target + 16)}] = 3000;
+      burst_log.delete();
+      burst_log_cycle.delete();
+      burst_logging = 1'b1;
+
+      // the target invalidated as soon as it is requested
+      request_cycle = -1;
+      fork
+        submit(make_desc(write, pasid, vaddr(vpn, 0), 64, write ? take_write_sp(ROWS) : take_read_sp(ROWS),
+                         ROWS, 1, 1, 4096, 0, 0), CODE_OK, serial);
+        begin
+          wait_until_ats(pasid, vpn + 36'(target), 3000);
+          if (ats_seen_cycle.exists(key)) begin
+            request_cycle = ats_seen_cycle[key];
+            invalidate(pasid, vpn + 36'(target), 1'b0, 40'd0, 3000, accept_cycle, done_cycle);
+          end
+        end
+      join
+      wait_idle(10000);
+      wait_link_quiet(4000);
+      burst_logging = 1'b0;
+      ats_request_latency.delete();
+      ats_latency = 100;
+      ats_jitter  = 20;
+      if (request_cycle < 0)
+        continue;
+      $display("%s: row %0d requested at cycle %0d, invalidation accepted at cycle %0d and done at cycle %0d, requested %0d times, last at cycle %0d",
+               name, target, request_cycle, accept_cycle, done_cycle, ats_page_requests[key],
+               ats_seen_cycle[key]);
+      if (accept_cycle >= request_cycle + LATE)
+        fail($sformatf("%s not set up: invalidation accepted at cycle %0d, after the completion",
+                       name, accept_cycle));
+
+      // each row's burst to its own page's frame, in row order
+      bursts = 0;
+      foreach (burst_log[n]) begin
+        bit [39:0] frame;
+        bit [39:0] expected;
+        if (burst_log[n][46] != write)
+          continue;
+        frame    = burst_log[n][45:6];
+        expected = page_table.ppn[{pasid, vpn + 36'(bursts < ROWS ? bursts : 0)}];
+        if (bursts < ROWS && frame != expected) begin
+          if (frame >= ppn && frame < ppn + ROWS)
+            fail($sformatf("%s: %s of row %0d at cycle %0d to frame %h, which is row %0d's, not %h",
+                           name, write ? "AW" : "AR", bursts, burst_log_cycle[n], frame,
+                           int'(frame - ppn), expected));
+          else
+            fail($sformatf("%s: %s of row %0d at cycle %0d to frame %h, not %h", name,
+                           write ? "AW" : "AR", bursts, burst_log_cycle[n], frame, expected));
+        end
+        bursts++;
+      end
+      if (bursts != ROWS)
+        fail($sformatf("%s: %0d bursts for %0d rows", name, bursts, ROWS));
+
+      // the invalidated page translated again
+      if (ats_page_requests[key] < 2 || ats_seen_cycle[key] <= accept_cycle)
+        fail($sformatf("%s: row %0d's page requested %0d times, not again after the invalidation",
+                       name, target, ats_page_requests[key]));
     end
   endtask
 
