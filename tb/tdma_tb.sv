@@ -3300,6 +3300,9 @@ module tdma_tb;
 
     // a prefetch entry invalidated while its request is outstanding
     pending_prefetch_phase(PASID);
+
+    // a completion sampled between acceptance and removal
+    acceptance_window_phase(PASID);
   endtask
 
   // Writes held by a full history have no sequence number and no physical
@@ -3650,6 +3653,135 @@ module tdma_tb;
         fail($sformatf("%s: row %0d's page requested %0d times, not again after the invalidation",
                        name, target, ats_page_requests[key]));
     end
+  endtask
+
+  // A completion sampled while an invalidation of its page is being removed
+  // was requested before the acceptance, so it is stale (rule 13). A
+  // descriptor of 64 one-line rows on one page is invalidated after its
+  // first burst, with a remap, and the context requests the page again. That
+  // request is held, and a second invalidation, which maps the page back to
+  // its first frame, is accepted while it waits. The held completion, which
+  // carries the frame of the first remap, is sampled a set number of cycles
+  // after the acceptance edge. No burst may use that frame, and the page must
+  // be requested again. The remap back keeps every correct burst in one
+  // frame, so the scoreboard holds. A completion sampled on the acceptance
+  // edge itself is not tried, because the rule does not order the two.
+  task automatic acceptance_window_phase(input bit [19:0] pasid);
+    localparam int ROWS    = 64;
+    localparam int OFFSETS = 6;
+    localparam int HOLD    = 100000;
+    for (int round = 0; round < 2 * OFFSETS; round++) begin
+      bit        write;
+      int        offset;
+      bit [35:0] vpn;
+      bit [55:0] key;
+      bit [39:0] first_ppn;
+      bit [39:0] stale_ppn;
+      string     direction;
+      string     name;
+      longint    bursts_before;
+      longint    first_accept;
+      longint    held_cycle;
+      longint    presented_cycle;
+      longint    accept_cycle;
+      longint    done_cycle;
+      longint    answer_cycle;
+      int        requests;
+      int        held_tag;
+      int        serial;
+      int        waited;
+
+      write     = round >= OFFSETS;
+      offset    = 1 + round % OFFSETS;
+      vpn       = 36'h0_0086_0000 + 36'(round);
+      key       = {pasid, vpn};
+      first_ppn = (write ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h900 + 40'(2 * round);
+      stale_ppn = first_ppn + 40'd1;
+      direction = write ? "write" : "read";
+      name      = $sformatf("acceptance window, %s, completion at acceptance + %0d", direction, offset);
+      add_page(pasid, vpn, first_ppn, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+      wait_link_quiet(2000);
+      ats_latency = 20;
+      ats_jitter  = 20;
+
+      // the first invalidation after the first burst, and the next request held
+      bursts_before = write ? aw_count : ar_count;
+      submit(make_desc(write, pasid, vaddr(vpn, 0), 64, write ? take_write_sp(ROWS) : take_read_sp(ROWS),
+                       ROWS, 1, 1, 64, 0, 0), CODE_OK, serial);
+      waited = 0;
+      while ((write ? aw_count : ar_count) == bursts_before && waited < 2000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      requests = ats_page_requests.exists(key) ? ats_page_requests[key] : 0;
+      ats_request_latency[{8'(requests + 1), key}] = HOLD;
+      invalidate(pasid, vpn, 1'b1, stale_ppn, 3000, first_accept, done_cycle);
+      waited = 0;
+      while (ats_page_requests[key] == requests && waited < 2000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      held_tag = -1;
+      for (int t = 0; t < 16; t++)
+        if (ats_busy[t] && ats_key[t] == key && ats_due[t] > dma_cycle + HOLD / 2)
+          held_tag = t;
+      if (held_tag < 0 || ats_page_requests[key] != requests + 1 || ats_seen_cycle[key] <= first_accept ||
+          ats_ppn[held_tag] != stale_ppn) begin
+        fail($sformatf("%s not set up: %0d requests since the first burst, last at cycle %0d, invalidation accepted at cycle %0d",
+                       name, ats_page_requests[key] - requests, ats_seen_cycle[key], first_accept));
+        ats_request_latency.delete();
+        if (held_tag >= 0)
+          ats_due[held_tag] = dma_cycle;
+        wait_idle(5000);
+        continue;
+      end
+
+      held_cycle = ats_seen_cycle[key];
+
+      // the second invalidation, with the held completion timed to its acceptance
+      @(negedge dma_clk);
+      waited = 0;
+      while (ats_inv_ready !== 1'b1 && waited < 1000) begin
+        @(negedge dma_clk);
+        waited++;
+      end
+      presented_cycle = dma_cycle;
+      ats_due[held_tag] = presented_cycle + offset - 1;
+      stale_from[stale_ppn] = presented_cycle;
+      ats_inv_valid = 1'b1;
+      ats_inv_pasid = pasid;
+      ats_inv_vpn   = vpn;
+      answer_cycle  = -1;
+      fork
+        finish_invalidation(1'b1, pasid, vpn, first_ppn, 3000, accept_cycle, done_cycle);
+        begin
+          waited = 0;
+          while (ats_busy[held_tag] && waited < 1000) begin
+            @(negedge dma_clk);
+            waited++;
+          end
+          if (!ats_busy[held_tag])
+            answer_cycle = dma_cycle - 1;
+        end
+      join
+      wait_idle(5000);
+      wait_link_quiet(2000);
+      ats_request_latency.delete();
+      $display("%s: held request at cycle %0d, second invalidation accepted at cycle %0d and done at cycle %0d, completion sampled at cycle %0d, requested %0d times since, last at cycle %0d",
+               name, held_cycle, accept_cycle, done_cycle, answer_cycle + 1, ats_page_requests[key] - requests - 1, ats_seen_cycle[key]);
+      if (accept_cycle != presented_cycle || answer_cycle + 1 != presented_cycle + offset)
+        fail($sformatf("%s not set up: accepted at cycle %0d, completion sampled at cycle %0d, expected %0d and %0d",
+                       name, accept_cycle, answer_cycle + 1, presented_cycle, presented_cycle + offset));
+
+      // the stale frame never used, and the page requested again
+      if (address_seen_cycle.exists({write, stale_ppn}))
+        fail($sformatf("%s: %s at cycle %0d to frame %h of the stale completion", name,
+                       write ? "AW" : "AR", address_seen_cycle[{write, stale_ppn}], stale_ppn));
+      if (ats_page_requests[key] < requests + 2 || ats_seen_cycle[key] <= accept_cycle)
+        fail($sformatf("%s: page not requested again after the second invalidation", name));
+    end
+    ats_latency = 100;
+    ats_jitter  = 20;
   endtask
 
   // =========================================================================
