@@ -409,6 +409,11 @@ module tdma_tb;
   // first AR or AW of each physical page, keyed {write, page}
   longint address_seen_cycle [bit [40:0]];
 
+  // bursts in issue order, {write, line}, while a phase logs them
+  bit        burst_logging = 1'b0;
+  bit [46:0] burst_log       [$];
+  longint    burst_log_cycle [$];
+
   function automatic void check_address_burst(bit write, bit [7:0] id, bit [51:0] address,
                                               bit [7:0] length, bit [2:0] size, bit [1:0] burst);
     string channel;
@@ -439,6 +444,10 @@ module tdma_tb;
         end
     if (!address_seen_cycle.exists({write, address[51:12]}))
       address_seen_cycle[{write, address[51:12]}] = dma_cycle;
+    if (burst_logging) begin
+      burst_log.push_back({write, address[51:6]});
+      burst_log_cycle.push_back(dma_cycle);
+    end
     if (check_burst_shape) begin
       key = {write, 1'b0, address[51:6], length[2:0], 5'd0};
       if (!allowed_burst.exists(key) || allowed_burst[key] == 0)
@@ -667,6 +676,10 @@ module tdma_tb;
   longint    ats_seen_cycle     [bit [55:0]];
   int        ats_page_requests  [bit [55:0]];
 
+  // Latency of one request of a page, keyed {request number, PASID, VPN},
+  // the first request being number 1. Other requests take ats_latency.
+  int        ats_request_latency [bit [63:0]];
+
   always @(posedge dma_clk) begin : ats_responder
     int tag;
     int start;
@@ -692,7 +705,10 @@ module tdma_tb;
           ats_page_requests[ats_key[tag]] = ats_page_requests.exists(ats_key[tag])
                                             ? ats_page_requests[ats_key[tag]] + 1 : 1;
           page_table.lookup(ats_req_pasid, ats_req_vpn, ats_ppn[tag], ats_read[tag], ats_write[tag]);
-          ats_due[tag] = dma_cycle + ats_latency + random_range(0, ats_jitter);
+          if (ats_request_latency.exists({8'(ats_page_requests[ats_key[tag]]), ats_key[tag]}))
+            ats_due[tag] = dma_cycle + ats_request_latency[{8'(ats_page_requests[ats_key[tag]]), ats_key[tag]}];
+          else
+            ats_due[tag] = dma_cycle + ats_latency + random_range(0, ats_jitter);
         end
       end
 
@@ -3332,6 +3348,12 @@ module tdma_tb;
 
     // an ATS completion arriving after ats_inv_done
     late_completion_phase(PASID);
+
+    // a prefetch entry invalidated while its request is outstanding
+    pending_prefetch_phase(PASID);
+
+    // a completion sampled between acceptance and removal
+    acceptance_window_phase(PASID);
   endtask
 
   // Writes held by a full history have no sequence number and no physical
@@ -3580,6 +3602,237 @@ module tdma_tb;
       ats_latency = 100;
       ats_jitter  = 20;
     end
+  endtask
+
+  // Every burst carries the frame of its own page when a prefetched request
+  // is invalidated while outstanding and the answers come late and out of
+  // order (rules 13 and 14). A descriptor of one-line rows, each on its own
+  // page, has its pages hinted ahead. The request of one page is answered
+  // after 800 cycles and invalidated as soon as it is seen. The first
+  // requests of the pages eight and sixteen rows later are answered after
+  // 1,500 and 3,000 cycles, and every other request after 30. The bursts
+  // must leave in row order, each with its row's frame, and the invalidated
+  // page must be requested again.
+  task automatic pending_prefetch_phase(input bit [19:0] pasid);
+    localparam int ROWS = 32;
+    localparam int LATE = 800;
+    for (int round = 0; round < 2; round++) begin
+      bit        write;
+      int        target;
+      bit [35:0] vpn;
+      bit [39:0] ppn;
+      bit [55:0] key;
+      string     name;
+      longint    request_cycle;
+      longint    accept_cycle;
+      longint    done_cycle;
+      int        bursts;
+      int        serial;
+
+      write  = round == 0;
+      target = write ? 8 : 6;
+      vpn    = write ? 36'h0_0084_0000 : 36'h0_0085_0000;
+      ppn    = (write ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h800;
+      key    = {pasid, vpn + 36'(target)};
+      name   = write ? "pending prefetch, write" : "pending prefetch, read";
+      add_pages(pasid, vpn, ROWS, ppn);
+      wait_link_quiet(2000);
+
+      // late answers for the target and the pages eight and sixteen rows on
+      ats_latency = 30;
+      ats_jitter  = 0;
+      ats_request_latency[{8'd1, key}] = LATE;
+      ats_request_latency[{8'd1, pasid, vpn + 36'(target + 8)}] = 1500;
+      ats_request_latency[{8'd1, pasid, vpn + 36'(target + 16)}] = 3000;
+      burst_log.delete();
+      burst_log_cycle.delete();
+      burst_logging = 1'b1;
+
+      // the target invalidated as soon as it is requested
+      request_cycle = -1;
+      fork
+        submit(make_desc(write, pasid, vaddr(vpn, 0), 64, write ? take_write_sp(ROWS) : take_read_sp(ROWS),
+                         ROWS, 1, 1, 4096, 0, 0), CODE_OK, serial);
+        begin
+          wait_until_ats(pasid, vpn + 36'(target), 3000);
+          if (ats_seen_cycle.exists(key)) begin
+            request_cycle = ats_seen_cycle[key];
+            invalidate(pasid, vpn + 36'(target), 1'b0, 40'd0, 3000, accept_cycle, done_cycle);
+          end
+        end
+      join
+      wait_idle(10000);
+      wait_link_quiet(4000);
+      burst_logging = 1'b0;
+      ats_request_latency.delete();
+      ats_latency = 100;
+      ats_jitter  = 20;
+      if (request_cycle < 0)
+        continue;
+      $display("%s: row %0d requested at cycle %0d, invalidation accepted at cycle %0d and done at cycle %0d, requested %0d times, last at cycle %0d",
+               name, target, request_cycle, accept_cycle, done_cycle, ats_page_requests[key],
+               ats_seen_cycle[key]);
+      if (accept_cycle >= request_cycle + LATE)
+        fail($sformatf("%s not set up: invalidation accepted at cycle %0d, after the completion",
+                       name, accept_cycle));
+
+      // each row's burst to its own page's frame, in row order
+      bursts = 0;
+      foreach (burst_log[n]) begin
+        bit [39:0] frame;
+        bit [39:0] expected;
+        if (burst_log[n][46] != write)
+          continue;
+        frame    = burst_log[n][45:6];
+        expected = page_table.ppn[{pasid, vpn + 36'(bursts < ROWS ? bursts : 0)}];
+        if (bursts < ROWS && frame != expected) begin
+          if (frame >= ppn && frame < ppn + ROWS)
+            fail($sformatf("%s: %s of row %0d at cycle %0d to frame %h, which is row %0d's, not %h",
+                           name, write ? "AW" : "AR", bursts, burst_log_cycle[n], frame,
+                           int'(frame - ppn), expected));
+          else
+            fail($sformatf("%s: %s of row %0d at cycle %0d to frame %h, not %h", name,
+                           write ? "AW" : "AR", bursts, burst_log_cycle[n], frame, expected));
+        end
+        bursts++;
+      end
+      if (bursts != ROWS)
+        fail($sformatf("%s: %0d bursts for %0d rows", name, bursts, ROWS));
+
+      // the invalidated page translated again
+      if (ats_page_requests[key] < 2 || ats_seen_cycle[key] <= accept_cycle)
+        fail($sformatf("%s: row %0d's page requested %0d times, not again after the invalidation",
+                       name, target, ats_page_requests[key]));
+    end
+  endtask
+
+  // A completion sampled while an invalidation of its page is being removed
+  // was requested before the acceptance, so it is stale (rule 13). A
+  // descriptor of 64 one-line rows on one page is invalidated after its
+  // first burst, with a remap, and the context requests the page again. That
+  // request is held, and a second invalidation, which maps the page back to
+  // its first frame, is accepted while it waits. The held completion, which
+  // carries the frame of the first remap, is sampled a set number of cycles
+  // after the acceptance edge. No burst may use that frame, and the page must
+  // be requested again. The remap back keeps every correct burst in one
+  // frame, so the scoreboard holds. A completion sampled on the acceptance
+  // edge itself is not tried, because the rule does not order the two.
+  task automatic acceptance_window_phase(input bit [19:0] pasid);
+    localparam int ROWS    = 64;
+    localparam int OFFSETS = 6;
+    localparam int HOLD    = 100000;
+    for (int round = 0; round < 2 * OFFSETS; round++) begin
+      bit        write;
+      int        offset;
+      bit [35:0] vpn;
+      bit [55:0] key;
+      bit [39:0] first_ppn;
+      bit [39:0] stale_ppn;
+      string     direction;
+      string     name;
+      longint    bursts_before;
+      longint    first_accept;
+      longint    held_cycle;
+      longint    presented_cycle;
+      longint    accept_cycle;
+      longint    done_cycle;
+      longint    answer_cycle;
+      int        requests;
+      int        held_tag;
+      int        serial;
+      int        waited;
+
+      write     = round >= OFFSETS;
+      offset    = 1 + round % OFFSETS;
+      vpn       = 36'h0_0086_0000 + 36'(round);
+      key       = {pasid, vpn};
+      first_ppn = (write ? WRITE_PPN_BASE : READ_PPN_BASE) + 40'h900 + 40'(2 * round);
+      stale_ppn = first_ppn + 40'd1;
+      direction = write ? "write" : "read";
+      name      = $sformatf("acceptance window, %s, completion at acceptance + %0d", direction, offset);
+      add_page(pasid, vpn, first_ppn, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+      wait_link_quiet(2000);
+      ats_latency = 20;
+      ats_jitter  = 20;
+
+      // the first invalidation after the first burst, and the next request held
+      bursts_before = write ? aw_count : ar_count;
+      submit(make_desc(write, pasid, vaddr(vpn, 0), 64, write ? take_write_sp(ROWS) : take_read_sp(ROWS),
+                       ROWS, 1, 1, 64, 0, 0), CODE_OK, serial);
+      waited = 0;
+      while ((write ? aw_count : ar_count) == bursts_before && waited < 2000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      requests = ats_page_requests.exists(key) ? ats_page_requests[key] : 0;
+      ats_request_latency[{8'(requests + 1), key}] = HOLD;
+      invalidate(pasid, vpn, 1'b1, stale_ppn, 3000, first_accept, done_cycle);
+      waited = 0;
+      while (ats_page_requests[key] == requests && waited < 2000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      held_tag = -1;
+      for (int t = 0; t < 16; t++)
+        if (ats_busy[t] && ats_key[t] == key && ats_due[t] > dma_cycle + HOLD / 2)
+          held_tag = t;
+      if (held_tag < 0 || ats_page_requests[key] != requests + 1 || ats_seen_cycle[key] <= first_accept ||
+          ats_ppn[held_tag] != stale_ppn) begin
+        fail($sformatf("%s not set up: %0d requests since the first burst, last at cycle %0d, invalidation accepted at cycle %0d",
+                       name, ats_page_requests[key] - requests, ats_seen_cycle[key], first_accept));
+        ats_request_latency.delete();
+        if (held_tag >= 0)
+          ats_due[held_tag] = dma_cycle;
+        wait_idle(5000);
+        continue;
+      end
+
+      held_cycle = ats_seen_cycle[key];
+
+      // the second invalidation, with the held completion timed to its acceptance
+      @(negedge dma_clk);
+      waited = 0;
+      while (ats_inv_ready !== 1'b1 && waited < 1000) begin
+        @(negedge dma_clk);
+        waited++;
+      end
+      presented_cycle = dma_cycle;
+      ats_due[held_tag] = presented_cycle + offset - 1;
+      stale_from[stale_ppn] = presented_cycle;
+      ats_inv_valid = 1'b1;
+      ats_inv_pasid = pasid;
+      ats_inv_vpn   = vpn;
+      answer_cycle  = -1;
+      fork
+        finish_invalidation(1'b1, pasid, vpn, first_ppn, 3000, accept_cycle, done_cycle);
+        begin
+          waited = 0;
+          while (ats_busy[held_tag] && waited < 1000) begin
+            @(negedge dma_clk);
+            waited++;
+          end
+          if (!ats_busy[held_tag])
+            answer_cycle = dma_cycle - 1;
+        end
+      join
+      wait_idle(5000);
+      wait_link_quiet(2000);
+      ats_request_latency.delete();
+      $display("%s: held request at cycle %0d, second invalidation accepted at cycle %0d and done at cycle %0d, completion sampled at cycle %0d, requested %0d times since, last at cycle %0d",
+               name, held_cycle, accept_cycle, done_cycle, answer_cycle + 1, ats_page_requests[key] - requests - 1, ats_seen_cycle[key]);
+      if (accept_cycle != presented_cycle || answer_cycle + 1 != presented_cycle + offset)
+        fail($sformatf("%s not set up: accepted at cycle %0d, completion sampled at cycle %0d, expected %0d and %0d",
+                       name, accept_cycle, answer_cycle + 1, presented_cycle, presented_cycle + offset));
+
+      // the stale frame never used, and the page requested again
+      if (address_seen_cycle.exists({write, stale_ppn}))
+        fail($sformatf("%s: %s at cycle %0d to frame %h of the stale completion", name,
+                       write ? "AW" : "AR", address_seen_cycle[{write, stale_ppn}], stale_ppn));
+      if (ats_page_requests[key] < requests + 2 || ats_seen_cycle[key] <= accept_cycle)
+        fail($sformatf("%s: page not requested again after the second invalidation", name));
+    end
+    ats_latency = 100;
+    ats_jitter  = 20;
   endtask
 
   // =========================================================================
