@@ -341,7 +341,9 @@ module tdma_xlate_prefetch (
         end else if (is_pop) begin
           entry_state[i] <= EMPTY;
         end else if (is_inv) begin
-          entry_state[i] <= SKIP;
+          // A waiting entry keeps its index until its completion returns,
+          // because completions find their entry by index alone.
+          entry_state[i] <= ((entry_state[i] == PEND) & ~is_cpl) ? DROP : SKIP;
         end else if (is_probe) begin
           entry_state[i] <= READY;
         end else if (is_alloc) begin
