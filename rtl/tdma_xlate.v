@@ -183,6 +183,7 @@ module tdma_xlate (
 
   reg  [1:0]   fill_state;
   reg  [2:0]   inv_state;
+  reg          inv_accepted;
   reg          epoch;
   wire         inv_flip = (inv_state == I_CMP);
 
@@ -206,11 +207,12 @@ module tdma_xlate (
   // Completion delivery
   // -------------------------------------------------------------------------
 
-  // Completions in the flip cycle are dropped because the sweep that marks
-  // overlapping tags sees the requester before the completion lands.
+  // Completions in the two sweep cycles, after acceptance and at the flip,
+  // are dropped whatever their page, because the sweep lands in tag_drop
+  // one cycle later and its compare is kept off the completion path.
   wire [4:0] cpl_owner  = tag_owner[cpl_tag_q];
   wire       cpl_live   = cpl_valid_q & tag_valid[cpl_tag_q];
-  wire       cpl_drop   = tag_drop[cpl_tag_q] | inv_flip;
+  wire       cpl_drop   = tag_drop[cpl_tag_q] | inv_accepted | inv_flip;
   wire [2:0] cpl_slot;
   wire [1:0] cpl_pf;
 
@@ -846,7 +848,10 @@ module tdma_xlate (
     ats_req_vpn   <= alloc_vpn;
   end
 
-  // overlap sweep: a tag whose requester holds the invalidated page is dropped
+  // Overlap sweep: a tag whose requester holds the invalidated page is
+  // dropped. It runs in the cycle after acceptance, against the registered
+  // page, so every request outstanding at acceptance is marked, and again at
+  // the flip.
   reg [15:0] tag_sweep;
   integer    s;
 
@@ -868,7 +873,7 @@ module tdma_xlate (
     end else begin
       if (cpl_live)
         tag_valid[cpl_tag_q] <= 1'b0;
-      if (inv_flip)
+      if (inv_accepted | inv_flip)
         tag_drop <= tag_drop | (tag_sweep & tag_valid);
       if (alloc_any) begin
         tag_valid[free_tag] <= 1'b1;
@@ -1108,6 +1113,13 @@ module tdma_xlate (
                         - {9'd0, bc_rd_valid & (bc_rd_epoch == 1'b1)}
                         - {9'd0, bc_wr_valid & (bc_wr_epoch == 1'b1)};
     end
+  end
+
+  always @(posedge dma_clk) begin
+    if (dma_rst)
+      inv_accepted <= 1'b0;
+    else
+      inv_accepted <= ats_inv_valid & ats_inv_ready;
   end
 
   always @(posedge dma_clk) begin

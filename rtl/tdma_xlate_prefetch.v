@@ -297,7 +297,8 @@ module tdma_xlate_prefetch (
       wire is_inv   = inv_flip & (entry_vpn[i] == inv_vpn) &
                       ((entry_state[i] == READY) | (entry_state[i] == PEND));
 
-      assign pend_match[i] = is_inv & (entry_state[i] == PEND);
+      // waiting entries of the invalidated page, for the tag sweep
+      assign pend_match[i] = (entry_state[i] == PEND) & (entry_vpn[i] == inv_vpn);
 
       // wide fields load only on a hint or a translation
       wire page_clk;
