@@ -128,6 +128,8 @@ module tdma_xlate (
   input  wire [13:0]  seq_base
 );
 
+  localparam ALLOC = 3'd3;
+  localparam WAIT  = 3'd4;
   localparam DONE  = 3'd5;
   localparam FAULT = 3'd6;
 
@@ -511,6 +513,7 @@ module tdma_xlate (
     .hit_write     (prefetch_write[0]),
     .look          (prefetch_look[0]),
     .consume       (prefetch_use[0]),
+    .own_wait      ((slot_state[0] == ALLOC) | (slot_state[0] == WAIT)),
     .kept_valid    (slot_last_valid[0]),
     .kept_pasid    (slot_fill_pasid[0]),
     .kept_vpn      (slot_fill_vpn[0]),
@@ -554,6 +557,7 @@ module tdma_xlate (
     .hit_write     (prefetch_write[1]),
     .look          (prefetch_look[1]),
     .consume       (prefetch_use[1]),
+    .own_wait      ((slot_state[1] == ALLOC) | (slot_state[1] == WAIT)),
     .kept_valid    (slot_last_valid[1]),
     .kept_pasid    (slot_fill_pasid[1]),
     .kept_vpn      (slot_fill_vpn[1]),

@@ -47,6 +47,7 @@ module tdma_xlate_prefetch (
   output wire         hit_write,
   input  wire         look,
   input  wire         consume,
+  input  wire         own_wait,
 
   // kept translation of the context
   input  wire         kept_valid,
@@ -190,9 +191,11 @@ module tdma_xlate_prefetch (
   wire head_kept = kept_valid & (entry_state[head] == READY) &
                    (entry_pasid[head] == kept_pasid) & (entry_vpn[head] == kept_vpn);
 
-  // A settled head that no burst has used while the buffer stayed full and a
-  // hint waited for 1,024 cycles is dropped, so a page that the walker never
-  // reaches cannot block the buffer for good.
+  // A settled head that no burst has used is dropped once the context has
+  // waited 1,024 cycles on ATS requests of its own while the buffer stayed
+  // full and a hint waited. Only those waits count, so a context stalled for
+  // any other reason keeps its translations, while a context that keeps
+  // missing past a page the walker never reaches frees the buffer.
   reg  [9:0] stale_count;
   wire       stale_wait = (count == 4'd8) & hint_valid & head_settled;
   wire       stale_pop  = stale_wait & (stale_count == 10'h3ff);
@@ -205,7 +208,7 @@ module tdma_xlate_prefetch (
   always @(posedge dma_clk) begin
     if (dma_rst | ~stale_wait | (pop != 4'd0))
       stale_count <= 10'd0;
-    else
+    else if (own_wait)
       stale_count <= stale_count + 10'd1;
   end
 
