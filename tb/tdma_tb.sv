@@ -4297,27 +4297,10 @@ module tdma_tb;
   localparam bit [35:0] RESET_READ_VPN  = 36'h0_0100_0000;
   localparam bit [35:0] RESET_WRITE_VPN = 36'h0_0110_0000;
 
-  // The front end keeps its queue state through a DMA reset and takes that
-  // reset as data, so the reset it sees may change only in the time step of
-  // a fabric_clk rising edge. A zero-delay run samples an asynchronous edge
-  // cleanly, so this timing is the only sign there of a reset that two
-  // fabric registers could take on different edges.
-  bit      fabric_reset_check = 1'b0;
-  realtime fabric_rise_time = -1.0;
-  int      fabric_reset_rises = 0;
-
-  always @(posedge fabric_clk)
-    fabric_rise_time = $realtime;
-
-  always @(dut.u_frontend.fab_dma_rst) begin : front_end_dma_reset_timing
-    if (fabric_reset_check) begin
-      if ($realtime != fabric_rise_time)
-        fail($sformatf("front end DMA reset went to %b at %0.3f ns, %0.3f ns after a fabric_clk rising edge",
-                       dut.u_frontend.fab_dma_rst, $realtime, $realtime - fabric_rise_time));
-      if (dut.u_frontend.fab_dma_rst === 1'b1)
-        fabric_reset_rises++;
-    end
-  end
+  // Set while the DMA resets of the reset_dma run are applied alone. The
+  // reset-edge testbench then times the DMA reset that the front end takes,
+  // which a zero-delay run can judge only from inside the design.
+  bit fabric_reset_check = 1'b0;
 
   // Asserts the chosen resets for length_ns, checks what the domain in reset
   // must do, and presents an AHB access and an ATS invalidation in the
@@ -4342,7 +4325,6 @@ module tdma_tb;
     int        probe_serial;
     int        popped_before;
     int        queued_before;
-    int        rises_before;
     real       start;
 
     poller_enable = 1'b0;
@@ -4364,7 +4346,6 @@ module tdma_tb;
     end
     if (use_dma)
       order_floor = desc_words.size();
-    rises_before = fabric_reset_rises;
 
     // assertion at an arbitrary point of both clocks
     start = $realtime;
@@ -4444,8 +4425,6 @@ module tdma_tb;
     end
 
     wait_dma_ready(400);
-    if (fabric_reset_check && fabric_reset_rises == rises_before)
-      fail($sformatf("front end DMA reset did not rise for the DMA reset at %0.3f ns", start));
     read_register(REG_STATUS, status);
     if (use_fabric) begin
       for (int w = 0; w < 8; w++)
