@@ -25,6 +25,15 @@ sim:
 	  --seed $(SIM_SEED) +seed=$(SIM_SEED) +test=$(TEST) 2>&1 | tee $(BUILD)/sim/$(TEST).log
 	tail -n 1 $(BUILD)/sim/$(TEST).log | grep -qx "BENCH PASS"
 
+# DMA reset timing inside the front end, on the reset_dma run
+.PHONY: reset_edge
+reset_edge:
+	mkdir -p $(BUILD)/sim
+	$(SIM) sim $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES) tb/tdma_reset_edge_tb.sv --top tdma_reset_edge_tb \
+	  --seed $(SIM_SEED) +seed=$(SIM_SEED) +test=reset_dma 2>&1 | tee $(BUILD)/sim/reset_edge.log
+	grep -qx "BENCH PASS" $(BUILD)/sim/reset_edge.log
+	grep -Eq "^reset edge check: [1-9][0-9]* DMA resets timed" $(BUILD)/sim/reset_edge.log
+
 # Scan shift at 100 MHz through every chain of a stitched netlist
 SCAN_NETLIST ?= $(PNR_RESULTS)/6_final.v
 SCAN_CHAINS  ?= $(PNR_RESULTS)/scan_chains.txt
