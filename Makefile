@@ -33,6 +33,7 @@ help:
 	@echo "make update-views copy the built views to views/ for a commit"
 	@echo "make model      protocol models (needs rumur)"
 	@echo "make xprop      four-state reset check"
+	@echo "make reset_edge DMA reset timing inside the front end"
 
 # ---------------------------------------------------------------------------
 # Function
@@ -50,14 +51,14 @@ CI_DIR := $(BUILD)/ci
 
 # Three chains run side by side, each pinned to cores of its own: the
 # function checks, the layout chain (synthesis to the equivalence of the
-# placed netlist) and the reset check. Each step runs even after an earlier
+# placed netlist) and the reset checks. Each step runs even after an earlier
 # one fails; the summary line counts them.
 CI_FUNCTION_CPUS ?= 0-9
 CI_FUNCTION_JOBS ?= 10
 CI_LAYOUT_CPUS   ?= 10-13
 CI_LAYOUT_JOBS   ?= 4
 CI_XPROP_CPUS    ?= 14
-CI_STEPS         := ci-function ci-synth ci-place ci-floorplan ci-early ci-equiv ci-xprop
+CI_STEPS         := ci-function ci-synth ci-place ci-floorplan ci-early ci-equiv ci-xprop ci-reset-edge
 
 .PHONY: ci ci-chain
 ci:
@@ -68,7 +69,7 @@ ci:
 	$(MAKE) --no-print-directory ci-chain CI_CHAIN="ci-synth ci-place ci-floorplan ci-early ci-equiv" \
 	  CI_CPUS=$(CI_LAYOUT_CPUS) JOBS=$(CI_LAYOUT_JOBS) PNR_THREADS=$(CI_LAYOUT_JOBS) \
 	  PNR_CPUS=$(CI_LAYOUT_CPUS) EQ_THREADS=$(CI_LAYOUT_JOBS) & \
-	$(MAKE) --no-print-directory ci-chain CI_CHAIN="ci-xprop" CI_CPUS=$(CI_XPROP_CPUS) & \
+	$(MAKE) --no-print-directory ci-chain CI_CHAIN="ci-xprop ci-reset-edge" CI_CPUS=$(CI_XPROP_CPUS) & \
 	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -89,7 +90,7 @@ ci-chain:
 	  echo "=== $$step $$result in $$(($$(date +%s) - start)) s"; \
 	done
 
-.PHONY: ci-function ci-synth ci-place ci-floorplan ci-early ci-equiv ci-xprop
+.PHONY: ci-function ci-synth ci-place ci-floorplan ci-early ci-equiv ci-xprop ci-reset-edge
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j $(JOBS)
 
@@ -119,6 +120,8 @@ ci-equiv:
 	$(MAKE) --no-print-directory equiv-placed EQ_PLACED=$(PNR_RESULTS)/3_place.v
 
 ci-xprop: xprop
+
+ci-reset-edge: reset_edge
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -324,7 +327,7 @@ signoff-own:
 	rm -rf $(OWN_DIR)
 	mkdir -p $(OWN_DIR)
 	@passed=0; failed=0; \
-	for step in own-utilization own-vt-share own-port-skew own-kept-pins own-scan-shift own-equiv xprop; do \
+	for step in own-utilization own-vt-share own-port-skew own-kept-pins own-scan-shift own-equiv xprop reset_edge; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "=== $$step passed"; \
 	  else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
