@@ -2611,19 +2611,29 @@ module tdma_tb;
 
   // A replayed write must not issue its AW ahead of an older normal write
   // that is still waiting for its own (rule 4). With axi_awready held low,
-  // three writes and then an older write to line L wait for AW, while a
+  // three writes and then two older writes to line L wait for AW, while a
   // younger write to L through an alias parks, is answered and is
-  // retranslated. AW is then released in short patterns of ready cycles,
-  // each after an even and an odd count of earlier writes, and the younger
-  // write's bytes must remain on L (Carballo-TDMA external interface,
-  // section 7).
+  // retranslated. AW is then released in a short pattern of ready and held
+  // cycles, repeated until every held write and the replay have issued AW,
+  // and the younger write's bytes must remain on L (Carballo-TDMA external
+  // interface, section 7).
+  //
+  // The issuer queues writes in two entries, used in turn, and an older
+  // write that is alone in its entry for a cycle, while the next write waits
+  // to enter, must still hold the replay back. Two older writes in a row
+  // take both entries, so each pattern meets that cycle in both entries
+  // whatever the count of earlier writes. Each case queues six entries, the
+  // alias's park included, so the extra write of the odd count moves both
+  // older writes to the other entry.
   task automatic held_aw_replay_phase();
     localparam bit [19:0] PASID     = 20'h00e18;
     localparam bit [35:0] FILL_VPN  = 36'h0_0520_0000;
     localparam bit [35:0] OLDER_VPN = 36'h0_0520_0100;
     localparam bit [35:0] ALIAS_VPN = 36'h0_0520_0200;
     localparam int        FILLERS   = 3;
+    localparam int        OLDERS    = 2;
     localparam int        PATTERNS  = 7;
+    localparam int        REPEATS   = 200;
     int release_high [PATTERNS] = '{1, 1, 1, 1, 2, 2, 2};
     int release_low  [PATTERNS] = '{0, 1, 2, 3, 1, 2, 3};
     int serial;
@@ -2634,13 +2644,15 @@ module tdma_tb;
     for (int pattern = 0; pattern < PATTERNS; pattern++)
       for (int parity = 0; parity < 2; parity++) begin
         int         index;
+        int         repeats;
         bit [39:0]  page;
         bit [45:0]  line;
-        bit [19:0]  older_sp;
+        bit [19:0]  older_sp [OLDERS];
         bit [19:0]  alias_sp;
         bit [255:0] words;
         bit [511:0] expected;
         bit [511:0] actual;
+        string      holder;
         longint     aws;
 
         index = 2 * pattern + parity;
@@ -2659,36 +2671,53 @@ module tdma_tb;
           wait_write_landed(aws, words, 2000);
         end
 
+        // fillers and older writes held, the alias parked and answered
+        aws = aw_count;
         awready_hold = 1'b1;
         for (int n = 0; n < FILLERS; n++) begin
           submit(make_desc(1'b1, PASID, vaddr(FILL_VPN, 64 * (fill_line % 64)), 64, take_write_sp(1),
                            1, 1, 1, 0, 0, 0), CODE_OK, serial);
           fill_line++;
         end
-        older_sp = take_write_sp(1);
-        submit(make_desc(1'b1, PASID, vaddr(OLDER_VPN + 36'(index), 64 * index), 64, older_sp, 1, 1, 1,
-                         0, 0, 0), CODE_OK, serial);
+        for (int n = 0; n < OLDERS; n++) begin
+          older_sp[n] = take_write_sp(1);
+          submit(make_desc(1'b1, PASID, vaddr(OLDER_VPN + 36'(index), 64 * index), 64, older_sp[n], 1, 1,
+                           1, 0, 0, 0), CODE_OK, serial);
+        end
         alias_sp = take_write_sp(1);
         submit(make_desc(1'b1, PASID, vaddr(ALIAS_VPN + 36'(index), 64 * index), 64, alias_sp, 1, 1, 1,
                          0, 0, 0), CODE_OK, serial);
         wait_until_prq(PASID, ALIAS_VPN + 36'(index), 2000);
         wait_cycles(600);
+        if (aw_count != aws)
+          fail($sformatf("held AW pattern %0d parity %0d not set up: %0d AW taken while held",
+                         pattern, parity, aw_count - aws));
 
         // release pattern, taken by awready from the next edge on
         @(negedge dma_clk);
-        awready_hold = 1'b0;
-        repeat (release_high[pattern]) @(negedge dma_clk);
-        awready_hold = 1'b1;
-        repeat (release_low[pattern]) @(negedge dma_clk);
+        repeats = 0;
+        while (aw_count < aws + FILLERS + OLDERS + 1 && repeats < REPEATS) begin
+          awready_hold = 1'b0;
+          repeat (release_high[pattern]) @(negedge dma_clk);
+          awready_hold = 1'b1;
+          repeat (release_low[pattern]) @(negedge dma_clk);
+          repeats++;
+        end
         awready_hold = 1'b0;
         wait_idle(5000);
+        if (aw_count != aws + FILLERS + OLDERS + 1)
+          fail($sformatf("held AW pattern %0d parity %0d: %0d AW after the release, expected %0d",
+                         pattern, parity, aw_count - aws, FILLERS + OLDERS + 1));
 
         expected = sp_actual.read_line(46'(alias_sp));
         actual   = host_actual.read_line(line);
+        holder   = "other";
+        for (int n = 0; n < OLDERS; n++)
+          if (actual == sp_actual.read_line(46'(older_sp[n])))
+            holder = $sformatf("older write %0d's", n + 1);
         if (actual != expected)
-          fail($sformatf("held AW pattern %0d parity %0d: line %h holds %s bytes, not the younger write's",
-                         pattern, parity, line,
-                         actual == sp_actual.read_line(46'(older_sp)) ? "the older write's" : "other"));
+          fail($sformatf("held AW pattern %0d parity %0d: line %h holds %s bytes, not the younger write's (cycle %0d)",
+                         pattern, parity, line, holder, dma_cycle));
       end
   endtask
 
