@@ -41,10 +41,10 @@ one that nothing checks.
          waiting under axi_wready low is missed by a           last line passed (rule 5)            history_pipeline
          replay
    DR-4  A history of 16 to 40 lines fills within     serious  none to the mechanism, which the     alias run, ``hand_over_phase``,
-         about 32 cycles of any fault, so writes               requirements fix. Reads never wait,  and workload run with the goals
-         stall after every fault, not only in storms           the stall per fault is stated        check. Stall per fault measured
-                                                               (section 5) and the conflict is      only
-                                                               listed in the README
+         about 32 cycles of any fault, so writes               requirements fix. Reads never wait,  rates run, ``fault_hold`` phases,
+         stall after every fault, not only in storms           the stall per fault is stated        and workload run with the goals
+                                                               (section 5) and the conflict is      check. Stall of a write fault
+                                                               listed in the README                 measured only
    DR-5  Four pages of prefetch give 256 cycles of    serious  8 pages per context, 16 ATS          rates run, ``first_touch`` and
          lead, and a miss held both directions                 requests, a miss holds its own       ``first_touch_rows`` phases.
                                                                context, translation-bound rate      One direction held while the
@@ -93,9 +93,9 @@ one that nothing checks.
    DR-18 A replayed write issues AW ahead of an older serious  the replayed AW waits until every    alias run,
          normal write to the same line that is still           older normal write has issued AW     ``held_aw_replay_phase``, and
          waiting for AW, which then overwrites it              (rule 4)                             replay_messages
-   DR-19 A younger aliased write passes the W stage   serious  W lines compared with the read range alias run, ``read_watch_phase``,
-         between a replayed read history lookup and            until its AR handshake (rule 10)     and both models. Read issued after
-         its AR, and the read returns OK                                                            a match uncovered
+   DR-19 A younger aliased write passes the W stage   serious  W lines compared with the read range alias run, ``read_watch_phase``
+         between a replayed read history lookup and            until its AR handshake (rule 10)     and the aliased reads, and both
+         its AR, and the read returns OK                                                            models
    DR-20 R, B, ATS or page responses to requests from serious  the host-link bridge is reset with   uncovered (a requirement on the
          before a DMA reset arrive after it and match          the DMA domain and discards old      host-link bridge)
          new tracker entries or tags                           responses (external interface,
@@ -105,9 +105,10 @@ one that nothing checks.
          and the four ways evict prefetches before             invalidations (rule 14)
          use
    MC-1  An ATS completion requested before an        serious  every request outstanding at         invalidate run,
-         invalidation arrives after ats_inv_done, is           acceptance is marked stale and       ``late_completion_phase``, and
-         cached and used on the freed page                     dropped whenever it arrives (rule    replay_messages
-                                                               13)
+         invalidation arrives after ats_inv_done, is           acceptance is marked stale and       ``late_completion_phase``,
+         cached and used on the freed page                     dropped whenever it arrives (rule    ``acceptance_window_phase`` and
+                                                               13)                                  ``pending_prefetch_phase``, and
+                                                                                                    replay_messages
    MC-2  An older write line that passes after a      serious  an entry is open only if its writer  alias run,
          younger park opens an entry left open, and a          is younger than the most recent park ``park_between_writers_phase``,
          younger writer merges across that park                (rule 7)                             and history_pipeline
@@ -226,9 +227,15 @@ in the table below with the runs in which it passed.
          is full, or when reads behind the held writes take more than 16 cycles (0.9904). function_02 ran
          per read beyond the same reads with nothing held. The write rate of    before ``hand_over_phase`` was
          the workload run is held to 0.99 by the goals check of the whole       added
-         sign-off. The stall per fault of the rates run (1,263 cycles at
-         4f729aa, 811 in signoff_08 behind the new first-touch phases) is
-         printed and not judged.
+         sign-off. The three ``fault_hold`` phases of the rates run park a
+         read on a denied page while a write stream runs 620, 628 and 636
+         lines ahead, with the link and ATS at 400 cycles and the page
+         response at 1,000, and each fails when the writes lose more than
+         1,520 lines (the stall of section 5, 1,448 cycles, and 5%) or a write
+         page is translated twice. They failed on the RTL of 77d9efc, whose
+         prefetch buffer dropped a needed translation during the hold (1,793
+         lines lost, page 18 requested twice). The stall per write fault of
+         the rates run (811 cycles) is printed and not judged.
    DR-5  The ``first_touch`` phase of the rates run streams 4 KB rows over 24   passed in signoff_06,
          fresh pages in each direction with a 400-cycle ATS round trip, and     function_02 and the simulator.
          fails when a page is translated more than once, that is when its       Rate 0.9429 and 1.0000 in
@@ -325,13 +332,17 @@ in the table below with the runs in which it passed.
          done. The phase failed on a copy of the RTL whose invalidation also
          waits for a held write.
    DR-18 ``held_aw_replay_phase`` of the alias run holds ``axi_awready`` low    passed in signoff_08.
-         while three writes and an older normal write to a line wait for AW,    replay_messages passed
+         while three writes and two older normal writes to a line wait for AW,  replay_messages passed
          and a younger write to the same line through an alias parks, is
          answered and is translated again. AW is then released in seven
-         patterns of ready and held cycles, each after an even and an odd
-         count of earlier writes, and the phase fails when the line does not
-         hold the younger write's bytes. It failed on a copy of the RTL whose
-         issuer ignores the count of older writes (mutant 109).
+         patterns of ready and held cycles, each repeated until every held
+         write and the replay have issued AW. Each pattern runs twice, the
+         second time with the older writes in the other entry of the issuer's
+         write queue. The phase fails when the line does not hold the younger
+         write's bytes, when an AW is taken while AW is held, or when the
+         count of AW after the release is not the count held. It failed on a
+         copy of the RTL whose issuer ignores the count of older writes
+         (mutant 109) at seeds 1 to 3, in patterns 2 and 6.
    DR-19 ``read_watch_phase`` of the alias run parks a read of lines 8 to 11,   passed in the simulator at
          lets a younger write to line 9 through an alias wait for AW, answers   bfa0ead, seeds 1 to 3. Both
          the park with ``axi_arready`` held low and lets the write through once models passed
@@ -339,9 +350,13 @@ in the table below with the runs in which it passed.
          cycles later, before the AR handshake, and the descriptor must
          complete with ``ORDERING``. The phase fails when that order is not
          reached. It failed on a copy of the RTL without the watch of W lines,
-         where the read completed OK with the younger write's data. The first
-         part of rule 10, that a read whose lookup matches is not issued, is
-         not checked (section 2.3).
+         where the read completed OK with the younger write's data. The
+         aliased reads of the alias run bar the lines of a replayed read whose
+         lookup matches a younger write, once for a one-burst read and once
+         for a read of two bursts with the younger write on the second, and
+         fail on an AR that covers a barred line or on a count of AR other
+         than one. They failed on the RTL of 77d9efc, which issued those
+         reads.
    DR-20 The fix is a requirement on the host-link bridge (Carballo-TDMA        uncovered
          external interface, section 2.1). The link responders of the testbench
          meet it, because they drop every outstanding request at either reset,
@@ -366,7 +381,16 @@ in the table below with the runs in which it passed.
          on the replay slot. The page must be requested again and no AR may use
          the old page from done on. The replay case failed on a copy of the RTL
          that clears its stale marks at done, and both cases on a copy without
-         stale marks.
+         stale marks. ``acceptance_window_phase`` accepts a second
+         invalidation of a page while the context's request for it is
+         outstanding and has the completion sampled one to six cycles after
+         the acceptance, for reads and writes, and fails when a burst uses
+         that completion's frame or the page is not requested again.
+         ``pending_prefetch_phase`` invalidates a prefetched page while its
+         request is outstanding and answers later pages late, and fails when
+         a burst carries another page's frame. Both failed on the RTL of
+         77d9efc (an AR to the stale frame, and an AW of row 24 to row 16's
+         frame).
    MC-2  ``park_between_writers_phase`` of the alias run holds ``axi_wready``   passed in the simulator at
          low, parks a write, lets a write to lanes 0 to 31 of a line take its   bfa0ead, seeds 1 to 3.
          AW behind 16 older lines, and then parks a write to lanes 16 to 47 of  history_pipeline passed
@@ -397,18 +421,14 @@ rests on the fix in the plan and, where one is named, on a protocol model.
    ===== ====================== ======================================================================
    ID    Open                   Test that would cover it
    ===== ====================== ======================================================================
-   DR-4  stall per fault not    judge the rates run's stall per fault against the formula of section 5
-         judged
+   DR-4  stall of a write fault judge the rates run's stall per write fault against the formula of
+         not judged             section 5
    DR-5  one direction's miss   time reads on cached pages while writes miss on fresh ones, and the
          exercised only         reverse
    DR-15 exercised only         tile phases that write all eight descriptor words, and one word, per
                                 tile, judged against the two small-tile rows of section 5
    DR-16 removal window         remap the pages invalidated during traffic so that the stale-page
          exercised only         check applies from ``ats_inv_done`` on
-   DR-19 read issued after a    fail the alias run's first aliased read when its AR issues after its
-         match                  lookup matched a younger entry. The RTL issues that AR and then
-                                completes the descriptor with ``ORDERING`` (found by a probe, listed
-                                in the README)
    DR-20 uncovered              a check of the host-link bridge at chip level, since the block relies
                                 on it
    MC-3  exercised only         invalidations with remap during streams to the page, swept over the

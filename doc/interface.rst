@@ -67,8 +67,9 @@ counts them as used.
 
 Each reset must be held low for at least 32 ns (32 ``dma_clk`` and 16
 ``fabric_clk`` cycles). This covers the two-stage synchronizer in each domain
-(2 ns in the DMA domain, 4 ns in the fabric domain) and a full descriptor or
-completion handshake between the domains (8 fabric cycles).
+(2 ns in the DMA domain, 4 ns in the fabric domain, where the DMA reset passes
+two more flops to the registers that it does not clear) and a full descriptor
+or completion handshake between the domains (8 fabric cycles).
 
 While a domain's logic is in reset, no port behind it accepts a transfer. The
 AXI4 ``axi_rready`` and ``axi_bready``, ``ats_inv_ready``, ``spw_valid``,

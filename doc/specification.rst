@@ -101,6 +101,15 @@ asynchronous one. Each reset is also synchronized into the other domain, and
 while either domain is in reset both halves of every crossing are held in
 reset. Memories are not reset: valid bits in flops guard them.
 
+The fabric domain keeps its queue state through a DMA reset, so its
+registers must all see that reset on the same ``fabric_clk`` edge. The DMA
+reset's synchronizer in the fabric domain is set asynchronously, and two more
+``fabric_clk`` flops behind it carry the assertion to every fabric register,
+the fabric half of each crossing included, within three ``fabric_clk``
+cycles. The DMA half of the completion crossing clears its toggle only after
+eight ``dma_clk`` cycles of reset, so the cleared toggle reaches the fabric
+half after that half is in reset and is never taken for a completion.
+
 The effect of each reset is given in the table below. What is seen at the
 ports is given in the Carballo-TDMA external interface, section 2.1.
 
@@ -128,7 +137,7 @@ minimum length is derived in the table below.
    Step                                                         Time
    ============================================================ =====
    Reset into the DMA domain through two dma_clk flops          2 ns
-   Reset into the fabric domain through two fabric_clk flops    4 ns
+   Reset to the fabric registers through two fabric_clk flops   4 ns
    Both halves of each crossing held in reset for one           16 ns
    two-phase handshake, request and acknowledge (8 fabric_clk
    cycles)
@@ -436,12 +445,19 @@ review.
     held by rule 6 are never counted (DR-6, DR-16, DR-17, MC-3).
 
 13. Every ATS request outstanding when an invalidation of its page is
-    accepted is marked stale. A stale completion is never cached or used,
-    whenever it arrives, and the page is requested again (MC-1).
+    accepted is marked stale, in the cycle after the acceptance. A stale
+    completion is never cached or used, whenever it arrives, and the page is
+    requested again (MC-1). A prefetch entry whose request is stale keeps
+    its place in the buffer until the completion arrives, so that the
+    request's tag never completes into another entry.
 
 14. The prefetch buffer of a context holds up to 8 translations in the order
     of the hints, and each is consumed by the bursts of its page or dropped
-    when the context passes that page (DR-21).
+    when the context passes that page (DR-21). A full buffer with a hint
+    waiting also drops its oldest settled entry once its context has spent
+    1,024 cycles waiting on ATS requests of its own without reaching it, so
+    that a page the walk never reaches cannot hold the buffer. A context
+    that is stalled for any other reason keeps its translations.
 
 15. Responses on the link never outlive a DMA-domain reset (section 2.2,
     DR-20).
@@ -900,25 +916,25 @@ cells.
    ============================== ============= ============ ===========
    Unit                           Planned cells First freeze Freeze
    ============================== ============= ============ ===========
-   Front end                      5,000         3,642        3,742
-   Tile walker                    5,000         20,399       20,975
-   Translation cache              6,000         17,309       19,385
-   Burst issuer                   18,000        27,621       28,169
-   Write staging                  5,000         4,210        4,478
-   Replay unit                    11,000        12,246       14,585
-   Reset synchronizers and top                  41           39
-   Total                          50,000        85,468       91,373
+   Front end                      5,000         3,642        3,746
+   Tile walker                    5,000         20,399       21,115
+   Translation cache              6,000         17,309       19,425
+   Burst issuer                   18,000        27,621       28,172
+   Write staging                  5,000         4,210        4,504
+   Replay unit                    11,000        12,246       14,683
+   Reset synchronizers and top                  41           45
+   Total                          50,000        85,468       91,690
    ============================== ============= ============ ===========
 
 10.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit 4f729aa, the last commit that changes the RTL.
-It replaces the first freeze (commit 1a39eb4), after which three departures
-from this specification were each shown by a directed test that failed on
-the frozen RTL, and one of their fixes was then restructured after a timing
-report. The commits after the first freeze that change the RTL are listed in
-the table below with the failing test or report.
+The RTL is frozen at commit 664c4d7, the merge that completes the last RTL
+change. It replaces the first freeze (commit 1a39eb4) and the second (commit
+4f729aa). After each, departures from this specification were shown by
+directed tests that failed on the frozen RTL, and one fix was restructured
+after a timing report. The commits after the first freeze that change the
+RTL are listed in the table below with the failing test or report.
 
 .. table:: RTL changes after the first freeze
 
@@ -933,9 +949,25 @@ the table below with the failing test or report.
            in its context (rule 2)                  (6 errors)
    4f729aa the search past the two oldest prefetch  routed tdma_b, setup -36 ps
            entries ends in a register               into the tag RAM address
+   86071e1 an invalidated prefetch entry that waits invalidate run,
+           for ATS keeps its index until the        ``pending_prefetch_phase``
+           completion (rule 13)                     (AW of row 24 to row 16's
+                                                    frame)
+   e06e05d requests of an invalidated page marked   invalidate run,
+           stale in the cycle after the acceptance  ``acceptance_window_phase``
+           (rule 13)                                (AR to the stale frame)
+   56c5ee5 the stale-head drop counts only the      rates run, ``fault_hold``
+           context's own ATS waits (rule 14)        phases (1,793 lines lost,
+                                                    limit 1,520)
+   468f905 fabric registers take the DMA reset      reset-edge testbench (DMA
+   161c471 through two fabric_clk flops, the DMA    reset taken 1.99 ns after a
+           half clears its completion toggle after  ``fabric_clk`` edge)
+           eight cycles (section 2.2)
+   826da5d a replayed read whose lookup matches a   alias run, aliased reads (AR
+           younger write is not issued (rule 10)    over a barred line)
    ======= ======================================== ==============================
 
-The freeze synthesis has 91,373 cells, 1.5% over the corrected plan of 85,000
+The freeze synthesis has 91,690 cells, 1.9% over the corrected plan of 85,000
 to 90,000. The replay unit's page compare and per-direction readies and the
 prefetch search account for about 4,400 cells, and the rest is the estimate's
 variation. After the freeze an RTL change needs a reason from a report or a

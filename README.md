@@ -153,14 +153,14 @@ integration notes, section 9).
   during fault storms. Under the replay rules any parked burst, a read or a
   write, makes new writes reserve history until the oldest parked burst is
   replayed, so every fault stalls writes (design review DR-4, specification
-  section 5). The rates run measured the stall of one write fault as 1,263
-  cycles at 4f729aa, and as 811 cycles in signoff_08 and signoff_10, where the new
-  first-touch phases run ahead of the measurement and leave another state
-  behind. The workload window measures writes at 0.9903 lines per cycle,
-  two faults in 300,000 cycles; at the table's spacing of one fault in each
-  direction per 262,144 lines, the lines lost at each fault of the workload
-  run (1,407 and 1,488) give about 0.989 over a long run. Listed in
-  `signoff/pending` (write_stall_per_fault) with both stall figures.
+  section 5). The `fault_hold` phases of the rates run hold the writes lost
+  at a read-page fault to the stall of section 5 and 5% (1,405 to 1,409
+  lines against 1,520); the stall of one write fault (811 cycles) is
+  printed and not judged. The workload window measures writes at 0.9903
+  lines per cycle, two faults in 300,000 cycles; at the table's spacing of
+  one fault in each direction per 262,144 lines, the lines lost at each
+  fault of the workload run (1,415 and 1,488) give about 0.989 over a long
+  run. Listed in `signoff/pending` (write_stall_per_fault).
 - The prefetch walk skips the hint of a page whose first burst the walker
   has already emitted, though that burst may still wait at its translation
   slot. In a scratch tile of one-line rows from idle, pages 3 and 4 were
@@ -179,42 +179,62 @@ integration notes, section 9).
   crossing takes one doorbell per ten fabric nanoseconds, which at 1.0 ns is
   ten `dma_clk` cycles and just slow enough for the old count. The hand-over
   allowances (16 cycles a read or write) are the bench's own.
-- Rule 10 of the replay rules says that a replayed read whose lookup
-  matches a younger write is not issued. The RTL issues its AR anyway and
-  then completes the descriptor with `ORDERING`, which the interface allows
-  for the data (the lines of a failed descriptor are not defined), so the
-  only effect is one unneeded read on the host link. Seen in a trace of the
-  alias run's first aliased read at seed 1 (AR of line 400c005 at cycle
-  1,715). No run judges it, and the RTL is not changed for it.
 - In `passed_settled_phase` of the registers run, the burst that drops the
   passed prefetch entries takes the cache, and a fresh page whose entry is
   still waiting for its answer is then translated twice. The specification
   does not forbid it, and the phase does not judge it.
-- Mutants 3, 12 and 27 of the 30 survive the bench (signoff_10, 27 of 30
-  and 20 of 20 control mutants). They change no output, by reading of
-  the RTL: the walker's lead cannot reach its floor, the forced enable of
-  reorder bank s0_b3 adds only reads whose data no one samples, and entry
-  code 4 belongs only to descriptors without bursts. Mutant 0, in the
-  prefetch search's drop branch, is caught since `passed_settled_phase`
-  (31fcf3f); the bench of the release caught 26 of 30.
+- The rates run fails at seed 4 in the simulator, on the RTL of this freeze
+  and on that of 4f729aa alike: the reads of `sustained_burst2` reach
+  0.9996 lines per cycle in their window, one line short of the stated 1.0.
+  A probe traced it to the issuer's reorder ring. A beat parked in the
+  holding register of a bank set is written only in a cycle in which that
+  set is neither drained nor written by a new beat, so while R and the
+  drain keep to opposite sets it waited 112 cycles, and the drain lost 2
+  cycles when it reached that line. Section 3.4 lets the drain skip a
+  cycle only when a held beat and a new beat need the same set. Writing
+  the held beat first fixed seed 4 in a scratch copy but moved the settling
+  of the startup backlog past the 2,500 cycles that section 5 allows at
+  seeds 1 and 3, so the mend also needs the startup paced. Sign-off runs
+  the bench at its default seed, which passes. Listed in `signoff/pending`
+  (sustained_burst2_seed4); the RTL is not changed for it.
+- Mutants 3, 12 and 27 of the 30 survive the bench. They change no output,
+  by reading of the RTL: the walker's lead cannot reach its floor, the
+  forced enable of reorder bank s0_b3 adds only reads whose data no one
+  samples, and entry code 4 belongs only to descriptors without bursts.
+  Control mutant 109 survived the bench of the rule-10 change, whose extra
+  alias write moved the older write of `held_aw_replay_phase` to the other
+  write-queue entry; the phase now queues two older writes and catches it
+  in one release pattern of seven, so a shift of one cycle in the issuer
+  could let it through again.
+- The DMA reset's crossing relies on the rated clocks: the DMA half clears
+  its completion toggle after 8 `dma_clk` cycles of reset, and the fabric
+  half must be in reset by then, which takes at most 3 `fabric_clk` cycles.
+  Other frequencies are outside the specification. The reset-edge
+  testbench times the front end's DMA reset from inside the design, since
+  a zero-delay run shows nothing at the ports, and no gate-level run with a
+  delay between the sinks of that net was made.
+- The mends of rules 13 and 14 cost some performance in rare cases: an
+  invalidated prefetch entry that waits for ATS holds its buffer for up to
+  one round trip, a completion of another page taken in the cycle after an
+  invalidation is accepted is dropped and requested again, and a context
+  that waits on its own ATS requests for 1,024 cycles can still drop a
+  prefetched translation that it needs. `acceptance_window_phase` tests the
+  context's own slot only, not a prefetch entry or the replay slot, and the
+  `fault_hold` phases reach the drop only for write streams 616 to 640
+  lines ahead of the fault.
 - A probe of first-touch streams over tiles of 2 and 3 pages measured 0.72
   and 0.97 lines per cycle on the RTL. The walk sees the current descriptor
   and the two pending ones only, so it cannot keep eight pages ahead of
-  small tiles. No run judges it.
+  tiles of fewer than 4 pages, and the specification gives no rate for
+  them.
 - The design review lists what no testbench run checks on the RTL, each
   with a test that would cover it: DR-20 (a requirement on the host-link
-  bridge) and the unissued read of DR-19 uncovered, DR-4 and DR-15 not
+  bridge) uncovered, the stall of a write fault (DR-4) and DR-15 not
   judged, and DR-5, MC-3 and the removal window of DR-16 exercised only.
-  Directed phases for DR-8, DR-13, DR-16, DR-17, DR-19, DR-21, MC-1 and
-  MC-2 came after the release commit (bfa0ead and 31fcf3f) and passed in
-  both whole runs of signoff_10.
-- The two whole runs of signoff_10, side by side at four jobs each, took
-  the machine to 48.1 of its 48.3 GB for about 20 s, with no process
-  killed. The next pair should run one after the other or with fewer jobs.
 - Every figure that involves an SRAM rests on the macros' typical-only
   timing views with a 10% derate, and power and IR drop take the macro
   powers of the limits.
-- The freeze synthesis has 91,373 cells, 1.5% over the corrected plan of
+- The freeze synthesis has 91,690 cells, 1.9% over the corrected plan of
   85,000 to 90,000 (specification, section 10.1).
 - The block is flat: there is no hierarchy to time flat, and no partition
   views are built.
