@@ -136,6 +136,16 @@ runs passed in the records listed in the table below.
    ====================== ======== ===================================================
    Run                    Commit   Scope
    ====================== ======== ===================================================
+   signoff_11             ff86fc3  clean ``make signoff`` of ``tdma`` and ``tdma_b``,
+                                   landed before its whole runs ended: bench 16 of
+                                   16 items each, branches 98.9% (1,011 of 1,022),
+                                   mutants 27 of 30 and 20 of 20, and gate-level
+                                   simulation of the synthesized and final netlists
+   simulator              ff86fc3  ``make sim`` of the twelve runs at seeds 1 to 3,
+                                   every one BENCH PASS, with the phases for rules 10,
+                                   13 and 14 and the two-entry release of DR-18, and
+                                   ``make reset_edge`` (54 DMA resets timed). The
+                                   rates run fails at seed 4 (section 2.3)
    signoff_10             1fd1e4a  whole sign-off of ``tdma`` and ``tdma_b``, bench
                                    16 of 16 items each with every phase of bfa0ead
                                    and 31fcf3f, branches 98.8% (1,000 of 1,012),
@@ -227,9 +237,9 @@ in the table below with the runs in which it passed.
          is full, or when reads behind the held writes take more than 16 cycles (0.9904). function_02 ran
          per read beyond the same reads with nothing held. The write rate of    before ``hand_over_phase`` was
          the workload run is held to 0.99 by the goals check of the whole       added
-         sign-off. The three ``fault_hold`` phases of the rates run park a
-         read on a denied page while a write stream runs 620, 628 and 636
-         lines ahead, with the link and ATS at 400 cycles and the page
+         sign-off. The three ``fault_hold`` phases of the rates run park a      The fault_hold phases passed
+         read on a denied page while a write stream runs 620, 628 and 636       in the simulator at ff86fc3,
+         lines ahead, with the link and ATS at 400 cycles and the page          seeds 1 to 3
          response at 1,000, and each fails when the writes lose more than
          1,520 lines (the stall of section 5, 1,448 cycles, and 5%) or a write
          page is translated twice. They failed on the RTL of 77d9efc, whose
@@ -333,9 +343,9 @@ in the table below with the runs in which it passed.
          waits for a held write.
    DR-18 ``held_aw_replay_phase`` of the alias run holds ``axi_awready`` low    passed in signoff_08.
          while three writes and two older normal writes to a line wait for AW,  replay_messages passed
-         and a younger write to the same line through an alias parks, is
-         answered and is translated again. AW is then released in seven
-         patterns of ready and held cycles, each repeated until every held
+         and a younger write to the same line through an alias parks, is        Two older writes: passed in
+         answered and is translated again. AW is then released in seven         the simulator at ff86fc3,
+         patterns of ready and held cycles, each repeated until every held      seeds 1 to 3
          write and the replay have issued AW. Each pattern runs twice, the
          second time with the older writes in the other entry of the issuer's
          write queue. The phase fails when the line does not hold the younger
@@ -346,9 +356,9 @@ in the table below with the runs in which it passed.
    DR-19 ``read_watch_phase`` of the alias run parks a read of lines 8 to 11,   passed in the simulator at
          lets a younger write to line 9 through an alias wait for AW, answers   bfa0ead, seeds 1 to 3. Both
          the park with ``axi_arready`` held low and lets the write through once models passed
-         the read shows its AR. The write's W beat passes the lookup point 28
-         cycles later, before the AR handshake, and the descriptor must
-         complete with ``ORDERING``. The phase fails when that order is not
+         the read shows its AR. The write's W beat passes the lookup point 28   The aliased reads passed in
+         cycles later, before the AR handshake, and the descriptor must         the simulator at ff86fc3,
+         complete with ``ORDERING``. The phase fails when that order is not     seeds 1 to 3
          reached. It failed on a copy of the RTL without the watch of W lines,
          where the read completed OK with the younger write's data. The
          aliased reads of the alias run bar the lines of a replayed read whose
@@ -376,10 +386,10 @@ in the table below with the runs in which it passed.
          holds ``ats_inv_done`` back. It fails when the stale completion does   completion after done in the
          not arrive before done, so the race is always set up, and when an AR   simulator at 31fcf3f, seeds 1
          reaches the old page. ``late_completion_phase`` sets up the case of    to 3. replay_messages passed
-         the finding: done comes about 1,500 cycles before the stale
-         completion, once for a read of the walker and once for a replayed read
-         on the replay slot. The page must be requested again and no AR may use
-         the old page from done on. The replay case failed on a copy of the RTL
+         the finding: done comes about 1,500 cycles before the stale            acceptance_window_phase and
+         completion, once for a read of the walker and once for a replayed read pending_prefetch_phase passed
+         on the replay slot. The page must be requested again and no AR may use in the simulator at ff86fc3,
+         the old page from done on. The replay case failed on a copy of the RTL seeds 1 to 3
          that clears its stale marks at done, and both cases on a copy without
          stale marks. ``acceptance_window_phase`` accepts a second
          invalidation of a page while the context's request for it is
@@ -423,6 +433,9 @@ rests on the fix in the plan and, where one is named, on a protocol model.
    ===== ====================== ======================================================================
    DR-4  stall of a write fault judge the rates run's stall per write fault against the formula of
          not judged             section 5
+   DR-14 2-line reads at seed 4 the rates run at seed 4 fails: ``sustained_burst2`` reads reach 0.9996
+                                in their window, because a beat parked in a reorder holding register
+                                waits while R and the drain keep to opposite bank sets (README)
    DR-5  one direction's miss   time reads on cached pages while writes miss on fresh ones, and the
          exercised only         reverse
    DR-15 exercised only         tile phases that write all eight descriptor words, and one word, per

@@ -40,7 +40,7 @@ launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 registers on both long edges arrive close to the mean insertion delay of the
 ``dma_clk`` tree, so the chip tree can treat the block as one sink group. The
 mean insertion delays from the clock pins to the registers, from
-the routed layouts of run route_21 (``scripts/port_skew.tcl`` on the final
+the routed layouts of run signoff_11 (``scripts/port_skew.tcl`` on the final
 netlist and parasitics), are given in the table below with the spread of the
 port registers about that mean.
 
@@ -49,12 +49,12 @@ port registers about that mean.
    ============== ======== ========== ========== ======================
    Clock          Revision Slow       Fast       Port registers
    ============== ======== ========== ========== ======================
-   ``dma_clk``    tdma     462.6 ps   259.2 ps   -25.4 to +22.8 ps slow,
-                                                 -19.3 to +16.2 ps fast
-   ``dma_clk``    tdma_b   486.9 ps   269.3 ps   -15.9 to +15.3 ps slow,
-                                                 -14.5 to +12.0 ps fast
-   ``fabric_clk`` tdma     190.7 ps   104.9 ps   within 2.8 ps
-   ``fabric_clk`` tdma_b   215.3 ps   114.2 ps   within 3.6 ps
+   ``dma_clk``    tdma     497.3 ps   270.1 ps   -25.7 to +14.9 ps slow,
+                                                 -17.2 to +15.2 ps fast
+   ``dma_clk``    tdma_b   483.5 ps   266.3 ps   -23.2 to +15.7 ps slow,
+                                                 -23.9 to +16.3 ps fast
+   ``fabric_clk`` tdma     230.1 ps   121.6 ps   within 4.0 ps
+   ``fabric_clk`` tdma_b   186.6 ps   100.8 ps   within 3.5 ps
    ============== ======== ========== ========== ======================
 
 Every port register of both revisions lies within the plan's 30 ps of the
@@ -136,11 +136,11 @@ place. route_21 adds one VDD strap on M9 at the east edge, and in
 ``tdma_b`` one VDD strap on M8 at the north edge. A chip that feeds the
 block otherwise must redo the analysis.
 
-Sign-off's IR-drop check of run signoff_10, on the layouts of route_21,
-read 2.79% on VDD and 2.57% on VSS for ``tdma`` at 196.1 mW, and 2.62% and
-2.38% for ``tdma_b`` at 194.9 mW, each within the plan's 3%. The worst point
-of every rail lies at the replay unit's history register file
-(``u_replay/u_hist_rf0``).
+Sign-off's IR-drop check of run signoff_11 read 2.79% on VDD and 2.58% on
+VSS for ``tdma``, and 2.61% and 2.37% for ``tdma_b``, each within the plan's
+3%. On the layouts before, signoff_10 put the workload's power at 196.1 mW
+and 194.9 mW and the worst point of every rail at the replay unit's history
+register file (``u_replay/u_hist_rf0``).
 
 The macro powers used for the block's IR-drop analysis are given in the table
 below. The cell power is taken from the workload activity at the first power
@@ -276,7 +276,7 @@ The pin order, the abstract and both timing views of each revision are
 committed in ``views/REVISION/``, the timing views gzipped. ``make
 update-views`` copies them there from ``build/views/``, and sign-off fails
 while they differ from the views just built. The committed views are those
-of route_21.
+of the layouts of signoff_11.
 
 ``make view-check`` times each view at its corner in a wrapper that holds
 one instance of it, with the port budgets of the Carballo-TDMA
@@ -291,26 +291,25 @@ than 10 ps. On the layouts of route_16 every port figure of both revisions
 lay within 6.1 ps of the block's, and every minimum period within 4.5 ps
 (run views_01).
 
-The LEF, Liberty and pin-order views of signoff_10 (commit 1fd1e4a) equal
-the committed ones byte for byte, and come from final DEFs that are
-bit-identical to those of route_21. On that build every port figure of both
-revisions lies within 8.4 ps of the block's and every minimum period within
-5.5 ps, as the table below gives by revision and corner. Most differences
-are about 2 to 4 ps: the views read output setup worse and input setup
-better than the block, because the block times each port's net to its
-buffer on its routed wires and the view lumps that net into the pin's
-capacitance. The largest, on the hold of ``spw_ready``, reads the view
-8.4 ps more pessimistic than the block.
+The LEF, Liberty and pin-order views built in signoff_11 equal the
+committed ones byte for byte. On that build every port figure of both
+revisions lies within 5.1 ps of the block's and every minimum period within
+8.8 ps, as the table below gives by revision and corner. Most port
+differences are about 2 to 4 ps: the views read output setup worse and
+input setup better than the block, because the block times each port's net
+to its buffer on its routed wires and the view lumps that net into the
+pin's capacitance. The minimum periods of the views read up to 8.7 ps
+longer than the block's at the slow corner.
 
-.. table:: Timing views against the routed blocks, route_21
+.. table:: Timing views against the routed blocks, signoff_11
 
    ======== ====== ================================ =====================
    Revision Corner Largest port difference          Minimum period
    ======== ====== ================================ =====================
-   tdma     slow   -3.89 ps (``spw`` out setup)     +4.92 ps (fabric_clk)
-   tdma     fast   -5.20 ps (``spw`` in hold)       +2.70 ps (fabric_clk)
-   tdma_b   slow   -8.37 ps (``spw`` in hold)       +5.54 ps (fabric_clk)
-   tdma_b   fast   -3.18 ps (``prq`` out setup)     +2.82 ps (fabric_clk)
+   tdma     slow   -4.99 ps (``axi`` in hold)       +6.13 ps (fabric_clk)
+   tdma     fast   -3.46 ps (``prq`` out setup)     +4.44 ps (fabric_clk)
+   tdma_b   slow   +5.08 ps (``ats`` in hold)       +8.73 ps (fabric_clk)
+   tdma_b   fast   -3.18 ps (``ats`` out setup)     +2.24 ps (dma_clk)
    ======== ====== ================================ =====================
 
 The views of release 1.0 (route_20) lay within 4.3 ps on every port figure
@@ -325,7 +324,7 @@ direction and check, is written to ``build/view_check/table.txt``.
 The items below are open in both revisions and matter at the chip level.
 
 * Every translation fault, of either direction, stalls younger writes for
-  800 to 1,300 cycles until the oldest parked burst has been replayed
+  800 to 1,400 cycles until the oldest parked burst has been replayed
   (Carballo-TDMA design review, DR-4, and specification, section 5). The
   requirements allow a full history to stall writes only in fault storms.
   Reads go on. At the specification's fault spacing writes reach about 0.989
@@ -333,4 +332,10 @@ The items below are open in both revisions and matter at the chip level.
 * Every figure that involves an SRAM rests on the macros' typical-only
   timing views, derated by 10%, and the IR drop takes the macro powers of
   section 5 rather than a simulated figure.
+* A read beat parked in a holding register of the issuer's reorder ring
+  can wait while R and the drain keep to the other bank set, and the drain
+  then loses cycles when it reaches that line. At one seed of the rates run
+  this took 2-line reads to 0.9996 lines per cycle, against 1.0 (README).
 * The views have not been checked in a chip-level run.
+* The whole sign-off runs of these layouts (signoff_11) had not ended when
+  the views were committed. Every check of them that had ended passed.

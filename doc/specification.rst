@@ -973,16 +973,12 @@ prefetch search account for about 4,400 cells, and the rest is the estimate's
 variation. After the freeze an RTL change needs a reason from a report or a
 failing test, named in its commit.
 
-Release 1.0 is commit eb9ef41, which holds this RTL, the testbench with its
-directed phases for the mutants and findings of the second freeze, and the
-layouts of both revisions. Its clean sign-off run is signoff_09, in which
-``signoff run --release`` passed on both revisions. Testbench phases added
-after it change no RTL, constraint or layout.
-
-The layouts were built again with the core inset of section 6.3 in run
-route_21, with the same RTL and netlist. Commit 1fd1e4a holds them and
-their views, and its clean sign-off run, signoff_10, passed on both
-revisions with every own check.
+Release 1.0 is commit eb9ef41, which holds the RTL of the second freeze
+(4f729aa), and its clean sign-off run is signoff_09, in which ``signoff run
+--release`` passed on both revisions. The layouts were built again with the
+core inset of section 6.3 in run route_21 (commit 1fd1e4a, signed off in
+signoff_10). The RTL of this freeze was laid out with the same flow, and
+its clean sign-off run is signoff_11.
 
 11. Sign-off targets
 ====================

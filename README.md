@@ -11,36 +11,52 @@ history of younger writes. The block is flat, in ASAP7 at 1.0 GHz, with six
 units and 24 SRAM macros, and is built in two outlines: `tdma` and the
 B stepping `tdma_b`, whose north edge moves 5% of the height south.
 
-![tdma, final layout of route_21: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
+![tdma, final layout of signoff_11: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
 
-The picture shows the final layout of `tdma` from run route_21 (commit
-1fd1e4a), which the clean build of signoff_10 rebuilds bit for bit: front
-end green, walker purple, translation cache blue, issuer orange, write
-staging teal, replay unit red, tree and repair buffers grey.
+The picture shows the final layout of `tdma` built by run signoff_11
+(commit ff86fc3) from the RTL of the current freeze: front end green,
+walker purple, translation cache blue, issuer orange, write staging teal,
+replay unit red, tree and repair buffers grey.
 
-**Status: at commit 1fd1e4a (run signoff_10) both revisions pass
-sign-off, SIGNOFF PASS on `tdma` and `tdma_b` from one clean
-`make signoff`, and all seven own checks pass.** The clean `make signoff`
-of both configurations (`runs/signoff_10.rst`) built the layouts of
-route_21, which take a core inset of two rows instead of four and bring
-late port registers forward, and ran the whole runs with `--record`:
-SIGNOFF PASS on `tdma` (29 checks passed) and on `tdma_b` (30 checks
-passed, with the frozen check against `tdma`). One requirement stays open
-in `signoff/pending` for both revisions, the long-run write rate of DR-4,
-which the RTL sets (open items below).
-Release 1.0 (commit eb9ef41) carries the earlier layouts of route_20;
-`signoff run --release` has not been run on 1fd1e4a.
+**Status: the RTL of the freeze at 664c4d7 is not yet signed off.** The
+clean `make signoff` of commit ff86fc3 (run signoff_11,
+`runs/signoff_11.rst`) built both layouts and passed all eight own checks,
+and in both whole runs every check that had ended passed: 24 on `tdma` and
+25 on `tdma_b` (frozen 4 of 4), slack, bench, gatesim, mutants, DRC and LVS
+among them. The checks that wait for the constraint audit (clocks, sdc,
+constrained, exceptions) and goals had not ended when this was written,
+because with three jobs a run the two audits of each revision ran one after
+the other, about two hours each; the work landed before them. The early
+sign-off of CI, which judges the constraints of both modes on the placed
+layouts, passed on the same commit. The last SIGNOFF PASS on both
+revisions is signoff_10, at commit 1fd1e4a, on the RTL of the freeze at
+4f729aa. Two requirements stay open in `signoff/pending`: the long-run
+write rate of DR-4, and the 2-line read rate of the rates run at seed 4
+(open items below).
+Release 1.0 (commit eb9ef41) carries the layouts of route_20.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4f729aa, the last commit that changes `rtl/`.
-It replaces the first freeze at commit 1a39eb4: three departures from the
-specification were each shown by a directed test that failed on that RTL
-and then fixed at their cause (commits c101e7d, 4b67437 and 1264498), and
-the fix of rule 14 was moved off the translation lookup's path after a
-routed timing report (4f729aa). The freeze synthesis has 91,373 cells
-(25,230 registers, 24 macros); the specification, section 10.1, lists the
-changes and their tests. The die of `tdma` measures 481.68 x 120.42 um
+The RTL is frozen at commit 664c4d7, the merge that completes the last
+change to `rtl/`. It replaces the freeze at 4f729aa, whose RTL had five
+defects, each shown by a directed test that failed on it and mended at its
+cause:
+
+- a prefetch entry freed while its ATS request was outstanding, so that a
+  later page took another page's frame (86071e1, rule 13);
+- completions taken between the acceptance of an invalidation of their page
+  and its removal (e06e05d, rule 13);
+- a prefetched translation dropped while its context was held after a
+  fault, which cost the writes another ATS round trip (56c5ee5, rule 14);
+- the DMA reset taken as data by fabric registers on different edges, which
+  could leave the completion queue's count and pointer apart (468f905 and
+  161c471, section 2.2);
+- a replayed read issued after its lookup matched a younger write
+  (826da5d, rule 10).
+
+The freeze synthesis has 91,690 cells (25,241 registers, 24 macros); the
+specification, section 10.1, lists every change since the first freeze at
+1a39eb4 and its test. The die of `tdma` measures 481.68 x 120.42 um
 (58,004 um2, core 57,355 um2) and that of `tdma_b` 481.68 x 114.48 um
 (55,143 um2, core 54,500 um2); both are frozen, so a netlist change moves the
 utilization and not the outline. The core is inset two rows (0.54 um) from
@@ -49,42 +65,41 @@ a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
-The figures below come from the clean `make signoff` at commit 1fd1e4a
-(run signoff_10, `runs/signoff_10.rst`): its own checks and the reports of
-its two whole runs, unless the row names another run. Its final DEFs are
-bit-identical to those of route_21, and its whole runs recorded 52 figures
-of each revision in `runs/signoff.csv`. Timing rests on the SRAMs'
-typical-only views with a 10% derate, so every SRAM path figure is an
-estimate, and so are power and IR drop, which take the macros' power from
-the limits.
+The figures below come from the clean `make signoff` at commit ff86fc3
+(run signoff_11, `runs/signoff_11.rst`): its own checks and the reports of
+the checks of its two whole runs that had ended, unless the row names
+another run. Timing rests on the SRAMs' typical-only views with a 10%
+derate, so every SRAM path figure is an estimate, and so is IR drop, which
+takes the macros' power from the limits.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +29.2 ps (SS), +166.0 (TT), +225.6 (FF); tdma_b +22.0 ps (SS), +156.0 (TT), +215.3 (FF); TNS 0 | slack check of signoff_10, 45 of 45 on both | met |
-| Hold, func | slack >= 0 at SS and FF | tdma +24.0 ps (SS), +10.4 ps (FF); tdma_b +24.1 ps (SS), +8.9 ps (FF) | signoff_10 | met |
-| Scan shift timing | 100 MHz | setup tdma +488.6 ps, tdma_b +468.7 ps (SS); hold +10.4 / +8.9 ps and reset removal +55.0 / +78.0 ps (FF) | signoff_10 | met |
-| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_10 | met |
-| Scan chains | full scan | 8 chains (1,241 fabric; 3,422 x 6 and 3,423 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_10 | met |
-| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -25.4 to +22.8 ps (SS), -19.3 to +16.2 (FF); tdma_b -15.9 to +15.3 ps (SS), -14.5 to +12.0 (FF); sign-off's clocks check 23.2 and 18.2 ps at SS | own checks and clocks check of signoff_10 | met |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 34.5 ps (tdma), 33.3 ps (tdma_b) | clocks check of signoff_10 | met |
-| Static IR drop | within 3% per rail | tdma 2.79% (VDD) and 2.57% (VSS); tdma_b 2.62% (VDD) and 2.38% (VSS) | ir check of signoff_10 | met |
-| Power | none stated | 196.1 mW (tdma) and 194.9 mW (tdma_b) at TT on the workload, 159.2 mW of it the macros' stated power | power check of signoff_10 | estimate |
-| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_10 | met |
-| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_10 | met |
-| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_10 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143) | goals check of signoff_10 | met |
-| Utilization | 42% start, about 47% after the strip, one point either side | 42.6% start, 44.4% placed (tdma); 46.1% start, 48.2% placed (tdma_b) | own checks of signoff_10 | met |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of 3020a0c; signoff_10 | met |
-| SLVT share | at most 35% | 8.0% (tdma), 7.6% (tdma_b) of the final netlist | own checks of signoff_10 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench and goals checks of signoff_10; specification section 5 | workload met; long run not met (pending) |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows) | rates run in the bench check of signoff_10 | met |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_10 | met |
-| Coverage | 90% of lines and branches | lines 99.1% (1,939 of 1,956), branches 98.8% (1,000 of 1,012) | coverage check of signoff_10 | met |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_10 | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,373 synthesized at the freeze (91,142 logic cells, 25,230 registers); 116,499 (tdma) and 117,782 (tdma_b) in the final layouts | synthesis and size check of signoff_10 | over the corrected plan by 1.5% |
-| Macros | 24 | 24 | signoff_10 | met |
-| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 8.4 ps on ports and 5.5 ps on minimum periods of the routed blocks | signoff_10; make view-check on its build | met |
-| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS on tdma and tdma_b; own checks 7 of 7 | signoff_10 | met |
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +32.0 ps (SS), +185.2 (TT), +246.2 (FF); tdma_b +26.1 ps (SS), +169.4 (TT), +233.9 (FF); TNS 0 | slack check of signoff_11, 45 of 45 on both | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +26.7 ps (SS), +11.8 ps (FF); tdma_b +33.0 ps (SS), +11.3 ps (FF) | signoff_11 | met |
+| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +475.8 ps, tdma_b +459.1 ps (SS); hold +11.8 / +11.3 ps and reset removal +66.9 / +40.1 ps (FF); `scan_en` to the scan-enable pins of `tdma` +4,830 ps setup (SS) and +77.0 ps hold (FF) | signoff_11; `scan_en` paths from a report on its database | met |
+| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_11 | met |
+| Scan chains | full scan | 8 chains (1,243 fabric; 3,423 x 4 and 3,424 x 3 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_11 | met |
+| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -25.7 to +14.9 ps (SS), -17.2 to +15.2 (FF); tdma_b -23.2 to +15.7 ps (SS), -23.9 to +16.3 (FF) | own checks of signoff_11; its clocks check had not ended | met (plan); sign-off's figure not read |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 34.5 ps (tdma), 33.3 ps (tdma_b) on the earlier layouts | clocks check of signoff_10; that of signoff_11 had not ended | not judged on these layouts |
+| Static IR drop | within 3% per rail | tdma 2.79% (VDD) and 2.58% (VSS); tdma_b 2.61% (VDD) and 2.37% (VSS) | ir check of signoff_11 | met |
+| Power | none stated | 196.1 mW (tdma) and 194.9 mW (tdma_b) at TT on the workload on the earlier layouts; the power check of signoff_11 passed, and its figure is written only at the end of the run | power check of signoff_10 | estimate |
+| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_11 | met |
+| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_11 | met |
+| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_11 | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_10; the floorplan is unchanged | met |
+| Utilization | 42% start, about 47% after the strip, one point either side | 42.6% start, 44.5% placed (tdma); 46.2% start, 48.3% placed (tdma_b) | own checks of signoff_11; CI holds the starting figures | met |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of ff86fc3; signoff_11 | met |
+| SLVT share | at most 35% | 7.8% (tdma), 4.2% (tdma_b) of the final netlist | own checks of signoff_11 | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_11; specification section 5 | workload met; long run not met (pending) |
+| Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_11 | met for read faults; write faults not judged |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows); at seed 4, 2-line reads 0.9996 | rates run in the bench check of signoff_11; seed 4 in the simulator | met at the default seed; seed 4 not met (pending) |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_11 | met |
+| Coverage | 90% of lines and branches | lines 99.1% (1,955 of 1,972), branches 98.9% (1,011 of 1,022) | coverage check of signoff_11 | met |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_11 | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,690 synthesized at the freeze (25,241 registers); 117,325 (tdma) and 117,732 (tdma_b) in the final layouts | synthesis; layout reports of signoff_11 | over the corrected plan by 1.9% |
+| Macros | 24 | 24 | signoff_11 | met |
+| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 5.1 ps on ports and 8.8 ps on minimum periods of the routed blocks | signoff_11; make view-check on its build | met |
+| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | own checks 8 of 8; whole runs: 24 (tdma) and 25 (tdma_b) checks passed, none failed, clocks, sdc, constrained, exceptions and goals not ended | signoff_11 | not signed off on this RTL |
 
 ## Hand-off views
 
@@ -109,42 +124,38 @@ both configurations, its whole runs given `--release` (run signoff_09,
 (43.3%) and the skew of one port register of `tdma_b` (36.2 ps against the
 plan's 30 ps) failed.
 
-Three flow changes since then make the layouts of route_21
-(`runs/route_21.rst`), which signoff_10 signs off with every own check
-passing:
+Three flow changes then made the layouts of route_21 (`runs/route_21.rst`,
+commit 1fd1e4a), which signoff_10 signed off with every own check passing:
+the core inset of two rows, a last tree step that brings late port
+registers forward, and a set-pin delay chain for each reset synchronizer
+stage.
 
-- the core is inset two rows (0.54 um) from the frozen die instead of
-  four, and the strap offsets count from the die corner, so the straps and
-  the bump points stay put (b2e58b1);
-- the routed tree's last step moves a port register that is still beyond
-  30 ps ahead of its leaf buffer (b6b6f0e), which brought 30 port
-  registers of `tdma` from 34 to 37 ps late to about 10 ps early;
-- each reset synchronizer stage gets its own set-pin delay chain (7e6d2ac),
-  which the new placement needed for removal in scan shift.
-
-The views were written again (1fd1e4a). Against release 1.0, 2,572 of the
-2,745 pins of each revision move by up to 0.576 um along their edge, with
-edges, layers, sizes and order unchanged. The testbench phases of bfa0ead
-and 31fcf3f, which came after the release commit, ran in both whole runs
-of signoff_10. `signoff run --release` has not been run on 1fd1e4a.
+The RTL mends of the freeze at 664c4d7 changed the netlist, and the
+layouts of both revisions were built again from it with the same flow.
+The scan-shift constraints now time `scan_en` on its 4 ns port budget, and
+CI holds the starting utilization to its band. The pins did not move: the
+LEF abstracts and pin-order files equal those of 1fd1e4a, and only the
+Liberty views changed (8e97e2a). No ECO script or patch of the earlier
+layouts is left unused by the new ones. `signoff run --release` has not
+been run since release 1.0.
 
 The views of each revision are listed in the table below, with their sizes
-from signoff_10. The pin-order file, the LEF abstract and the gzipped
+from signoff_11. The pin-order file, the LEF abstract and the gzipped
 Liberty views are committed in `views/`; the others are only built.
 
 | View | tdma | tdma_b | Committed |
 |---|---|---|---|
-| GDS | 168.0 MB | 175.7 MB | no |
+| GDS | 169.5 MB | 175.3 MB | no |
 | LEF abstract | 0.44 MB | 0.44 MB | yes |
-| Liberty, slow and fast | 7.1 and 7.2 MB (1.61 and 1.58 MB gzipped) | 7.1 and 7.1 MB (1.62 and 1.58 MB gzipped) | gzipped |
-| Netlist | 26.0 MB | 25.7 MB | no |
-| SPEF | 153.6 MB | 177.4 MB | no |
-| SDC, func and shift | 1.2 and 4.4 MB | 1.2 and 4.4 MB | no |
+| Liberty, slow and fast | 7.2 and 7.2 MB (1.62 and 1.58 MB gzipped) | 7.2 and 7.1 MB (1.63 and 1.58 MB gzipped) | gzipped |
+| Netlist | 26.1 MB | 25.7 MB | no |
+| SPEF | 152.3 MB | 176.7 MB | no |
+| SDC, func and shift | 1.2 and 4.5 MB | 1.2 and 4.4 MB | no |
 | Pin order | 0.27 MB | 0.27 MB | yes |
 
 The timing views were checked by `make view-check` on the build of
-signoff_10: every port figure lies within 8.4 ps of the routed block at the
-same corner and every minimum period within 5.5 ps (table in the
+signoff_11: every port figure lies within 5.1 ps of the routed block at the
+same corner and every minimum period within 8.8 ps (table in the
 integration notes, section 9).
 
 ## Open items and known conflicts
@@ -230,7 +241,8 @@ integration notes, section 9).
 - The design review lists what no testbench run checks on the RTL, each
   with a test that would cover it: DR-20 (a requirement on the host-link
   bridge) uncovered, the stall of a write fault (DR-4) and DR-15 not
-  judged, and DR-5, MC-3 and the removal window of DR-16 exercised only.
+  judged, DR-5, MC-3 and the removal window of DR-16 exercised only, and
+  DR-14 failing at seed 4 of the rates run (above).
 - Every figure that involves an SRAM rests on the macros' typical-only
   timing views with a 10% derate, and power and IR drop take the macro
   powers of the limits.
@@ -253,24 +265,26 @@ each one runs. The sign-off command `signoff` is a needed tool.
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make xprop` | four-state check that no control output is unknown after reset |
+| `make reset_edge` | the reset_dma run in a testbench that times the DMA reset inside the front end, which must change only at a `fabric_clk` edge |
 | `make eco` | routed tree repair, late subtrees brought forward, timing and limit repair on the routed database |
 | `make handoff` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, SDC of each mode and pin order of both revisions, in `build/views/` |
 | `make update-views` | copies the built pin-order files, abstracts and Liberty views to `views/` |
 | `make view-check` | each Liberty view as a black box against the routed block, interface by interface |
 | `make picture` | the final layout of each revision, cells coloured by unit |
 | `make signoff` | the whole build to GDS, the views, the own checks and the whole sign-off of both revisions (`SIGNOFF_SIDE_BY_SIDE=1` runs the two side by side) |
-| `make signoff-own` | the own checks: utilization, SLVT share, port-register skew, kept pins, scan shift, equivalence of the final netlists, reset check |
+| `make signoff-own` | the own checks: utilization, SLVT share, port-register skew, kept pins, scan shift, equivalence of the final netlists, the four-state reset check and the DMA reset timing |
 
 The test command is `make ci`. It runs three chains side by side, pinned to
 cores of their own: the function checks on ten, synthesis to the early
-sign-off and equivalence on four, and the reset check on one. On a clean
-clone of 3020a0c, with an empty HOME, `.ci/run` passed 7 of 7 steps in
-1,222 s, 22 s over the 20-minute aim, while the whole run of `tdma` in
-signoff_10 shared the machine for its first 12 minutes (on a clean clone of
-c5247e8, alone on the machine, it took 820 s). The layout chain is the long
-one (synthesis 49 s, placement of both revisions 417 s, floorplan check
-16 s, early sign-off 702 s, equivalence 38 s); the function checks (bench,
-coverage, mutants) took 616 s.
+sign-off and equivalence on four, and the two reset checks on one. The
+floorplan step holds the placed DEFs to the floorplan targets and the
+starting utilization of both revisions to its one-point band, as sign-off's
+own checks do. On a clean clone of ff86fc3, alone on the machine with an
+empty HOME and no environment but PATH, `.ci/run` passed 8 of 8 steps in
+1,052 s. The
+layout chain is the long one (synthesis 55 s, placement of both revisions
+327 s, floorplan check 30 s, early sign-off 611 s, equivalence 30 s); the
+function checks (bench, coverage, mutants) took 658 s.
 `build/` holds every generated file and may be a link to a cache folder.
 
 ## Documents
