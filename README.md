@@ -28,7 +28,9 @@ constrained, exceptions) and goals had not ended when this was written,
 because with three jobs a run the two audits of each revision ran one after
 the other, about two hours each; the work landed before them. The early
 sign-off of CI, which judges the constraints of both modes on the placed
-layouts, passed on the same commit. The last SIGNOFF PASS on both
+layouts, passed on the same commit. A `make signoff` run to its end is
+still needed (about five hours with three jobs a run, or side by side with
+four jobs a run if memory allows). The last SIGNOFF PASS on both
 revisions is signoff_10, at commit 1fd1e4a, on the RTL of the freeze at
 4f729aa. Two requirements stay open in `signoff/pending`: the long-run
 write rate of DR-4, and the 2-line read rate of the rates run at seed 4
