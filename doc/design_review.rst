@@ -433,11 +433,12 @@ rests on the fix in the plan and, where one is named, on a protocol model.
    ===== ====================== ======================================================================
    DR-4  stall of a write fault judge the rates run's stall per write fault against the formula of
          not judged             section 5
-   DR-14 2-line reads at seed 4 the rates run at seed 4 fails: ``sustained_burst2`` reads reach 0.9996
-                                in their window, because a beat parked in a reorder holding register
-                                waits while R and the drain keep to opposite bank sets (README)
    DR-5  one direction's miss   time reads on cached pages while writes miss on fresh ones, and the
          exercised only         reverse
+   DR-14 2-line reads fail at   the rates run at seed 4 covers it and fails: ``sustained_burst2``
+         seed 4                 reads reach 0.9996 in their window, because a beat parked in a reorder
+                                holding register waits while R and the drain keep to opposite bank
+                                sets (README)
    DR-15 exercised only         tile phases that write all eight descriptor words, and one word, per
                                 tile, judged against the two small-tile rows of section 5
    DR-16 removal window         remap the pages invalidated during traffic so that the stale-page

@@ -78,17 +78,17 @@ takes the macros' power from the limits.
 |---|---|---|---|---|
 | dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +32.0 ps (SS), +185.2 (TT), +246.2 (FF); tdma_b +26.1 ps (SS), +169.4 (TT), +233.9 (FF); TNS 0 | slack check of signoff_11, 45 of 45 on both | met |
 | Hold, func | slack >= 0 at SS and FF | tdma +26.7 ps (SS), +11.8 ps (FF); tdma_b +33.0 ps (SS), +11.3 ps (FF) | signoff_11 | met |
-| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +475.8 ps, tdma_b +459.1 ps (SS); hold +11.8 / +11.3 ps and reset removal +66.9 / +40.1 ps (FF); `scan_en` to the scan-enable pins of `tdma` +4,830 ps setup (SS) and +77.0 ps hold (FF) | signoff_11; `scan_en` paths from a report on its database | met |
+| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +475.8 ps, tdma_b +459.1 ps (SS); hold +11.8 / +11.3 ps and reset removal +66.9 / +40.1 ps (FF); `scan_en` to the scan-enable pins of `tdma` +4,830 ps setup (SS) and +77.0 ps hold (FF) | signoff_11; `scan_en` paths from an OpenSTA report on its database of `tdma` | met |
 | Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_11 | met |
 | Scan chains | full scan | 8 chains (1,243 fabric; 3,423 x 4 and 3,424 x 3 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_11 | met |
 | Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -25.7 to +14.9 ps (SS), -17.2 to +15.2 (FF); tdma_b -23.2 to +15.7 ps (SS), -23.9 to +16.3 (FF) | own checks of signoff_11; its clocks check had not ended | met (plan); sign-off's figure not read |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 34.5 ps (tdma), 33.3 ps (tdma_b) on the earlier layouts | clocks check of signoff_10; that of signoff_11 had not ended | not judged on these layouts |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 34.5 ps (tdma), 33.3 ps (tdma_b) on the earlier layouts | clocks check of signoff_10 (1fd1e4a); that of signoff_11 had not ended | not judged on these layouts |
 | Static IR drop | within 3% per rail | tdma 2.79% (VDD) and 2.58% (VSS); tdma_b 2.61% (VDD) and 2.37% (VSS) | ir check of signoff_11 | met |
-| Power | none stated | 196.1 mW (tdma) and 194.9 mW (tdma_b) at TT on the workload on the earlier layouts; the power check of signoff_11 passed, and its figure is written only at the end of the run | power check of signoff_10 | estimate |
+| Power | none stated | 196.1 mW (tdma) and 194.9 mW (tdma_b) at TT on the workload on the earlier layouts; the power check of signoff_11 passed, and its figure is written only at the end of the run | power check of signoff_10 (1fd1e4a) | estimate |
 | Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_11 | met |
 | One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_11 | met |
 | Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_11 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_10; the floorplan is unchanged | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_10 (1fd1e4a); the floorplan is unchanged | met |
 | Utilization | 42% start, about 47% after the strip, one point either side | 42.6% start, 44.5% placed (tdma); 46.2% start, 48.3% placed (tdma_b) | own checks of signoff_11; CI holds the starting figures | met |
 | Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of ff86fc3; signoff_11 | met |
 | SLVT share | at most 35% | 7.8% (tdma), 4.2% (tdma_b) of the final netlist | own checks of signoff_11 | met |
@@ -98,7 +98,7 @@ takes the macros' power from the limits.
 | Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_11 | met |
 | Coverage | 90% of lines and branches | lines 99.1% (1,955 of 1,972), branches 98.9% (1,011 of 1,022) | coverage check of signoff_11 | met |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_11 | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,690 synthesized at the freeze (25,241 registers); 117,325 (tdma) and 117,732 (tdma_b) in the final layouts | synthesis; layout reports of signoff_11 | over the corrected plan by 1.9% |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,690 synthesized at the freeze (25,241 registers); 117,325 (tdma) and 117,732 (tdma_b) in the final layouts | synthesis at the freeze (664c4d7); layout reports of signoff_11 | over the corrected plan by 1.9% |
 | Macros | 24 | 24 | signoff_11 | met |
 | Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 5.1 ps on ports and 8.8 ps on minimum periods of the routed blocks | signoff_11; make view-check on its build | met |
 | Sign-off | SIGNOFF PASS on both revisions, and every own check passing | own checks 8 of 8; whole runs: 24 (tdma) and 25 (tdma_b) checks passed, none failed, clocks, sdc, constrained, exceptions and goals not ended | signoff_11 | not signed off on this RTL |
