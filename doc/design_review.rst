@@ -136,11 +136,15 @@ runs passed in the records listed in the table below.
    ====================== ======== ===================================================
    Run                    Commit   Scope
    ====================== ======== ===================================================
-   signoff_11             ff86fc3  clean ``make signoff`` of ``tdma`` and ``tdma_b``,
-                                   landed before its whole runs ended: bench 16 of
-                                   16 items each, branches 98.9% (1,011 of 1,022),
-                                   mutants 27 of 30 and 20 of 20, and gate-level
-                                   simulation of the synthesized and final netlists
+   signoff_12             0324670  clean ``make signoff`` of ``tdma`` and ``tdma_b``,
+                                   SIGNOFF PASS on both: bench 16 of 16 items each,
+                                   branches 98.9% (1,011 of 1,022), mutants 27 of 30
+                                   and 20 of 20, and gate-level simulation of the
+                                   synthesized and final netlists
+   signoff_11             ff86fc3  clean ``make signoff`` of the same bench and
+                                   layouts, landed before its whole runs ended; its
+                                   bench, coverage, mutant and gate-level checks
+                                   passed with the same figures
    simulator              ff86fc3  ``make sim`` of the twelve runs at seeds 1 to 3,
                                    every one BENCH PASS, with the phases for rules 10,
                                    13 and 14 and the two-entry release of DR-18, and

@@ -40,7 +40,7 @@ launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 registers on both long edges arrive close to the mean insertion delay of the
 ``dma_clk`` tree, so the chip tree can treat the block as one sink group. The
 mean insertion delays from the clock pins to the registers, from
-the routed layouts of run signoff_11 (``scripts/port_skew.tcl`` on the final
+the routed layouts of run signoff_12 (``scripts/port_skew.tcl`` on the final
 netlist and parasitics), are given in the table below with the spread of the
 port registers about that mean.
 
@@ -58,7 +58,10 @@ port registers about that mean.
    ============== ======== ========== ========== ======================
 
 Every port register of both revisions lies within the plan's 30 ps of the
-mean at both corners.
+mean at both corners. Sign-off's clocks check of signoff_12, at SS, TT and
+FF, puts the farthest ``dma_clk`` port register 21.7 ps (``tdma``) and
+25.2 ps (``tdma_b``) from the mean, against its 50 ps, and the farthest
+``fabric_clk`` port register 4.0 ps from it, against 100 ps.
 
 In scan shift both clocks run at 100 MHz and ``test_mode`` and
 ``scan_en`` are 1. In functional operation both must be tied to 0.
@@ -136,11 +139,11 @@ place. route_21 adds one VDD strap on M9 at the east edge, and in
 ``tdma_b`` one VDD strap on M8 at the north edge. A chip that feeds the
 block otherwise must redo the analysis.
 
-Sign-off's IR-drop check of run signoff_11 read 2.79% on VDD and 2.58% on
+Sign-off's IR-drop check of run signoff_12 read 2.79% on VDD and 2.58% on
 VSS for ``tdma``, and 2.61% and 2.37% for ``tdma_b``, each within the plan's
-3%. On the layouts before, signoff_10 put the workload's power at 196.1 mW
-and 194.9 mW and the worst point of every rail at the replay unit's history
-register file (``u_replay/u_hist_rf0``).
+3%, with the worst point of every rail at the replay unit's history
+register file (``u_replay/u_hist_rf0``). Its power check put the workload's
+power at TT at 194.3 mW (``tdma``) and 195.2 mW (``tdma_b``).
 
 The macro powers used for the block's IR-drop analysis are given in the table
 below. The cell power is taken from the workload activity at the first power
@@ -276,7 +279,7 @@ The pin order, the abstract and both timing views of each revision are
 committed in ``views/REVISION/``, the timing views gzipped. ``make
 update-views`` copies them there from ``build/views/``, and sign-off fails
 while they differ from the views just built. The committed views are those
-of the layouts of signoff_11.
+of the layouts of signoff_11 and signoff_12, which are bit-identical.
 
 ``make view-check`` times each view at its corner in a wrapper that holds
 one instance of it, with the port budgets of the Carballo-TDMA
@@ -291,7 +294,7 @@ than 10 ps. On the layouts of route_16 every port figure of both revisions
 lay within 6.1 ps of the block's, and every minimum period within 4.5 ps
 (run views_01).
 
-The LEF, Liberty and pin-order views built in signoff_11 equal the
+The LEF, Liberty and pin-order views built in signoff_12 equal the
 committed ones byte for byte. On that build every port figure of both
 revisions lies within 5.1 ps of the block's and every minimum period within
 8.8 ps, as the table below gives by revision and corner. Most port
@@ -301,7 +304,7 @@ to its buffer on its routed wires and the view lumps that net into the
 pin's capacitance. The minimum periods of the views read up to 8.7 ps
 longer than the block's at the slow corner.
 
-.. table:: Timing views against the routed blocks, signoff_11
+.. table:: Timing views against the routed blocks, signoff_12
 
    ======== ====== ================================ =====================
    Revision Corner Largest port difference          Minimum period
@@ -337,5 +340,3 @@ The items below are open in both revisions and matter at the chip level.
   then loses cycles when it reaches that line. At one seed of the rates run
   this took 2-line reads to 0.9996 lines per cycle, against 1.0 (README).
 * The views have not been checked in a chip-level run.
-* The whole sign-off runs of these layouts (signoff_11) had not ended when
-  the views were committed. Every check of them that had ended passed.

@@ -978,7 +978,8 @@ Release 1.0 is commit eb9ef41, which holds the RTL of the second freeze
 --release`` passed on both revisions. The layouts were built again with the
 core inset of section 6.3 in run route_21 (commit 1fd1e4a, signed off in
 signoff_10). The RTL of this freeze was laid out with the same flow, and
-its clean sign-off run is signoff_11.
+its clean sign-off run is signoff_12 (commit 0324670), which passed on both
+revisions.
 
 11. Sign-off targets
 ====================

@@ -62,3 +62,5 @@ signoff_10,tdma,6c590432,signoff,29.2,0.0,,,10.4,,0,18134.8,,signoff_10.rst
 signoff_10,tdma_b,6c590432,signoff,22.0,0.0,,,8.9,,0,18080.5,,signoff_10.rst
 signoff_11,tdma,cab49c53,slack,32.0,0.0,,,11.8,55,0,18086.6,48.5,signoff_11.rst
 signoff_11,tdma_b,cab49c53,slack,26.1,0.0,,,11.3,596,0,18040.2,52.4,signoff_11.rst
+signoff_12,tdma,cab49c53,signoff,32.0,0.0,,,11.8,,0,18086.6,,signoff_12.rst
+signoff_12,tdma_b,cab49c53,signoff,26.1,0.0,,,11.3,,0,18040.2,,signoff_12.rst

@@ -7,7 +7,10 @@ tdma,bench_burst2_read_lines_per_cycle,0.937
 tdma,bench_burst2_write_lines_per_cycle,1
 tdma,bench_burst3_read_lines_per_cycle,0.9197
 tdma,bench_burst3_write_lines_per_cycle,1
-tdma,bench_cycles,344889
+tdma,bench_cycles,344897
+tdma,bench_fault_hold0_write_lines_lost,1409
+tdma,bench_fault_hold1_write_lines_lost,1405
+tdma,bench_fault_hold2_write_lines_lost,1409
 tdma,bench_first_touch_one_set_read_lines_per_cycle,1
 tdma,bench_first_touch_one_set_write_lines_per_cycle,1
 tdma,bench_first_touch_read_lines_per_cycle,0.9429
@@ -38,19 +41,19 @@ tdma,bench_warm_read_lines_per_cycle,0.8634
 tdma,bench_warm_write_lines_per_cycle,0.8407
 tdma,bench_write_lines_per_cycle,0.9903
 tdma,bench_write_stall_cycles_per_fault,811
-tdma,cell_area_um2,18134.8
+tdma,cell_area_um2,18086.6
 tdma,core_area_um2,57354.8
 tdma,die_area_um2,58003.9
 tdma,excepted_endpoints,3974
-tdma,exceptions,22
-tdma,hold_slack_ns,0.010423
+tdma,exceptions,21
+tdma,hold_slack_ns,0.011832
 tdma,max_delays_ns,1
 tdma,period_ns,1
-tdma,power_mw,196.059
-tdma,setup_slack_ns,0.029201
-tdma,synth_cells,91349
-tdma,timed_endpoints,110381
-tdma,wire_length_um,1.00029e+06
+tdma,power_mw,194.251
+tdma,setup_slack_ns,0.032009
+tdma,synth_cells,91666
+tdma,timed_endpoints,135632
+tdma,wire_length_um,996559
 tdma_b,bench_ar_completion_to_valid_cycles,6
 tdma_b,bench_aw_completion_to_valid_cycles,6
 tdma_b,bench_burst1_read_lines_per_cycle,0.5242
@@ -59,7 +62,10 @@ tdma_b,bench_burst2_read_lines_per_cycle,0.937
 tdma_b,bench_burst2_write_lines_per_cycle,1
 tdma_b,bench_burst3_read_lines_per_cycle,0.9197
 tdma_b,bench_burst3_write_lines_per_cycle,1
-tdma_b,bench_cycles,344889
+tdma_b,bench_cycles,344897
+tdma_b,bench_fault_hold0_write_lines_lost,1409
+tdma_b,bench_fault_hold1_write_lines_lost,1405
+tdma_b,bench_fault_hold2_write_lines_lost,1409
 tdma_b,bench_first_touch_one_set_read_lines_per_cycle,1
 tdma_b,bench_first_touch_one_set_write_lines_per_cycle,1
 tdma_b,bench_first_touch_read_lines_per_cycle,0.9429
@@ -90,16 +96,16 @@ tdma_b,bench_warm_read_lines_per_cycle,0.8634
 tdma_b,bench_warm_write_lines_per_cycle,0.8407
 tdma_b,bench_write_lines_per_cycle,0.9903
 tdma_b,bench_write_stall_cycles_per_fault,811
-tdma_b,cell_area_um2,18080.5
+tdma_b,cell_area_um2,18040.2
 tdma_b,core_area_um2,54500
 tdma_b,die_area_um2,55142.7
 tdma_b,excepted_endpoints,3974
-tdma_b,exceptions,22
-tdma_b,hold_slack_ns,0.008899
+tdma_b,exceptions,21
+tdma_b,hold_slack_ns,0.011253
 tdma_b,max_delays_ns,1
 tdma_b,period_ns,1
-tdma_b,power_mw,194.942
-tdma_b,setup_slack_ns,0.022048
-tdma_b,synth_cells,91349
-tdma_b,timed_endpoints,110381
-tdma_b,wire_length_um,1.16971e+06
+tdma_b,power_mw,195.167
+tdma_b,setup_slack_ns,0.026114
+tdma_b,synth_cells,91666
+tdma_b,timed_endpoints,135632
+tdma_b,wire_length_um,1.17498e+06

@@ -14,28 +14,20 @@ B stepping `tdma_b`, whose north edge moves 5% of the height south.
 ![tdma, final layout of signoff_11: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
 
 The picture shows the final layout of `tdma` built by run signoff_11
-(commit ff86fc3) from the RTL of the current freeze: front end green,
-walker purple, translation cache blue, issuer orange, write staging teal,
-replay unit red, tree and repair buffers grey.
+(commit ff86fc3) from the RTL of the current freeze; run signoff_12 built
+the same layout bit for bit. Front end green, walker purple, translation
+cache blue, issuer orange, write staging teal, replay unit red, tree and
+repair buffers grey.
 
-**Status: the RTL of the freeze at 664c4d7 is not yet signed off.** The
-clean `make signoff` of commit ff86fc3 (run signoff_11,
-`runs/signoff_11.rst`) built both layouts and passed all eight own checks,
-and in both whole runs every check that had ended passed: 24 on `tdma` and
-25 on `tdma_b` (frozen 4 of 4), slack, bench, gatesim, mutants, DRC and LVS
-among them. The checks that wait for the constraint audit (clocks, sdc,
-constrained, exceptions) and goals had not ended when this was written,
-because with three jobs a run the two audits of each revision ran one after
-the other, about two hours each; the work landed before them. The early
-sign-off of CI, which judges the constraints of both modes on the placed
-layouts, passed on the same commit. A `make signoff` run to its end is
-still needed (about five hours with three jobs a run, or side by side with
-four jobs a run if memory allows). The last SIGNOFF PASS on both
-revisions is signoff_10, at commit 1fd1e4a, on the RTL of the freeze at
-4f729aa. Two requirements stay open in `signoff/pending`: the long-run
-write rate of DR-4, and the 2-line read rate of the rates run at seed 4
-(open items below).
-Release 1.0 (commit eb9ef41) carries the layouts of route_20.
+**Status: SIGNOFF PASS on both revisions, with two requirements open.**
+The clean `make signoff` of commit 0324670 (run signoff_12,
+`runs/signoff_12.rst`) built both layouts from the RTL of the
+freeze at 664c4d7 and ended with SIGNOFF PASS on `tdma` (29 checks passed)
+and on `tdma_b` (30 passed, frozen 4 of 4 among them), and all eight own
+checks passed. Two requirements stay open in `signoff/pending`: the
+long-run write rate of DR-4, and the 2-line read rate of the rates run at
+seed 4 (open items below). `signoff run --release` has not been run on
+this RTL. Release 1.0 (commit eb9ef41) carries the layouts of route_20.
 
 ## RTL freeze
 
@@ -67,41 +59,41 @@ a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
-The figures below come from the clean `make signoff` at commit ff86fc3
-(run signoff_11, `runs/signoff_11.rst`): its own checks and the reports of
-the checks of its two whole runs that had ended, unless the row names
-another run. Timing rests on the SRAMs' typical-only views with a 10%
-derate, so every SRAM path figure is an estimate, and so is IR drop, which
-takes the macros' power from the limits.
+The figures below come from the clean `make signoff` at commit 0324670
+(run signoff_12, `runs/signoff_12.rst`): its own checks and the reports of
+the checks of its two whole runs, unless the row names another run.
+Timing rests on the SRAMs' typical-only views with a 10% derate, so every
+SRAM path figure is an estimate, and so is IR drop, which takes the
+macros' power from the limits.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +32.0 ps (SS), +185.2 (TT), +246.2 (FF); tdma_b +26.1 ps (SS), +169.4 (TT), +233.9 (FF); TNS 0 | slack check of signoff_11, 45 of 45 on both | met |
-| Hold, func | slack >= 0 at SS and FF | tdma +26.7 ps (SS), +11.8 ps (FF); tdma_b +33.0 ps (SS), +11.3 ps (FF) | signoff_11 | met |
-| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +475.8 ps, tdma_b +459.1 ps (SS); hold +11.8 / +11.3 ps and reset removal +66.9 / +40.1 ps (FF); `scan_en` to the scan-enable pins of `tdma` +4,830 ps setup (SS) and +77.0 ps hold (FF) | signoff_11; `scan_en` paths from an OpenSTA report on its database of `tdma` | met |
-| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_11 | met |
-| Scan chains | full scan | 8 chains (1,243 fabric; 3,423 x 4 and 3,424 x 3 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_11 | met |
-| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -25.7 to +14.9 ps (SS), -17.2 to +15.2 (FF); tdma_b -23.2 to +15.7 ps (SS), -23.9 to +16.3 (FF) | own checks of signoff_11; its clocks check had not ended | met (plan); sign-off's figure not read |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 34.5 ps (tdma), 33.3 ps (tdma_b) on the earlier layouts | clocks check of signoff_10 (1fd1e4a); that of signoff_11 had not ended | not judged on these layouts |
-| Static IR drop | within 3% per rail | tdma 2.79% (VDD) and 2.58% (VSS); tdma_b 2.61% (VDD) and 2.37% (VSS) | ir check of signoff_11 | met |
-| Power | none stated | 196.1 mW (tdma) and 194.9 mW (tdma_b) at TT on the workload on the earlier layouts; the power check of signoff_11 passed, and its figure is written only at the end of the run | power check of signoff_10 (1fd1e4a) | estimate |
-| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_11 | met |
-| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_11 | met |
-| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_11 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_10 (1fd1e4a); the floorplan is unchanged | met |
-| Utilization | 42% start, about 47% after the strip, one point either side | 42.6% start, 44.5% placed (tdma); 46.2% start, 48.3% placed (tdma_b) | own checks of signoff_11; CI holds the starting figures | met |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of ff86fc3; signoff_11 | met |
-| SLVT share | at most 35% | 7.8% (tdma), 4.2% (tdma_b) of the final netlist | own checks of signoff_11 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_11; specification section 5 | workload met; long run not met (pending) |
-| Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_11 | met for read faults; write faults not judged |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows); at seed 4, 2-line reads 0.9996 | rates run in the bench check of signoff_11; seed 4 in the simulator | met at the default seed; seed 4 not met (pending) |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_11 | met |
-| Coverage | 90% of lines and branches | lines 99.1% (1,955 of 1,972), branches 98.9% (1,011 of 1,022) | coverage check of signoff_11 | met |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_11 | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,690 synthesized at the freeze (25,241 registers); 117,325 (tdma) and 117,732 (tdma_b) in the final layouts | synthesis at the freeze (664c4d7); layout reports of signoff_11 | over the corrected plan by 1.9% |
-| Macros | 24 | 24 | signoff_11 | met |
-| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 5.1 ps on ports and 8.8 ps on minimum periods of the routed blocks | signoff_11; make view-check on its build | met |
-| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | own checks 8 of 8; whole runs: 24 (tdma) and 25 (tdma_b) checks passed, none failed, clocks, sdc, constrained, exceptions and goals not ended | signoff_11 | not signed off on this RTL |
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +32.0 ps (SS), +185.2 (TT), +246.2 (FF); tdma_b +26.1 ps (SS), +169.4 (TT), +233.9 (FF); TNS 0 | slack check of signoff_12, 45 of 45 on both | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +26.7 ps (SS), +11.8 ps (FF); tdma_b +33.0 ps (SS), +11.3 ps (FF) | signoff_12 | met |
+| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +475.8 ps, tdma_b +459.1 ps (SS); hold +11.8 / +11.3 ps and reset removal +66.9 / +40.1 ps (FF); `scan_en` to the scan-enable pins of `tdma` +4,830 ps setup (SS) and +77.0 ps hold (FF) | signoff_12; `scan_en` paths from an OpenSTA report on the database of `tdma` of signoff_11, the same layout | met |
+| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_12 | met |
+| Scan chains | full scan | 8 chains (1,243 fabric; 3,423 x 4 and 3,424 x 3 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_12 | met |
+| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -25.7 to +14.9 ps (SS), -17.2 to +15.2 (FF); tdma_b -23.2 to +15.7 ps (SS), -23.9 to +16.3 (FF) | own checks of signoff_12 (plan); clocks check of signoff_12: dma_clk 21.7 ps (tdma, SS) and 25.2 ps (tdma_b, FF) at most, fabric_clk 4.0 ps at most | met |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 35.5 ps (tdma), 39.3 ps (tdma_b) | clocks check of signoff_12 | met |
+| Static IR drop | within 3% per rail | tdma 2.79% (VDD) and 2.58% (VSS); tdma_b 2.61% (VDD) and 2.37% (VSS) | ir check of signoff_12 | met |
+| Power | none stated | 194.3 mW (tdma) and 195.2 mW (tdma_b) at TT on the workload; 159.3 mW of it in the macros for tdma, from the limits' macro powers | power check of signoff_12 | estimate |
+| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_12 | met |
+| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_12 | met |
+| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_12 | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_12 | met |
+| Utilization | 42% start, about 47% after the strip, one point either side | 42.6% start, 44.5% placed (tdma); 46.2% start, 48.3% placed (tdma_b) | own checks of signoff_12; CI holds the starting figures | met |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of 0324670; routing check of signoff_12 | met |
+| SLVT share | at most 35% | 7.8% (tdma), 4.2% (tdma_b) of the final netlist | own checks of signoff_12 | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_12; specification section 5 | workload met; long run not met (pending) |
+| Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_12 | met for read faults; write faults not judged |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows); at seed 4, 2-line reads 0.9996 | rates run in the bench check of signoff_12; seed 4 in the simulator | met at the default seed; seed 4 not met (pending) |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_12 | met |
+| Coverage | 90% of lines and branches | lines 99.1% (1,955 of 1,972), branches 98.9% (1,011 of 1,022) | coverage check of signoff_12 | met |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_12 | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,690 synthesized at the freeze (25,241 registers); 117,325 (tdma) and 117,732 (tdma_b) in the final layouts | synthesis at the freeze (664c4d7); layout reports of signoff_12 | over the corrected plan by 1.9% |
+| Macros | 24 | 24 | signoff_12 | met |
+| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 5.1 ps on ports and 8.8 ps on minimum periods of the routed blocks | signoff_12; make view-check on its build | met |
+| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS tdma (29 passed) and tdma_b (30 passed), none failed; own checks 8 of 8; `signoff run --release` not run on this RTL | signoff_12 | met |
 
 ## Hand-off views
 
@@ -138,11 +130,12 @@ The scan-shift constraints now time `scan_en` on its 4 ns port budget, and
 CI holds the starting utilization to its band. The pins did not move: the
 LEF abstracts and pin-order files equal those of 1fd1e4a, and only the
 Liberty views changed (8e97e2a). No ECO script or patch of the earlier
-layouts is left unused by the new ones. `signoff run --release` has not
-been run since release 1.0.
+layouts is left unused by the new ones. Run signoff_12 (commit 0324670)
+signed these layouts off on both revisions. `signoff run --release` has
+not been run since release 1.0.
 
 The views of each revision are listed in the table below, with their sizes
-from signoff_11. The pin-order file, the LEF abstract and the gzipped
+from signoff_12. The pin-order file, the LEF abstract and the gzipped
 Liberty views are committed in `views/`; the others are only built.
 
 | View | tdma | tdma_b | Committed |
@@ -156,7 +149,7 @@ Liberty views are committed in `views/`; the others are only built.
 | Pin order | 0.27 MB | 0.27 MB | yes |
 
 The timing views were checked by `make view-check` on the build of
-signoff_11: every port figure lies within 5.1 ps of the routed block at the
+signoff_12: every port figure lies within 5.1 ps of the routed block at the
 same corner and every minimum period within 8.8 ps (table in the
 integration notes, section 9).
 
