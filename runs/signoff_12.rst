@@ -84,9 +84,11 @@ TT.
    whole run                        9,456 s     6,446 s     8,605 s     8,760 s
    ================================ =========== =========== =========== ===========
 
-TNS is 0 in every mode and corner. The timed endpoints rise and the
-exceptions fall by one because the scan-shift mode no longer holds
-``scan_en`` by case analysis. The widest ``dma_clk`` port skew over the
+TNS is 0 in every mode and corner. The timed endpoints rise by 25,251,
+about the number of scan flops, and the exceptions fall by one, from 22
+to 21. The likely cause is that the scan-shift mode no longer holds
+``scan_en`` by case analysis, so its scan-enable pins are timed. This
+reading was not traced endpoint by endpoint. The widest ``dma_clk`` port skew over the
 three corners is 21.7 ps on ``tdma`` (SS) and 25.2 ps on ``tdma_b`` (FF),
 against sign-off's 50 ps; that of ``fabric_clk`` is at most 4.0 ps,
 against 100 ps. DRC read 0 violations of judged rules and LVS 7 of 7 items
