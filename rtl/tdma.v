@@ -289,6 +289,8 @@ module tdma (
   wire         xr_rt_ok;
   wire [39:0]  xr_rt_ppn;
   wire         xr_rt_epoch;
+  wire         xr_rt_uncount;
+  wire         xr_rt_uncount_epoch;
 
   wire         xr_wr_issue;
   wire         xr_wr_reserve;
@@ -508,6 +510,8 @@ module tdma (
     .rt_ok         (xr_rt_ok),
     .rt_ppn        (xr_rt_ppn),
     .rt_epoch      (xr_rt_epoch),
+    .rt_uncount    (xr_rt_uncount),
+    .rt_uncount_epoch (xr_rt_uncount_epoch),
     .wr_issue      (xr_wr_issue),
     .wr_reserve    (xr_wr_reserve),
     .wr_issue_len  (xr_wr_issue_len),
@@ -549,6 +553,8 @@ module tdma (
     .rt_ok           (xr_rt_ok),
     .rt_ppn          (xr_rt_ppn),
     .rt_epoch        (xr_rt_epoch),
+    .rt_uncount      (xr_rt_uncount),
+    .rt_uncount_epoch (xr_rt_uncount_epoch),
     .wr_issue        (xr_wr_issue),
     .wr_reserve      (xr_wr_reserve),
     .wr_issue_len    (xr_wr_issue_len),

@@ -37,6 +37,8 @@ module tdma_replay #(
   input  wire         rt_ok,
   input  wire [39:0]  rt_ppn,
   input  wire         rt_epoch,
+  output reg          rt_uncount,
+  output reg          rt_uncount_epoch,
 
   // history reservation and sequence state
   input  wire         wr_issue,
@@ -1190,6 +1192,18 @@ module tdma_replay #(
     .test_enable (test_mode),
     .gclk        (steal_clk)
   );
+
+  // A read failed at its lookup was counted in its epoch at retranslation
+  // and never reaches the link, so its count is returned here.
+  always @(posedge dma_clk) begin
+    if (dma_rst)
+      rt_uncount <= 1'b0;
+    else
+      rt_uncount <= (head_state == H_FAIL) & fail_ordering & fail_sent;
+  end
+
+  always @(posedge dma_clk)
+    rt_uncount_epoch <= win_epoch[head_slot];
 
   always @(posedge steal_clk) begin
     steal_page <= win_ppn[head_slot];

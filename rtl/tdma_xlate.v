@@ -116,6 +116,8 @@ module tdma_xlate (
   output reg          rt_ok,
   output reg  [39:0]  rt_ppn,
   output reg          rt_epoch,
+  input  wire         rt_uncount,
+  input  wire         rt_uncount_epoch,
 
   // history reservation and sequence state
   output wire         wr_issue,
@@ -1111,11 +1113,13 @@ module tdma_xlate (
       epoch_count[0] <= epoch_count[0]
                         + ((epoch == 1'b0) ? {8'd0, translated_now} : 10'd0)
                         - {9'd0, bc_rd_valid & (bc_rd_epoch == 1'b0)}
-                        - {9'd0, bc_wr_valid & (bc_wr_epoch == 1'b0)};
+                        - {9'd0, bc_wr_valid & (bc_wr_epoch == 1'b0)}
+                        - {9'd0, rt_uncount & (rt_uncount_epoch == 1'b0)};
       epoch_count[1] <= epoch_count[1]
                         + ((epoch == 1'b1) ? {8'd0, translated_now} : 10'd0)
                         - {9'd0, bc_rd_valid & (bc_rd_epoch == 1'b1)}
-                        - {9'd0, bc_wr_valid & (bc_wr_epoch == 1'b1)};
+                        - {9'd0, bc_wr_valid & (bc_wr_epoch == 1'b1)}
+                        - {9'd0, rt_uncount & (rt_uncount_epoch == 1'b1)};
     end
   end
 
