@@ -258,10 +258,10 @@ in the table below with the runs in which it passed.
          stream 10,240 lines in each direction over fresh pages in rows of 2    passed in signoff_08
          lines and of 1 line, packed without gaps, and fail when the rate over
          the window from 2,500 cycles after the first line to the last falls
-         below min(1, 8 L / T_ats) of section 5 (0.5 for 1-line rows), or when
-         a page is translated more than once. No phase judges one direction
-         while the other misses, so a miss that holds only its own context is
-         exercised only.
+         below min(1, 8 L / (T_ats + 11)) of section 5 (0.5 for 1-line rows),
+         or when a page is translated more than once. No phase judges one
+         direction while the other misses, so a miss that holds only its own
+         context is exercised only.
    DR-6  The case against a fault in the invalidate run parks a write and a     passed in signoff_06,
          read on two pages, holds their page responses and invalidates both     function_02 and the simulator.
          pages. ``finish_invalidation`` fails when ``ats_inv_done`` does not    replay_messages passed
@@ -379,12 +379,12 @@ in the table below with the runs in which it passed.
    DR-21 ``first_touch_one_set`` of the rates run streams 4 KB rows 256 KB      passed in the simulator at
          apart over 160 fresh pages in each direction, all in one set of the    bfa0ead, seeds 1 to 3, at
          translation cache, and fails when a page is translated more than once  1.0000 each way
-         or a direction runs below min(1, 8L/T_ats), which is 1.0 here. It also
-         fails unless more answered translations wait for their first burst at
-         once than the set has ways (10 against 4 at seed 1). It failed on a
-         copy of the RTL whose prefetched translations are evicted as from a
-         4-way set (reads at 0.1588, page 9 translated twice), which the
-         ``first_touch`` phases pass.
+         or a direction runs below min(1, 8 L / (T_ats + 11)), which is 1.0
+         here. It also fails unless more answered translations wait for their
+         first burst at once than the set has ways (10 against 4 at seed 1). It
+         failed on a copy of the RTL whose prefetched translations are evicted
+         as from a 4-way set (reads at 0.1588, page 9 translated twice), which
+         the ``first_touch`` phases pass.
    MC-1  The case against an ATS completion in flight in the invalidate run     passed in signoff_06,
          remaps a page while its ATS request is outstanding and a long read     function_02 and the simulator;
          holds ``ats_inv_done`` back. It fails when the stale completion does   completion after done in the

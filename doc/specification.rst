@@ -573,9 +573,10 @@ below, which also gives the rate where a condition is not met.
    Small tiles, one word changed  L / 20                           one descriptor word, the doorbell and one
                                                                    ``COMPLETION`` read for each tile, full rate from
                                                                    20 lines (1,280 bytes)
-   New page every L lines (DR-5)  min(1, 8 L / T_ats)              first-touch pages, 8 pages of prefetch, T_ats the
-                                                                   ATS round trip (400 cycles gives full rate from L
-                                                                   = 50), tiles of 4 pages or more
+   New page every L lines (DR-5)  min(1, 8 L / (T_ats + 11))       first-touch pages, 8 pages of prefetch, T_ats the
+                                                                   ATS round trip at the ports, to which the block
+                                                                   adds up to 11 cycles (400 cycles gives full rate
+                                                                   from L = 52), tiles of 4 pages or more
    Writes after a fault (DR-4)    stall of T_resp +                T_resp the page response time, R the parked lines
                                   T_ats + R -                      of the group that must be replayed first
                                   HISTORY_DEPTH cycles

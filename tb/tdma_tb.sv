@@ -4050,14 +4050,14 @@ module tdma_tb;
 
   // Sustained lines per cycle of streams on fresh pages. Rows of row_bytes
   // are packed without gaps, so each direction enters a new page every 64
-  // lines, and the stated rate is min(1, 8 L / T_ats) with L of 64, or 0.5
+  // lines, and the stated rate is min(1, 8 L / (T_ats + 11)) with L of 64, or 0.5
   // where every row is a 1-line burst. The walk hints each page once, so
   // each page is translated once, by its hint.
   task automatic first_touch_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
                                    input bit [35:0] write_vpn, input int row_bytes, input int tiles);
     localparam int TILE_PAGES = 8;
     real stated;
-    stated = 8.0 * 64.0 / real'(ats_latency);
+    stated = 8.0 * 64.0 / real'(ats_latency + 11);
     if (stated > 1.0)
       stated = 1.0;
     if (row_bytes <= 64 && stated > 0.5)
@@ -4073,7 +4073,7 @@ module tdma_tb;
   // so prefetched translations kept in the set would be evicted before their
   // bursts came (DR-21). They wait in the prefetch buffer of their context
   // instead (section 3.3), so each page must still be translated once.
-  // Section 5 states min(1, 8 L / T_ats) for a new page every L lines and
+  // Section 5 states min(1, 8 L / (T_ats + 11)) for a new page every L lines and
   // sets no condition on the stride, so the stated rate is 1.0 here, with L
   // of 64 and T_ats of 400.
   //
@@ -4101,7 +4101,7 @@ module tdma_tb;
       add_page(pasid, write_vpn + 36'(SET_PAGES * p), WRITE_PPN_BASE + 40'h1200 + 40'(p), 1'b1,
                tdma_page_table::MAP_ON_REQUEST);
     end
-    stated = 8.0 * 64.0 / real'(ats_latency);
+    stated = 8.0 * 64.0 / real'(ats_latency + 11);
     if (stated > 1.0)
       stated = 1.0;
     sustained_phase(name, pasid, read_vpn, write_vpn, 4096, TILE_PAGES, SET_PAGES * 4096, tiles, stated,
@@ -4780,7 +4780,7 @@ module tdma_tb;
   // requested before the answer for the first page returns. Its first AR or
   // AW then follows the request of the first page within one ATS round
   // trip, the 6-cycle hit path, the 448 lines of the pages before it at one
-  // line per cycle (section 5, where 8 L / T_ats exceeds 1) and HINT_CYCLES
+  // line per cycle (section 5, where 8 L / (T_ats + 11) exceeds 1) and HINT_CYCLES
   // for each page. HINT_CYCLES covers the probe and request of one hint and is
   // the bench's own figure, because the specification gives none.
   localparam int PASSED_PAGES      = 8;
