@@ -442,7 +442,9 @@ review.
     its last R beat or its B response. A burst whose lookup began before the
     removal finished (cycles 2 to 4 of the hit path) either takes the old
     epoch or repeats its lookup after the removal. Parked bursts and writes
-    held by rule 6 are never counted (DR-6, DR-16, DR-17, MC-3).
+    held by rule 6 are never counted. A replayed read is counted when its
+    retranslation succeeds, and a read failed at its lookup (rule 10) leaves
+    the count when its failure is reported (DR-6, DR-16, DR-17, MC-3).
 
 13. Every ATS request outstanding when an invalidation of its page is
     accepted is marked stale, in the cycle after the acceptance. A stale
