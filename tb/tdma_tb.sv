@@ -1730,6 +1730,14 @@ module tdma_tb;
     bit [31:0] status;
     wait_idle(200000);
     wait_link_quiet(20000);
+
+    // no invalidation left without its done
+    for (int waited = 0; inv_in_progress && waited < 1000; waited++)
+      @(posedge dma_clk);
+    if (inv_in_progress)
+      fail($sformatf("invalidation accepted at cycle %0d still not done at the end of the run",
+                     inv_accept_cycle));
+
     poller_enable = 1'b0;
     repeat (20) @(posedge fabric_clk);
     drain_completions();
@@ -2131,6 +2139,9 @@ module tdma_tb;
     prq_hold_key.delete({PASID, 36'h103});
     wait_idle(8000);
 
+    // invalidations after a read failed with ORDERING
+    ordering_invalidation_phase();
+
     // Replayed read of a line that a younger write reached through an alias.
     // The lookup before its AR matches, so the burst fails without an AR.
     page_y = READ_PPN_BASE + 40'h300;
@@ -2314,6 +2325,90 @@ module tdma_tb;
 
     // writers of one line on both sides of a park
     entry_across_park_phase();
+  endtask
+
+  // A replayed read that fails its lookup with ORDERING never reaches the
+  // link, so it must not hold back the next ats_inv_done (rules 10 and 12).
+  // The phase runs before any other read of the alias run has failed this
+  // way, and a first invalidation with nothing failed shows that the handshake
+  // works. A read of 4 lines through page A parks on its denied read, a write
+  // through page B reaches its second line, and the released read fails
+  // without an AR. Pages A, B and a page that no burst used are then
+  // invalidated in turn with the link quiet. Each must be accepted and done
+  // within INV_BOUND cycles, and ats_inv_ready must return after its done.
+  task automatic ordering_invalidation_phase();
+    localparam bit [19:0] PASID      = 20'h00e1c;
+    localparam bit [35:0] READ_VPN   = 36'h0_00e4_0000;
+    localparam bit [35:0] WRITE_VPN  = 36'h0_00e4_0001;
+    localparam bit [35:0] UNUSED_VPN = 36'h0_00e4_0002;
+    localparam int        INV_BOUND  = 200;
+    localparam int        READY_GAP  = 4;
+    bit [39:0]  frame;
+    bit [35:0]  pages [3];
+    bit [255:0] words;
+    longint     aws;
+    longint     ars;
+    int         serial_read;
+    int         serial_write;
+
+    frame = READ_PPN_BASE + 40'h3f0;
+    add_page_with(PASID, READ_VPN, frame, 1'b1, 1'b0, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+    add_page(PASID, WRITE_VPN, frame, 1'b1, tdma_page_table::MAP_ON_REQUEST);
+
+    // control with nothing failed
+    wait_idle(5000);
+    wait_link_quiet(5000);
+    bounded_invalidation(PASID, UNUSED_VPN, INV_BOUND, READY_GAP, "before the failed read");
+
+    // parked read, younger write through the alias
+    prq_hold_key[{PASID, READ_VPN}] = 1'b1;
+    ars = ar_count;
+    submit(make_desc(1'b0, PASID, vaddr(READ_VPN, 0), 256, take_read_sp(4), 1, 1, 1, 0, 0, 0),
+           CODE_ORDERING, serial_read);
+    wait_until_prq(PASID, READ_VPN, 2000);
+    words = make_desc(1'b1, PASID, vaddr(WRITE_VPN, 64), 64, take_write_sp(1), 1, 1, 1, 0, 0, 0);
+    aws = aw_count;
+    submit(words, CODE_OK, serial_write);
+    wait_write_landed(aws, words, 4000);
+
+    // replay fails at its lookup
+    for (int k = 0; k < 4; k++)
+      read_barred[{frame, 6'(k)}] = 1'b1;
+    prq_hold_key.delete({PASID, READ_VPN});
+    wait_descriptor(serial_read, 5000);
+    wait_descriptor(serial_write, 5000);
+    wait_idle(5000);
+    wait_link_quiet(5000);
+    for (int k = 0; k < 4; k++)
+      read_barred.delete({frame, 6'(k)});
+    if (ar_count != ars)
+      fail($sformatf("replayed read that failed with ORDERING issued %0d AR, expected 0", ar_count - ars));
+
+    // A, B and the unused page in turn
+    pages = '{READ_VPN, WRITE_VPN, UNUSED_VPN};
+    foreach (pages[n])
+      bounded_invalidation(PASID, pages[n], INV_BOUND, READY_GAP, "after the failed read");
+  endtask
+
+  task automatic bounded_invalidation(input bit [19:0] pasid, input bit [35:0] vpn,
+                                      input int bound, input int ready_gap, input string when);
+    longint accept_cycle;
+    longint done_cycle;
+    int     done_before;
+    int     waited;
+    done_before = inv_done_count;
+    invalidate(pasid, vpn, 1'b0, 40'd0, bound, accept_cycle, done_cycle);
+    if (inv_done_count == done_before)
+      return;
+    $display("ordering invalidation: page %h %s accepted at cycle %0d, done at cycle %0d",
+             vpn, when, accept_cycle, done_cycle);
+    waited = 0;
+    while (ats_inv_ready !== 1'b1 && waited < ready_gap) begin
+      @(posedge dma_clk);
+      waited++;
+    end
+    if (ats_inv_ready !== 1'b1)
+      fail($sformatf("ats_inv_ready still low %0d cycles after the done of page %h", ready_gap, vpn));
   endtask
 
   // No history entry holds writers from both sides of a park (rule 7,
