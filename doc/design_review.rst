@@ -50,8 +50,9 @@ one that nothing checks.
                                                                context, translation-bound rate      One direction held while the
                                                                stated                               other misses exercised only
    DR-6  Invalidation waiting for parked bursts       serious  only translated bursts are counted,  invalidate run, invalidation
-         deadlocks a host that answers the page group          parked bursts hold no translation    against a fault, and
-         after the invalidation                                (rule 12)                            replay_messages
+         deadlocks a host that answers the page group          parked bursts hold no translation    against a fault, alias run,
+         after the invalidation                                (rule 12)                            ``ordering_invalidation_phase``,
+                                                                                                    and replay_messages
    DR-7  Full history: the next write holds staging   serious  separate queues per direction,       alias run, ``hand_over_phase``,
          and translation, so the oldest replay can             replay slot and 8 staging lines      and replay_messages
          neither retranslate nor refetch                       kept, reservation at translation
@@ -264,9 +265,15 @@ in the table below with the runs in which it passed.
          context is exercised only.
    DR-6  The case against a fault in the invalidate run parks a write and a     passed in signoff_06,
          read on two pages, holds their page responses and invalidates both     function_02 and the simulator.
-         pages. ``finish_invalidation`` fails when ``ats_inv_done`` does not    replay_messages passed
-         follow within 3,000 cycles, which a done that waits for parked bursts
-         would give.
+         pages. ``finish_invalidation`` fails when ``ats_inv_done`` does not    replay_messages passed.
+         follow within 3,000 cycles, which a done that waits for parked bursts  ``ordering_invalidation_phase``
+         would give. ``ordering_invalidation_phase`` of the alias run fails a   passed in the simulator at
+         replayed read at its lookup with ``ORDERING`` and then invalidates     1554363, seeds 1 to 3
+         the read's page, its alias and an unused page with the link quiet.
+         Each must be accepted and done within 200 cycles. It failed on the
+         RTL of 69cc365, whose failed read stayed in its epoch's count, where
+         the first done never came. Every run also fails when it ends with an
+         invalidation accepted and not done.
    DR-7  ``hand_over_phase`` of the alias run parks a write, fills the 16       passed in signoff_06 and the
          history entries with the next write and holds five more writes behind  simulator. replay_messages
          it, then answers the park. The replay must retranslate on its slot and passed

@@ -909,33 +909,35 @@ size is therefore corrected to about 85,000 to 90,000 cells. The sign-off limit 
 100,000 cells is kept.
 
 The cells of each unit are given in the table below, from the synthesis of
-the freeze commit (``HISTORY_DEPTH`` 16, 25,230 registers, 24 macros). The
-count moves by some thousands with the synthesis's estimate of the layout:
-units whose RTL did not change between the two freezes moved by up to 750
-cells.
+the freeze commit (``HISTORY_DEPTH`` 16, 25,243 registers, 24 macros). The
+count moves by some thousands with the synthesis's estimate of the layout,
+in units whose RTL did not change as well: the last change added two
+registers to the replay unit and translation cache, and the synthesis of
+the third freeze (664c4d7) had 2,308 cells more, 93 of them in the front
+end.
 
 .. table:: Cells by unit
 
    ============================== ============= ============ ===========
    Unit                           Planned cells First freeze Freeze
    ============================== ============= ============ ===========
-   Front end                      5,000         3,642        3,746
-   Tile walker                    5,000         20,399       21,115
-   Translation cache              6,000         17,309       19,425
-   Burst issuer                   18,000        27,621       28,172
-   Write staging                  5,000         4,210        4,504
-   Replay unit                    11,000        12,246       14,683
-   Reset synchronizers and top                  41           45
-   Total                          50,000        85,468       91,690
+   Front end                      5,000         3,642        3,653
+   Tile walker                    5,000         20,399       20,416
+   Translation cache              6,000         17,309       18,996
+   Burst issuer                   18,000        27,621       27,610
+   Write staging                  5,000         4,210        4,212
+   Replay unit                    11,000        12,246       14,448
+   Reset synchronizers and top                  41           47
+   Total                          50,000        85,468       89,382
    ============================== ============= ============ ===========
 
 10.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit 664c4d7, the merge that completes the last RTL
-change. It replaces the first freeze (commit 1a39eb4) and the second (commit
-4f729aa). After each, departures from this specification were shown by
-directed tests that failed on the frozen RTL, and one fix was restructured
+The RTL is frozen at commit 8eb28a0, the last RTL change. It replaces the
+first freeze (commit 1a39eb4), the second (commit 4f729aa) and the third
+(commit 664c4d7). After each, departures from this specification were shown
+by directed tests that failed on the frozen RTL, and one fix was restructured
 after a timing report. The commits after the first freeze that change the
 RTL are listed in the table below with the failing test or report.
 
@@ -968,12 +970,13 @@ RTL are listed in the table below with the failing test or report.
            eight cycles (section 2.2)
    826da5d a replayed read whose lookup matches a   alias run, aliased reads (AR
            younger write is not issued (rule 10)    over a barred line)
+   8eb28a0 a replayed read failed at its lookup     alias run,
+           leaves its epoch's count (rule 12)       ``ordering_invalidation_phase``
+                                                    (no ``ats_inv_done``)
    ======= ======================================== ==============================
 
-The freeze synthesis has 91,690 cells, 1.9% over the corrected plan of 85,000
-to 90,000. The replay unit's page compare and per-direction readies and the
-prefetch search account for about 4,400 cells, and the rest is the estimate's
-variation. After the freeze an RTL change needs a reason from a report or a
+The freeze synthesis has 89,382 cells, within the corrected plan of 85,000
+to 90,000. After the freeze an RTL change needs a reason from a report or a
 failing test, named in its commit.
 
 Release 1.0 is commit eb9ef41, which holds the RTL of the second freeze
