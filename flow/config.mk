@@ -69,6 +69,7 @@ export FP_CORE_MARGIN        = 0.54
 export FP_STRIP_B            = 0.05
 export FP_UTILIZATION        = 0.42
 export FP_NORTH_STRIP       ?= 0.0
+export FP_NORTH_INSET_ROWS  ?= 0
 
 export PRE_FLOORPLAN_TCL     = $(LAYOUT_DIR)/floorplan.tcl
 export FOOTPRINT_TCL         = $(LAYOUT_DIR)/pins.tcl

@@ -104,6 +104,13 @@ set strip_rows [expr {round($::env(FP_NORTH_STRIP) * $base_die_height / $row_hei
 set core_rows   [expr {$core_rows - $strip_rows}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
+
+# Rows left empty under the north edge of the B stepping's die, so that its
+# starting utilization stays near its own target. Pins and macro x positions
+# do not depend on them.
+set inset_rows  [expr {int($::env(FP_NORTH_INSET_ROWS))}]
+set core_rows   [expr {$core_rows - $inset_rows}]
+set core_height [expr {$core_rows * $row_height}]
 if {$core_height < $column_height + 2.0} {
   error "floorplan: the core of $core_height um leaves no south strip below the macro columns"
 }
@@ -118,8 +125,8 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $c
 
 set free_area [expr {$core_width * $core_height - $macro_area}]
 puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, strip %d rows" \
-  $die_width $die_height $core_width $core_height $strip_rows]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, strip %d rows, north inset %d rows" \
+  $die_width $die_height $core_width $core_height $strip_rows $inset_rows]
 puts [format "floorplan: utilization %.1f%% of the %.1f um2 that the macros leave" \
   [expr {100.0 * $cell_area / $free_area}] $free_area]
 
