@@ -137,6 +137,14 @@ runs passed in the records listed in the table below.
    ====================== ======== ===================================================
    Run                    Commit   Scope
    ====================== ======== ===================================================
+   signoff_13             a91d865  clean ``make signoff`` of ``tdma`` and ``tdma_b``,
+                                   SIGNOFF PASS on both: bench 16 of 16 items each,
+                                   with ``ordering_invalidation_phase``, branches
+                                   98.9% (1,013 of 1,024), mutants 27 of 30 and 20 of
+                                   20, and gate-level simulation of the synthesized
+                                   and final netlists
+   simulator              1554363  ``make sim`` of the twelve runs at seeds 1 to 3,
+                                   every one BENCH PASS
    signoff_12             0324670  clean ``make signoff`` of ``tdma`` and ``tdma_b``,
                                    SIGNOFF PASS on both: bench 16 of 16 items each,
                                    branches 98.9% (1,011 of 1,022), mutants 27 of 30

@@ -40,7 +40,7 @@ launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 registers on both long edges arrive close to the mean insertion delay of the
 ``dma_clk`` tree, so the chip tree can treat the block as one sink group. The
 mean insertion delays from the clock pins to the registers, from
-the routed layouts of run signoff_12 (``scripts/port_skew.tcl`` on the final
+the routed layouts of run signoff_13 (``scripts/port_skew.tcl`` on the final
 netlist and parasitics), are given in the table below with the spread of the
 port registers about that mean.
 
@@ -49,19 +49,19 @@ port registers about that mean.
    ============== ======== ========== ========== ======================
    Clock          Revision Slow       Fast       Port registers
    ============== ======== ========== ========== ======================
-   ``dma_clk``    tdma     497.3 ps   270.1 ps   -25.7 to +14.9 ps slow,
-                                                 -17.2 to +15.2 ps fast
-   ``dma_clk``    tdma_b   483.5 ps   266.3 ps   -23.2 to +15.7 ps slow,
-                                                 -23.9 to +16.3 ps fast
-   ``fabric_clk`` tdma     230.1 ps   121.6 ps   within 4.0 ps
-   ``fabric_clk`` tdma_b   186.6 ps   100.8 ps   within 3.5 ps
+   ``dma_clk``    tdma     440.0 ps   242.0 ps   -20.7 to +13.8 ps slow,
+                                                 -19.6 to +16.9 ps fast
+   ``dma_clk``    tdma_b   464.6 ps   258.6 ps   -27.0 to +28.6 ps slow,
+                                                 -12.7 to +21.5 ps fast
+   ``fabric_clk`` tdma     214.7 ps   113.7 ps   within 3.6 ps
+   ``fabric_clk`` tdma_b   201.5 ps   108.2 ps   within 3.6 ps
    ============== ======== ========== ========== ======================
 
 Every port register of both revisions lies within the plan's 30 ps of the
-mean at both corners. Sign-off's clocks check of signoff_12, at SS, TT and
-FF, puts the farthest ``dma_clk`` port register 21.7 ps (``tdma``) and
-25.2 ps (``tdma_b``) from the mean, against its 50 ps, and the farthest
-``fabric_clk`` port register 4.0 ps from it, against 100 ps.
+mean at both corners. Sign-off's clocks check of signoff_13, at SS, TT and
+FF, puts the farthest ``dma_clk`` port register 20.3 ps (``tdma``) and
+29.2 ps (``tdma_b``) from the mean, against its 50 ps, and the farthest
+``fabric_clk`` port register 3.7 ps from it, against 100 ps.
 
 In scan shift both clocks run at 100 MHz and ``test_mode`` and
 ``scan_en`` are 1. In functional operation both must be tied to 0.
@@ -135,15 +135,16 @@ row. Each pad feeds the M9 straps of its rail under it, at its centre and
 multiples of 5.4 um, 89 a rail in both revisions, and both bump rows lie
 inside the B stepping's height, so one bump pattern serves both. Strap
 positions count from the die corner. Every strap of release 1.0 keeps its
-place. route_21 adds one VDD strap on M9 at the east edge, and in
-``tdma_b`` one VDD strap on M8 at the north edge. A chip that feeds the
-block otherwise must redo the analysis.
+place. route_21 adds one VDD strap on M9 at the east edge. The core of
+``tdma_b`` ends three rows below its north edge, so its M9 straps end
+there too and it has no M8 strap at that edge. A chip that feeds the block
+otherwise must redo the analysis.
 
-Sign-off's IR-drop check of run signoff_12 read 2.79% on VDD and 2.58% on
-VSS for ``tdma``, and 2.61% and 2.37% for ``tdma_b``, each within the plan's
+Sign-off's IR-drop check of run signoff_13 read 2.79% on VDD and 2.57% on
+VSS for ``tdma``, and 2.67% and 2.37% for ``tdma_b``, each within the plan's
 3%, with the worst point of every rail at the replay unit's history
 register file (``u_replay/u_hist_rf0``). Its power check put the workload's
-power at TT at 194.3 mW (``tdma``) and 195.2 mW (``tdma_b``).
+power at TT at 193.7 mW (``tdma``) and 196.4 mW (``tdma_b``).
 
 The macro powers used for the block's IR-drop analysis are given in the table
 below. The cell power is taken from the workload activity at the first power
@@ -279,7 +280,7 @@ The pin order, the abstract and both timing views of each revision are
 committed in ``views/REVISION/``, the timing views gzipped. ``make
 update-views`` copies them there from ``build/views/``, and sign-off fails
 while they differ from the views just built. The committed views are those
-of the layouts of signoff_11 and signoff_12, which are bit-identical.
+of the layouts of signoff_13.
 
 ``make view-check`` times each view at its corner in a wrapper that holds
 one instance of it, with the port budgets of the Carballo-TDMA
@@ -294,25 +295,26 @@ than 10 ps. On the layouts of route_16 every port figure of both revisions
 lay within 6.1 ps of the block's, and every minimum period within 4.5 ps
 (run views_01).
 
-The LEF, Liberty and pin-order views built in signoff_12 equal the
+The LEF, Liberty and pin-order views built in signoff_13 equal the
 committed ones byte for byte. On that build every port figure of both
-revisions lies within 5.1 ps of the block's and every minimum period within
-8.8 ps, as the table below gives by revision and corner. Most port
+revisions lies within 7.7 ps of the block's and every minimum period within
+4.4 ps, as the table below gives by revision and corner. Most port
 differences are about 2 to 4 ps: the views read output setup worse and
 input setup better than the block, because the block times each port's net
 to its buffer on its routed wires and the view lumps that net into the
-pin's capacitance. The minimum periods of the views read up to 8.7 ps
-longer than the block's at the slow corner.
+pin's capacitance. Three figures differ by more than 5 ps. The largest,
+``spr`` input setup of ``tdma_b`` at the slow corner, reads 7.7 ps worse in
+the view than in the block.
 
-.. table:: Timing views against the routed blocks, signoff_12
+.. table:: Timing views against the routed blocks, signoff_13
 
    ======== ====== ================================ =====================
    Revision Corner Largest port difference          Minimum period
    ======== ====== ================================ =====================
-   tdma     slow   -4.99 ps (``axi`` in hold)       +6.13 ps (fabric_clk)
-   tdma     fast   -3.46 ps (``prq`` out setup)     +4.44 ps (fabric_clk)
-   tdma_b   slow   +5.08 ps (``ats`` in hold)       +8.73 ps (fabric_clk)
-   tdma_b   fast   -3.18 ps (``ats`` out setup)     +2.24 ps (dma_clk)
+   tdma     slow   +5.32 ps (``ats`` in hold)       +0.70 ps (fabric_clk)
+   tdma     fast   -3.40 ps (``spr`` out setup)     -0.59 ps (dma_clk)
+   tdma_b   slow   -7.66 ps (``spr`` in setup)      +1.71 ps (fabric_clk)
+   tdma_b   fast   -3.24 ps (``spr`` in setup)      +4.38 ps (fabric_clk)
    ======== ====== ================================ =====================
 
 The views of release 1.0 (route_20) lay within 4.3 ps on every port figure

@@ -772,17 +772,17 @@ strip. North pins keep their order and x positions. The macros may move, and
 the revision is re-placed, re-clocked and re-routed from the frozen netlist,
 with its scan chains stitched in the final order of the base layout so that
 both revisions hold one netlist. The south strip under the columns shrinks
-from 29.0 um to 23.0 um.
+from 30.0 um to 23.3 um.
 
 Both dies are frozen from the first RTL freeze on, so a netlist change moves
 the utilization and never the outline. The core is inset from the die by
 two rows (0.54 um) on every side. Pins sit on the die edge and the grid has
-no ring, so the inset needs no more. The netlist of the first freeze started
-at 42.0% in the base outline and 45.6% in the B stepping with an inset of
-four rows, and that of the second freeze (section 10.1) at 43.3% and 46.9%.
-With two rows it starts at 42.6% and 46.1%. The strip takes 7.7% of the
-area that the macros leave, so the requirement's 42% and "about 47%" can
-both hold within a point only for a base between 42.5% and 43.0%.
+no ring, so the inset needs no more. The strip takes 7.7% of the area that
+the macros leave, so with equal insets the requirement's 42% and "about
+47%" can both hold within a point only for a base between 42.5% and 43.0%.
+The netlist of the freeze at 8eb28a0 starts at 42.4% in the base, so the
+B stepping leaves three more rows empty under its north edge (0.81 um) and
+starts at 46.4%. Pins and macro x positions do not depend on that inset.
 
 6.4 Power grid
 --------------
@@ -984,8 +984,8 @@ Release 1.0 is commit eb9ef41, which holds the RTL of the second freeze
 --release`` passed on both revisions. The layouts were built again with the
 core inset of section 6.3 in run route_21 (commit 1fd1e4a, signed off in
 signoff_10). The RTL of this freeze was laid out with the same flow, and
-its clean sign-off run is signoff_12 (commit 0324670), which passed on both
-revisions.
+``tdma_b`` with the north inset of section 6.3. Its clean sign-off run is
+signoff_13 (commit a91d865), which passed on both revisions.
 
 11. Sign-off targets
 ====================

@@ -41,19 +41,19 @@ tdma,bench_warm_read_lines_per_cycle,0.8634
 tdma,bench_warm_write_lines_per_cycle,0.8407
 tdma,bench_write_lines_per_cycle,0.9903
 tdma,bench_write_stall_cycles_per_fault,811
-tdma,cell_area_um2,18086.6
+tdma,cell_area_um2,17632.3
 tdma,core_area_um2,57354.8
 tdma,die_area_um2,58003.9
 tdma,excepted_endpoints,3974
 tdma,exceptions,21
-tdma,hold_slack_ns,0.011832
+tdma,hold_slack_ns,0.011943
 tdma,max_delays_ns,1
 tdma,period_ns,1
-tdma,power_mw,194.251
-tdma,setup_slack_ns,0.032009
-tdma,synth_cells,91666
-tdma,timed_endpoints,135632
-tdma,wire_length_um,996559
+tdma,power_mw,193.673
+tdma,setup_slack_ns,0.020548
+tdma,synth_cells,89358
+tdma,timed_endpoints,135642
+tdma,wire_length_um,984539
 tdma_b,bench_ar_completion_to_valid_cycles,6
 tdma_b,bench_aw_completion_to_valid_cycles,6
 tdma_b,bench_burst1_read_lines_per_cycle,0.5242
@@ -96,16 +96,16 @@ tdma_b,bench_warm_read_lines_per_cycle,0.8634
 tdma_b,bench_warm_write_lines_per_cycle,0.8407
 tdma_b,bench_write_lines_per_cycle,0.9903
 tdma_b,bench_write_stall_cycles_per_fault,811
-tdma_b,cell_area_um2,18040.2
-tdma_b,core_area_um2,54500
+tdma_b,cell_area_um2,17985.3
+tdma_b,core_area_um2,54110.8
 tdma_b,die_area_um2,55142.7
 tdma_b,excepted_endpoints,3974
 tdma_b,exceptions,21
-tdma_b,hold_slack_ns,0.011253
+tdma_b,hold_slack_ns,0.011905
 tdma_b,max_delays_ns,1
 tdma_b,period_ns,1
-tdma_b,power_mw,195.167
-tdma_b,setup_slack_ns,0.026114
-tdma_b,synth_cells,91666
-tdma_b,timed_endpoints,135632
-tdma_b,wire_length_um,1.17498e+06
+tdma_b,power_mw,196.43
+tdma_b,setup_slack_ns,0.025658
+tdma_b,synth_cells,89358
+tdma_b,timed_endpoints,135642
+tdma_b,wire_length_um,1.16443e+06

@@ -11,18 +11,17 @@ history of younger writes. The block is flat, in ASAP7 at 1.0 GHz, with six
 units and 24 SRAM macros, and is built in two outlines: `tdma` and the
 B stepping `tdma_b`, whose north edge moves 5% of the height south.
 
-![tdma, final layout of signoff_11: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
+![tdma, final layout of signoff_13: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
 
-The picture shows the final layout of `tdma` built by run signoff_11
-(commit ff86fc3) from the RTL of the current freeze; run signoff_12 built
-the same layout bit for bit. Front end green, walker purple, translation
+The picture shows the final layout of `tdma` built by run signoff_13
+(commit a91d865) from the RTL of the current freeze. Front end green, walker purple, translation
 cache blue, issuer orange, write staging teal, replay unit red, tree and
 repair buffers grey.
 
 **Status: SIGNOFF PASS on both revisions, with two requirements open.**
-The clean `make signoff` of commit 0324670 (run signoff_12,
-`runs/signoff_12.rst`) built both layouts from the RTL of the
-freeze at 664c4d7 and ended with SIGNOFF PASS on `tdma` (29 checks passed)
+The clean `make signoff` of commit a91d865 (run signoff_13,
+`runs/signoff_13.rst`) built both layouts from the RTL of the
+freeze at 8eb28a0 and ended with SIGNOFF PASS on `tdma` (29 checks passed)
 and on `tdma_b` (30 passed, frozen 4 of 4 among them), and all eight own
 checks passed. Two requirements stay open in `signoff/pending`: the
 long-run write rate of DR-4, and the 2-line read rate of the rates run at
@@ -31,10 +30,9 @@ this RTL. Release 1.0 (commit eb9ef41) carries the layouts of route_20.
 
 ## RTL freeze
 
-The RTL is frozen at commit 664c4d7, the merge that completes the last
-change to `rtl/`. It replaces the freeze at 4f729aa, whose RTL had five
-defects, each shown by a directed test that failed on it and mended at its
-cause:
+The RTL is frozen at commit 8eb28a0, the last change to `rtl/`. It
+replaces the freeze at 4f729aa, whose RTL had five defects, each shown by a
+directed test that failed on it and mended at its cause:
 
 - a prefetch entry freed while its ATS request was outstanding, so that a
   later page took another page's frame (86071e1, rule 13);
@@ -48,19 +46,25 @@ cause:
 - a replayed read issued after its lookup matched a younger write
   (826da5d, rule 10).
 
-The freeze synthesis has 91,690 cells (25,241 registers, 24 macros); the
+The mend of rule 10 left such a read, once failed with `ORDERING`, in its
+invalidation epoch's count, so that the next ATS invalidation was never
+done. `ordering_invalidation_phase` of the alias run failed on it, and
+8eb28a0 mends it (rule 12).
+
+The freeze synthesis has 89,382 cells (25,243 registers, 24 macros); the
 specification, section 10.1, lists every change since the first freeze at
 1a39eb4 and its test. The die of `tdma` measures 481.68 x 120.42 um
 (58,004 um2, core 57,355 um2) and that of `tdma_b` 481.68 x 114.48 um
-(55,143 um2, core 54,500 um2); both are frozen, so a netlist change moves the
+(55,143 um2, core 54,111 um2); both are frozen, so a netlist change moves the
 utilization and not the outline. The core is inset two rows (0.54 um) from
-the die since route_21. After the freeze an RTL change needs a reason from
+the die since route_21, and `tdma_b` leaves three more rows empty under its
+north edge (038317b). After the freeze an RTL change needs a reason from
 a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
-The figures below come from the clean `make signoff` at commit 0324670
-(run signoff_12, `runs/signoff_12.rst`): its own checks and the reports of
+The figures below come from the clean `make signoff` at commit a91d865
+(run signoff_13, `runs/signoff_13.rst`): its own checks and the reports of
 the checks of its two whole runs, unless the row names another run.
 Timing rests on the SRAMs' typical-only views with a 10% derate, so every
 SRAM path figure is an estimate, and so is IR drop, which takes the
@@ -68,32 +72,32 @@ macros' power from the limits.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +32.0 ps (SS), +185.2 (TT), +246.2 (FF); tdma_b +26.1 ps (SS), +169.4 (TT), +233.9 (FF); TNS 0 | slack check of signoff_12, 45 of 45 on both | met |
-| Hold, func | slack >= 0 at SS and FF | tdma +26.7 ps (SS), +11.8 ps (FF); tdma_b +33.0 ps (SS), +11.3 ps (FF) | signoff_12 | met |
-| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +475.8 ps, tdma_b +459.1 ps (SS); hold +11.8 / +11.3 ps and reset removal +66.9 / +40.1 ps (FF); `scan_en` to the scan-enable pins of `tdma` +4,830 ps setup (SS) and +77.0 ps hold (FF) | signoff_12; `scan_en` paths from an OpenSTA report on the database of `tdma` of signoff_11, the same layout | met |
-| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_12 | met |
-| Scan chains | full scan | 8 chains (1,243 fabric; 3,423 x 4 and 3,424 x 3 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_12 | met |
-| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -25.7 to +14.9 ps (SS), -17.2 to +15.2 (FF); tdma_b -23.2 to +15.7 ps (SS), -23.9 to +16.3 (FF) | own checks of signoff_12 (plan); clocks check of signoff_12: dma_clk 21.7 ps (tdma, SS) and 25.2 ps (tdma_b, FF) at most, fabric_clk 4.0 ps at most | met |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 35.5 ps (tdma), 39.3 ps (tdma_b) | clocks check of signoff_12 | met |
-| Static IR drop | within 3% per rail | tdma 2.79% (VDD) and 2.58% (VSS); tdma_b 2.61% (VDD) and 2.37% (VSS) | ir check of signoff_12 | met |
-| Power | none stated | 194.3 mW (tdma) and 195.2 mW (tdma_b) at TT on the workload; 159.3 mW of it in the macros for tdma, from the limits' macro powers | power check of signoff_12 | estimate |
-| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_12 | met |
-| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_12 | met |
-| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_12 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_12 | met |
-| Utilization | 42% start, about 47% after the strip, one point either side | 42.6% start, 44.5% placed (tdma); 46.2% start, 48.3% placed (tdma_b) | own checks of signoff_12; CI holds the starting figures | met |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of 0324670; routing check of signoff_12 | met |
-| SLVT share | at most 35% | 7.8% (tdma), 4.2% (tdma_b) of the final netlist | own checks of signoff_12 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_12; specification section 5 | workload met; long run not met (pending) |
-| Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_12 | met for read faults; write faults not judged |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows); at seed 4, 2-line reads 0.9996 | rates run in the bench check of signoff_12; seed 4 in the simulator | met at the default seed; seed 4 not met (pending) |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_12 | met |
-| Coverage | 90% of lines and branches | lines 99.1% (1,955 of 1,972), branches 98.9% (1,011 of 1,022) | coverage check of signoff_12 | met |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_12 | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 91,690 synthesized at the freeze (25,241 registers); 117,325 (tdma) and 117,732 (tdma_b) in the final layouts | synthesis at the freeze (664c4d7); layout reports of signoff_12 | over the corrected plan by 1.9% |
-| Macros | 24 | 24 | signoff_12 | met |
-| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 5.1 ps on ports and 8.8 ps on minimum periods of the routed blocks | signoff_12; make view-check on its build | met |
-| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS tdma (29 passed) and tdma_b (30 passed), none failed; own checks 8 of 8; `signoff run --release` not run on this RTL | signoff_12 | met |
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +20.5 ps (SS), +174.1 (TT), +228.9 (FF); tdma_b +25.7 ps (SS), +171.2 (TT), +224.7 (FF); TNS 0 | slack check of signoff_13, 45 of 45 on both | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +31.2 ps (SS), +11.9 ps (FF); tdma_b +32.1 ps (SS), +11.9 ps (FF) | signoff_13 | met |
+| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +449.7 ps, tdma_b +446.9 ps (SS); hold +11.9 / +11.9 ps and reset removal +79.7 / +54.7 ps (FF); `scan_en` to the scan-enable pins of `tdma` +4,512 ps setup (SS) and +34.9 ps hold (FF) | signoff_13; `scan_en` paths from an OpenSTA report on the database of `tdma` of signoff_13 | met |
+| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_13 | met |
+| Scan chains | full scan | 8 chains (1,243 fabric; 3,423 x 4 and 3,424 x 3 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_13 | met |
+| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -20.7 to +13.8 ps (SS), -19.6 to +16.9 (FF); tdma_b -27.0 to +28.6 ps (SS), -12.7 to +21.5 (FF) | own checks of signoff_13 (plan); clocks check of signoff_13: dma_clk 20.3 ps (tdma, SS) and 29.2 ps (tdma_b, SS) at most, fabric_clk 3.7 ps at most | met |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 34.0 ps (tdma), 30.2 ps (tdma_b) | clocks check of signoff_13 | met |
+| Static IR drop | within 3% per rail | tdma 2.79% (VDD) and 2.57% (VSS); tdma_b 2.67% (VDD) and 2.37% (VSS) | ir check of signoff_13 | met |
+| Power | none stated | 193.7 mW (tdma) and 196.4 mW (tdma_b) at TT on the workload; 159.3 mW of it in the macros for tdma, from the limits' macro powers | power check of signoff_13 | estimate |
+| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_13 | met |
+| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_13 | met |
+| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_13 | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_13 | met |
+| Utilization | 42% start, about 47% after the strip, one point either side | 42.4% start, 44.3% placed (tdma); 46.4% start, 48.8% placed (tdma_b, three rows left empty under its north edge) | own checks of signoff_13; CI holds the starting figures | met |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of a91d865; routing check of signoff_13 | met |
+| SLVT share | at most 35% | 4.4% (tdma), 6.4% (tdma_b) of the final netlist | own checks of signoff_13 | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_13; specification section 5 | workload met; long run not met (pending) |
+| Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_13 | met for read faults; write faults not judged |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows); at seed 4, 2-line reads 0.9996 | rates run in the bench check of signoff_13; seed 4 in the simulator | met at the default seed; seed 4 not met (pending) |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_13 | met |
+| Coverage | 90% of lines and branches | lines 99.1% (1,963 of 1,980), branches 98.9% (1,013 of 1,024) | coverage check of signoff_13 | met |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_13 | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 89,382 synthesized at the freeze (25,243 registers); 110,836 (tdma) and 114,870 (tdma_b) in the final layouts | synthesis at the freeze (8eb28a0); layout reports of signoff_13 | within the corrected plan |
+| Macros | 24 | 24 | signoff_13 | met |
+| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 7.7 ps on ports and 4.4 ps on minimum periods of the routed blocks | signoff_13; make view-check on its build | met |
+| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS tdma (29 passed) and tdma_b (30 passed), none failed; own checks 8 of 8; `signoff run --release` not run on this RTL | signoff_13 | met |
 
 ## Hand-off views
 
@@ -129,28 +133,37 @@ layouts of both revisions were built again from it with the same flow.
 The scan-shift constraints now time `scan_en` on its 4 ns port budget, and
 CI holds the starting utilization to its band. The pins did not move: the
 LEF abstracts and pin-order files equal those of 1fd1e4a, and only the
-Liberty views changed (8e97e2a). No ECO script or patch of the earlier
-layouts is left unused by the new ones. Run signoff_12 (commit 0324670)
-signed these layouts off on both revisions. `signoff run --release` has
-not been run since release 1.0.
+Liberty views changed (8e97e2a). Run signoff_12 (commit 0324670) signed
+these layouts off on both revisions.
+
+The mend of 8eb28a0 changed the netlist again. The layout of `tdma` was
+built again with the same flow, and that of `tdma_b` with three rows left
+empty under its north edge (038317b), which keeps its starting utilization
+in its band. No signal pin moved: the pin-order files and the signal pins
+of both LEF abstracts equal those of 1fd1e4a. The M9 supply pins of
+`tdma_b` now end at its core's north edge, and the M8 strap that it had at
+that edge is gone (a91d865). No ECO script or patch of the earlier layouts
+is left unused by the new ones. Run signoff_13 (commit a91d865) signed
+these layouts off on both revisions. `signoff run --release` has not been
+run since release 1.0.
 
 The views of each revision are listed in the table below, with their sizes
-from signoff_12. The pin-order file, the LEF abstract and the gzipped
+from signoff_13. The pin-order file, the LEF abstract and the gzipped
 Liberty views are committed in `views/`; the others are only built.
 
 | View | tdma | tdma_b | Committed |
 |---|---|---|---|
-| GDS | 169.5 MB | 175.3 MB | no |
+| GDS | 167.2 MB | 173.1 MB | no |
 | LEF abstract | 0.44 MB | 0.44 MB | yes |
-| Liberty, slow and fast | 7.2 and 7.2 MB (1.62 and 1.58 MB gzipped) | 7.2 and 7.1 MB (1.63 and 1.58 MB gzipped) | gzipped |
-| Netlist | 26.1 MB | 25.7 MB | no |
-| SPEF | 152.3 MB | 176.7 MB | no |
-| SDC, func and shift | 1.2 and 4.5 MB | 1.2 and 4.4 MB | no |
+| Liberty, slow and fast | 7.2 and 7.2 MB (1.63 and 1.60 MB gzipped) | 7.1 and 7.1 MB (1.62 and 1.58 MB gzipped) | gzipped |
+| Netlist | 25.4 MB | 25.3 MB | no |
+| SPEF | 151.3 MB | 175.4 MB | no |
+| SDC, func and shift | 1.3 and 4.5 MB | 1.3 and 4.5 MB | no |
 | Pin order | 0.27 MB | 0.27 MB | yes |
 
 The timing views were checked by `make view-check` on the build of
-signoff_12: every port figure lies within 5.1 ps of the routed block at the
-same corner and every minimum period within 8.8 ps (table in the
+signoff_13: every port figure lies within 7.7 ps of the routed block at the
+same corner and every minimum period within 4.4 ps (table in the
 integration notes, section 9).
 
 ## Open items and known conflicts
@@ -241,8 +254,6 @@ integration notes, section 9).
 - Every figure that involves an SRAM rests on the macros' typical-only
   timing views with a 10% derate, and power and IR drop take the macro
   powers of the limits.
-- The freeze synthesis has 91,690 cells, 1.9% over the corrected plan of
-  85,000 to 90,000 (specification, section 10.1).
 - The block is flat: there is no hierarchy to time flat, and no partition
   views are built.
 
@@ -274,12 +285,11 @@ cores of their own: the function checks on ten, synthesis to the early
 sign-off and equivalence on four, and the two reset checks on one. The
 floorplan step holds the placed DEFs to the floorplan targets and the
 starting utilization of both revisions to its one-point band, as sign-off's
-own checks do. On a clean clone of ff86fc3, alone on the machine with an
-empty HOME and no environment but PATH, `.ci/run` passed 8 of 8 steps in
-1,052 s. The
-layout chain is the long one (synthesis 55 s, placement of both revisions
-327 s, floorplan check 30 s, early sign-off 611 s, equivalence 30 s); the
-function checks (bench, coverage, mutants) took 658 s.
+own checks do. On a clean clone of a91d865, with an empty HOME and no
+environment but PATH, and with `make view-check` running beside it,
+`.ci/run` passed 8 of 8 steps in 891 s. The layout chain is the long one (synthesis 47 s, placement of both
+revisions 252 s, floorplan check 27 s, early sign-off 541 s, equivalence
+24 s); the function checks (bench, coverage, mutants) took 580 s.
 `build/` holds every generated file and may be a link to a cache folder.
 
 ## Documents
