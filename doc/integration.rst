@@ -136,9 +136,9 @@ multiples of 5.4 um, 89 a rail in both revisions, and both bump rows lie
 inside the B stepping's height, so one bump pattern serves both. Strap
 positions count from the die corner. Every strap of release 1.0 keeps its
 place. route_21 adds one VDD strap on M9 at the east edge. The core of
-``tdma_b`` ends three rows below its north edge, so its M9 straps end
-there too and it has no M8 strap at that edge. A chip that feeds the block
-otherwise must redo the analysis.
+``tdma_b`` ends five rows (1.35 um) below its north edge, so its M9 straps
+end there too and it has no M8 strap at that edge. A chip that feeds the
+block otherwise must redo the analysis.
 
 Sign-off's IR-drop check of run signoff_13 read 2.79% on VDD and 2.57% on
 VSS for ``tdma``, and 2.67% and 2.37% for ``tdma_b``, each within the plan's

@@ -912,9 +912,8 @@ The cells of each unit are given in the table below, from the synthesis of
 the freeze commit (``HISTORY_DEPTH`` 16, 25,243 registers, 24 macros). The
 count moves by some thousands with the synthesis's estimate of the layout,
 in units whose RTL did not change as well: the last change added two
-registers to the replay unit and translation cache, and the synthesis of
-the third freeze (664c4d7) had 2,308 cells more, 93 of them in the front
-end.
+registers to the replay unit, and the synthesis of the third freeze
+(664c4d7) had 2,308 cells more, 93 of them in the front end.
 
 .. table:: Cells by unit
 
