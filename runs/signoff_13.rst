@@ -41,7 +41,11 @@ The new netlist synthesized to 89,382 cells, 2,308 fewer than that of
 of 46 to 48%, and the base at 42.4%. The die is frozen, so ``tdma_b`` now
 leaves three rows empty under its north edge (038317b), which brings it to
 46.4% with the pins and macro x positions unchanged. The base layout is
-unchanged by that commit. Two earlier ``make signoff`` runs were stopped:
+unchanged by that commit. A layout of ``tdma_b`` alone from that floorplan
+(run route_22, at four threads) routed with 0 violations, and the flow's
+final report read +15.8 ps setup at SS and +12.1 ps hold at FF, against
++6.0 and +12.5 ps for the layout without the inset. Its final DEF is the
+one that this sign-off run built at eight threads. Two earlier ``make signoff`` runs were stopped:
 one of 1554363 within minutes, since its committed Liberty views were still
 those of the old layouts, and one of 133d006 after its own utilization
 check had failed on ``tdma_b``.

@@ -90,7 +90,7 @@ macros' power from the limits.
 | SLVT share | at most 35% | 4.4% (tdma), 6.4% (tdma_b) of the final netlist | own checks of signoff_13 | met |
 | Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_13; specification section 5 | workload met; long run not met (pending) |
 | Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_13 | met for read faults; write faults not judged |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows); at seed 4, 2-line reads 0.9996 | rates run in the bench check of signoff_13; seed 4 in the simulator | met at the default seed; seed 4 not met (pending) |
+| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows); at seed 4, 2-line reads 0.9996 | rates run in the bench check of signoff_13; seed 4 in the simulator at 1554363 | met at the default seed; seed 4 not met (pending) |
 | Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_13 | met |
 | Coverage | 90% of lines and branches | lines 99.1% (1,963 of 1,980), branches 98.9% (1,013 of 1,024) | coverage check of signoff_13 | met |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_13 | met |
