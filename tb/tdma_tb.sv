@@ -468,11 +468,24 @@ module tdma_tb;
   int        read_beat   [256];
   longint    read_due    [256];
   longint    read_serial [256];
+  longint    read_issue  [256];
   int        read_order  [$];
+
+  // With read_any_ready set, R takes its beat from every burst with a ready
+  // beat, not only the oldest four. A burst whose last beat would otherwise
+  // come more than read_deadline cycles after its AR then goes first, the
+  // oldest such burst first, and the AR cycle and round trip of each burst
+  // are logged.
+  bit        read_any_ready = 1'b0;
+  int        read_deadline  = 400;
+  longint    read_trip_issue  [$];
+  longint    read_trip_cycles [$];
 
   always @(posedge dma_clk) begin : axi_read_port
     int id;
     int chosen;
+    int urgent;
+    longint last_beat;
     int candidates [$];
     if (link_reset) begin
       for (int i = 0; i < 256; i++) begin
@@ -492,6 +505,10 @@ module tdma_tb;
         if (read_beat[id] > read_len[id]) begin
           read_busy[id] = 1'b0;
           burst_finish_cycle[read_serial[id]] = dma_cycle;
+          if (read_any_ready) begin
+            read_trip_issue.push_back(read_issue[id]);
+            read_trip_cycles.push_back(dma_cycle - read_issue[id]);
+          end
           foreach (read_order[n])
             if (read_order[n] == id) begin
               read_order.delete(n);
@@ -514,6 +531,7 @@ module tdma_tb;
           read_beat[id]   = 0;
           read_due[id]    = dma_cycle + read_latency + random_range(0, read_jitter);
           read_serial[id] = burst_serial;
+          read_issue[id]  = dma_cycle;
           burst_issue_cycle[burst_serial] = dma_cycle;
           burst_serial++;
           read_order.push_back(id);
@@ -523,16 +541,23 @@ module tdma_tb;
       // next beat, IDs interleaved
       if (!axi_rvalid || axi_rready) begin
         candidates.delete();
+        urgent = -1;
         foreach (read_order[n]) begin
-          if (read_due[read_order[n]] <= dma_cycle) begin
-            candidates.push_back(read_order[n]);
-            if (candidates.size() >= 4)
+          id = read_order[n];
+          if (read_due[id] <= dma_cycle) begin
+            candidates.push_back(id);
+            if (read_any_ready) begin
+              last_beat = dma_cycle + 2 + read_len[id] - read_beat[id];
+              if (urgent < 0 && last_beat - read_issue[id] > read_deadline)
+                urgent = id;
+            end else if (candidates.size() >= 4) begin
               break;
+            end
           end
         end
         if (candidates.size() > 0 && !chance(rvalid_gap)) begin
           bit [45:0] line;
-          chosen = candidates[random32() % candidates.size()];
+          chosen = urgent >= 0 ? urgent : candidates[random32() % candidates.size()];
           line = read_line[chosen] + 46'(read_beat[chosen]);
           axi_rvalid <= 1'b1;
           axi_rid    <= 8'(chosen);
@@ -1835,17 +1860,18 @@ module tdma_tb;
     return start;
   endfunction
 
-  // Read or write tile of rows of row_bytes at stride, sized for the
-  // scratchpad cursor of its direction.
+  // Read or write tile of rows of row_bytes at stride, repeated count2 times
+  // at stride2, sized for the scratchpad cursor of its direction.
   task automatic submit_tile(input bit dir, input bit [19:0] pasid, input bit [47:0] base,
                              input int row_bytes, input int rows, input bit [31:0] stride,
-                             input int expect_code, output int serial);
+                             input int expect_code, output int serial, input int count2 = 1,
+                             input bit [31:0] stride2 = 0);
     bit [255:0] words;
     int lines;
-    words = make_desc(dir, pasid, base, row_bytes, 20'd0, rows, 1, 1, stride, 0, 0);
+    words = make_desc(dir, pasid, base, row_bytes, 20'd0, rows, count2, 1, stride, stride2, 0);
     lines = desc_lines(words);
     words = make_desc(dir, pasid, base, row_bytes, dir ? take_write_sp(lines) : take_read_sp(lines),
-                      rows, 1, 1, stride, 0, 0);
+                      rows, count2, 1, stride, stride2, 0);
     submit(words, expect_code, serial);
   endtask
 
@@ -4314,6 +4340,140 @@ module tdma_tb;
     end
   endtask
 
+  // Stated rate of the interleaved phases, lines per cycle each way
+  localparam real INTERLEAVED_RATE = 0.99;
+
+  // Sustained streams whose link returns the R beats of every burst with a
+  // ready beat in random order, 100 to 140 cycles after each AR, with B 100
+  // cycles after the last W beat and ATS answers after 100 cycles. Every
+  // descriptor moves the same eight pages of its direction in rows of
+  // burst_lines lines, one burst a row, and a tile of each direction warms
+  // the translations first. The rate holds while round trips stay within
+  // TRIP_LIMIT cycles. Reads from idle fill the ring faster than the link
+  // returns it, so the limit is checked from TRIP_SETTLE cycles after the
+  // phase's first AR.
+  task automatic interleaved_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
+                                   input bit [35:0] write_vpn, input int burst_lines);
+    localparam int TILES       = 70;
+    localparam int TILE_PAGES  = 8;
+    localparam int TRIP_SETTLE = 2000;
+    localparam int TRIP_LIMIT  = 400;
+    int     saved [6];
+    int     row_bytes;
+    int     rows;
+    int     bursts;
+    int     lines;
+    int     serial;
+    int     late;
+    longint spw_begin;
+    longint w_begin;
+    longint first_issue;
+    longint trip_max;
+    longint settled_max;
+    real    read_rate;
+    real    write_rate;
+
+    // link of the phase, every ready input high and dma_clk at 1.0 GHz
+    if (arready_gap + awready_gap + wready_gap + rvalid_gap + bvalid_gap + spw_ready_gap + spr_ready_gap +
+        ats_ready_gap != 0 || arready_hold || awready_hold || wready_hold || ats_hold || dma_period != 1.0)
+      fail($sformatf("%s: a ready input of the link is gapped or held, or dma_clk runs at %0.3f ns", name,
+                     dma_period));
+    saved = '{read_latency, read_jitter, write_latency, ats_latency, ats_jitter, read_deadline};
+    read_latency  = 100;
+    read_jitter   = 40;
+    write_latency = 100;
+    ats_latency   = 100;
+    ats_jitter    = 0;
+    read_deadline = TRIP_LIMIT;
+    row_bytes = 64 * burst_lines;
+    rows      = 64 / burst_lines;
+    bursts    = TILES * TILE_PAGES * rows;
+    lines     = bursts * burst_lines;
+
+    // warm the translations
+    submit_tile(1'b0, pasid, vaddr(read_vpn, 0), row_bytes, rows, row_bytes, CODE_OK, serial, TILE_PAGES, 4096);
+    submit_tile(1'b1, pasid, vaddr(write_vpn, 0), row_bytes, rows, row_bytes, CODE_OK, serial, TILE_PAGES, 4096);
+    wait_idle(100000);
+    wait_cycles(2);
+
+    // read and write tiles in turn
+    read_trip_issue.delete();
+    read_trip_cycles.delete();
+    read_any_ready = 1'b1;
+    spw_begin = spw_count;
+    w_begin   = w_count;
+    open_phase();
+    for (int t = 0; t < TILES; t++) begin
+      submit_tile(1'b0, pasid, vaddr(read_vpn, 0), row_bytes, rows, row_bytes, CODE_OK, serial, TILE_PAGES, 4096);
+      submit_tile(1'b1, pasid, vaddr(write_vpn, 0), row_bytes, rows, row_bytes, CODE_OK, serial, TILE_PAGES, 4096);
+    end
+    wait_idle(100000);
+    wait_cycles(2);
+    phase_open     = 1'b0;
+    read_any_ready = 1'b0;
+    read_latency   = saved[0];
+    read_jitter    = saved[1];
+    write_latency  = saved[2];
+    ats_latency    = saved[3];
+    ats_jitter     = saved[4];
+    read_deadline  = saved[5];
+    if (phase_spw_cycles.size() != lines || phase_w_cycles.size() != lines ||
+        spw_count - spw_begin != lines || w_count - w_begin != lines)
+      fail($sformatf("%s: %0d read and %0d write lines timed, the responders took %0d and %0d, expected %0d each",
+                     name, phase_spw_cycles.size(), phase_w_cycles.size(), spw_count - spw_begin,
+                     w_count - w_begin, lines));
+    if (read_trip_cycles.size() != bursts)
+      fail($sformatf("%s: %0d read bursts, expected %0d of %0d lines", name, read_trip_cycles.size(), bursts,
+                     burst_lines));
+
+    // round trips from AR to the last R beat
+    first_issue = read_trip_issue.size() > 0 ? read_trip_issue.min()[0] : 0;
+    trip_max    = 0;
+    settled_max = 0;
+    late        = 0;
+    foreach (read_trip_cycles[n]) begin
+      if (read_trip_cycles[n] > trip_max)
+        trip_max = read_trip_cycles[n];
+      if (read_trip_issue[n] >= first_issue + TRIP_SETTLE) begin
+        if (read_trip_cycles[n] > settled_max)
+          settled_max = read_trip_cycles[n];
+        if (read_trip_cycles[n] > TRIP_LIMIT)
+          late++;
+      end
+    end
+    $display("phase %s: %0d read bursts, round trip up to %0d cycles, up to %0d from cycle %0d on, %0d over %0d",
+             name, read_trip_cycles.size(), trip_max, settled_max, first_issue + TRIP_SETTLE, late, TRIP_LIMIT);
+    if (late > 0)
+      fail($sformatf("%s: %0d read bursts took longer than %0d cycles from AR to their last R beat, up to %0d",
+                     name, late, TRIP_LIMIT, settled_max));
+
+    // rates over the window
+    $display("phase %s: %0.4f read and %0.4f write lines per cycle from the first line to the last",
+             name, span_rate(phase_spw_cycles), span_rate(phase_w_cycles));
+    read_rate  = window_rate(name, "read", phase_spw_cycles, INTERLEAVED_RATE);
+    write_rate = window_rate(name, "write", phase_w_cycles, INTERLEAVED_RATE);
+    $display("FIGURE %s_read_lines_per_cycle %0.4f", name, read_rate);
+    $display("FIGURE %s_write_lines_per_cycle %0.4f", name, write_rate);
+    $display("FIGURE %s_read_round_trip_max %0d", name, settled_max);
+    check_translated_once(name, pasid, read_vpn, write_vpn, TILE_PAGES);
+  endtask
+
+  // The interleaved phases on pages of their own. They run apart from the
+  // rates run because the present RTL misses their stated rate.
+  task automatic test_interleave();
+    localparam bit [19:0] PASID   = 20'h00404;
+    localparam bit [35:0] INTER_R = 36'h0_00e5_0000;
+    localparam bit [35:0] INTER_W = 36'h0_00f5_0000;
+
+    spr_latency = 8;
+    watchdog_ns = 200000;
+    power_on();
+    add_pages(PASID, INTER_R, 16, READ_PPN_BASE + 40'h1800);
+    add_pages(PASID, INTER_W, 16, WRITE_PPN_BASE + 40'h1800);
+    interleaved_phase("interleaved_burst2", PASID, INTER_R, INTER_W, 2);
+    interleaved_phase("interleaved_burst3", PASID, INTER_R + 36'd8, INTER_W + 36'd8, 3);
+  endtask
+
   // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
   task automatic test_rates();
     localparam bit [19:0] PASID     = 20'h00404;
@@ -5548,6 +5708,7 @@ module tdma_tb;
       "invalidate",
       "bus_error",
       "rates",
+      "interleave",
       "reset_dma",
       "reset_fabric",
       "reset_both",
@@ -5610,6 +5771,14 @@ module tdma_tb;
     wait (run_armed);
     if (test_name == "rates") begin
       test_rates();
+      finish_run();
+    end
+  end
+
+  initial begin : run_interleave
+    wait (run_armed);
+    if (test_name == "interleave") begin
+      test_interleave();
       finish_run();
     end
   end
