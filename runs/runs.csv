@@ -67,3 +67,4 @@ signoff_12,tdma_b,cab49c53,signoff,26.1,0.0,,,11.3,,0,18040.2,,signoff_12.rst
 route_22,tdma_b,6beb029f,final,15.8,0.0,,,12.1,,0,17985.3,52.9,signoff_13.rst
 signoff_13,tdma,6beb029f,signoff,20.5,0.0,,,11.9,,0,17632.3,,signoff_13.rst
 signoff_13,tdma_b,6beb029f,signoff,25.7,0.0,,,11.9,,0,17985.3,,signoff_13.rst
+arbiter_01,tdma,3cedc840,floorplan,,,,,,,,16373.5,43.2,arbiter_01.rst
