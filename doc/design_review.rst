@@ -455,9 +455,11 @@ rests on the fix in the plan and, where one is named, on a protocol model.
    DR-5  one direction's miss   time reads on cached pages while writes miss on fresh ones, and the
          exercised only         reverse
    DR-14 2-line reads fail at   the rates run at seed 4 covers it and fails: ``sustained_burst2``
-         seed 4                 reads reach 0.9996 in their window, because a beat parked in a reorder
-                                holding register waits while R and the drain keep to opposite bank
-                                sets (README)
+         seed 4, and short      reads reach 0.9996 in their window, because a beat parked in a reorder
+         reads with R fully     holding register waits while R and the drain keep to opposite bank
+         interleaved            sets (README). The interleave run covers a link that interleaves every
+                                ready burst and fails: reads of 2- and 3-line bursts reach 0.92
+                                (run arbiter_01)
    DR-15 exercised only         tile phases that write all eight descriptor words, and one word, per
                                 tile, judged against the two small-tile rows of section 5
    DR-16 removal window         remap the pages invalidated during traffic so that the stale-page

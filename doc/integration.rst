@@ -341,4 +341,8 @@ The items below are open in both revisions and matter at the chip level.
   can wait while R and the drain keep to the other bank set, and the drain
   then loses cycles when it reaches that line. At one seed of the rates run
   this took 2-line reads to 0.9996 lines per cycle, against 1.0 (README).
+  A host link that interleaves the R beats of every ready burst at random
+  takes reads of 2- and 3-line bursts to about 0.92 lines per cycle
+  (specification, section 5): the bridge should return the beats of a few
+  bursts at a time, or the chip must accept that rate.
 * The views have not been checked in a chip-level run.

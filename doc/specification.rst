@@ -274,8 +274,11 @@ only in reset. Ring index bit 0 selects one of two bank sets, each set four
 single-port 256x128 banks wide, so the in-order drain alternates between the
 sets. A write of an R beat has priority over the drain. When a beat targets
 the set being read, it waits in that set's 512-bit holding register and is
-written in the next cycle in which the set is free. The drain skips a cycle
-only when a held beat and a new beat need the same set.
+written in the next cycle in which the set is neither read nor written by a
+new beat. The drain skips a cycle when the holding register of the set that
+it reads is full and a new beat for that set arrives. Where the link
+interleaves the beats of many bursts, the lines fall on the sets at random
+and that happens in about one cycle in twelve (section 5).
 
 A write burst issues its AW after the hit and streams its W beats from
 staging in AW order. Each W line passes the history lookup point before it
@@ -565,7 +568,11 @@ below, which also gives the rate where a condition is not met.
    Case                           Rate (lines per cycle, each way) Condition
    ============================== ================================ =================================================
    Bursts of 2 lines or more      1.0                              link and ATS round trips up to 400 cycles, enough
-                                                                   tiles queued
+                                                                   tiles queued, the link interleaving the R beats
+                                                                   of a few bursts at a time
+   Reads of 2- and 3-line bursts, 0.91 (2 lines), 0.92 (3 lines)   R beats of every ready burst interleaved at
+   R fully interleaved                                             random, round trips of 100 to 220 cycles; below
+                                                                   the requirements' 0.99 (open)
    Bursts of 1 line (DR-1, DR-14) 0.5                              the tracker macro is touched at allocation and at
                                                                    completion
    Small tiles (DR-15)            L / 40                           tiles of L lines, both directions, all eight
@@ -605,7 +612,13 @@ drain skips a cycle when a beat meets a held beat in the set being read
 (section 3.4), and waits when the next line in order is still on the link.
 Such cycles are lost for as long as R runs at the full link rate, which it
 does until the lines waiting in the ring fill its margin over the round trip
-and AR issue follows the drain. In the rates run extended to 60 tiles per
+and AR issue follows the drain. That holds while the link interleaves the
+beats of a few bursts at a time, as the bench's default link does with the
+four oldest. Where it takes each beat at random from every burst whose data
+is ready (interleave run of the bench), the lines keep falling on the bank
+sets at random after the margin has filled, the drain goes on skipping about
+one cycle in twelve, and reads run at 0.915 to 0.917 (2-line) and 0.920 to
+0.921 (3-line) lines per cycle at seeds 1 to 3, writes at 1.0. In the rates run extended to 60 tiles per
 phase (run function_02), a read stream from idle lost 107 to 144 lines in
 this way and ran at 1.0 from its 2,500th cycle on. A rate of the table is
 therefore met when a stream moves at least the rate times the window, less

@@ -18,14 +18,16 @@ The picture shows the final layout of `tdma` built by run signoff_13
 cache blue, issuer orange, write staging teal, replay unit red, tree and
 repair buffers grey.
 
-**Status: SIGNOFF PASS on both revisions, with two requirements open.**
+**Status: SIGNOFF PASS on both revisions, with three requirements open.**
 The clean `make signoff` of commit a91d865 (run signoff_13,
 `runs/signoff_13.rst`) built both layouts from the RTL of the
 freeze at 8eb28a0 and ended with SIGNOFF PASS on `tdma` (29 checks passed)
 and on `tdma_b` (30 passed, frozen 4 of 4 among them), and all eight own
-checks passed. Two requirements stay open in `signoff/pending`: the
-long-run write rate of DR-4, and the 2-line read rate of the rates run at
-seed 4 (open items below). `signoff run --release` has not been run on
+checks passed. Three requirements stay open in `signoff/pending`: the
+long-run write rate of DR-4, the 2-line read rate of the rates run at
+seed 4, and the read rate of short bursts when the link interleaves the R
+beats of every ready burst, which the interleave run of the bench measures
+at 0.92 against 0.99 (open items below). `signoff run --release` has not been run on
 this RTL. Release 1.0 (commit eb9ef41) carries the layouts of route_20.
 
 ## RTL freeze
@@ -88,7 +90,7 @@ macros' power from the limits.
 | Utilization | 42% start, about 47% after the strip, one point either side | 42.4% start, 44.3% placed (tdma); 46.4% start, 48.8% placed (tdma_b, three rows left empty under its north edge) | own checks of signoff_13; CI holds the starting figures | met |
 | Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of a91d865; routing check of signoff_13 | met |
 | SLVT share | at most 35% | 4.4% (tdma), 6.4% (tdma_b) of the final netlist | own checks of signoff_13 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_13; specification section 5 | workload met; long run not met (pending) |
+| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4); with R of every ready burst interleaved at random, reads of 2-line bursts 0.915 to 0.917 and of 3-line bursts 0.920 to 0.921, writes 1.0000 | bench check of signoff_13; specification section 5; interleave run at seeds 1 to 3 in the simulator at 1a26f27 | workload met; long run and interleaved R not met (pending) |
 | Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_13 | met for read faults; write faults not judged |
 | Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows); at seed 4, 2-line reads 0.9996 | rates run in the bench check of signoff_13; seed 4 in the simulator at 1554363 | met at the default seed; seed 4 not met (pending) |
 | Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_13 | met |
@@ -180,6 +182,24 @@ integration notes, section 9).
   one fault in each direction per 262,144 lines, the lines lost at each
   fault of the workload run (1,415 and 1,488) give about 0.989 over a long
   run. Listed in `signoff/pending` (write_stall_per_fault).
+- When the link returns the R beats of every burst whose data is ready in
+  random order, which the interface allows (section 3.2), reads of 2- and
+  3-line bursts run at 0.915 to 0.921 lines per cycle (interleave run,
+  seeds 1 to 3), against the requirements' 0.99. Each bank set of the
+  reorder ring has one holding register, and the drain yields in about one
+  cycle in twelve when a new beat finds that register full in the set being
+  read. Run arbiter_01 (`runs/arbiter_01.rst`) tried letting the first line
+  of each ring pair take either set, with the two holding registers shared:
+  reads reached 0.998 (2-line) and 0.991 (3-line), but the variant whose
+  issuer paths stayed clear of the worst in synthesis added about 590 um2
+  and would start the frozen base die at 43.2% with no core inset, outside
+  the 41% to 43% held for the requirements' 42%, and the smaller one, which
+  looks up the pair of each arriving beat, left issuer paths 515 ps short in
+  synthesis. The RTL is unchanged, the interleave run stays in
+  the bench outside sign-off's list, and the trade (a larger start
+  utilization, or a link that interleaves a few bursts at a time, as the
+  bench's default link does) is left to the chip. Listed in
+  `signoff/pending` (interleaved_read_rate).
 - The prefetch walk skips the hint of a page whose first burst the walker
   has already emitted, though that burst may still wait at its translation
   slot. In a scratch tile of one-line rows from idle, pages 3 and 4 were
@@ -266,6 +286,7 @@ each one runs. The sign-off command `signoff` is a needed tool.
 |---|---|
 | `make ci` | the checks run on every landing (the test command) |
 | `make bench` | the testbench runs, as sign-off runs them |
+| `make sim TEST=interleave` | the interleave run, which sign-off leaves out while its miss is open (`signoff/pending`) |
 | `make synth` | synthesis at the slow corner, cells by unit |
 | `make place`, `make cts`, `make route`, `make final` | the layout stages |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
