@@ -50,6 +50,8 @@ netlist has 33,554.9 um2.
    the holding registers look up                                                 worst
    Listing entered a cycle late,    0.9986 to       0.9893 to       34,114.1     issuer -314 ps (list update)
    one lookup                       0.9990          0.9920
+   Listing, one drain lookup        0.9989          0.9915          34,078.3     issuer -375 ps (list update)
+   (seed 1)
    No lookups for waiting beats     0.9987 to       0.9826 to       34,093.0
                                     0.9989
                                                     0.9832
@@ -73,11 +75,13 @@ within the settling time of section 5.
 3. Utilization
 ==============
 
-The listing variant adds 560 to 600 um2 of cells. The die is frozen, and
-the floorplan of the last listing variant with no core inset at all
-(``FP_CORE_MARGIN`` of 0, run in a scratch folder) starts at 43.2%
-(16,373.5 um2 over 37,916.1 um2), outside the 41% to 43% that the own check
-holds for the requirements' 42%. With the present inset of two rows it
+The listing variants add 520 to 600 um2 of cells. The die is frozen, and
+with no core inset at all (``FP_CORE_MARGIN`` of 0, floorplans run in a
+scratch folder) the late listing starts at 43.2% (16,373.5 um2 over
+37,916.1 um2) and the listing with one drain lookup, which looks up only the
+line after the one the drain waits on and takes that line's flag from the
+written registers, at 43.1% (16,341.3 um2). Both lie outside the 41% to 43%
+that the own check holds for the requirements' 42%. With the present inset of two rows it
 would start near 43.9%. By its synthesized area the lookup variant would
 start near 42.8% with no inset, but it misses the clock by far. Most of the
 growth lies in the issuer (4,647 to 5,249 um2 in one listing variant), in the 3:1 write-data select

@@ -68,3 +68,4 @@ route_22,tdma_b,6beb029f,final,15.8,0.0,,,12.1,,0,17985.3,52.9,signoff_13.rst
 signoff_13,tdma,6beb029f,signoff,20.5,0.0,,,11.9,,0,17632.3,,signoff_13.rst
 signoff_13,tdma_b,6beb029f,signoff,25.7,0.0,,,11.9,,0,17985.3,,signoff_13.rst
 arbiter_01,tdma,3cedc840,floorplan,,,,,,,,16373.5,43.2,arbiter_01.rst
+arbiter_01,tdma,ccab3331,floorplan,,,,,,,,16341.3,43.1,arbiter_01.rst
