@@ -343,6 +343,7 @@ The items below are open in both revisions and matter at the chip level.
   this took 2-line reads to 0.9996 lines per cycle, against 1.0 (README).
   A host link that interleaves the R beats of every ready burst at random
   takes reads of 2- and 3-line bursts to about 0.92 lines per cycle
-  (specification, section 5): the bridge should return the beats of a few
-  bursts at a time, or the chip must accept that rate.
+  (specification, section 5): the bridge should interleave the beats of
+  at most the four oldest bursts whose data is ready, or the chip must
+  accept that rate.
 * The views have not been checked in a chip-level run.

@@ -499,8 +499,8 @@ link and ATS round trips are at most 400 cycles, and each tile is long enough
 to cover the AHB-Lite transfers that submit it and pop its completion. The
 smallest such tile for one descriptor word and for all eight words written per
 tile is given in the Carballo-TDMA specification, section 5.
-The rate holds while the link interleaves the R beats of a few bursts at a
-time. Where it returns the beats of every burst whose data is ready in random
+The rate holds while the link interleaves the R beats of at most the four
+oldest bursts whose data is ready. Where it returns the beats of every burst whose data is ready in random
 order (section 3.2 allows it), reads of 2- and 3-line bursts run at about
 0.92 lines per cycle (specification, section 5), short of one line per cycle.
 Bursts of 1 line run at half rate. After a translation fault, new writes

@@ -569,7 +569,8 @@ below, which also gives the rate where a condition is not met.
    ============================== ================================ =================================================
    Bursts of 2 lines or more      1.0                              link and ATS round trips up to 400 cycles, enough
                                                                    tiles queued, the link interleaving the R beats
-                                                                   of a few bursts at a time
+                                                                   of at most the four oldest bursts whose data is
+                                                                   ready
    Reads of 2- and 3-line bursts, 0.91 (2 lines), 0.92 (3 lines)   R beats of every ready burst interleaved at
    R fully interleaved                                             random, round trips of 100 to 220 cycles; below
                                                                    the requirements' 0.99 (open)
@@ -613,8 +614,8 @@ drain skips a cycle when a beat meets a held beat in the set being read
 Such cycles are lost for as long as R runs at the full link rate, which it
 does until the lines waiting in the ring fill its margin over the round trip
 and AR issue follows the drain. That holds while the link interleaves the
-beats of a few bursts at a time, as the bench's default link does with the
-four oldest. Where it takes each beat at random from every burst whose data
+beats of at most the four oldest bursts whose data is ready, as the bench's
+default link does. Where it takes each beat at random from every burst whose data
 is ready (interleave run of the bench), the lines keep falling on the bank
 sets at random after the margin has filled, the drain goes on skipping about
 one cycle in twelve, and reads run at 0.915 to 0.917 (2-line) and 0.920 to

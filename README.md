@@ -197,8 +197,9 @@ integration notes, section 9).
   looks up the pair of each arriving beat, left issuer paths 515 ps short in
   synthesis. The RTL is unchanged, the interleave run stays in
   the bench outside sign-off's list, and the trade (a larger start
-  utilization, or a link that interleaves a few bursts at a time, as the
-  bench's default link does) is left to the chip. Listed in
+  utilization, or a link that interleaves the beats of at most the four
+  oldest ready bursts, as the bench's default link does, under which reads
+  measure 1.0000 at the default seed) is left to the chip. Listed in
   `signoff/pending` (interleaved_read_rate).
 - The prefetch walk skips the hint of a page whose first burst the walker
   has already emitted, though that burst may still wait at its translation
