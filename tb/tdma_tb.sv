@@ -4141,9 +4141,14 @@ module tdma_tb;
                                  input bit [35:0] write_vpn, input int row_bytes, input int rows,
                                  input int stride, input int tiles, input real stated,
                                  input bit fresh_pages = 1'b0);
+    rate_tiles(pasid, read_vpn, write_vpn, row_bytes, rows, stride, tiles, fresh_pages);
+    judge_phase(name, stated);
+  endtask
+
+  // Both directions of the phase just run, judged over their windows
+  task automatic judge_phase(input string name, input real stated);
     real read_rate;
     real write_rate;
-    rate_tiles(pasid, read_vpn, write_vpn, row_bytes, rows, stride, tiles, fresh_pages);
     $display("phase %s: %0.4f read and %0.4f write lines per cycle from the first line to the last",
              name, span_rate(phase_spw_cycles), span_rate(phase_w_cycles));
     read_rate  = window_rate(name, "read", phase_spw_cycles, stated);
@@ -4370,8 +4375,6 @@ module tdma_tb;
     longint first_issue;
     longint trip_max;
     longint settled_max;
-    real    read_rate;
-    real    write_rate;
 
     // link of the phase, every ready input high and dma_clk at 1.0 GHz
     if (arready_gap + awready_gap + wready_gap + rvalid_gap + bvalid_gap + spw_ready_gap + spr_ready_gap +
@@ -4447,13 +4450,7 @@ module tdma_tb;
       fail($sformatf("%s: %0d read bursts took longer than %0d cycles from AR to their last R beat, up to %0d",
                      name, late, TRIP_LIMIT, settled_max));
 
-    // rates over the window
-    $display("phase %s: %0.4f read and %0.4f write lines per cycle from the first line to the last",
-             name, span_rate(phase_spw_cycles), span_rate(phase_w_cycles));
-    read_rate  = window_rate(name, "read", phase_spw_cycles, INTERLEAVED_RATE);
-    write_rate = window_rate(name, "write", phase_w_cycles, INTERLEAVED_RATE);
-    $display("FIGURE %s_read_lines_per_cycle %0.4f", name, read_rate);
-    $display("FIGURE %s_write_lines_per_cycle %0.4f", name, write_rate);
+    judge_phase(name, INTERLEAVED_RATE);
     $display("FIGURE %s_read_round_trip_max %0d", name, settled_max);
     check_translated_once(name, pasid, read_vpn, write_vpn, TILE_PAGES);
   endtask
