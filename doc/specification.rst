@@ -615,18 +615,19 @@ Such cycles are lost for as long as R runs at the full link rate, which it
 does until the lines waiting in the ring fill its margin over the round trip
 and AR issue follows the drain. That holds while the link interleaves the
 beats of at most the four oldest bursts whose data is ready, as the bench's
-default link does. Where it takes each beat at random from every burst whose data
-is ready (interleave run of the bench), the lines keep falling on the bank
-sets at random after the margin has filled, the drain goes on skipping about
-one cycle in twelve, and reads run at 0.915 to 0.917 (2-line) and 0.920 to
-0.921 (3-line) lines per cycle at seeds 1 to 3, writes at 1.0. In the rates run extended to 60 tiles per
-phase (run function_02), a read stream from idle lost 107 to 144 lines in
-this way and ran at 1.0 from its 2,500th cycle on. A rate of the table is
-therefore met when a stream moves at least the rate times the window, less
-one line, over a window that starts 2,500 cycles after the stream's first
-line, ends at its last line and is at least 2,500 cycles long. The one line
-allows for the window's edges, which fall anywhere in the pattern of lines.
-A stall is met when it is at most 5% longer than the stall the table gives.
+default link does. Where it takes each beat at random from every burst whose
+data is ready (interleave run of the bench), the lines keep falling on the
+bank sets at random after the margin has filled, the drain goes on skipping
+about one cycle in twelve, and reads run at 0.915 to 0.917 (2-line) and 0.920
+to 0.921 (3-line) lines per cycle at seeds 1 to 3, writes at 1.0. In the rates
+run extended to 60 tiles per phase (run function_02), a read stream from idle
+lost 107 to 144 lines in this way and ran at 1.0 from its 2,500th cycle on. A
+rate of the table is therefore met when a stream moves at least the rate times
+the window, less one line, over a window that starts 2,500 cycles after the
+stream's first line, ends at its last line and is at least 2,500 cycles long.
+The one line allows for the window's edges, which fall anywhere in the pattern
+of lines. A stall is met when it is at most 5% longer than the stall the table
+gives.
 
 The write stall after a fault comes from rule 6. The history fills about
 ``HISTORY_DEPTH`` cycles after the fault, and entries are freed only once the
