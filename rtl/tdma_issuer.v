@@ -513,9 +513,10 @@ module tdma_issuer (
     end
   end
 
-  // line written flags, one per ring line, split by set
+  // slot written flags, one per row of each bank set
   reg  [255:0] line_valid0;
   reg  [255:0] line_valid1;
+  reg  [255:0] pair_swap;
   reg  [8:0]   drain_ptr;
   reg  [8:0]   commit_ptr;
   reg  [8:0]   commit_index_q;
@@ -525,12 +526,19 @@ module tdma_issuer (
   reg          skid_full;
   reg          skid_full_q;
   reg          spw_ready_q;
-  reg          hold_full0;
-  reg          hold_full1;
-  reg  [7:0]   hold_row0;
-  reg  [7:0]   hold_row1;
+  reg  [1:0]   hold_full;
+  reg  [7:0]   hold_row   [0:1];
+  reg  [1:0]   hold_par;
+  reg  [1:0]   hold_load;
+  reg  [7:0]   swap_row   [0:7];
+  reg  [7:0]   swap_par;
+  reg  [7:0]   swap_valid;
+  reg          list0_q;
+  reg          list1_q;
+  reg          commit_set_q;
 
   reg          drain_valid;
+  reg          drain_set;
 
   // Up to three lines are in flight after the decision, each possibly of its
   // own burst, so three contexts are needed unless every burst is fetched.
@@ -538,43 +546,246 @@ module tdma_issuer (
   wire        context_ahead = (fetch0_count >= 3'd3) | ((read_fetch_count == 9'd0) & ~fetch0_busy);
   wire        drain_hold_off = (skid_full & (~skid_full_q | ~spw_ready_q)) | ~context_ahead | lost_q;
   wire        drain_want = drain_valid & ~drain_hold_off;
-  wire        drain_set = drain_ptr[0];
   wire [8:0]  drain_line_next = drain_ptr + 9'd1;
 
-  // Bank arbitration for the next cycle. A new beat for the set that the
-  // drain reads waits in that set's holding register. The drain yields only
-  // when the holding register is already full.
-  wire        new0 = r0_valid & ~beat_index[0];
-  wire        new1 = r0_valid & beat_index[0];
-  wire        drain_grant = drain_want & ~(drain_set ? (new1 & hold_full1) : (new0 & hold_full0));
+  // flags and pair sets after this cycle's bank writes and commit
+  reg          written0;
+  reg          written1;
+  reg  [7:0]   written_row0;
+  reg  [7:0]   written_row1;
+  reg          written_par0;
+  reg          written_par1;
+
+  wire [255:0] write_mask0 = written0 ? (256'd1 << written_row0) : 256'd0;
+  wire [255:0] write_mask1 = written1 ? (256'd1 << written_row1) : 256'd0;
+  wire [255:0] clear_mask0 = (commit_q & ~commit_set_q) ? (256'd1 << commit_index_q[8:1]) : 256'd0;
+  wire [255:0] clear_mask1 = (commit_q & commit_set_q) ? (256'd1 << commit_index_q[8:1]) : 256'd0;
+  wire [255:0] line_valid0_next = (line_valid0 & ~clear_mask0) | write_mask0;
+  wire [255:0] line_valid1_next = (line_valid1 & ~clear_mask1) | write_mask1;
+  wire [255:0] pair_swap_next = (pair_swap & ~(write_mask0 | write_mask1))
+                              | (written_par0 ? write_mask0 : 256'd0) | (written_par1 ? 256'd0 : write_mask1);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      line_valid0 <= 256'd0;
+      line_valid1 <= 256'd0;
+    end else begin
+      line_valid0 <= line_valid0_next;
+      line_valid1 <= line_valid1_next;
+    end
+    pair_swap <= pair_swap_next;
+  end
+
+  // Bank arbitration for the next cycle. The two lines of a ring pair share a
+  // row, one in each bank set, and line n belongs in set n[0]. The first of
+  // them written may take the other set instead, and pair_swap records the set
+  // of the even line. A line written in the other set while its partner is
+  // still to come is listed in swap_row until the partner is written or the
+  // line is committed, so that an arriving beat needs only that list and no
+  // lookup in the 256 rows. An arriving beat may take either set only when it
+  // is the even line of a pair whose odd line is the next beat of its burst. A
+  // beat that finds no set waits in one of two holding registers, which write
+  // either set and take either set while their partner is unwritten.
+  wire [7:0]  beat_row = beat_index[8:1];
+  wire        beat_par = beat_index[0];
+
+  // A listing enters the list a cycle after its write, from the written
+  // registers, and arriving beats also compare with those registers.
+  wire [7:0]  beat_listed_row;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_swap_match
+      assign beat_listed_row[i] = swap_valid[i] & (swap_row[i] == beat_row) & (swap_par[i] != beat_par);
+    end
+  endgenerate
+
+  wire [3:0]  swap_free_count = {3'd0, ~swap_valid[0]} + {3'd0, ~swap_valid[1]} + {3'd0, ~swap_valid[2]}
+                              + {3'd0, ~swap_valid[3]} + {3'd0, ~swap_valid[4]} + {3'd0, ~swap_valid[5]}
+                              + {3'd0, ~swap_valid[6]} + {3'd0, ~swap_valid[7]};
+  wire [3:0]  swap_needed = 4'd2 + {3'd0, list0_q} + {3'd0, list1_q};
+  wire        swap_room = swap_free_count >= swap_needed;
+  wire        beat_listed = (|beat_listed_row)
+                          | (list0_q & (written_row0 == beat_row) & (written_par0 != beat_par))
+                          | (list1_q & (written_row1 == beat_row) & (written_par1 != beat_par));
+
+  wire [1:0]  beat_coupled;
+  wire [1:0]  hold_partner;
+  wire [1:0]  hold_free;
+  wire [1:0]  hold_to0;
+  wire [1:0]  hold_to1;
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : g_hold_state
+      wire taken0 = line_valid0_next[hold_row[i]];
+      wire bound_set = hold_partner[i] ? taken0 : hold_par[i];
+
+      assign beat_coupled[i] = hold_full[i] & (hold_row[i] == beat_row) & (hold_par[i] != beat_par);
+      assign hold_partner[i] = taken0 | line_valid1_next[hold_row[i]];
+      assign hold_free[i] = hold_full[i] & ~hold_partner[i] & swap_room;
+      assign hold_to0[i] = hold_full[i] & ~hold_free[i] & ~bound_set;
+      assign hold_to1[i] = hold_full[i] & ~hold_free[i] & bound_set;
+    end
+  endgenerate
+
+  wire        new_any = r0_valid & ~(|beat_coupled);
+  wire        new_free = new_any & ~beat_par & ~r0_last & ~beat_listed & swap_room;
+  wire        new_set = beat_par ^ beat_listed;
+  wire        new_to0 = new_any & ~new_free & ~new_set;
+  wire        new_to1 = new_any & ~new_free & new_set;
+
+  // Candidates for one set: beats bound to it, the new beat ahead of the
+  // holding registers, then beats free to take either set, the holding
+  // registers first.
+  // pick codes: 0 none, 1 new beat, 2 holding register 0, 3 holding register 1
+  function automatic [1:0] pick_for;
+    input       new_bound;
+    input [1:0] hold_bound;
+    input       new_open;
+    input [1:0] hold_open;
+    begin
+      if (new_bound)
+        pick_for = 2'd1;
+      else if (hold_bound[0])
+        pick_for = 2'd2;
+      else if (hold_bound[1])
+        pick_for = 2'd3;
+      else if (hold_open[0])
+        pick_for = 2'd2;
+      else if (hold_open[1])
+        pick_for = 2'd3;
+      else if (new_open)
+        pick_for = 2'd1;
+      else
+        pick_for = 2'd0;
+    end
+  endfunction
+
+  // drain reading: only the other set takes a write
+  wire [1:0]  pick_read0 = pick_for(new_to0, hold_to0, new_free, hold_free);
+  wire [1:0]  pick_read1 = pick_for(new_to1, hold_to1, new_free, hold_free);
+  wire [1:0]  pick_other = drain_set ? pick_read0 : pick_read1;
+
+  // The drain yields when both holding registers stay full and the new beat
+  // finds no set. Every waiting beat is then bound to the set being read,
+  // so that set takes one of them.
+  wire        drain_block = (&hold_full) & r0_valid & (pick_other == 2'd0);
+  wire        drain_grant = drain_want & ~drain_block;
   wire        read0 = drain_grant & ~drain_set;
   wire        read1 = drain_grant & drain_set;
-  wire        direct0 = new0 & ~read0;
-  wire        direct1 = new1 & ~read1;
-  wire        park0 = new0 & read0;
-  wire        park1 = new1 & read1;
-  wire        held0 = hold_full0 & ~read0 & ~new0;
-  wire        held1 = hold_full1 & ~read1 & ~new1;
-  wire        write0 = direct0 | held0;
-  wire        write1 = direct1 | held1;
-  wire [7:0]  write_row0 = direct0 ? beat_index[8:1] : hold_row0;
-  wire [7:0]  write_row1 = direct1 ? beat_index[8:1] : hold_row1;
+
+  // drain idle or yielding: set 0 first, then set 1 from the rest
+  wire [1:0]  pick_idle0 = pick_for(new_to0, hold_to0, new_free, hold_free);
+  wire        taken_new = pick_idle0 == 2'd1;
+  wire [1:0]  taken_hold = {pick_idle0 == 2'd3, pick_idle0 == 2'd2};
+  wire [1:0]  pick_idle1 = pick_for(new_to1 & ~taken_new, hold_to1 & ~taken_hold,
+                                    new_free & ~taken_new, hold_free & ~taken_hold);
+
+  wire [1:0]  pick0 = read0 ? 2'd0 : read1 ? pick_read0 : pick_idle0;
+  wire [1:0]  pick1 = read1 ? 2'd0 : read0 ? pick_read1 : pick_idle1;
+  wire        write0 = pick0 != 2'd0;
+  wire        write1 = pick1 != 2'd0;
+  wire [7:0]  write_row0 = (pick0 == 2'd2) ? hold_row[0] : (pick0 == 2'd3) ? hold_row[1] : beat_row;
+  wire [7:0]  write_row1 = (pick1 == 2'd2) ? hold_row[0] : (pick1 == 2'd3) ? hold_row[1] : beat_row;
+  wire        write_par0 = (pick0 == 2'd2) ? hold_par[0] : (pick0 == 2'd3) ? hold_par[1] : beat_par;
+  wire        write_par1 = (pick1 == 2'd2) ? hold_par[0] : (pick1 == 2'd3) ? hold_par[1] : beat_par;
   wire [7:0]  bank_addr0 = read0 ? drain_ptr[8:1] : write_row0;
   wire [7:0]  bank_addr1 = read1 ? drain_ptr[8:1] : write_row1;
+
+  // holding registers written now, and where the new beat waits
+  wire [1:0]  hold_written = {(pick0 == 2'd3) | (pick1 == 2'd3), (pick0 == 2'd2) | (pick1 == 2'd2)};
+  wire        new_written = (pick0 == 2'd1) | (pick1 == 2'd1);
+  wire        new_wait = r0_valid & ~new_written;
+  wire [1:0]  hold_open_slot = ~hold_full | hold_written;
+  wire [1:0]  hold_take = new_wait ? (hold_open_slot[0] ? 2'b01 : {hold_open_slot[1], 1'b0}) : 2'b00;
+
+  // A write to the other set of its pair is listed while the partner is
+  // still to come. The listing ends when the partner is written or the line
+  // is committed, since a stale one would send a later line of the row into
+  // an occupied set. A line drained but not committed may still be read
+  // again after a lost line. Both lines of a pair written together need no
+  // listing. The list is updated from the written registers, a cycle late:
+  // in that cycle no arriving beat can be the other line of the row.
+  wire        pick_free0 = (pick0 == 2'd1) ? new_free : (pick0 == 2'd2) ? hold_free[0] : hold_free[1];
+  wire        pick_free1 = (pick1 == 2'd1) ? new_free : (pick1 == 2'd2) ? hold_free[0] : hold_free[1];
+  wire        same_row = write0 & write1 & (write_row0 == write_row1);
+  wire        list0 = write0 & write_par0 & pick_free0 & ~same_row;
+  wire        list1 = write1 & ~write_par1 & pick_free1 & ~same_row;
+
+  // free list entries, lowest first, for up to two new listings
+  wire [7:0]  swap_open = ~swap_valid;
+  wire [7:0]  swap_first = swap_open & (~swap_open + 8'd1);
+  wire [7:0]  swap_rest = swap_open & ~swap_first;
+  wire [7:0]  swap_second = swap_rest & (~swap_rest + 8'd1);
+  wire [7:0]  swap_take0 = list0_q ? swap_first : 8'd0;
+  wire [7:0]  swap_take1 = list1_q ? (list0_q ? swap_second : swap_first) : 8'd0;
+
+  integer h;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      hold_full  <= 2'b00;
+      hold_load  <= 2'b00;
+      swap_valid <= 8'd0;
+      list0_q    <= 1'b0;
+      list1_q    <= 1'b0;
+    end else begin
+      hold_full <= (hold_full & ~hold_written) | hold_take;
+      hold_load <= hold_take;
+      list0_q   <= list0;
+      list1_q   <= list1;
+      for (h = 0; h < 8; h = h + 1)
+        swap_valid[h] <= (swap_valid[h] & ~((written0 & (swap_row[h] == written_row0) & (swap_par[h] != written_par0))
+                                            | (written1 & (swap_row[h] == written_row1) & (swap_par[h] != written_par1))
+                                            | (commit_q & (swap_row[h] == commit_index_q[8:1]) & (swap_par[h] == commit_index_q[0]))))
+                         | swap_take0[h] | swap_take1[h];
+    end
+    for (h = 0; h < 2; h = h + 1) begin
+      if (hold_take[h]) begin
+        hold_row[h] <= beat_row;
+        hold_par[h] <= beat_par;
+      end
+    end
+    for (h = 0; h < 8; h = h + 1) begin
+      if (swap_take0[h]) begin
+        swap_row[h] <= written_row0;
+        swap_par[h] <= written_par0;
+      end else if (swap_take1[h]) begin
+        swap_row[h] <= written_row1;
+        swap_par[h] <= written_par1;
+      end
+    end
+  end
+
+  // Flag and set of the next line to drain, a cycle ahead. A line the drain
+  // waits on becomes valid only by a write, which the written registers
+  // show, so one lookup serves the line after it, and the line itself in
+  // the cycle after the drain has gone back to the oldest line not taken.
+  reg         drain_relook;
+  wire [8:0]  look_line = drain_relook ? drain_ptr : drain_line_next;
+  wire        look_set = pair_swap_next[look_line[8:1]] ^ look_line[0];
+  wire        look_valid = look_set ? line_valid1_next[look_line[8:1]] : line_valid0_next[look_line[8:1]];
+  wire        wait_hit0 = written0 & ({written_row0, written_par0} == drain_ptr);
+  wire        wait_hit1 = written1 & ({written_row1, written_par1} == drain_ptr);
+  wire        valid_same_next = drain_relook ? look_valid : drain_valid | wait_hit0 | wait_hit1;
+  wire        valid_plus_next = look_valid;
+  wire        set_same_next = drain_relook ? look_set : drain_valid ? drain_set : wait_hit1;
+  wire        set_plus_next = look_set;
 
   // per-slice copies of the bank controls
   (* keep = "true" *) reg [3:0]  rob_ce0;
   (* keep = "true" *) reg [3:0]  rob_we0;
-  (* keep = "true" *) reg [3:0]  rob_sel0;
+  (* keep = "true" *) reg [3:0]  rob_sel_a0;
+  (* keep = "true" *) reg [3:0]  rob_sel_b0;
   (* keep = "true" *) reg [31:0] rob_addr0;
   (* keep = "true" *) reg [3:0]  rob_ce1;
   (* keep = "true" *) reg [3:0]  rob_we1;
-  (* keep = "true" *) reg [3:0]  rob_sel1;
+  (* keep = "true" *) reg [3:0]  rob_sel_a1;
+  (* keep = "true" *) reg [3:0]  rob_sel_b1;
   (* keep = "true" *) reg [31:0] rob_addr1;
   (* keep = "true" *) reg [3:0]  rob_rset;
 
   reg         d1_valid;
   reg         d1_set;
+  reg         d2_set;
   reg         d2_valid;
 
   always @(posedge clk) begin
@@ -585,16 +796,20 @@ module tdma_issuer (
       rob_ce0 <= {4{read0 | write0}};
       rob_ce1 <= {4{read1 | write1}};
     end
-    rob_we0   <= {4{write0}};
-    rob_we1   <= {4{write1}};
-    rob_sel0  <= {4{held0}};
-    rob_sel1  <= {4{held1}};
-    rob_addr0 <= {4{bank_addr0}};
-    rob_addr1 <= {4{bank_addr1}};
-    rob_rset  <= {4{d1_set}};
+    rob_we0    <= {4{write0}};
+    rob_we1    <= {4{write1}};
+    rob_sel_a0 <= {4{pick0 == 2'd2}};
+    rob_sel_b0 <= {4{pick0 == 2'd3}};
+    rob_sel_a1 <= {4{pick1 == 2'd2}};
+    rob_sel_b1 <= {4{pick1 == 2'd3}};
+    rob_addr0  <= {4{bank_addr0}};
+    rob_addr1  <= {4{bank_addr1}};
+    rob_rset   <= {4{d1_set}};
   end
 
-  // beat data and holding registers
+  // beat data and holding registers. A waiting beat is copied from r1_data,
+  // a cycle after its decision, so that a register written to a bank in one
+  // cycle can take the next waiting beat in the same cycle.
   reg  [511:0] r1_data;
   reg  [511:0] hold_data0;
   reg  [511:0] hold_data1;
@@ -611,14 +826,14 @@ module tdma_issuer (
 
   tdma_clock_gate u_hold0_gate (
     .clk         (clk),
-    .enable      (park0),
+    .enable      (hold_load[0]),
     .test_enable (test_mode),
     .gclk        (hold0_gclk)
   );
 
   tdma_clock_gate u_hold1_gate (
     .clk         (clk),
-    .enable      (park1),
+    .enable      (hold_load[1]),
     .test_enable (test_mode),
     .gclk        (hold1_gclk)
   );
@@ -628,30 +843,12 @@ module tdma_issuer (
   end
 
   always @(posedge hold0_gclk) begin
-    hold_data0 <= r0_data;
-    hold_row0  <= beat_index[8:1];
+    hold_data0 <= r1_data;
   end
 
   always @(posedge hold1_gclk) begin
-    hold_data1 <= r0_data;
-    hold_row1  <= beat_index[8:1];
+    hold_data1 <= r1_data;
   end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      hold_full0 <= 1'b0;
-      hold_full1 <= 1'b0;
-    end else begin
-      hold_full0 <= (hold_full0 & ~held0) | park0;
-      hold_full1 <= (hold_full1 & ~held1) | park1;
-    end
-  end
-
-  // flags set in the cycle of the bank write
-  reg          written0;
-  reg          written1;
-  reg  [7:0]   written_row0;
-  reg  [7:0]   written_row1;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -663,29 +860,10 @@ module tdma_issuer (
     end
     written_row0 <= write_row0;
     written_row1 <= write_row1;
+    written_par0 <= write_par0;
+    written_par1 <= write_par1;
   end
 
-  wire [255:0] set_mask0 = written0 ? (256'd1 << written_row0) : 256'd0;
-  wire [255:0] set_mask1 = written1 ? (256'd1 << written_row1) : 256'd0;
-  wire [255:0] clear_mask0 = (commit_q & ~commit_index_q[0]) ? (256'd1 << commit_index_q[8:1]) : 256'd0;
-  wire [255:0] clear_mask1 = (commit_q & commit_index_q[0]) ? (256'd1 << commit_index_q[8:1]) : 256'd0;
-  wire [255:0] line_valid0_next = (line_valid0 & ~clear_mask0) | set_mask0;
-  wire [255:0] line_valid1_next = (line_valid1 & ~clear_mask1) | set_mask1;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      line_valid0 <= 256'd0;
-      line_valid1 <= 256'd0;
-    end else begin
-      line_valid0 <= line_valid0_next;
-      line_valid1 <= line_valid1_next;
-    end
-  end
-
-  // The flag of the next drain line is looked up a cycle ahead, for both
-  // outcomes of the grant, to keep the 512-way select off the grant path.
-  wire        valid_same_next = drain_ptr[0] ? line_valid1_next[drain_ptr[8:1]] : line_valid0_next[drain_ptr[8:1]];
-  wire        valid_plus_next = drain_line_next[0] ? line_valid1_next[drain_line_next[8:1]] : line_valid0_next[drain_line_next[8:1]];
 
   // =========================================================================
   // Reorder banks
@@ -699,8 +877,10 @@ module tdma_issuer (
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_slice
-      assign rob_wdata0[128 * i +: 128] = rob_sel0[i] ? hold_data0[128 * i +: 128] : r1_data[128 * i +: 128];
-      assign rob_wdata1[128 * i +: 128] = rob_sel1[i] ? hold_data1[128 * i +: 128] : r1_data[128 * i +: 128];
+      assign rob_wdata0[128 * i +: 128] = rob_sel_a0[i] ? hold_data0[128 * i +: 128] :
+                                            rob_sel_b0[i] ? hold_data1[128 * i +: 128] : r1_data[128 * i +: 128];
+      assign rob_wdata1[128 * i +: 128] = rob_sel_a1[i] ? hold_data0[128 * i +: 128] :
+                                            rob_sel_b1[i] ? hold_data1[128 * i +: 128] : r1_data[128 * i +: 128];
       assign drain_data[128 * i +: 128] = rob_rset[i] ? rob_rdata1[128 * i +: 128] : rob_rdata0[128 * i +: 128];
     end
   endgenerate
@@ -824,12 +1004,16 @@ module tdma_issuer (
       lost_q      <= 1'b0;
       spw_ready_q <= 1'b0;
       skid_full_q <= 1'b0;
+      drain_set   <= 1'b0;
+      drain_relook <= 1'b0;
     end else begin
       if (lost_q)
         drain_ptr <= commit_ptr;
       else if (drain_grant)
         drain_ptr <= drain_line_next;
       drain_valid <= ~lost_q & (drain_grant ? valid_plus_next : valid_same_next);
+      drain_set   <= drain_grant ? set_plus_next : set_same_next;
+      drain_relook <= lost_q;
       d1_valid    <= drain_grant;
       d2_valid    <= d1_valid & ~lost_q;
       lost_q      <= incoming & ~accept;
@@ -837,6 +1021,7 @@ module tdma_issuer (
       skid_full_q <= skid_full;
     end
     d1_set <= drain_set;
+    d2_set <= d1_set;
   end
 
   tdma_clock_gate u_skid_gate (
@@ -908,6 +1093,7 @@ module tdma_issuer (
       end
     end
     commit_index_q <= commit_ptr;
+    commit_set_q   <= d2_set;
   end
 
   // =========================================================================
