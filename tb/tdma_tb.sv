@@ -481,6 +481,12 @@ module tdma_tb;
   longint    read_trip_issue  [$];
   longint    read_trip_cycles [$];
 
+  // With read_in_order set, R serves the oldest burst in AR order whose data
+  // is ready, and a burst once begun keeps R until its last beat. An older
+  // burst whose data comes later waits for it, so that no two bursts ever
+  // share R.
+  bit        read_in_order  = 1'b0;
+
   always @(posedge dma_clk) begin : axi_read_port
     int id;
     int chosen;
@@ -538,13 +544,21 @@ module tdma_tb;
         end
       end
 
-      // next beat, IDs interleaved
+      // next beat, IDs interleaved or in AR order
       if (!axi_rvalid || axi_rready) begin
         candidates.delete();
         urgent = -1;
         foreach (read_order[n]) begin
           id = read_order[n];
-          if (read_due[id] <= dma_cycle) begin
+          if (read_in_order) begin
+            if (read_beat[id] > 0) begin
+              candidates.delete();
+              candidates.push_back(id);
+              break;
+            end
+            if (read_due[id] <= dma_cycle && candidates.size() == 0)
+              candidates.push_back(id);
+          end else if (read_due[id] <= dma_cycle) begin
             candidates.push_back(id);
             if (read_any_ready) begin
               last_beat = dma_cycle + 2 + read_len[id] - read_beat[id];
@@ -557,7 +571,12 @@ module tdma_tb;
         end
         if (candidates.size() > 0 && !chance(rvalid_gap)) begin
           bit [45:0] line;
-          chosen = urgent >= 0 ? urgent : candidates[random32() % candidates.size()];
+          if (urgent >= 0)
+            chosen = urgent;
+          else if (read_in_order)
+            chosen = candidates[0];
+          else
+            chosen = candidates[random32() % candidates.size()];
           line = read_line[chosen] + 46'(read_beat[chosen]);
           axi_rvalid <= 1'b1;
           axi_rid    <= 8'(chosen);
@@ -4032,6 +4051,10 @@ module tdma_tb;
   // cycles after the first line.
   localparam longint SETTLE_CYCLES = 2500;
 
+  // Stated rate of bursts of 2 lines or more when R interleaves the beats of
+  // different IDs, lines per cycle each way. R in AR order is stated 1.0.
+  localparam real INTERLEAVED_RATE = 0.99;
+
   // cycle of each line of the phase being timed
   bit     phase_open = 1'b0;
   longint phase_spw_cycles [$];
@@ -4176,16 +4199,17 @@ module tdma_tb;
 
   // Sustained lines per cycle of streams on fresh pages. Rows of row_bytes
   // are packed without gaps, so each direction enters a new page every 64
-  // lines, and the stated rate is min(1, 8 L / (T_ats + 11)) with L of 64, or 0.5
-  // where every row is a 1-line burst. The walk hints each page once, so
-  // each page is translated once, by its hint.
+  // lines. R interleaves, so the stated rate is min(1, 8 L / (T_ats + 11),
+  // INTERLEAVED_RATE) with L of 64, or 0.5 where every row is a 1-line
+  // burst. The walk hints each page once, so each page is translated once,
+  // by its hint.
   task automatic first_touch_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
                                    input bit [35:0] write_vpn, input int row_bytes, input int tiles);
     localparam int TILE_PAGES = 8;
     real stated;
     stated = 8.0 * 64.0 / real'(ats_latency + 11);
-    if (stated > 1.0)
-      stated = 1.0;
+    if (stated > INTERLEAVED_RATE)
+      stated = INTERLEAVED_RATE;
     if (row_bytes <= 64 && stated > 0.5)
       stated = 0.5;
     sustained_phase(name, pasid, read_vpn, write_vpn, row_bytes, TILE_PAGES * 4096 / row_bytes, row_bytes,
@@ -4199,9 +4223,10 @@ module tdma_tb;
   // so prefetched translations kept in the set would be evicted before their
   // bursts came (DR-21). They wait in the prefetch buffer of their context
   // instead (section 3.3), so each page must still be translated once.
-  // Section 5 states min(1, 8 L / (T_ats + 11)) for a new page every L lines and
-  // sets no condition on the stride, so the stated rate is 1.0 here, with L
-  // of 64 and T_ats of 400.
+  // Section 5 states min(1, 8 L / (T_ats + 11)) for a new page every L lines,
+  // capped at INTERLEAVED_RATE when R interleaves, and sets no condition on
+  // the stride. With L of 64, T_ats of 400 and the interleaving link, the
+  // stated rate is INTERLEAVED_RATE here.
   //
   // The case is reached only when more answered translations of the set wait
   // for their first burst than the set has ways. That count is taken at each
@@ -4228,8 +4253,8 @@ module tdma_tb;
                tdma_page_table::MAP_ON_REQUEST);
     end
     stated = 8.0 * 64.0 / real'(ats_latency + 11);
-    if (stated > 1.0)
-      stated = 1.0;
+    if (stated > INTERLEAVED_RATE)
+      stated = INTERLEAVED_RATE;
     sustained_phase(name, pasid, read_vpn, write_vpn, 4096, TILE_PAGES, SET_PAGES * 4096, tiles, stated,
                     1'b1);
     check_translated_once(name, pasid, read_vpn, write_vpn, pages, SET_PAGES);
@@ -4344,9 +4369,6 @@ module tdma_tb;
                        ats_seen_cycle.exists(page_key) ? ats_seen_cycle[page_key] : -1));
     end
   endtask
-
-  // Stated rate of the interleaved phases, lines per cycle each way
-  localparam real INTERLEAVED_RATE = 0.99;
 
   // Sustained streams whose link returns the R beats of every burst with a
   // ready beat in random order, 100 to 140 cycles after each AR, with B 100
@@ -4525,11 +4547,13 @@ module tdma_tb;
     check_translated_once("first-touch", PASID, FRESH_R, FRESH_W, 24);
 
     // Sustained rates: streams of about 7,600 lines from idle, so that the
-    // window after the settling time holds about 5,000 cycles.
+    // window after the settling time holds about 5,000 cycles. R interleaves
+    // the oldest four ready bursts, so bursts of 2 lines or more are held to
+    // INTERLEAVED_RATE here and to 1.0 by the ordered phases at the end.
     sustained_phase("sustained_burst1", PASID, READ_VPN, WRITE_VPN, 64, 64, 128, 60, 0.5);
-    sustained_phase("sustained_burst2", PASID, READ_VPN, WRITE_VPN, 128, 32, 256, 120, 1.0);
-    sustained_phase("sustained_burst3", PASID, READ_VPN, WRITE_VPN, 192, 21, 256, 120, 1.0);
-    sustained_phase("sustained_burst8", PASID, READ_VPN, WRITE_VPN, 4096, 2, 4096, 60, 1.0);
+    sustained_phase("sustained_burst2", PASID, READ_VPN, WRITE_VPN, 128, 32, 256, 120, INTERLEAVED_RATE);
+    sustained_phase("sustained_burst3", PASID, READ_VPN, WRITE_VPN, 192, 21, 256, 120, INTERLEAVED_RATE);
+    sustained_phase("sustained_burst8", PASID, READ_VPN, WRITE_VPN, 4096, 2, 4096, 60, INTERLEAVED_RATE);
 
     // Streams of 10,240 lines on fresh pages in rows of 2 lines and of 1
     // line, 32 and 64 rows a page, so that the walk crosses many rows for
@@ -4568,6 +4592,19 @@ module tdma_tb;
     for (int k = 0; k < HOLD_PHASES; k++)
       fault_hold_phase($sformatf("fault_hold%0d", k), PASID, HOLD_R + 36'(k), HOLD_W + 36'(256 * k),
                        WRITE_PPN_BASE + 40'h1400 + 40'(256 * k), 620 + 8 * k);
+
+    // The sustained streams again with R in AR order, at the full rate.
+    // They come last so that the phases above keep their random streams.
+    // The phases since the sustained ones have evicted the translations of
+    // the cached regions, so the warm tiles are moved again first.
+    write_latency = 200;
+    prq_latency   = 500;
+    rate_tiles(PASID, READ_VPN, WRITE_VPN, 4096, 2, 4096, 4, 1'b0);
+    read_in_order = 1'b1;
+    sustained_phase("ordered_burst2", PASID, READ_VPN, WRITE_VPN, 128, 32, 256, 120, 1.0);
+    sustained_phase("ordered_burst3", PASID, READ_VPN, WRITE_VPN, 192, 21, 256, 120, 1.0);
+    sustained_phase("ordered_burst8", PASID, READ_VPN, WRITE_VPN, 4096, 2, 4096, 60, 1.0);
+    read_in_order = 1'b0;
   endtask
 
   // =========================================================================
