@@ -60,12 +60,13 @@ export DONT_USE_CELLS
 
 # Base die at RTL freeze, read by floorplan.tcl. The B stepping gives away
 # FP_STRIP_B of the base height in the north. FP_UTILIZATION is the starting
-# target that the floorplan check holds the base to. The core is inset by two
-# rows: with four (1.08 um) the second-freeze netlist started at 43.3%, above
-# the band of 42% +-1, and the die is frozen.
+# target that the floorplan check holds the base to. The core fills the die:
+# with an inset of two rows (0.54 um) the netlist of the bank-set mend
+# started at 43.6%, above the band of 42% +-1, and the die is frozen. Pins
+# sit on the die edge and the grid has no ring.
 export FP_DIE_WIDTH          = 481.68
 export FP_DIE_HEIGHT         = 120.42
-export FP_CORE_MARGIN        = 0.54
+export FP_CORE_MARGIN        = 0
 export FP_STRIP_B            = 0.05
 export FP_UTILIZATION        = 0.42
 export FP_NORTH_STRIP       ?= 0.0
