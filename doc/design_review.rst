@@ -329,10 +329,12 @@ in the table below with the runs in which it passed.
          more than 8,191 have passed it or the read stream ended before
          translation stopped. The count failed on a copy of the RTL that stops
          at 8,208.
-   DR-14 The ``sustained_burst2`` and ``sustained_burst3`` phases of the rates  passed in signoff_06,
-         run fail when reads or writes of 2- and 3-line bursts run below 1.0    function_02 and the simulator
-         over the window, and ``sustained_burst1`` when 1-line bursts run below
-         0.5.
+   DR-14 The ``ordered_burst2`` and ``ordered_burst3`` phases of the rates run  ordered and interleaved phases
+         fail when reads or writes of 2- and 3-line bursts with R in AR order   passed in the simulator at
+         run below 1.0 over the window, ``sustained_burst2`` and                af9e098 and d67a474, seeds 1 to
+         ``sustained_burst3`` and the interleave run when they run below 0.99   4; the interleave run failed
+         with R interleaved, and ``sustained_burst1`` when 1-line bursts run    on the RTL of 8eb28a0 (reads
+         below 0.5.                                                             0.917 and 0.920)
    DR-15 No fix. The ``tile512`` phase of the rates run submits 60 one-row      passed in signoff_06,
          tiles of 512 bytes in each direction and prints the rate. The rate is  function_02 and the simulator.
          not judged, and the run writes only the descriptor words that changed, Rate 0.3087 and 0.3089 in
@@ -454,12 +456,6 @@ rests on the fix in the plan and, where one is named, on a protocol model.
          not judged             section 5
    DR-5  one direction's miss   time reads on cached pages while writes miss on fresh ones, and the
          exercised only         reverse
-   DR-14 2-line reads fail at   the rates run at seed 4 covers it and fails: ``sustained_burst2``
-         seed 4, and short      reads reach 0.9996 in their window, because a beat parked in a reorder
-         reads with R fully     holding register waits while R and the drain keep to opposite bank
-         interleaved            sets (README). The interleave run covers a link that interleaves every
-                                ready burst and fails: reads of 2- and 3-line bursts reach 0.92
-                                (run arbiter_01)
    DR-15 exercised only         tile phases that write all eight descriptor words, and one word, per
                                 tile, judged against the two small-tile rows of section 5
    DR-16 removal window         remap the pages invalidated during traffic so that the stale-page

@@ -337,13 +337,9 @@ The items below are open in both revisions and matter at the chip level.
 * Every figure that involves an SRAM rests on the macros' typical-only
   timing views, derated by 10%, and the IR drop takes the macro powers of
   section 5 rather than a simulated figure.
-* A read beat parked in a holding register of the issuer's reorder ring
-  can wait while R and the drain keep to the other bank set, and the drain
-  then loses cycles when it reaches that line. At one seed of the rates run
-  this took 2-line reads to 0.9996 lines per cycle, against 1.0 (README).
-  A host link that interleaves the R beats of every ready burst at random
-  takes reads of 2- and 3-line bursts to about 0.92 lines per cycle
-  (specification, section 5): the bridge should interleave the beats of
-  at most the four oldest bursts whose data is ready, or the chip must
-  accept that rate.
+* Reads reach one line per cycle when the host link returns the R beats of
+  each burst back to back in AR order. With the beats of different IDs
+  interleaved they reach at least 0.99 (0.991 to 0.999 with every ready
+  burst at random, specification, section 5); a bridge that interleaves
+  costs up to 1% of the read rate.
 * The views have not been checked in a chip-level run.

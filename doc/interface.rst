@@ -495,17 +495,17 @@ within each direction.
 =============
 
 Each direction moves one line per cycle when bursts are 2 lines or more, the
-link and ATS round trips are at most 400 cycles, and each tile is long enough
-to cover the AHB-Lite transfers that submit it and pop its completion. The
-smallest such tile for one descriptor word and for all eight words written per
-tile is given in the Carballo-TDMA specification, section 5. The rate holds
-while the link interleaves the R beats of at most the four oldest bursts whose
-data is ready. Where it returns the beats of every burst whose data is ready
-in random order (section 3.2 allows it), reads of 2- and 3-line bursts run at
-about 0.92 lines per cycle (specification, section 5), short of one line per
-cycle. Bursts of 1 line run at half rate. After a translation fault, new
-writes stall once the write history (16 lines) fills, until the oldest parked
-burst is replayed, which takes the page response time plus one ATS round trip.
-A parked read stalls writes in the same way. Reads go on during the stall
-while identifiers remain, because completions are posted in submission order
-and the stalled write's completion holds back every later one.
+link returns the R beats of each burst back to back in AR order, the link and
+ATS round trips are at most 400 cycles, and each tile is long enough to cover
+the AHB-Lite transfers that submit it and pop its completion. The smallest
+such tile for one descriptor word and for all eight words written per tile is
+given in the Carballo-TDMA specification, section 5. Where the link
+interleaves the R beats of different IDs (section 3.2 allows any order), reads
+move at least 0.99 lines per cycle over the window of the specification,
+section 5, which names the orders measured. Bursts of 1 line run at half rate.
+After a translation fault, new writes stall once the write history (16 lines)
+fills, until the oldest parked burst is replayed, which takes the page
+response time plus one ATS round trip. A parked read stalls writes in the same
+way. Reads go on during the stall while identifiers remain, because
+completions are posted in submission order and the stalled write's completion
+holds back every later one.

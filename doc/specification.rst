@@ -268,17 +268,26 @@ is written to the tracker macros at allocation and read at completion. A read
 uses its tracker index as its AXI ID. Every write uses ID 0, so the link keeps
 writes in issue order.
 
-The reorder ring holds 512 lines. A read burst takes a contiguous run of
-lines at AR, so R is never stalled and ``axi_rready`` is a register that is low
-only in reset. Ring index bit 0 selects one of two bank sets, each set four
-single-port 256x128 banks wide, so the in-order drain alternates between the
-sets. A write of an R beat has priority over the drain. When a beat targets
-the set being read, it waits in that set's 512-bit holding register and is
-written in the next cycle in which the set is neither read nor written by a
-new beat. The drain skips a cycle when the holding register of the set that
-it reads is full and a new beat for that set arrives. Where the link
-interleaves the beats of many bursts, the lines fall on the sets at random
-and that happens in about one cycle in twelve (section 5).
+The reorder ring holds 512 lines in two bank sets, each four single-port
+256x128 banks wide. A read burst takes a contiguous run of lines at AR, so R
+is never stalled and ``axi_rready`` is a register that is low only in
+reset. Lines 2k and 2k+1 form a pair that shares row k, one line in each
+set. Line n belongs in set n[0], and the first line of a pair to be written
+may take the other set instead; a bit for each pair records the set of its
+even line, and the in-order drain reads each line from its set. Each cycle
+the drain reads one set and the other takes one write.
+
+An arriving beat may take either set when it is the even line of a pair
+whose odd line is the next beat of its burst; any other beat goes where its
+pair requires. A line written to the other set while its partner is still
+to come stays in an 8-entry list until the partner is written or the line
+is committed, and an arriving beat reads its set from that list rather than
+from the 256 pair bits. A beat that finds no set waits in one of two 512-bit
+holding registers, which write either set, and a waiting beat whose partner
+has not been written takes either set. In each set a beat bound to it goes
+first, the arriving beat ahead of the waiting ones, then beats free to take
+either set, the waiting ones first. The drain skips a cycle only when both
+holding registers stay full and the arriving beat finds no set.
 
 A write burst issues its AW after the hit and streams its W beats from
 staging in AW order. Each W line passes the history lookup point before it
@@ -567,13 +576,12 @@ below, which also gives the rate where a condition is not met.
    ============================== ================================ =================================================
    Case                           Rate (lines per cycle, each way) Condition
    ============================== ================================ =================================================
-   Bursts of 2 lines or more      1.0                              link and ATS round trips up to 400 cycles, enough
-                                                                   tiles queued, the link interleaving the R beats
-                                                                   of at most the four oldest bursts whose data is
-                                                                   ready
-   Reads of 2- and 3-line bursts, 0.91 (2 lines), 0.92 (3 lines)   R beats of every ready burst interleaved at
-   R fully interleaved                                             random, round trips of 100 to 220 cycles; below
-                                                                   the requirements' 0.99 (open)
+   Bursts of 2 lines or more, R   1.0                              link and ATS round trips up to 400 cycles, enough
+   in AR order                                                     tiles queued, the R beats of each burst back to
+                                                                   back, the oldest ready burst first
+   Bursts of 2 lines or more, R   0.99                             the same, with the R beats of different IDs
+   interleaved                                                     interleaved (the four oldest ready bursts, or
+                                                                   every ready burst at random)
    Bursts of 1 line (DR-1, DR-14) 0.5                              the tracker macro is touched at allocation and at
                                                                    completion
    Small tiles (DR-15)            L / 40                           tiles of L lines, both directions, all eight
@@ -586,7 +594,8 @@ below, which also gives the rate where a condition is not met.
    New page every L lines (DR-5)  min(1, 8 L / (T_ats + 11))       first-touch pages, 8 pages of prefetch, T_ats the
                                                                    ATS round trip at the ports, to which the block
                                                                    adds up to 11 cycles (400 cycles gives full rate
-                                                                   from L = 52), tiles of 4 pages or more
+                                                                   from L = 52), tiles of 4 pages or more; 0.99 at
+                                                                   most with R interleaved
    Writes after a fault (DR-4)    stall of T_resp +                T_resp the page response time, R the parked lines
                                   T_ats + R -                      of the group that must be replayed first
                                   HISTORY_DEPTH cycles
@@ -608,22 +617,20 @@ rate of first-touch tiles of fewer pages is not given.
 
 The rates of the table are sustained rates. Reads of 2 lines or more that
 start from idle fill the reorder ring before the first R beat returns, and the
-link then returns the beats of several bursts interleaved, one per cycle. The
-drain skips a cycle when a beat meets a held beat in the set being read
-(section 3.4), and waits when the next line in order is still on the link.
-Such cycles are lost for as long as R runs at the full link rate, which it
-does until the lines waiting in the ring fill its margin over the round trip
-and AR issue follows the drain. That holds while the link interleaves the
-beats of at most the four oldest bursts whose data is ready, as the bench's
-default link does. Where it takes each beat at random from every burst whose
-data is ready (interleave run of the bench), the lines keep falling on the
-bank sets at random after the margin has filled, the drain goes on skipping
-about one cycle in twelve, and reads run at 0.915 to 0.917 (2-line) and 0.920
-to 0.921 (3-line) lines per cycle at seeds 1 to 3, writes at 1.0. In the rates
-run extended to 60 tiles per phase (run function_02), a read stream from idle
-lost 107 to 144 lines in this way and ran at 1.0 from its 2,500th cycle on. A
-rate of the table is therefore met when a stream moves at least the rate times
-the window, less one line, over a window that starts 2,500 cycles after the
+drain then waits whenever the next line in order is still on the link. Each
+such wait puts it one line further behind the link, and the waits end once its
+lead covers the spread of the link's order. With R in AR order that happens
+within the first 2,500 cycles, and the ordered phases of the rates run read
+1.0000. With R interleaved the drain still skips a cycle for the bank sets
+only rarely (section 3.4), but its lead builds through those waits over some
+20,000 cycles, and in the window below the sustained phases of the rates run
+(the four oldest ready bursts interleaved) read 0.998 to 1.0 at seeds 1 to 4
+and the interleave run (every ready burst at random, beats ready 100 to 140
+cycles after AR) 0.9985 to 0.9988 for 2-line and 0.9914 to 0.9927 for 3-line
+bursts, writes 1.0. The table therefore gives 0.99 for interleaved R. Orders
+chosen to send the lines of many bursts to one bank set are not covered. A
+rate of the table is met when a stream moves at least the rate times the
+window, less one line, over a window that starts 2,500 cycles after the
 stream's first line, ends at its last line and is at least 2,500 cycles long.
 The one line allows for the window's edges, which fall anywhere in the pattern
 of lines. A stall is met when it is at most 5% longer than the stall the table
@@ -790,14 +797,15 @@ both revisions hold one netlist. The south strip under the columns shrinks
 from 30.0 um to 23.3 um.
 
 Both dies are frozen from the first RTL freeze on, so a netlist change moves
-the utilization and never the outline. The core is inset from the die by
-two rows (0.54 um) on every side. Pins sit on the die edge and the grid has
-no ring, so the inset needs no more. The strip takes 7.7% of the area that
-the macros leave, so with equal insets the requirement's 42% and "about
+the utilization and never the outline. The core fills the die. Pins sit on
+the die edge and the grid has no ring, so no margin is needed; with the two
+rows (0.54 um) of margin that the layouts had before, the netlist of the
+freeze at d67a474 would start at 43.6%. The strip takes 7.7% of the area
+that the macros leave, so with equal cores the requirement's 42% and "about
 47%" can both hold within a point only for a base between 42.5% and 43.0%.
-The netlist of the freeze at 8eb28a0 starts at 42.4% in the base, so the
-B stepping leaves three more rows empty under its north edge (0.81 um) and
-starts at 46.4%. Pins and macro x positions do not depend on that inset.
+The netlist of the freeze starts at 42.8% in the base, and the B stepping
+leaves three rows empty under its north edge (0.81 um) and starts at 46.8%.
+Pins and macro x positions do not depend on that inset.
 
 6.4 Power grid
 --------------
@@ -935,22 +943,22 @@ registers to the replay unit, and the synthesis of the third freeze
    ============================== ============= ============ ===========
    Unit                           Planned cells First freeze Freeze
    ============================== ============= ============ ===========
-   Front end                      5,000         3,642        3,653
-   Tile walker                    5,000         20,399       20,416
-   Translation cache              6,000         17,309       18,996
-   Burst issuer                   18,000        27,621       27,610
-   Write staging                  5,000         4,210        4,212
-   Replay unit                    11,000        12,246       14,448
-   Reset synchronizers and top                  41           47
-   Total                          50,000        85,468       89,382
+   Front end                      5,000         3,642        3,667
+   Tile walker                    5,000         20,399       20,183
+   Translation cache              6,000         17,309       18,786
+   Burst issuer                   18,000        27,621       32,952
+   Write staging                  5,000         4,210        4,204
+   Replay unit                    11,000        12,246       14,111
+   Reset synchronizers and top                  41           45
+   Total                          50,000        85,468       93,948
    ============================== ============= ============ ===========
 
 10.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit 8eb28a0, the last RTL change. It replaces the
-first freeze (commit 1a39eb4), the second (commit 4f729aa) and the third
-(commit 664c4d7). After each, departures from this specification were shown
+The RTL is frozen at commit d67a474, the last RTL change. It replaces the
+first freeze (commit 1a39eb4), the second (commit 4f729aa), the third
+(commit 664c4d7) and the fourth (commit 8eb28a0). After each, departures from this specification were shown
 by directed tests that failed on the frozen RTL, and one fix was restructured
 after a timing report. The commits after the first freeze that change the
 RTL are listed in the table below with the failing test or report.
@@ -987,10 +995,14 @@ RTL are listed in the table below with the failing test or report.
    8eb28a0 a replayed read failed at its lookup     alias run,
            leaves its epoch's count (rule 12)       ``ordering_invalidation_phase``
                                                     (no ``ats_inv_done``)
+   d67a474 the first line written of a ring pair    interleave run (reads 0.917
+           takes either bank set, two holding       and 0.920 against 0.99)
+           registers serve both sets (section 3.4)
    ======= ======================================== ==============================
 
-The freeze synthesis has 89,382 cells, within the corrected plan of 85,000
-to 90,000. After the freeze an RTL change needs a reason from a report or a
+The freeze synthesis has 93,948 cells, 4% above the corrected plan of
+85,000 to 90,000; the bank-set mend added 4,566, most of them in the burst
+issuer. After the freeze an RTL change needs a reason from a report or a
 failing test, named in its commit.
 
 Release 1.0 is commit eb9ef41, which holds the RTL of the second freeze

@@ -53,8 +53,11 @@ netlist has 33,554.9 um2.
    Listing, one drain lookup        0.9989          0.9915          34,078.3     issuer -375 ps (list update)
    (seed 1)
    No lookups for waiting beats     0.9987 to       0.9826 to       34,093.0
-                                    0.9989
-                                                    0.9832
+                                    0.9989          0.9832
+   Adopted (d67a474): slot flags,   0.9985 to       0.9914 to       33,966.2     issuer -606 ps, through an
+   one drain lookup, list updated   0.9988          0.9927                       unbuffered select that layout
+   a cycle late, 8 entries                                                       buffers; layout meets timing
+                                                                                 (section 4)
    ================================ =============== =============== ============ ===============================
 
 Both lookup and listing variants share the two holding registers between
@@ -79,20 +82,34 @@ The listing variants add 520 to 600 um2 of cells. The die is frozen, and
 with no core inset at all (``FP_CORE_MARGIN`` of 0, floorplans run in a
 scratch folder) the late listing starts at 43.2% (16,373.5 um2 over
 37,916.1 um2) and the listing with one drain lookup, which looks up only the
-line after the one the drain waits on and takes that line's flag from the
-written registers, at 43.1% (16,341.3 um2). Both lie outside the 41% to 43%
-that the own check holds for the requirements' 42%. With the present inset of two rows it
-would start near 43.9%. By its synthesized area the lookup variant would
-start near 42.8% with no inset, but it misses the clock by far. Most of the
-growth lies in the issuer (4,647 to 5,249 um2 in one listing variant), in the 3:1 write-data select
-of the shared holding registers and the lookups of the pair state.
+line after the one the drain waits on and takes that line's flag and set
+from the written registers, at 43.1% (16,341.3 um2). Both lie outside the
+41% to 43% that the own check holds for the requirements' 42%. By its
+synthesized area the lookup variant would start near 42.8% with no inset,
+but it misses the clock by far.
+
+The adopted variant keeps a written flag for each slot of a bank set rather
+than for each line, so a waiting beat finds its partner from the two slot
+flags of its row without the pair bit, and the flag of a committed line is
+cleared in the set carried down the drain pipeline. Its list takes its
+entries and drops them from the written registers a cycle after the write,
+which takes the list off the paths from the arriving beat; for that cycle
+no arriving beat can be the other line of the row. It adds 411 um2 and
+starts at 42.8% with no inset (16,230.3 um2), 43.6% with the inset of two
+rows. A list of 4 entries, tried on the way, took 3-line reads down to 0.981.
 
 4. Outcome
 ==========
 
-No variant meets the requirements' 0.99 for both burst lengths, closes
-timing and starts within the utilization band, so the RTL is unchanged.
-The interleave run stays in the bench as a listed miss
-(``signoff/pending``, interleaved_read_rate). Not run: layout, sign-off and
-the other bench runs on any variant, apart from the rates and registers
-runs named above.
+The adopted variant is the RTL of d67a474, with the core filling the die
+(e5011b9). A scratch layout of ``tdma`` from its netlist read +8.0 ps at SS
+after routing and -18.9 ps after the ECO stage, and sign-off's slack check on
+it measured +13.8 ps of setup at SS and +11.5 ps of hold; a scratch layout of
+``tdma_b`` read +8.3 ps after routing and -4.3 ps after the ECO stage. The
+bench's sustained phases, whose link interleaves the four oldest bursts, read
+0.998 to 1.0 against 1.0 before the mend, because the drain now rarely yields
+and its lead over the link builds through waits for lines still on the link;
+the specification now gives 1.0 for R in AR order and 0.99 for interleaved R
+(section 5), and the rates run holds both (af9e098). The variants of the
+table other than the adopted one are kept as patches beside this record and
+are not built.

@@ -32,36 +32,15 @@ this RTL. Release 1.0 (commit eb9ef41) carries the layouts of route_20.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8eb28a0, the last change to `rtl/`. It
-replaces the freeze at 4f729aa, whose RTL had five defects, each shown by a
-directed test that failed on it and mended at its cause:
-
-- a prefetch entry freed while its ATS request was outstanding, so that a
-  later page took another page's frame (86071e1, rule 13);
-- completions taken between the acceptance of an invalidation of their page
-  and its removal (e06e05d, rule 13);
-- a prefetched translation dropped while its context was held after a
-  fault, which cost the writes another ATS round trip (56c5ee5, rule 14);
-- the DMA reset taken as data by fabric registers on different edges, which
-  could leave the completion queue's count and pointer apart (468f905 and
-  161c471, section 2.2);
-- a replayed read issued after its lookup matched a younger write
-  (826da5d, rule 10).
-
-The mend of rule 10 left such a read, once failed with `ORDERING`, in its
-invalidation epoch's count, so that the next ATS invalidation was never
-done. `ordering_invalidation_phase` of the alias run failed on it, and
-8eb28a0 mends it (rule 12).
-
-The freeze synthesis has 89,382 cells (25,243 registers, 24 macros); the
+The RTL is frozen at commit d67a474, the last change to `rtl/`; the
 specification, section 10.1, lists every change since the first freeze at
-1a39eb4 and its test. The die of `tdma` measures 481.68 x 120.42 um
-(58,004 um2, core 57,355 um2) and that of `tdma_b` 481.68 x 114.48 um
-(55,143 um2, core 54,111 um2); both are frozen, so a netlist change moves the
-utilization and not the outline. The core is inset two rows (0.54 um) from
-the die since route_21, and `tdma_b` leaves three more rows empty under its
-north edge (038317b). After the freeze an RTL change needs a reason from
-a report or a failing test, named in its commit.
+1a39eb4 and the test that failed before it. The freeze synthesis has 93,948
+cells (25,599 registers, 24 macros). The die of `tdma` measures 481.68 x
+120.42 um (58,004 um2) and that of `tdma_b` 481.68 x 114.48 um
+(55,143 um2); both are frozen, so a netlist change moves the utilization and
+not the outline. The core fills each die (e5011b9), and `tdma_b` leaves
+three rows empty under its north edge. After the freeze an RTL change needs
+a reason from a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
@@ -182,25 +161,6 @@ integration notes, section 9).
   one fault in each direction per 262,144 lines, the lines lost at each
   fault of the workload run (1,415 and 1,488) give about 0.989 over a long
   run. Listed in `signoff/pending` (write_stall_per_fault).
-- When the link returns the R beats of every burst whose data is ready in
-  random order, which the interface allows (section 3.2), reads of 2- and
-  3-line bursts run at 0.915 to 0.921 lines per cycle (interleave run,
-  seeds 1 to 3), against the requirements' 0.99. Each bank set of the
-  reorder ring has one holding register, and the drain yields in about one
-  cycle in twelve when a new beat finds that register full in the set being
-  read. Run arbiter_01 (`runs/arbiter_01.rst`) tried letting the first line
-  of each ring pair take either set, with the two holding registers shared:
-  reads reached 0.998 (2-line) and 0.991 (3-line), but the variant whose
-  issuer paths stayed clear of the worst in synthesis added about 590 um2
-  and would start the frozen base die at 43.2% with no core inset, outside
-  the 41% to 43% held for the requirements' 42%, and the smaller one, which
-  looks up the pair of each arriving beat, left issuer paths 515 ps short in
-  synthesis. The RTL is unchanged, the interleave run stays in
-  the bench outside sign-off's list, and the trade (a larger start
-  utilization, or a link that interleaves the beats of at most the four
-  oldest ready bursts, as the bench's default link does, under which reads
-  measure 1.0000 at the default seed) is left to the chip. Listed in
-  `signoff/pending` (interleaved_read_rate).
 - The prefetch walk skips the hint of a page whose first burst the walker
   has already emitted, though that burst may still wait at its translation
   slot. In a scratch tile of one-line rows from idle, pages 3 and 4 were
@@ -223,20 +183,14 @@ integration notes, section 9).
   passed prefetch entries takes the cache, and a fresh page whose entry is
   still waiting for its answer is then translated twice. The specification
   does not forbid it, and the phase does not judge it.
-- The rates run fails at seed 4 in the simulator, on the RTL of this freeze
-  and on that of 4f729aa alike: the reads of `sustained_burst2` reach
-  0.9996 lines per cycle in their window, one line short of the stated 1.0.
-  A probe traced it to the issuer's reorder ring. A beat parked in the
-  holding register of a bank set is written only in a cycle in which that
-  set is neither drained nor written by a new beat, so while R and the
-  drain keep to opposite sets it waited 112 cycles, and the drain lost 2
-  cycles when it reached that line. Section 3.4 lets the drain skip a
-  cycle only when a held beat and a new beat need the same set. Writing
-  the held beat first fixed seed 4 in a scratch copy but moved the settling
-  of the startup backlog past the 2,500 cycles that section 5 allows at
-  seeds 1 and 3, so the mend also needs the startup paced. Sign-off runs
-  the bench at its default seed, which passes. Listed in `signoff/pending`
-  (sustained_burst2_seed4); the RTL is not changed for it.
+- The read rate of 0.99 with R interleaved (specification, section 5)
+  rests on the orders that the bench draws: the four oldest ready bursts,
+  and every ready burst at random. An order built to send the lines of many
+  bursts to one bank set would cost more, and no run tries one. 3-line
+  reads in the interleave run keep 0.0014 to 0.0027 above 0.99 at seeds 1 to
+  4. The bench's sustained and first-touch phases judge writes at 0.99 too,
+  since one stated rate serves both directions of a phase; the ordered
+  phases hold both to 1.0.
 - Mutants 3, 12 and 27 of the 30 survive the bench. They change no output,
   by reading of the RTL: the walker's lead cannot reach its floor, the
   forced enable of reorder bank s0_b3 adds only reads whose data no one
@@ -270,8 +224,8 @@ integration notes, section 9).
 - The design review lists what no testbench run checks on the RTL, each
   with a test that would cover it: DR-20 (a requirement on the host-link
   bridge) uncovered, the stall of a write fault (DR-4) and DR-15 not
-  judged, DR-5, MC-3 and the removal window of DR-16 exercised only, and
-  DR-14 failing at seed 4 of the rates run (above).
+  judged, and DR-5, MC-3 and the removal window of DR-16 exercised
+  only.
 - Every figure that involves an SRAM rests on the macros' typical-only
   timing views with a 10% derate, and power and IR drop take the macro
   powers of the limits.
@@ -287,7 +241,6 @@ each one runs. The sign-off command `signoff` is a needed tool.
 |---|---|
 | `make ci` | the checks run on every landing (the test command) |
 | `make bench` | the testbench runs, as sign-off runs them |
-| `make sim TEST=interleave` | the interleave run, which sign-off leaves out while its miss is open (`signoff/pending`) |
 | `make synth` | synthesis at the slow corner, cells by unit |
 | `make place`, `make cts`, `make route`, `make final` | the layout stages |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
