@@ -66,7 +66,6 @@
       "+test=invalidate",
       "+test=bus_error",
       "+test=rates",
-      "+test=interleave",
       "+test=reset_dma",
       "+test=reset_fabric",
       "+test=reset_both",

@@ -4477,12 +4477,13 @@ module tdma_tb;
     check_translated_once(name, pasid, read_vpn, write_vpn, TILE_PAGES);
   endtask
 
-  // The interleaved phases on pages of their own. They run apart from the
-  // rates run because the present RTL misses their stated rate.
+  // Pages of the interleaved phases, which end the rates run and form the
+  // interleave run on their own
+  localparam bit [35:0] INTER_R = 36'h0_00e5_0000;
+  localparam bit [35:0] INTER_W = 36'h0_00f5_0000;
+
   task automatic test_interleave();
-    localparam bit [19:0] PASID   = 20'h00404;
-    localparam bit [35:0] INTER_R = 36'h0_00e5_0000;
-    localparam bit [35:0] INTER_W = 36'h0_00f5_0000;
+    localparam bit [19:0] PASID = 20'h00404;
 
     spr_latency = 8;
     watchdog_ns = 200000;
@@ -4519,7 +4520,7 @@ module tdma_tb;
     prq_latency   = 500;
     prq_jitter    = 0;
     spr_latency   = 8;
-    watchdog_ns   = 200000;
+    watchdog_ns   = 300000;
     power_on();
     add_pages(PASID, READ_VPN, 8, READ_PPN_BASE + 40'h900);
     add_pages(PASID, WRITE_VPN, 8, WRITE_PPN_BASE + 40'h900);
@@ -4605,6 +4606,12 @@ module tdma_tb;
     sustained_phase("ordered_burst3", PASID, READ_VPN, WRITE_VPN, 192, 21, 256, 120, 1.0);
     sustained_phase("ordered_burst8", PASID, READ_VPN, WRITE_VPN, 4096, 2, 4096, 60, 1.0);
     read_in_order = 1'b0;
+
+    // R beats of every ready burst interleaved, as in the interleave run
+    add_pages(PASID, INTER_R, 16, READ_PPN_BASE + 40'h1800);
+    add_pages(PASID, INTER_W, 16, WRITE_PPN_BASE + 40'h1800);
+    interleaved_phase("interleaved_burst2", PASID, INTER_R, INTER_W, 2);
+    interleaved_phase("interleaved_burst3", PASID, INTER_R + 36'd8, INTER_W + 36'd8, 3);
   endtask
 
   // =========================================================================
