@@ -168,11 +168,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set tail $net
 
   # The pin that carries the chain to scan_out: the port, or the input of
-  # the buffer in front of it
+  # the buffers in front of it. The walk stops on a net that also feeds
+  # logic, such as the output of a buffer that repair put on the last flop,
+  # because moving that buffer to the new last flop would rewire the logic.
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
   set out_sink $out_bterm
   set out_net [$out_bterm getNet]
   while {$out_net ne $tail} {
+    if {[llength [$out_net getITerms]] + [llength [$out_net getBTerms]] > 2} {
+      break
+    }
     set driver [[$out_net getFirstOutput] getInst]
     set out_sink [$driver findITerm A]
     set out_net [$out_sink getNet]
