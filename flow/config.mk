@@ -129,7 +129,7 @@ export CLOCK_GATE_ROOM       = 60
 export CLOCK_GATE_DELAY_CELL = BUFx2_ASAP7_75t_R
 
 # Delay ahead of the reset synchronizers' set pins for their removal check
-# in scan shift
+# in scan shift, and ahead of the reset input of their bypass gates
 export RESET_SET_DELAY_CELL  = BUFx2_ASAP7_75t_R
 export RESET_SET_DELAY_CELLS = 10
 
@@ -164,7 +164,8 @@ export TNS_END_PERCENT       = 100
 
 # Margins in ps and percent of the Liberty limits. Hold keeps the margin of
 # the clock-tree stage. Sign-off read setup 26 ps better than the router on
-# route_06, so setup aims at zero.
+# route_06, but only 3.7 ps (tdma) and 9.0 ps (tdma_b) better at SS on the
+# layouts of d67a474 (signoff_14), so setup aims at 10 ps.
 export ECO_CLOCK_SKEW        = 30
 
 # Late subtrees of the routed tree are brought forward where a port register
@@ -173,7 +174,7 @@ export ECO_CLOCK_SKEW        = 30
 # of the 30 ps limit for sign-off's own extraction.
 export CLOCK_LATE_LIMIT      = 30
 export CLOCK_LATE_WINDOW     = 22
-export ECO_SETUP_MARGIN      = 0
+export ECO_SETUP_MARGIN      = 10
 
 # Setup margin of the repair where the late step changed the tree: the port
 # paths into the subtrees it brings forward lose setup, and sign-off's port

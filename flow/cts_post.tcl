@@ -422,6 +422,44 @@ foreach inst [$block getInsts] {
 }
 puts "cts_post: $chains_added reset synchronizers with delayed set pins"
 
+# In scan shift each synchronizer's bypass gate passes its raw reset on to
+# the synchronous resets of its domain. The reset of u_dma_sync comes from
+# fabric_rst_n, launched on the fabric_clk tree at about 0.10 ns and caught
+# on the dma_clk tree at about 0.30 ns, and on the layout of d67a474 it
+# missed hold at u_replay/park_ready by 17 ps (slow) and 23 ps (fast) in
+# sign-off. The functional constraints hold test_mode at 0, which blocks
+# this input of the gate, so no repair sees the path, and a chain of the
+# same buffers ahead of that input adds the delay. In the functional mode
+# the chain is off every timed path.
+set bypass_added 0
+foreach inst [$block getInsts] {
+  if {![string match */u_bypass [$inst getName]] || [$inst findITerm A2] eq "NULL"} {
+    continue
+  }
+  set bypass_pin [$inst findITerm A2]
+  set net [$bypass_pin getNet]
+  if {[string match reset_bypass_delay_net* [$net getName]]} {
+    continue
+  }
+  lassign [$bypass_pin getAvgXY] found x y
+  for {set stage 0} {$stage < $::env(RESET_SET_DELAY_CELLS)} {incr stage} {
+    set cell [odb::dbInst_create $block $delay_master "reset_bypass_delay_${bypass_added}_$stage"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "reset_bypass_delay_net_${bypass_added}_$stage"]
+    [$cell findITerm Y] connect $net
+    $cell setDoNotTouch 1
+  }
+  $bypass_pin disconnect
+  $bypass_pin connect $net
+  incr bypass_added
+}
+if {$bypass_added != 3} {
+  error "cts_post: $bypass_added reset synchronizer bypass gates found, 3 expected"
+}
+puts "cts_post: $bypass_added reset synchronizer bypass gates with a delayed reset input"
+
 # ---------------------------------------------------------------------------
 # Test mode net
 # ---------------------------------------------------------------------------
