@@ -332,9 +332,9 @@ in the table below with the runs in which it passed.
    DR-14 The ``ordered_burst2`` and ``ordered_burst3`` phases of the rates run  ordered and interleaved phases
          fail when reads or writes of 2- and 3-line bursts with R in AR order   passed in the simulator at
          run below 1.0 over the window, ``sustained_burst2`` and                af9e098 and d67a474, seeds 1 to
-         ``sustained_burst3`` and the interleave run when they run below 0.99   4; the interleave run failed
-         with R interleaved, and ``sustained_burst1`` when 1-line bursts run    on the RTL of 8eb28a0 (reads
-         below 0.5.                                                             0.917 and 0.920)
+         ``sustained_burst3`` and the interleaved phases when they run below    4; the interleave run failed
+         0.99 with R interleaved, and ``sustained_burst1`` when 1-line bursts   on the RTL of 8eb28a0 (reads
+         run below 0.5.                                                         0.917 and 0.920)
    DR-15 No fix. The ``tile512`` phase of the rates run submits 60 one-row      passed in signoff_06,
          tiles of 512 bytes in each direction and prints the rate. The rate is  function_02 and the simulator.
          not judged, and the run writes only the descriptor words that changed, Rate 0.3087 and 0.3089 in

@@ -625,16 +625,16 @@ within the first 2,500 cycles, and the ordered phases of the rates run read
 only rarely (section 3.4), but its lead builds through those waits over some
 20,000 cycles, and in the window below the sustained phases of the rates run
 (the four oldest ready bursts interleaved) read 0.998 to 1.0 at seeds 1 to 4
-and the interleave run (every ready burst at random, beats ready 100 to 140
-cycles after AR) 0.9985 to 0.9988 for 2-line and 0.9914 to 0.9927 for 3-line
-bursts, writes 1.0. The table therefore gives 0.99 for interleaved R. Orders
-chosen to send the lines of many bursts to one bank set are not covered. A
-rate of the table is met when a stream moves at least the rate times the
-window, less one line, over a window that starts 2,500 cycles after the
-stream's first line, ends at its last line and is at least 2,500 cycles long.
-The one line allows for the window's edges, which fall anywhere in the pattern
-of lines. A stall is met when it is at most 5% longer than the stall the table
-gives.
+and the interleaved phases (every ready burst at random, beats ready 100 to
+140 cycles after AR), at the end of the rates run and in the interleave run,
+0.9985 to 0.9991 for 2-line and 0.9910 to 0.9927 for 3-line bursts, writes
+1.0. The table therefore gives 0.99 for interleaved R. Orders chosen to send
+the lines of many bursts to one bank set are not covered. A rate of the table
+is met when a stream moves at least the rate times the window, less one line,
+over a window that starts 2,500 cycles after the stream's first line, ends at
+its last line and is at least 2,500 cycles long. The one line allows for the
+window's edges, which fall anywhere in the pattern of lines. A stall is met
+when it is at most 5% longer than the stall the table gives.
 
 The write stall after a fault comes from rule 6. The history fills about
 ``HISTORY_DEPTH`` cycles after the fault, and entries are freed only once the
