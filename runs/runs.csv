@@ -69,3 +69,11 @@ signoff_13,tdma,6beb029f,signoff,20.5,0.0,,,11.9,,0,17632.3,,signoff_13.rst
 signoff_13,tdma_b,6beb029f,signoff,25.7,0.0,,,11.9,,0,17985.3,,signoff_13.rst
 arbiter_01,tdma,3cedc840,floorplan,,,,,,,,16373.5,43.2,arbiter_01.rst
 arbiter_01,tdma,ccab3331,floorplan,,,,,,,,16341.3,43.1,arbiter_01.rst
+arbiter_01,tdma,6e6d47e4,floorplan,,,,,,,,16230.3,42.8,arbiter_01.rst
+arbiter_01,tdma,6e6d47e4,route,8.0,0.0,344.7,0.0,10.0,,,18237.5,48.1,arbiter_01.rst
+arbiter_01,tdma,6e6d47e4,eco,-18.9,-115.5,346.2,0.0,5.2,,,18266.4,48.2,arbiter_01.rst
+arbiter_01,tdma,6e6d47e4,slack,13.8,0.0,,,11.5,,,,,arbiter_01.rst
+arbiter_01,tdma_b,6e6d47e4,route,8.3,0.0,224.0,0.0,10.0,,,18227.2,52.6,arbiter_01.rst
+arbiter_01,tdma_b,6e6d47e4,eco,-4.3,-4.3,224.1,0.0,12.3,,,18313.7,52.8,arbiter_01.rst
+signoff_14,tdma,6e6d47e4,signoff,15.4,0.0,,,11.2,,,,,signoff_14.rst
+signoff_14,tdma_b,6e6d47e4,signoff,18.4,0.0,,,12.2,,,,,signoff_14.rst
