@@ -388,6 +388,22 @@ foreach bterm [$block getBTerms] {
 # route_21: u_dma_sync/sync_meta missed removal by 31 ps at the fast corner),
 # so each stage's net gets its chain.
 set delay_master [$db findMaster $::env(RESET_SET_DELAY_CELL)]
+
+# Chains RESET_SET_DELAY_CELLS buffers PREFIX_INDEX_STAGE, placed at x y,
+# behind net, and returns the net at the chain's end (PREFIX_net_INDEX_STAGE).
+proc delay_chain {block master net prefix index x y} {
+  for {set stage 0} {$stage < $::env(RESET_SET_DELAY_CELLS)} {incr stage} {
+    set cell [odb::dbInst_create $block $master "${prefix}_${index}_$stage"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "${prefix}_net_${index}_$stage"]
+    [$cell findITerm Y] connect $net
+    $cell setDoNotTouch 1
+  }
+  return $net
+}
+
 set chains_added 0
 foreach inst [$block getInsts] {
   if {![regexp {sync_(out|meta)} [$inst getName]] || [$inst findITerm SETN] eq "NULL"} {
@@ -404,16 +420,7 @@ foreach inst [$block getInsts] {
     }
   }
   lassign [[$inst findITerm SETN] getAvgXY] found x y
-  set net $set_net
-  for {set stage 0} {$stage < $::env(RESET_SET_DELAY_CELLS)} {incr stage} {
-    set cell [odb::dbInst_create $block $delay_master "reset_set_delay_${chains_added}_$stage"]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $block "reset_set_delay_net_${chains_added}_$stage"]
-    [$cell findITerm Y] connect $net
-    $cell setDoNotTouch 1
-  }
+  set net [delay_chain $block $delay_master $set_net reset_set_delay $chains_added $x $y]
   foreach iterm $set_pins {
     $iterm disconnect
     $iterm connect $net
@@ -442,15 +449,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$bypass_pin getAvgXY] found x y
-  for {set stage 0} {$stage < $::env(RESET_SET_DELAY_CELLS)} {incr stage} {
-    set cell [odb::dbInst_create $block $delay_master "reset_bypass_delay_${bypass_added}_$stage"]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $block "reset_bypass_delay_net_${bypass_added}_$stage"]
-    [$cell findITerm Y] connect $net
-    $cell setDoNotTouch 1
-  }
+  set net [delay_chain $block $delay_master $net reset_bypass_delay $bypass_added $x $y]
   $bypass_pin disconnect
   $bypass_pin connect $net
   incr bypass_added
