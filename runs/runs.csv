@@ -77,3 +77,5 @@ arbiter_01,tdma_b,6e6d47e4,route,8.3,0.0,224.0,0.0,10.0,,,18227.2,52.6,arbiter_0
 arbiter_01,tdma_b,6e6d47e4,eco,-4.3,-4.3,224.1,0.0,12.3,,,18313.7,52.8,arbiter_01.rst
 signoff_14,tdma,6e6d47e4,signoff,15.4,0.0,,,11.2,,,,,signoff_14.rst
 signoff_14,tdma_b,6e6d47e4,signoff,18.4,0.0,,,12.2,,,,,signoff_14.rst
+signoff_15,tdma,6e6d47e4,signoff,12.4,0.0,,,12.0,,0,18264.9,,signoff_15.rst
+signoff_15,tdma_b,6e6d47e4,signoff,29.3,0.0,,,11.9,,0,18303.9,,signoff_15.rst
