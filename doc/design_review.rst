@@ -137,6 +137,16 @@ runs passed in the records listed in the table below.
    ====================== ======== ===================================================
    Run                    Commit   Scope
    ====================== ======== ===================================================
+   signoff_15             de94d1c  clean ``make signoff`` of ``tdma`` and ``tdma_b``,
+                                   SIGNOFF PASS on both: bench 16 of 16 items each,
+                                   with the interleaved phases of the rates run
+                                   (reads 0.9989 and 0.9914), lines 99.3% (2,024 of
+                                   2,039), branches 99.0% (1,079 of 1,090), mutants
+                                   27 of 30 and 20 of 20, and gate-level simulation
+                                   of the synthesized and final netlists
+   simulator              52b1db7  rates run at seeds 1 to 4 with the interleaved
+                                   phases, BENCH PASS (reads 0.9985 to 0.9991 and
+                                   0.9910 to 0.9924)
    signoff_13             a91d865  clean ``make signoff`` of ``tdma`` and ``tdma_b``,
                                    SIGNOFF PASS on both: bench 16 of 16 items each,
                                    with ``ordering_invalidation_phase``, branches

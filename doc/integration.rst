@@ -40,7 +40,7 @@ launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 registers on both long edges arrive close to the mean insertion delay of the
 ``dma_clk`` tree, so the chip tree can treat the block as one sink group. The
 mean insertion delays from the clock pins to the registers, from
-the routed layouts of run signoff_13 (``scripts/port_skew.tcl`` on the final
+the routed layouts of run signoff_15 (``scripts/port_skew.tcl`` on the final
 netlist and parasitics), are given in the table below with the spread of the
 port registers about that mean.
 
@@ -49,19 +49,19 @@ port registers about that mean.
    ============== ======== ========== ========== ======================
    Clock          Revision Slow       Fast       Port registers
    ============== ======== ========== ========== ======================
-   ``dma_clk``    tdma     440.0 ps   242.0 ps   -20.7 to +13.8 ps slow,
-                                                 -19.6 to +16.9 ps fast
-   ``dma_clk``    tdma_b   464.6 ps   258.6 ps   -27.0 to +28.6 ps slow,
-                                                 -12.7 to +21.5 ps fast
-   ``fabric_clk`` tdma     214.7 ps   113.7 ps   within 3.6 ps
-   ``fabric_clk`` tdma_b   201.5 ps   108.2 ps   within 3.6 ps
+   ``dma_clk``    tdma     509.9 ps   278.7 ps   -14.1 to +15.5 ps slow,
+                                                 -13.8 to +25.8 ps fast
+   ``dma_clk``    tdma_b   441.8 ps   248.8 ps   -25.2 to +24.2 ps slow,
+                                                 -13.2 to +18.3 ps fast
+   ``fabric_clk`` tdma     204.6 ps   110.2 ps   within 4.8 ps
+   ``fabric_clk`` tdma_b   189.4 ps   102.2 ps   within 4.2 ps
    ============== ======== ========== ========== ======================
 
 Every port register of both revisions lies within the plan's 30 ps of the
-mean at both corners. Sign-off's clocks check of signoff_13, at SS, TT and
-FF, puts the farthest ``dma_clk`` port register 20.3 ps (``tdma``) and
-29.2 ps (``tdma_b``) from the mean, against its 50 ps, and the farthest
-``fabric_clk`` port register 3.7 ps from it, against 100 ps.
+mean at both corners. Sign-off's clocks check of signoff_15, at SS, TT and
+FF, puts the farthest ``dma_clk`` port register 25.8 ps (``tdma``) and
+26.3 ps (``tdma_b``) from the mean, against its 50 ps, and the farthest
+``fabric_clk`` port register 4.9 ps from it, against 100 ps.
 
 In scan shift both clocks run at 100 MHz and ``test_mode`` and
 ``scan_en`` are 1. In functional operation both must be tied to 0.
@@ -114,10 +114,11 @@ strip. North pins keep their order and x positions and move south with the
 edge. Both revisions have the same ports and the same timing model arcs. The
 macros inside may sit differently.
 
-Against release 1.0, the core inset of two rows (Carballo-TDMA
-specification, section 6.3) moves 2,572 of the 2,745 pins of each revision
-by up to 0.576 um along their edge. Edges, layers, sizes and order are
-unchanged, and the die and the supply straps have not moved.
+With the core filling the die (Carballo-TDMA specification, section 6.3),
+2,590 of the 2,745 pins of each revision lie up to 0.576 um along their edge
+from where the views of signoff_13 had them, and 2,648 up to 1.104 um from
+release 1.0. Edges, layers, sizes and order are unchanged, and the die and
+the supply straps have not moved.
 
 5. Power
 ========
@@ -140,11 +141,11 @@ place. route_21 adds one VDD strap on M9 at the east edge. The core of
 end there too and it has no M8 strap at that edge. A chip that feeds the
 block otherwise must redo the analysis.
 
-Sign-off's IR-drop check of run signoff_13 read 2.79% on VDD and 2.57% on
-VSS for ``tdma``, and 2.67% and 2.37% for ``tdma_b``, each within the plan's
+Sign-off's IR-drop check of run signoff_15 read 2.91% on VDD and 2.59% on
+VSS for ``tdma``, and 2.70% and 2.37% for ``tdma_b``, each within the plan's
 3%, with the worst point of every rail at the replay unit's history
 register file (``u_replay/u_hist_rf0``). Its power check put the workload's
-power at TT at 193.7 mW (``tdma``) and 196.4 mW (``tdma_b``).
+power at TT at 196.1 mW (``tdma``) and 197.1 mW (``tdma_b``).
 
 The macro powers used for the block's IR-drop analysis are given in the table
 below. The cell power is taken from the workload activity at the first power
@@ -280,7 +281,7 @@ The pin order, the abstract and both timing views of each revision are
 committed in ``views/REVISION/``, the timing views gzipped. ``make
 update-views`` copies them there from ``build/views/``, and sign-off fails
 while they differ from the views just built. The committed views are those
-of the layouts of signoff_13.
+of the layouts of signoff_15.
 
 ``make view-check`` times each view at its corner in a wrapper that holds
 one instance of it, with the port budgets of the Carballo-TDMA
@@ -295,27 +296,34 @@ than 10 ps. On the layouts of route_16 every port figure of both revisions
 lay within 6.1 ps of the block's, and every minimum period within 4.5 ps
 (run views_01).
 
-The LEF, Liberty and pin-order views built in signoff_13 equal the
-committed ones byte for byte. On that build every port figure of both
-revisions lies within 7.7 ps of the block's and every minimum period within
-4.4 ps, as the table below gives by revision and corner. Most port
-differences are about 2 to 4 ps: the views read output setup worse and
-input setup better than the block, because the block times each port's net
-to its buffer on its routed wires and the view lumps that net into the
-pin's capacitance. Three figures differ by more than 5 ps. The largest,
-``spr`` input setup of ``tdma_b`` at the slow corner, reads 7.7 ps worse in
-the view than in the block.
+The LEF, Liberty and pin-order views built in signoff_15 equal the
+committed ones byte for byte. ``make view-check`` on a build of de94d1c,
+whose final DEFs equal those of signoff_15, put every port figure of both
+revisions within 8.9 ps of the block's and the minimum period of
+``dma_clk`` within 5.6 ps, but that of ``fabric_clk`` at the slow corner
+reads 12.4 ps (``tdma``) and 10.6 ps (``tdma_b``) longer in the view
+than in the block, so the check fails on those two figures. The
+view is the more pessimistic there, against a ``fabric_clk`` period of
+2.0 ns. The block's worst ``fabric_clk`` register path at the slow corner
+(``u_frontend/outstanding[0]`` to ``u_frontend/ahb_hrdata[14]``, 979.98 ps
+of slack) takes 7.75 ps of clock reconvergence pessimism back; whether the
+view's figure leaves that out, and where the rest comes from, was not
+traced. Most port differences are about 2 to 4 ps: the views read output
+setup worse and input setup better than the block, because the block times
+each port's net to its buffer on its routed wires and the view lumps that
+net into the pin's capacitance. The largest by revision and corner are
+given in the table below.
 
-.. table:: Timing views against the routed blocks, signoff_13
+.. table:: Timing views against the routed blocks, layouts of signoff_15
 
-   ======== ====== ================================ =====================
+   ======== ====== ================================ ======================
    Revision Corner Largest port difference          Minimum period
-   ======== ====== ================================ =====================
-   tdma     slow   +5.32 ps (``ats`` in hold)       +0.70 ps (fabric_clk)
-   tdma     fast   -3.40 ps (``spr`` out setup)     -0.59 ps (dma_clk)
-   tdma_b   slow   -7.66 ps (``spr`` in setup)      +1.71 ps (fabric_clk)
-   tdma_b   fast   -3.24 ps (``spr`` in setup)      +4.38 ps (fabric_clk)
-   ======== ====== ================================ =====================
+   ======== ====== ================================ ======================
+   tdma     slow   -8.25 ps (``ahb`` in setup)      +12.39 ps (fabric_clk)
+   tdma     fast   -4.73 ps (``ahb`` in setup)      +5.95 ps (fabric_clk)
+   tdma_b   slow   -8.81 ps (``axi`` in hold)       +10.64 ps (fabric_clk)
+   tdma_b   fast   -4.25 ps (``ahb`` in setup)      +5.48 ps (fabric_clk)
+   ======== ====== ================================ ======================
 
 The views of release 1.0 (route_20) lay within 4.3 ps on every port figure
 and 4.7 ps on every minimum period.

@@ -176,7 +176,10 @@ The sign-off modes are listed in the table below.
    ===== ======= ========= ================== =============================
 
 In ``shift`` the reset pins reach the registers directly and every clock gate
-is opened by ``test_mode``. ``scan_en`` is not held in this mode, so its tree
+is opened by ``test_mode``. The layout puts a chain of ten buffers ahead of
+each synchronizer's set pins and ahead of the reset input of its bypass gate,
+so that a reset pin timed on one clock meets removal and hold at the
+registers of the other, whose tree is longer. ``scan_en`` is not held in this mode, so its tree
 to the scan-enable pins is timed on the 4 ns port budget of scan shift, and
 so is the change from shift to capture. Chain 0 holds the fabric-domain registers and
 chains 1 to 7 the DMA-domain registers.
@@ -932,11 +935,9 @@ size is therefore corrected to about 85,000 to 90,000 cells. The sign-off limit 
 100,000 cells is kept.
 
 The cells of each unit are given in the table below, from the synthesis of
-the freeze commit (``HISTORY_DEPTH`` 16, 25,243 registers, 24 macros). The
-count moves by some thousands with the synthesis's estimate of the layout,
-in units whose RTL did not change as well: the last change added two
-registers to the replay unit, and the synthesis of the third freeze
-(664c4d7) had 2,308 cells more, 93 of them in the front end.
+the freeze commit (``HISTORY_DEPTH`` 16, 25,599 registers, 24 macros). The
+count also moves by some thousands with the synthesis's estimate of the
+layout, in units whose RTL did not change.
 
 .. table:: Cells by unit
 
@@ -1009,9 +1010,9 @@ Release 1.0 is commit eb9ef41, which holds the RTL of the second freeze
 (4f729aa), and its clean sign-off run is signoff_09, in which ``signoff run
 --release`` passed on both revisions. The layouts were built again with the
 core inset of section 6.3 in run route_21 (commit 1fd1e4a, signed off in
-signoff_10). The RTL of this freeze was laid out with the same flow, and
-``tdma_b`` with the north inset of section 6.3. Its clean sign-off run is
-signoff_13 (commit a91d865), which passed on both revisions.
+signoff_10). The RTL of this freeze was laid out with the core filling each
+die and ``tdma_b`` with the north inset of section 6.3. Its clean sign-off run is signoff_15 (commit de94d1c), which passed on
+both revisions.
 
 11. Sign-off targets
 ====================
