@@ -11,24 +11,22 @@ history of younger writes. The block is flat, in ASAP7 at 1.0 GHz, with six
 units and 24 SRAM macros, and is built in two outlines: `tdma` and the
 B stepping `tdma_b`, whose north edge moves 5% of the height south.
 
-![tdma, final layout of signoff_13: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
+![tdma, final layout of signoff_15: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
 
-The picture shows the final layout of `tdma` built by run signoff_13
-(commit a91d865) from the RTL of the current freeze. Front end green, walker purple, translation
+The picture shows the final layout of `tdma` built by run signoff_15
+(commit de94d1c) from the RTL of the current freeze. Front end green, walker purple, translation
 cache blue, issuer orange, write staging teal, replay unit red, tree and
 repair buffers grey.
 
-**Status: SIGNOFF PASS on both revisions, with three requirements open.**
-The clean `make signoff` of commit a91d865 (run signoff_13,
-`runs/signoff_13.rst`) built both layouts from the RTL of the
-freeze at 8eb28a0 and ended with SIGNOFF PASS on `tdma` (29 checks passed)
-and on `tdma_b` (30 passed, frozen 4 of 4 among them), and all eight own
-checks passed. Three requirements stay open in `signoff/pending`: the
-long-run write rate of DR-4, the 2-line read rate of the rates run at
-seed 4, and the read rate of short bursts when the link interleaves the R
-beats of every ready burst, which the interleave run of the bench measures
-at 0.92 against 0.99 (open items below). `signoff run --release` has not been run on
-this RTL. Release 1.0 (commit eb9ef41) carries the layouts of route_20.
+**Status: SIGNOFF PASS on both revisions, with one requirement open.**
+The clean `make signoff` of commit de94d1c (run signoff_15,
+`runs/signoff_15.rst`) built both layouts from the RTL of the freeze at
+d67a474 and ended with SIGNOFF PASS on `tdma` (29 checks passed) and on
+`tdma_b` (30 passed, frozen 4 of 4 among them), and all eight own checks
+passed. One requirement stays open in `signoff/pending`: the long-run write
+rate of DR-4 (open items below). `make view-check` fails on two figures of
+these layouts (below). `signoff run --release` has not been run on this
+RTL. Release 1.0 (commit eb9ef41) carries the layouts of route_20.
 
 ## RTL freeze
 
@@ -44,8 +42,8 @@ a reason from a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
-The figures below come from the clean `make signoff` at commit a91d865
-(run signoff_13, `runs/signoff_13.rst`): its own checks and the reports of
+The figures below come from the clean `make signoff` at commit de94d1c
+(run signoff_15, `runs/signoff_15.rst`): its own checks and the reports of
 the checks of its two whole runs, unless the row names another run.
 Timing rests on the SRAMs' typical-only views with a 10% derate, so every
 SRAM path figure is an estimate, and so is IR drop, which takes the
@@ -53,32 +51,32 @@ macros' power from the limits.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +20.5 ps (SS), +174.1 (TT), +228.9 (FF); tdma_b +25.7 ps (SS), +171.2 (TT), +224.7 (FF); TNS 0 | slack check of signoff_13, 45 of 45 on both | met |
-| Hold, func | slack >= 0 at SS and FF | tdma +31.2 ps (SS), +11.9 ps (FF); tdma_b +32.1 ps (SS), +11.9 ps (FF) | signoff_13 | met |
-| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +449.7 ps, tdma_b +446.9 ps (SS); hold +11.9 / +11.9 ps and reset removal +79.7 / +54.7 ps (FF); `scan_en` to the scan-enable pins of `tdma` +4,512 ps setup (SS) and +34.9 ps hold (FF) | signoff_13; `scan_en` paths from an OpenSTA report on the database of `tdma` of signoff_13 | met |
-| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_13 | met |
-| Scan chains | full scan | 8 chains (1,243 fabric; 3,423 x 4 and 3,424 x 3 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_13 | met |
-| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -20.7 to +13.8 ps (SS), -19.6 to +16.9 (FF); tdma_b -27.0 to +28.6 ps (SS), -12.7 to +21.5 (FF) | own checks of signoff_13 (plan); clocks check of signoff_13: dma_clk 20.3 ps (tdma, SS) and 29.2 ps (tdma_b, SS) at most, fabric_clk 3.7 ps at most | met |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 34.0 ps (tdma), 30.2 ps (tdma_b) | clocks check of signoff_13 | met |
-| Static IR drop | within 3% per rail | tdma 2.79% (VDD) and 2.57% (VSS); tdma_b 2.67% (VDD) and 2.37% (VSS) | ir check of signoff_13 | met |
-| Power | none stated | 193.7 mW (tdma) and 196.4 mW (tdma_b) at TT on the workload; 159.3 mW of it in the macros for tdma, from the limits' macro powers | power check of signoff_13 | estimate |
-| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_13 | met |
-| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_13 | met |
-| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_13 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_13 | met |
-| Utilization | 42% start, about 47% after the strip, one point either side | 42.4% start, 44.3% placed (tdma); 46.4% start, 48.8% placed (tdma_b, three rows left empty under its north edge) | own checks of signoff_13; CI holds the starting figures | met |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of a91d865; routing check of signoff_13 | met |
-| SLVT share | at most 35% | 4.4% (tdma), 6.4% (tdma_b) of the final netlist | own checks of signoff_13 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 1.0000, write 0.9903; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4); with R of every ready burst interleaved at random, reads of 2-line bursts 0.915 to 0.917 and of 3-line bursts 0.920 to 0.921, writes 1.0000 | bench check of signoff_13; specification section 5; interleave run at seeds 1 to 3 in the simulator at 1a26f27 | workload met; long run and interleaved R not met (pending) |
-| Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_13 | met for read faults; write faults not judged |
-| Sustained burst rates | 1.0 (2 lines or more), 0.5 (1 line) | 1.0000 each way for 2-, 3- and 8-line bursts; 0.5005 / 0.5000 for 1-line; first touch of fresh pages 1.0000 (2-line rows and pages in one set) and 0.5001 / 0.5000 (1-line rows); at seed 4, 2-line reads 0.9996 | rates run in the bench check of signoff_13; seed 4 in the simulator at 1554363 | met at the default seed; seed 4 not met (pending) |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_13 | met |
-| Coverage | 90% of lines and branches | lines 99.1% (1,963 of 1,980), branches 98.9% (1,013 of 1,024) | coverage check of signoff_13 | met |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_13 | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 89,382 synthesized at the freeze (25,243 registers); 110,836 (tdma) and 114,870 (tdma_b) in the final layouts | synthesis at the freeze (8eb28a0); layout reports of signoff_13 | within the corrected plan |
-| Macros | 24 | 24 | signoff_13 | met |
-| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 7.7 ps on ports and 4.4 ps on minimum periods of the routed blocks | signoff_13; make view-check on its build | met |
-| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS tdma (29 passed) and tdma_b (30 passed), none failed; own checks 8 of 8; `signoff run --release` not run on this RTL | signoff_13 | met |
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +12.4 ps (SS), +153.5 (TT), +218.9 (FF); tdma_b +29.3 ps (SS), +172.4 (TT), +226.9 (FF); TNS 0 | slack check of signoff_15, 45 of 45 on both | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +29.5 ps (SS), +12.0 ps (FF); tdma_b +31.5 ps (SS), +11.9 ps (FF) | signoff_15 | met |
+| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +454.2 ps, tdma_b +381.6 ps (SS); hold +12.0 / +11.9 ps and reset removal +30.9 / +50.7 ps (FF); paths from `scan_en` +4,823 / +4,204 ps setup (slow) and +80.0 / +38.3 ps hold (fast) | signoff_15; `scan_en` paths from the router's timing of the final databases in the shift constraints, on a build whose final DEFs equal those of signoff_15 | met |
+| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_15 | met |
+| Scan chains | full scan | 8 chains (1,243 fabric; 3,474 x 3 and 3,475 x 4 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_15 | met |
+| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -14.1 to +15.5 ps (slow), -13.8 to +25.8 (fast); tdma_b -25.2 to +24.2 ps (slow), -13.2 to +18.3 (fast) | own checks of signoff_15 (plan); clocks check of signoff_15: dma_clk 25.8 ps (tdma, FF) and 26.3 ps (tdma_b, SS) at most, fabric_clk 4.9 ps at most | met |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 32.3 ps (tdma), 34.3 ps (tdma_b) | clocks check of signoff_15 | met |
+| Static IR drop | within 3% per rail | tdma 2.91% (VDD) and 2.59% (VSS); tdma_b 2.70% (VDD) and 2.37% (VSS) | ir check of signoff_15 | met |
+| Power | none stated | 196.1 mW (tdma) and 197.1 mW (tdma_b) at TT on the workload; 159.3 mW of it in the macros, from the limits' macro powers | power check of signoff_15 | estimate |
+| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_15 | met |
+| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_15 | met |
+| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_15 | met |
+| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_15 | met |
+| Utilization | 42% start, about 47% after the strip, one point either side | 42.8% start, 44.8% placed (tdma); 46.8% start, 49.0% placed (tdma_b, three rows left empty under its north edge) | own checks of signoff_15; CI holds the starting figures | met |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of f96935b; routing check of signoff_15 | met |
+| SLVT share | at most 35% | 7.1% (tdma), 8.9% (tdma_b) of the final netlist | own checks of signoff_15 | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 0.9999, write 0.9903; with R of every ready burst interleaved at random, reads of 2-line bursts 0.9989 and of 3-line bursts 0.9914, writes 1.0000; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_15; specification section 5 | workload and interleaved R met; long run not met (pending) |
+| Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_15 | met for read faults; write faults not judged |
+| Sustained burst rates | 1.0 with R in AR order and 0.99 with R interleaved (2 lines or more), 0.5 (1 line) | R in AR order: 1.0000 each way for 2-, 3- and 8-line bursts; four oldest ready bursts interleaved: reads 0.9996, 0.9982 and 0.9954, writes 1.0000; 1-line 0.5005 / 0.5000; first touch of fresh pages 0.9992 / 1.0000 (2-line rows), 0.9981 / 1.0000 (pages in one set) and 0.5001 / 0.5000 (1-line rows) | rates run in the bench check of signoff_15 | met |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_15 | met |
+| Coverage | 90% of lines and branches | lines 99.3% (2,024 of 2,039), branches 99.0% (1,079 of 1,090) | coverage check of signoff_15 | met |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_15 | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 93,948 synthesized at the freeze (25,599 registers); 118,278 (tdma) and 117,166 (tdma_b) in the final layouts | synthesis at the freeze (d67a474); layout reports of signoff_15 | 4% above the corrected plan; within the sign-off limit of 100,000 |
+| Macros | 24 | 24 | signoff_15 | met |
+| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 8.9 ps on ports, but the minimum period of fabric_clk at slow reads 12.4 ps (tdma) and 10.6 ps (tdma_b) longer in the view than in the block, against 10 ps | signoff_15; make view-check on a build whose final DEFs equal those of signoff_15 | views met; view check not met on two figures |
+| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS tdma (29 passed) and tdma_b (30 passed), none failed; own checks 8 of 8; `signoff run --release` not run on this RTL | signoff_15 | met |
 
 ## Hand-off views
 
@@ -123,29 +121,41 @@ empty under its north edge (038317b), which keeps its starting utilization
 in its band. No signal pin moved: the pin-order files and the signal pins
 of both LEF abstracts equal those of 1fd1e4a. The M9 supply pins of
 `tdma_b` now end at its core's north edge, and the M8 strap that it had at
-that edge is gone (a91d865). No ECO script or patch of the earlier layouts
-is left unused by the new ones. Run signoff_13 (commit a91d865) signed
-these layouts off on both revisions. `signoff run --release` has not been
-run since release 1.0.
+that edge is gone (a91d865). Run signoff_13 (commit a91d865) signed
+these layouts off on both revisions.
+
+The bank-set mend of d67a474 added 411 um2 of cells, and the core now
+fills each die (e5011b9), so 2,590 of the 2,745 pins of each revision lie
+up to 0.576 um along their edge from where the views of signoff_13 had them;
+edges, layers, sizes and order are unchanged. The clock-tree stage's chain
+reordering no longer moves a buffer that also feeds logic (0ed1b1d), the
+clock-tree stage delays the reset input of each reset synchronizer's bypass
+gate, which scan shift times, and the ECO aims setup at 10 ps (c1ecfca).
+Run signoff_15 (commit de94d1c) signed these layouts off on both
+revisions. No ECO script or patch of the earlier layouts is left unused by
+the new ones; the variants of run arbiter_01 are kept beside its record,
+outside the build.
 
 The views of each revision are listed in the table below, with their sizes
-from signoff_13. The pin-order file, the LEF abstract and the gzipped
+from signoff_15. The pin-order file, the LEF abstract and the gzipped
 Liberty views are committed in `views/`; the others are only built.
 
 | View | tdma | tdma_b | Committed |
 |---|---|---|---|
-| GDS | 167.2 MB | 173.1 MB | no |
-| LEF abstract | 0.44 MB | 0.44 MB | yes |
-| Liberty, slow and fast | 7.2 and 7.2 MB (1.63 and 1.60 MB gzipped) | 7.1 and 7.1 MB (1.62 and 1.58 MB gzipped) | gzipped |
-| Netlist | 25.4 MB | 25.3 MB | no |
-| SPEF | 151.3 MB | 175.4 MB | no |
-| SDC, func and shift | 1.3 and 4.5 MB | 1.3 and 4.5 MB | no |
+| GDS | 176.8 MB | 183.8 MB | no |
+| LEF abstract | 0.52 MB | 0.52 MB | yes |
+| Liberty, slow and fast | 7.1 and 7.1 MB (1.62 and 1.58 MB gzipped) | 7.2 and 7.2 MB (1.63 and 1.59 MB gzipped) | gzipped |
+| Netlist | 26.6 MB | 25.9 MB | no |
+| SPEF | 162.5 MB | 185.0 MB | no |
+| SDC, func and shift | 1.2 and 4.5 MB | 1.3 and 4.5 MB | no |
 | Pin order | 0.27 MB | 0.27 MB | yes |
 
-The timing views were checked by `make view-check` on the build of
-signoff_13: every port figure lies within 7.7 ps of the routed block at the
-same corner and every minimum period within 4.4 ps (table in the
-integration notes, section 9).
+`make view-check` on a build whose final DEFs equal those of signoff_15
+fails on two figures: the minimum period of `fabric_clk` at the slow corner
+reads 12.4 ps (`tdma`) and 10.6 ps (`tdma_b`) longer in the view than in
+the routed block, against its 10 ps, on the pessimistic side of a 2.0 ns
+period. Every port figure lies within 8.9 ps (table in the integration
+notes, section 9, which says what was and was not traced of the cause).
 
 ## Open items and known conflicts
 
@@ -226,6 +236,11 @@ integration notes, section 9).
   bridge) uncovered, the stall of a write fault (DR-4) and DR-15 not
   judged, and DR-5, MC-3 and the removal window of DR-16 exercised
   only.
+- `make view-check` fails on the minimum period of `fabric_clk` at the slow
+  corner, which the Liberty views of both revisions give 12.4 ps (`tdma`)
+  and 10.6 ps (`tdma_b`) longer than the routed blocks, against the check's
+  10 ps. The views err on the safe side, and the cause was not traced
+  (integration notes, section 9).
 - Every figure that involves an SRAM rests on the macros' typical-only
   timing views with a 10% derate, and power and IR drop take the macro
   powers of the limits.
@@ -260,11 +275,11 @@ cores of their own: the function checks on ten, synthesis to the early
 sign-off and equivalence on four, and the two reset checks on one. The
 floorplan step holds the placed DEFs to the floorplan targets and the
 starting utilization of both revisions to its one-point band, as sign-off's
-own checks do. On a clean clone of a91d865, with an empty HOME and no
-environment but PATH, and with `make view-check` running beside it,
-`.ci/run` passed 8 of 8 steps in 891 s. The layout chain is the long one (synthesis 47 s, placement of both
-revisions 252 s, floorplan check 27 s, early sign-off 541 s, equivalence
-24 s); the function checks (bench, coverage, mutants) took 580 s.
+own checks do. On a clean clone of f96935b, with an empty HOME and no
+environment but PATH, `.ci/run` passed 8 of 8 steps in 906 s. The layout
+chain is the long one (synthesis 50 s, placement of both revisions 255 s,
+floorplan check 27 s, early sign-off 554 s, equivalence 20 s); the function
+checks (bench, coverage, mutants) took 593 s.
 `build/` holds every generated file and may be a link to a cache folder.
 
 ## Documents
