@@ -284,7 +284,10 @@ module tdma_issuer (
   wire [5:0]  move_desc  = read_use_replay ? replay_desc  : read_front[86:81];
   wire        move_epoch = read_use_replay ? replay_epoch : read_front[87];
 
-  wire        ring_room = (ring_free[9:3] != 7'd0) | (ring_free[2:0] > move_len);
+  // The ring keeps one line free, so that a row never holds lines of two laps
+  // and the pair rules of the bank sets see one pair per row.
+  wire [3:0]  move_lines = {1'b0, move_len} + 4'd1;
+  wire        ring_room = (ring_free[9:4] != 6'd0) | (ring_free[3:0] > move_lines);
   wire [2:0]  fetch0_have = fetch0_count + {2'd0, fetch0_busy};
   wire        read_fetch_urgent = (fetch0_have < 3'd4) & (read_fetch_count != 9'd0);
   wire        read_move = read_have & ~ar_skid_valid & ~read_used[8] & ring_room & ~read_fetch_urgent;
