@@ -71,7 +71,8 @@
       "+test=reset_both",
       "+test=seq_wrap",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=ring_full"
     ]
   },
   "spec": "doc/specification.rst",

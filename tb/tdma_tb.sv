@@ -5718,6 +5718,184 @@ module tdma_tb;
   endtask
 
   // =========================================================================
+  // Run 13: read reorder ring full
+  // =========================================================================
+
+  // Read lines issued on AR and not yet written to the scratchpad, and the
+  // bursts of the phase being watched by length and by the parity of their
+  // first ring line. Without faults the ring takes its runs in AR order from
+  // line 0 after reset, so the lines issued before a burst give its first
+  // ring line.
+  bit     ring_watch        = 1'b0;
+  longint ring_lines        = 0;
+  longint ring_lines_peak   = 0;
+  longint ring_tail_lines   = 0;
+  int     ring_burst_count  [9];
+  int     ring_odd_starts   = 0;
+
+  always @(posedge dma_clk) begin : ring_monitor
+    if (link_reset) begin
+      ring_lines      = 0;
+      ring_tail_lines = 0;
+    end else begin
+      if (axi_arvalid && axi_arready) begin
+        if (ring_watch) begin
+          ring_burst_count[int'(axi_arlen[2:0]) + 1]++;
+          if (ring_tail_lines[0])
+            ring_odd_starts++;
+        end
+        ring_tail_lines += int'(axi_arlen[2:0]) + 1;
+        ring_lines      += int'(axi_arlen[2:0]) + 1;
+      end
+      if (spw_valid && spw_ready)
+        ring_lines--;
+      if (ring_watch && ring_lines > ring_lines_peak)
+        ring_lines_peak = ring_lines;
+    end
+  end
+
+  // Read tile of up to 256 lines inside a region of pages: rows of one
+  // line, of two or three lines, or long rows that the 8-line and page
+  // limits cut into bursts of every length, 4-D now and then. The row's
+  // first byte lies anywhere in its line.
+  function automatic bit [255:0] ring_tile(bit [19:0] pasid, bit [35:0] vpn, int pages);
+    localparam int MAX_LINES = 256;
+    int shape;
+    int first;
+    int row_lines;
+    int row_bytes;
+    int count1;
+    int count2;
+    int stride1;
+    int stride2;
+    int gap2;
+    int span;
+    int offset;
+    bit [255:0] words;
+
+    first = random_range(0, 63);
+    shape = random_range(0, 99);
+    if (shape < 20) begin
+      row_bytes = random_range(1, 64 - first);
+      stride1   = 64 * random_range(1, 3);
+      count1    = random_range(24, 96);
+    end else if (shape < 50) begin
+      row_lines = random_range(2, 3);
+      row_bytes = random_range(64 * (row_lines - 1) - first + 1, 64 * row_lines - first);
+      stride1   = 64 * random_range(row_lines, row_lines + 2);
+      count1    = random_range(16, 80);
+    end else begin
+      row_bytes = random_range(130, 4000);
+      stride1   = row_bytes + random_range(0, 300);
+      count1    = random_range(1, 12);
+    end
+    count2 = chance(20) ? random_range(2, 4) : 1;
+    gap2   = random_range(0, 512);
+
+    // trim to the line limit and the region
+    forever begin
+      stride2 = count1 * stride1 + gap2;
+      span    = first + (count2 - 1) * stride2 + (count1 - 1) * stride1 + row_bytes;
+      words   = make_desc(1'b0, pasid, vaddr(vpn, first), row_bytes, 20'd0, count1, count2, 1,
+                          stride1, stride2, 0);
+      if (desc_lines(words) <= MAX_LINES && span <= pages * 4096)
+        break;
+      if (count1 > 1)
+        count1--;
+      else
+        count2--;
+    end
+
+    offset = 64 * random_range(0, (pages * 4096 - span) / 64) + first;
+    words  = make_desc(1'b0, pasid, vaddr(vpn, offset), row_bytes, 20'd0, count1, count2, 1,
+                       stride1, stride2, 0);
+    return make_desc(1'b0, pasid, vaddr(vpn, offset), row_bytes, take_read_sp(desc_lines(words)),
+                     count1, count2, 1, stride1, stride2, 0);
+  endfunction
+
+  // Read tiles behind a slow scratchpad, with R beats ready a few cycles
+  // after their AR. The drain sets the pace, so each AR waits for ring room
+  // and the ring stays full, while bursts of odd length move its tail onto
+  // odd lines. The lines out on the link and in the ring must come within a
+  // few of the ring's 512.
+  task automatic ring_phase(input string name, ref bit [255:0] tiles [$]);
+    localparam int RING_LINES = 512;
+    localparam int FULL_LINES = 500;
+    int     serial;
+    int     lines;
+    longint start;
+    longint limit;
+
+    for (int n = 1; n <= 8; n++)
+      ring_burst_count[n] = 0;
+    ring_odd_starts = 0;
+    ring_lines_peak = 0;
+    ring_watch      = 1'b1;
+    start = dma_cycle;
+    lines = 0;
+    foreach (tiles[t]) begin
+      lines += desc_lines(tiles[t]);
+      submit(tiles[t], CODE_OK, serial);
+    end
+
+    // Twice the drain time at the scratchpad's rate bounds the wait.
+    limit = 2 * lines * 100 / (100 - spw_ready_gap) + 10000;
+    while (outstanding > 0 && dma_cycle - start < limit)
+      @(posedge dma_clk);
+    ring_watch = 1'b0;
+    $display("phase %s: %0d tiles, %0d lines, bursts of 1 to 8 lines %0d %0d %0d %0d %0d %0d %0d %0d, %0d begin on an odd ring line, up to %0d lines outstanding",
+             name, tiles.size(), lines, ring_burst_count[1], ring_burst_count[2], ring_burst_count[3],
+             ring_burst_count[4], ring_burst_count[5], ring_burst_count[6], ring_burst_count[7],
+             ring_burst_count[8], ring_odd_starts, ring_lines_peak);
+    $display("FIGURE %s_read_lines_outstanding_max %0d", name, ring_lines_peak);
+    if (outstanding > 0) begin
+      fail($sformatf("%s: reads hung, %0d descriptors not complete %0d cycles after the first was queued, %0d lines issued on AR not yet written to the scratchpad",
+                     name, outstanding, limit, ring_lines));
+      return;
+    end
+    if (ring_lines_peak < FULL_LINES)
+      fail($sformatf("%s: at most %0d read lines outstanding, the ring never came within %0d of full",
+                     name, ring_lines_peak, RING_LINES - FULL_LINES));
+    if (ring_burst_count[1] == 0 || ring_burst_count[2] == 0 || ring_burst_count[3] == 0 || ring_odd_starts == 0)
+      fail($sformatf("%s: %0d, %0d and %0d bursts of 1, 2 and 3 lines, %0d on an odd ring line, expected some of each",
+                     name, ring_burst_count[1], ring_burst_count[2], ring_burst_count[3], ring_odd_starts));
+  endtask
+
+  task automatic test_ring_full();
+    localparam bit [19:0] PASID    = 20'h00517;
+    localparam bit [35:0] READ_VPN = 36'h0_0500_0000;
+    localparam int        PAGES    = 16;
+    bit [255:0] random_tiles [$];
+    bit [255:0] oldest_tiles [$];
+
+    // Tiles are drawn before the responders start, so that both phases move
+    // the same tiles at a seed whatever the timing of the design.
+    for (int t = 0; t < 46; t++)
+      random_tiles.push_back(ring_tile(PASID, READ_VPN, PAGES));
+    for (int t = 0; t < 24; t++)
+      oldest_tiles.push_back(ring_tile(PASID, READ_VPN, PAGES));
+
+    read_latency  = 1;
+    read_jitter   = 7;
+    spw_ready_gap = 80;
+    watchdog_ns   = 400000;
+    power_on();
+    add_pages(PASID, READ_VPN, PAGES, READ_PPN_BASE + 40'h2000);
+
+    // every ready burst at random
+    read_any_ready = 1'b1;
+    ring_phase("ring_full_random", random_tiles);
+    read_any_ready = 1'b0;
+    if (outstanding > 0)
+      return;
+
+    // oldest ready burst first
+    read_in_order = 1'b1;
+    ring_phase("ring_full_oldest", oldest_tiles);
+    read_in_order = 1'b0;
+  endtask
+
+  // =========================================================================
   // Run selection
   // =========================================================================
 
@@ -5755,7 +5933,8 @@ module tdma_tb;
       "reset_both",
       "seq_wrap",
       "registers",
-      "random":
+      "random",
+      "ring_full":
         run_armed = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -5868,6 +6047,14 @@ module tdma_tb;
     wait (run_armed);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ring_full
+    wait (run_armed);
+    if (test_name == "ring_full") begin
+      test_ring_full();
       finish_run();
     end
   end
