@@ -487,11 +487,20 @@ module tdma_tb;
   // share R.
   bit        read_in_order  = 1'b0;
 
+  // With read_deadline_order set beside read_any_ready, the deadline counts
+  // the beats still owed by a ready burst and by every ready burst ahead of
+  // it in AR order, one a cycle. Once that total would end later than
+  // DEADLINE_MARGIN cycles before the burst's AR plus read_deadline, the
+  // oldest ready burst goes first.
+  bit        read_deadline_order = 1'b0;
+  localparam int DEADLINE_MARGIN = 16;
+
   always @(posedge dma_clk) begin : axi_read_port
     int id;
     int chosen;
     int urgent;
     longint last_beat;
+    longint owed;
     int candidates [$];
     if (link_reset) begin
       for (int i = 0; i < 256; i++) begin
@@ -548,6 +557,7 @@ module tdma_tb;
       if (!axi_rvalid || axi_rready) begin
         candidates.delete();
         urgent = -1;
+        owed   = 0;
         foreach (read_order[n]) begin
           id = read_order[n];
           if (read_in_order) begin
@@ -560,7 +570,11 @@ module tdma_tb;
               candidates.push_back(id);
           end else if (read_due[id] <= dma_cycle) begin
             candidates.push_back(id);
-            if (read_any_ready) begin
+            if (read_any_ready && read_deadline_order) begin
+              owed += read_len[id] - read_beat[id] + 1;
+              if (urgent < 0 && dma_cycle + owed > read_issue[id] + read_deadline - DEADLINE_MARGIN)
+                urgent = candidates[0];
+            end else if (read_any_ready) begin
               last_beat = dma_cycle + 2 + read_len[id] - read_beat[id];
               if (urgent < 0 && last_beat - read_issue[id] > read_deadline)
                 urgent = id;
@@ -4494,6 +4508,21 @@ module tdma_tb;
     interleaved_phase("interleaved_burst3", PASID, INTER_R + 36'd8, INTER_W + 36'd8, 3);
   endtask
 
+  // The 3-line interleaved phase with R in the deadline order of the read
+  // responder, on eight pages of each direction
+  task automatic test_interleave_deadline();
+    localparam bit [19:0] PASID = 20'h00404;
+
+    spr_latency = 8;
+    watchdog_ns = 200000;
+    power_on();
+    add_pages(PASID, INTER_R, 8, READ_PPN_BASE + 40'h1800);
+    add_pages(PASID, INTER_W, 8, WRITE_PPN_BASE + 40'h1800);
+    read_deadline_order = 1'b1;
+    interleaved_phase("interleave_deadline_burst3", PASID, INTER_R, INTER_W, 3);
+    read_deadline_order = 1'b0;
+  endtask
+
   // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
   task automatic test_rates();
     localparam bit [19:0] PASID     = 20'h00404;
@@ -5934,7 +5963,8 @@ module tdma_tb;
       "seq_wrap",
       "registers",
       "random",
-      "ring_full":
+      "ring_full",
+      "interleave_deadline":
         run_armed = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -5999,6 +6029,14 @@ module tdma_tb;
     wait (run_armed);
     if (test_name == "interleave") begin
       test_interleave();
+      finish_run();
+    end
+  end
+
+  initial begin : run_interleave_deadline
+    wait (run_armed);
+    if (test_name == "interleave_deadline") begin
+      test_interleave_deadline();
       finish_run();
     end
   end
