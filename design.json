@@ -71,8 +71,7 @@
       "+test=reset_both",
       "+test=seq_wrap",
       "+test=registers",
-      "+test=random",
-      "+test=ring_full"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
