@@ -1784,7 +1784,8 @@ module tdma_tb;
                      prq_outstanding()));
   endtask
 
-  task automatic finish_run();
+  // Waits for the traffic to end and checks the queue and the scoreboard.
+  task automatic settle_run();
     bit [31:0] status;
     wait_idle(200000);
     wait_link_quiet(20000);
@@ -1805,6 +1806,10 @@ module tdma_tb;
     if (status[30:24] != 7'd0)
       fail($sformatf("CPL_COUNT %0d at the end, expected 0", status[30:24]));
     check_results();
+  endtask
+
+  task automatic finish_run();
+    settle_run();
     $display("FIGURE cycles %0d", dma_cycle);
     $display("run %s: %0d descriptors, %0d AR, %0d AW, %0d ATS requests, %0d page requests, %0d invalidations, %0d errors",
              test_name, desc_words.size(), ar_count, aw_count, ats_request_count, prq_request_count,
@@ -1863,6 +1868,11 @@ module tdma_tb;
     #3.1;
     dma_rst_n = 1'b1;
     repeat (4) @(posedge fabric_clk);
+
+    // The fabric reset clears DESC0 to DESC7, so a later run in the same
+    // simulation must write every word again.
+    for (int w = 0; w < 8; w++)
+      desc_register_known[w] = 1'b0;
     wait_dma_ready(200);
     resync_status();
     write_register(REG_IRQ_ENABLE, 32'd1);
