@@ -5900,6 +5900,35 @@ module tdma_tb;
                      name, ring_burst_count[1], ring_burst_count[2], ring_burst_count[3], ring_odd_starts));
   endtask
 
+  // Responders as declared, apart from a fast read link and a slow
+  // scratchpad. Bus-error lines of earlier traffic are kept, because the
+  // final scoreboard masks its errored beats with them. The ring pages lie
+  // apart from them.
+  function automatic void ring_settings();
+    read_latency        = 1;
+    read_jitter         = 7;
+    write_latency       = 20;
+    ats_latency         = 30;
+    ats_jitter          = 10;
+    prq_latency         = 60;
+    prq_jitter          = 20;
+    spr_latency         = 4;
+    arready_gap         = 0;
+    awready_gap         = 0;
+    wready_gap          = 0;
+    rvalid_gap          = 0;
+    bvalid_gap          = 0;
+    spw_ready_gap       = 80;
+    spr_ready_gap       = 0;
+    ats_ready_gap       = 0;
+    prq_ready_gap       = 0;
+    read_any_ready      = 1'b0;
+    read_in_order       = 1'b0;
+    read_deadline_order = 1'b0;
+    read_deadline       = 400;
+    watchdog_ns         = longint'($time) + 400000;
+  endfunction
+
   task automatic test_ring_full();
     localparam bit [19:0] PASID    = 20'h00517;
     localparam bit [35:0] READ_VPN = 36'h0_0500_0000;
@@ -5914,10 +5943,7 @@ module tdma_tb;
     for (int t = 0; t < 24; t++)
       oldest_tiles.push_back(ring_tile(PASID, READ_VPN, PAGES));
 
-    read_latency  = 1;
-    read_jitter   = 7;
-    spw_ready_gap = 80;
-    watchdog_ns   = 400000;
+    ring_settings();
     power_on();
     add_pages(PASID, READ_VPN, PAGES, READ_PPN_BASE + 40'h2000);
 
