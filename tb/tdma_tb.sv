@@ -5684,7 +5684,7 @@ module tdma_tb;
   endtask
 
   // =========================================================================
-  // Run 12: random mix
+  // Run 12: random mix, then the ring_full phases
   // =========================================================================
 
   task automatic test_random();
@@ -5757,7 +5757,7 @@ module tdma_tb;
   endtask
 
   // =========================================================================
-  // Run 13: read reorder ring full
+  // Read reorder ring full, in the ring_full and random runs
   // =========================================================================
 
   // Read lines issued on AR and not yet written to the scratchpad, and the
@@ -6121,6 +6121,8 @@ module tdma_tb;
     wait (run_armed);
     if (test_name == "random") begin
       test_random();
+      settle_run();
+      test_ring_full();
       finish_run();
     end
   end
