@@ -275,7 +275,9 @@ The reorder ring holds 512 lines in two bank sets, each four single-port
 256x128 banks wide. A read burst takes a contiguous run of lines at AR, so R
 is never stalled and ``axi_rready`` is a register that is low only in
 reset. Lines 2k and 2k+1 form a pair that shares row k, one line in each
-set. Line n belongs in set n[0], and the first line of a pair to be written
+set. The ring keeps one line free, so at most 511 lines are in use and a row
+never holds lines of two laps, which the pair rules below would take for one
+pair. Line n belongs in set n[0], and the first line of a pair to be written
 may take the other set instead; a bit for each pair records the set of its
 even line, and the in-order drain reads each line from its set. Each cycle
 the drain reads one set and the other takes one write.
@@ -582,9 +584,9 @@ below, which also gives the rate where a condition is not met.
    Bursts of 2 lines or more, R   1.0                              link and ATS round trips up to 400 cycles, enough
    in AR order                                                     tiles queued, the R beats of each burst back to
                                                                    back, the oldest ready burst first
-   Bursts of 2 lines or more, R   0.99                             the same, with the R beats of different IDs
-   interleaved                                                     interleaved (the four oldest ready bursts, or
-                                                                   every ready burst at random)
+   Bursts of 2 lines or more, R   0.99, and 0.986 for 3-line       the same, with the R beats of different IDs
+   interleaved                    bursts in the deadline order     interleaved (the four oldest ready bursts, every
+                                                                   ready burst at random, or the deadline order)
    Bursts of 1 line (DR-1, DR-14) 0.5                              the tracker macro is touched at allocation and at
                                                                    completion
    Small tiles (DR-15)            L / 40                           tiles of L lines, both directions, all eight
@@ -624,15 +626,25 @@ drain then waits whenever the next line in order is still on the link. Each
 such wait puts it one line further behind the link, and the waits end once its
 lead covers the spread of the link's order. With R in AR order that happens
 within the first 2,500 cycles, and the ordered phases of the rates run read
-1.0000. With R interleaved the drain still skips a cycle for the bank sets
-only rarely (section 3.4), but its lead builds through those waits over some
-20,000 cycles, and in the window below the sustained phases of the rates run
-(the four oldest ready bursts interleaved) read 0.998 to 1.0 at seeds 1 to 4
-and the interleaved phases (every ready burst at random, beats ready 100 to
-140 cycles after AR), at the end of the rates run and in the interleave run,
-0.9985 to 0.9991 for 2-line and 0.9910 to 0.9927 for 3-line bursts, writes
-1.0. The table therefore gives 0.99 for interleaved R. Orders chosen to send
-the lines of many bursts to one bank set are not covered. A rate of the table
+1.0000. With R interleaved the drain also skips a cycle whenever both holding
+registers stay full and the arriving beat finds no set (section 3.4), and its
+lead builds through those waits over some 20,000 cycles. In the window below,
+the sustained phases of the rates run (the four oldest ready bursts
+interleaved) read 0.998 to 1.0 at seeds 1 to 4. The interleaved phases (beats
+ready 100 to 140 cycles after AR, every ready burst at random), at the end of
+the rates run and in the interleave run, read 0.9985 to 0.9991 for 2-line and
+0.9905 to 0.9925 for 3-line bursts at seeds 1 to 8, writes 1.0.
+
+The deadline order keeps every round trip within 400 cycles. Each cycle R
+carries a beat of a ready burst picked at random, except when the beats still
+owed by some ready burst and by every ready burst issued before it, sent one
+a cycle, would end later than 16 cycles before that burst's AR plus 400
+cycles. The oldest ready burst's next beat then goes. In this order (the
+interleave_deadline run, with the stream of the interleaved phases) 3-line
+reads move 0.9865 to 0.9908 lines per cycle at seeds 1 to 16, below 0.99 at
+12 of them, and writes 1.0. Two holding registers are too few for this order,
+so the requirement of 0.99 is not met for it. Orders chosen to send the lines
+of many bursts to one bank set are not covered. A rate of the table
 is met when a stream moves at least the rate times the window, less one line,
 over a window that starts 2,500 cycles after the stream's first line, ends at
 its last line and is at least 2,500 cycles long. The one line allows for the
