@@ -347,7 +347,9 @@ The items below are open in both revisions and matter at the chip level.
   section 5 rather than a simulated figure.
 * Reads reach one line per cycle when the host link returns the R beats of
   each burst back to back in AR order. With the beats of different IDs
-  interleaved they reach at least 0.99 (0.991 to 0.999 with every ready
-  burst at random, specification, section 5); a bridge that interleaves
-  costs up to 1% of the read rate.
+  interleaved at random they reach 0.9905 to 0.9991 (specification, section
+  5). A bridge that also serves the oldest burst first to keep round trips
+  within 400 cycles (the deadline order of that section) holds 3-line reads
+  at 0.9865 to 0.9908, below 0.99, so it can cost up to 1.4% of the read
+  rate.
 * The views have not been checked in a chip-level run.
