@@ -529,10 +529,10 @@ module tdma_issuer (
   reg          skid_full;
   reg          skid_full_q;
   reg          spw_ready_q;
-  reg  [1:0]   hold_full;
-  reg  [7:0]   hold_row   [0:1];
-  reg  [1:0]   hold_par;
-  reg  [1:0]   hold_load;
+  reg  [3:0]   hold_full;
+  reg  [7:0]   hold_row   [0:3];
+  reg  [3:0]   hold_par;
+  reg  [3:0]   hold_load;
   reg  [7:0]   swap_row   [0:7];
   reg  [7:0]   swap_par;
   reg  [7:0]   swap_valid;
@@ -587,7 +587,7 @@ module tdma_issuer (
   // line is committed, so that an arriving beat needs only that list and no
   // lookup in the 256 rows. An arriving beat may take either set only when it
   // is the even line of a pair whose odd line is the next beat of its burst. A
-  // beat that finds no set waits in one of two holding registers, which write
+  // beat that finds no set waits in one of four holding registers, which write
   // either set and take either set while their partner is unwritten.
   wire [7:0]  beat_row = beat_index[8:1];
   wire        beat_par = beat_index[0];
@@ -611,13 +611,13 @@ module tdma_issuer (
                           | (list0_q & (written_row0 == beat_row) & (written_par0 != beat_par))
                           | (list1_q & (written_row1 == beat_row) & (written_par1 != beat_par));
 
-  wire [1:0]  beat_coupled;
-  wire [1:0]  hold_partner;
-  wire [1:0]  hold_free;
-  wire [1:0]  hold_to0;
-  wire [1:0]  hold_to1;
+  wire [3:0]  beat_coupled;
+  wire [3:0]  hold_partner;
+  wire [3:0]  hold_free;
+  wire [3:0]  hold_to0;
+  wire [3:0]  hold_to1;
   generate
-    for (i = 0; i < 2; i = i + 1) begin : g_hold_state
+    for (i = 0; i < 4; i = i + 1) begin : g_hold_state
       wire taken0 = line_valid0_next[hold_row[i]];
       wire bound_set = hold_partner[i] ? taken0 : hold_par[i];
 
@@ -638,67 +638,86 @@ module tdma_issuer (
   // Candidates for one set: beats bound to it, the new beat ahead of the
   // holding registers, then beats free to take either set, the holding
   // registers first.
-  // pick codes: 0 none, 1 new beat, 2 holding register 0, 3 holding register 1
-  function automatic [1:0] pick_for;
+  // pick codes: 0 none, 1 new beat, 4 to 7 holding registers 0 to 3
+  function automatic [2:0] pick_for;
     input       new_bound;
-    input [1:0] hold_bound;
+    input [3:0] hold_bound;
     input       new_open;
-    input [1:0] hold_open;
+    input [3:0] hold_open;
     begin
       if (new_bound)
-        pick_for = 2'd1;
+        pick_for = 3'd1;
       else if (hold_bound[0])
-        pick_for = 2'd2;
+        pick_for = 3'd4;
       else if (hold_bound[1])
-        pick_for = 2'd3;
+        pick_for = 3'd5;
+      else if (hold_bound[2])
+        pick_for = 3'd6;
+      else if (hold_bound[3])
+        pick_for = 3'd7;
       else if (hold_open[0])
-        pick_for = 2'd2;
+        pick_for = 3'd4;
       else if (hold_open[1])
-        pick_for = 2'd3;
+        pick_for = 3'd5;
+      else if (hold_open[2])
+        pick_for = 3'd6;
+      else if (hold_open[3])
+        pick_for = 3'd7;
       else if (new_open)
-        pick_for = 2'd1;
+        pick_for = 3'd1;
       else
-        pick_for = 2'd0;
+        pick_for = 3'd0;
+    end
+  endfunction
+
+  // holding registers picked by a code
+  function automatic [3:0] hold_of;
+    input [2:0] pick;
+    begin
+      hold_of = pick[2] ? (4'd1 << pick[1:0]) : 4'd0;
     end
   endfunction
 
   // drain reading: only the other set takes a write
-  wire [1:0]  pick_read0 = pick_for(new_to0, hold_to0, new_free, hold_free);
-  wire [1:0]  pick_read1 = pick_for(new_to1, hold_to1, new_free, hold_free);
-  wire [1:0]  pick_other = drain_set ? pick_read0 : pick_read1;
+  wire [2:0]  pick_read0 = pick_for(new_to0, hold_to0, new_free, hold_free);
+  wire [2:0]  pick_read1 = pick_for(new_to1, hold_to1, new_free, hold_free);
+  wire [2:0]  pick_other = drain_set ? pick_read0 : pick_read1;
 
-  // The drain yields when both holding registers stay full and the new beat
+  // The drain yields when every holding register stays full and the new beat
   // finds no set. Every waiting beat is then bound to the set being read,
   // so that set takes one of them.
-  wire        drain_block = (&hold_full) & r0_valid & (pick_other == 2'd0);
+  wire        drain_block = (&hold_full) & r0_valid & (pick_other == 3'd0);
   wire        drain_grant = drain_want & ~drain_block;
   wire        read0 = drain_grant & ~drain_set;
   wire        read1 = drain_grant & drain_set;
 
   // drain idle or yielding: set 0 first, then set 1 from the rest
-  wire [1:0]  pick_idle0 = pick_for(new_to0, hold_to0, new_free, hold_free);
-  wire        taken_new = pick_idle0 == 2'd1;
-  wire [1:0]  taken_hold = {pick_idle0 == 2'd3, pick_idle0 == 2'd2};
-  wire [1:0]  pick_idle1 = pick_for(new_to1 & ~taken_new, hold_to1 & ~taken_hold,
+  wire [2:0]  pick_idle0 = pick_for(new_to0, hold_to0, new_free, hold_free);
+  wire        taken_new = pick_idle0 == 3'd1;
+  wire [3:0]  taken_hold = hold_of(pick_idle0);
+  wire [2:0]  pick_idle1 = pick_for(new_to1 & ~taken_new, hold_to1 & ~taken_hold,
                                     new_free & ~taken_new, hold_free & ~taken_hold);
 
-  wire [1:0]  pick0 = read0 ? 2'd0 : read1 ? pick_read0 : pick_idle0;
-  wire [1:0]  pick1 = read1 ? 2'd0 : read0 ? pick_read1 : pick_idle1;
-  wire        write0 = pick0 != 2'd0;
-  wire        write1 = pick1 != 2'd0;
-  wire [7:0]  write_row0 = (pick0 == 2'd2) ? hold_row[0] : (pick0 == 2'd3) ? hold_row[1] : beat_row;
-  wire [7:0]  write_row1 = (pick1 == 2'd2) ? hold_row[0] : (pick1 == 2'd3) ? hold_row[1] : beat_row;
-  wire        write_par0 = (pick0 == 2'd2) ? hold_par[0] : (pick0 == 2'd3) ? hold_par[1] : beat_par;
-  wire        write_par1 = (pick1 == 2'd2) ? hold_par[0] : (pick1 == 2'd3) ? hold_par[1] : beat_par;
+  wire [2:0]  pick0 = read0 ? 3'd0 : read1 ? pick_read0 : pick_idle0;
+  wire [2:0]  pick1 = read1 ? 3'd0 : read0 ? pick_read1 : pick_idle1;
+  wire        write0 = pick0 != 3'd0;
+  wire        write1 = pick1 != 3'd0;
+  wire [3:0]  pick_hold0 = hold_of(pick0);
+  wire [3:0]  pick_hold1 = hold_of(pick1);
+  wire [7:0]  write_row0 = pick0[2] ? hold_row[pick0[1:0]] : beat_row;
+  wire [7:0]  write_row1 = pick1[2] ? hold_row[pick1[1:0]] : beat_row;
+  wire        write_par0 = pick0[2] ? hold_par[pick0[1:0]] : beat_par;
+  wire        write_par1 = pick1[2] ? hold_par[pick1[1:0]] : beat_par;
   wire [7:0]  bank_addr0 = read0 ? drain_ptr[8:1] : write_row0;
   wire [7:0]  bank_addr1 = read1 ? drain_ptr[8:1] : write_row1;
 
   // holding registers written now, and where the new beat waits
-  wire [1:0]  hold_written = {(pick0 == 2'd3) | (pick1 == 2'd3), (pick0 == 2'd2) | (pick1 == 2'd2)};
-  wire        new_written = (pick0 == 2'd1) | (pick1 == 2'd1);
+  wire [3:0]  hold_written = pick_hold0 | pick_hold1;
+  wire        new_written = (pick0 == 3'd1) | (pick1 == 3'd1);
   wire        new_wait = r0_valid & ~new_written;
-  wire [1:0]  hold_open_slot = ~hold_full | hold_written;
-  wire [1:0]  hold_take = new_wait ? (hold_open_slot[0] ? 2'b01 : {hold_open_slot[1], 1'b0}) : 2'b00;
+  wire [3:0]  hold_open_slot = ~hold_full | hold_written;
+  wire [3:0]  hold_first = hold_open_slot & (~hold_open_slot + 4'd1);
+  wire [3:0]  hold_take = new_wait ? hold_first : 4'd0;
 
   // A write to the other set of its pair is listed while the partner is
   // still to come. The listing ends when the partner is written or the line
@@ -707,8 +726,8 @@ module tdma_issuer (
   // again after a lost line. Both lines of a pair written together need no
   // listing. The list is updated from the written registers, a cycle late:
   // in that cycle no arriving beat can be the other line of the row.
-  wire        pick_free0 = (pick0 == 2'd1) ? new_free : (pick0 == 2'd2) ? hold_free[0] : hold_free[1];
-  wire        pick_free1 = (pick1 == 2'd1) ? new_free : (pick1 == 2'd2) ? hold_free[0] : hold_free[1];
+  wire        pick_free0 = pick0[2] ? hold_free[pick0[1:0]] : new_free;
+  wire        pick_free1 = pick1[2] ? hold_free[pick1[1:0]] : new_free;
   wire        same_row = write0 & write1 & (write_row0 == write_row1);
   wire        list0 = write0 & write_par0 & pick_free0 & ~same_row;
   wire        list1 = write1 & ~write_par1 & pick_free1 & ~same_row;
@@ -725,8 +744,8 @@ module tdma_issuer (
 
   always @(posedge clk) begin
     if (rst) begin
-      hold_full  <= 2'b00;
-      hold_load  <= 2'b00;
+      hold_full  <= 4'd0;
+      hold_load  <= 4'd0;
       swap_valid <= 8'd0;
       list0_q    <= 1'b0;
       list1_q    <= 1'b0;
@@ -741,7 +760,7 @@ module tdma_issuer (
                                             | (commit_q & (swap_row[h] == commit_index_q[8:1]) & (swap_par[h] == commit_index_q[0]))))
                          | swap_take0[h] | swap_take1[h];
     end
-    for (h = 0; h < 2; h = h + 1) begin
+    for (h = 0; h < 4; h = h + 1) begin
       if (hold_take[h]) begin
         hold_row[h] <= beat_row;
         hold_par[h] <= beat_par;
@@ -776,13 +795,13 @@ module tdma_issuer (
   // per-slice copies of the bank controls
   (* keep = "true" *) reg [3:0]  rob_ce0;
   (* keep = "true" *) reg [3:0]  rob_we0;
-  (* keep = "true" *) reg [3:0]  rob_sel_a0;
-  (* keep = "true" *) reg [3:0]  rob_sel_b0;
+  (* keep = "true" *) reg [3:0]  rob_sel_beat0;
+  (* keep = "true" *) reg [15:0] rob_sel_hold0;
   (* keep = "true" *) reg [31:0] rob_addr0;
   (* keep = "true" *) reg [3:0]  rob_ce1;
   (* keep = "true" *) reg [3:0]  rob_we1;
-  (* keep = "true" *) reg [3:0]  rob_sel_a1;
-  (* keep = "true" *) reg [3:0]  rob_sel_b1;
+  (* keep = "true" *) reg [3:0]  rob_sel_beat1;
+  (* keep = "true" *) reg [15:0] rob_sel_hold1;
   (* keep = "true" *) reg [31:0] rob_addr1;
   (* keep = "true" *) reg [3:0]  rob_rset;
 
@@ -801,10 +820,10 @@ module tdma_issuer (
     end
     rob_we0    <= {4{write0}};
     rob_we1    <= {4{write1}};
-    rob_sel_a0 <= {4{pick0 == 2'd2}};
-    rob_sel_b0 <= {4{pick0 == 2'd3}};
-    rob_sel_a1 <= {4{pick1 == 2'd2}};
-    rob_sel_b1 <= {4{pick1 == 2'd3}};
+    rob_sel_beat0 <= {4{~pick0[2]}};
+    rob_sel_hold0 <= {{4{pick_hold0[3]}}, {4{pick_hold0[2]}}, {4{pick_hold0[1]}}, {4{pick_hold0[0]}}};
+    rob_sel_beat1 <= {4{~pick1[2]}};
+    rob_sel_hold1 <= {{4{pick_hold1[3]}}, {4{pick_hold1[2]}}, {4{pick_hold1[1]}}, {4{pick_hold1[0]}}};
     rob_addr0  <= {4{bank_addr0}};
     rob_addr1  <= {4{bank_addr1}};
     rob_rset   <= {4{d1_set}};
@@ -816,9 +835,13 @@ module tdma_issuer (
   reg  [511:0] r1_data;
   reg  [511:0] hold_data0;
   reg  [511:0] hold_data1;
+  reg  [511:0] hold_data2;
+  reg  [511:0] hold_data3;
   wire         r1_gclk;
   wire         hold0_gclk;
   wire         hold1_gclk;
+  wire         hold2_gclk;
+  wire         hold3_gclk;
 
   tdma_clock_gate u_r1_gate (
     .clk         (clk),
@@ -841,6 +864,20 @@ module tdma_issuer (
     .gclk        (hold1_gclk)
   );
 
+  tdma_clock_gate u_hold2_gate (
+    .clk         (clk),
+    .enable      (hold_load[2]),
+    .test_enable (test_mode),
+    .gclk        (hold2_gclk)
+  );
+
+  tdma_clock_gate u_hold3_gate (
+    .clk         (clk),
+    .enable      (hold_load[3]),
+    .test_enable (test_mode),
+    .gclk        (hold3_gclk)
+  );
+
   always @(posedge r1_gclk) begin
     r1_data <= r0_data;
   end
@@ -851,6 +888,14 @@ module tdma_issuer (
 
   always @(posedge hold1_gclk) begin
     hold_data1 <= r1_data;
+  end
+
+  always @(posedge hold2_gclk) begin
+    hold_data2 <= r1_data;
+  end
+
+  always @(posedge hold3_gclk) begin
+    hold_data3 <= r1_data;
   end
 
   always @(posedge clk) begin
@@ -880,10 +925,16 @@ module tdma_issuer (
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_slice
-      assign rob_wdata0[128 * i +: 128] = rob_sel_a0[i] ? hold_data0[128 * i +: 128] :
-                                            rob_sel_b0[i] ? hold_data1[128 * i +: 128] : r1_data[128 * i +: 128];
-      assign rob_wdata1[128 * i +: 128] = rob_sel_a1[i] ? hold_data0[128 * i +: 128] :
-                                            rob_sel_b1[i] ? hold_data1[128 * i +: 128] : r1_data[128 * i +: 128];
+      assign rob_wdata0[128 * i +: 128] = ({128{rob_sel_beat0[i]}} & r1_data[128 * i +: 128])
+                                        | ({128{rob_sel_hold0[i]}} & hold_data0[128 * i +: 128])
+                                        | ({128{rob_sel_hold0[4 + i]}} & hold_data1[128 * i +: 128])
+                                        | ({128{rob_sel_hold0[8 + i]}} & hold_data2[128 * i +: 128])
+                                        | ({128{rob_sel_hold0[12 + i]}} & hold_data3[128 * i +: 128]);
+      assign rob_wdata1[128 * i +: 128] = ({128{rob_sel_beat1[i]}} & r1_data[128 * i +: 128])
+                                        | ({128{rob_sel_hold1[i]}} & hold_data0[128 * i +: 128])
+                                        | ({128{rob_sel_hold1[4 + i]}} & hold_data1[128 * i +: 128])
+                                        | ({128{rob_sel_hold1[8 + i]}} & hold_data2[128 * i +: 128])
+                                        | ({128{rob_sel_hold1[12 + i]}} & hold_data3[128 * i +: 128]);
       assign drain_data[128 * i +: 128] = rob_rset[i] ? rob_rdata1[128 * i +: 128] : rob_rdata0[128 * i +: 128];
     end
   endgenerate
