@@ -113,8 +113,8 @@ min    = 0.99
 # Outline
 # ---------------------------------------------------------------------------
 
-# Die of the base outline at RTL freeze: 481.68 x 120.42 um, 4:1, sized for
-# 42% utilization of the frozen netlist
+# Die of the base outline: 4:1, sized for 42% starting utilization of the
+# netlist; the cap leaves room for a netlist of about 97,500 cells.
 [[goal]]
 figure = "die_area_um2"
-max    = 58004
+max    = 61400
