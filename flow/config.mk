@@ -58,14 +58,14 @@ export DONT_USE_CELLS
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Base die at RTL freeze, read by floorplan.tcl. The B stepping gives away
-# FP_STRIP_B of the base height in the north. FP_UTILIZATION is the starting
-# target that the floorplan check holds the base to. The core fills the die:
-# with an inset of two rows (0.54 um) the netlist of the bank-set mend
-# started at 43.6%, above the band of 42% +-1, and the die is frozen. Pins
-# sit on the die edge and the grid has no ring.
-export FP_DIE_WIDTH          = 481.68
-export FP_DIE_HEIGHT         = 120.42
+# Base die, read by floorplan.tcl: 492.48 x 123.12 um (9,120 sites by 456
+# rows), 4:1, sized for the netlist with four holding registers to start at
+# 42.1%. The B stepping gives away FP_STRIP_B of the base height in the
+# north. FP_UTILIZATION is the starting target that the floorplan check
+# holds the base to. The core fills the die, pins sit on the die edge and
+# the grid has no ring.
+export FP_DIE_WIDTH          = 492.48
+export FP_DIE_HEIGHT         = 123.12
 export FP_CORE_MARGIN        = 0
 export FP_STRIP_B            = 0.05
 export FP_UTILIZATION        = 0.42

@@ -8,10 +8,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export DESIGN_NICKNAME = tdma_b
 export FP_NORTH_STRIP  = $(FP_STRIP_B)
 
-# The strip takes 7.7% of the core that the macros leave, so the netlist of
-# 8eb28a0 started at 45.9% here against 42.4% in the base. Three empty rows
-# under the north edge bring it to about 46.4%, within a point of 47%.
-export FP_NORTH_INSET_ROWS = 3
+# The strip takes 23 rows, and the netlist with four holding registers would
+# start at 45.5% in the core left. Nine empty rows under the north edge bring
+# it to 47.0%.
+export FP_NORTH_INSET_ROWS = 9
 
 # The chains follow the final order of the base layout beside this one, flop
 # for flop, which the clock-tree stage then keeps.

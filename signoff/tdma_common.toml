@@ -32,9 +32,8 @@ sdc  = ["constraints/tdma_shift.sdc"]
 # 50 um along a row. Each pad feeds the straps of its rail that lie under
 # it, at its centre and 6 um either side. The straps sit at x = 5.68 um
 # (VDD) and 3.08 um (VSS) plus multiples of the 5.4 um pitch of the grid.
-# The B stepping keeps the width and these straps (89 a rail on M9 in both
-# final layouts), and both rows lie inside its 114.75 um height, so the same
-# points feed it.
+# The B stepping keeps the width and these straps, and both rows lie inside
+# its 116.91 um height, so the same points feed it.
 [power]
 sources.VDD = [
     ["M9", 16.48, 24.0], ["M9", 16.48, 30.0], ["M9", 16.48, 36.0], ["M9", 21.88, 24.0],
