@@ -4520,6 +4520,13 @@ module tdma_tb;
 
   // The 3-line interleaved phase with R in the deadline order of the read
   // responder, on eight pages of each direction
+  task automatic deadline_phase(input string name, input bit [19:0] pasid, input bit [35:0] read_vpn,
+                                input bit [35:0] write_vpn);
+    read_deadline_order = 1'b1;
+    interleaved_phase(name, pasid, read_vpn, write_vpn, 3);
+    read_deadline_order = 1'b0;
+  endtask
+
   task automatic test_interleave_deadline();
     localparam bit [19:0] PASID = 20'h00404;
 
@@ -4528,9 +4535,7 @@ module tdma_tb;
     power_on();
     add_pages(PASID, INTER_R, 8, READ_PPN_BASE + 40'h1800);
     add_pages(PASID, INTER_W, 8, WRITE_PPN_BASE + 40'h1800);
-    read_deadline_order = 1'b1;
-    interleaved_phase("interleave_deadline_burst3", PASID, INTER_R, INTER_W, 3);
-    read_deadline_order = 1'b0;
+    deadline_phase("interleave_deadline_burst3", PASID, INTER_R, INTER_W);
   endtask
 
   // Link 400 cycles from AR to R and ATS 400 cycles, as in the workload.
@@ -4647,10 +4652,14 @@ module tdma_tb;
     read_in_order = 1'b0;
 
     // R beats of every ready burst interleaved, as in the interleave run
-    add_pages(PASID, INTER_R, 16, READ_PPN_BASE + 40'h1800);
-    add_pages(PASID, INTER_W, 16, WRITE_PPN_BASE + 40'h1800);
+    add_pages(PASID, INTER_R, 24, READ_PPN_BASE + 40'h1800);
+    add_pages(PASID, INTER_W, 24, WRITE_PPN_BASE + 40'h1800);
     interleaved_phase("interleaved_burst2", PASID, INTER_R, INTER_W, 2);
     interleaved_phase("interleaved_burst3", PASID, INTER_R + 36'd8, INTER_W + 36'd8, 3);
+
+    // The deadline-order phase takes pages that no phase above has touched,
+    // so that each of them is still translated exactly once within it.
+    deadline_phase("interleave_deadline_burst3", PASID, INTER_R + 36'd16, INTER_W + 36'd16);
   endtask
 
   // =========================================================================
