@@ -4652,14 +4652,18 @@ module tdma_tb;
     read_in_order = 1'b0;
 
     // R beats of every ready burst interleaved, as in the interleave run
-    add_pages(PASID, INTER_R, 24, READ_PPN_BASE + 40'h1800);
-    add_pages(PASID, INTER_W, 24, WRITE_PPN_BASE + 40'h1800);
+    add_pages(PASID, INTER_R, 32, READ_PPN_BASE + 40'h1800);
+    add_pages(PASID, INTER_W, 32, WRITE_PPN_BASE + 40'h1800);
     interleaved_phase("interleaved_burst2", PASID, INTER_R, INTER_W, 2);
     interleaved_phase("interleaved_burst3", PASID, INTER_R + 36'd8, INTER_W + 36'd8, 3);
 
-    // The deadline-order phase takes pages that no phase above has touched,
-    // so that each of them is still translated exactly once within it.
+    // The deadline-order stream runs twice and each window is judged on its
+    // own, because one window at the single seed of the bench can pass on a
+    // design that misses the rate at most seeds. Each phase takes pages that
+    // no phase above has touched, so that each of them is still translated
+    // exactly once within it.
     deadline_phase("interleave_deadline_burst3", PASID, INTER_R + 36'd16, INTER_W + 36'd16);
+    deadline_phase("interleave_deadline2_burst3", PASID, INTER_R + 36'd24, INTER_W + 36'd24);
   endtask
 
   // =========================================================================
