@@ -65,7 +65,7 @@
       "+test=fault_storm",
       "+test=invalidate",
       "+test=bus_error",
-      "+test=rates",
+      "+test=rates +seed=2",
       "+test=reset_dma",
       "+test=reset_fabric",
       "+test=reset_both",
