@@ -344,11 +344,12 @@ in the table below with the runs in which it passed.
          run below 1.0 over the window, ``sustained_burst2`` and                af9e098 and d67a474, seeds 1 to
          ``sustained_burst3`` and the interleaved phases when they run below    4; the interleave run failed
          0.99 with R interleaved, and ``sustained_burst1`` when 1-line bursts   on the RTL of 8eb28a0 (reads
-         run below 0.5. The interleave_deadline run judges 3-line reads at 0.99 0.917 and 0.920). The
-         with R in the deadline order of section 5.                             interleave_deadline run fails
-                                                                                at 12 of seeds 1 to 16 on
-                                                                                863b9b4 (reads 0.9865 to
-                                                                                0.9908), listed pending
+         run below 0.5. Two windows at the end of the rates run, and the        0.917 and 0.920). The deadline
+         interleave_deadline run, judge 3-line reads at 0.99 with R in the      windows passed at seeds 1 to 8
+         deadline order of section 5.                                           on 5914495 (reads 0.9930 to
+                                                                                1.0) and fail on 72d6054 at
+                                                                                seeds 1 to 8 in the simulator
+                                                                                and at seed 2 in Verilator
    DR-15 No fix. The ``tile512`` phase of the rates run submits 60 one-row      passed in signoff_06,
          tiles of 512 bytes in each direction and prints the rate. The rate is  function_02 and the simulator.
          not judged, and the run writes only the descriptor words that changed, Rate 0.3087 and 0.3089 in

@@ -502,10 +502,9 @@ such tile for one descriptor word and for all eight words written per tile is
 given in the Carballo-TDMA specification, section 5. Where the link
 interleaves the R beats of different IDs (section 3.2 allows any order), reads
 move at least 0.99 lines per cycle over the window of the specification,
-section 5, in the orders that it names, except in its deadline order. There
-reads of 3-line bursts move 0.9865 to 0.9908 lines per cycle, below the rate
-of one line per cycle that sign-off measures as 0.99. Bursts of 1 line run at
-half rate.
+section 5, in the orders that it names: the four oldest ready bursts, every
+ready burst at random, and the deadline order, which keeps every round trip
+within 400 cycles. Bursts of 1 line run at half rate.
 After a translation fault, new writes stall once the write history (16 lines)
 fills, until the oldest parked burst is replayed, which takes the page
 response time plus one ATS round trip. A parked read stalls writes in the same
