@@ -80,6 +80,7 @@ export MACRO_ROWS_HALO_X     = 1.0
 export MACRO_ROWS_HALO_Y     = 0.54
 export TAPCELL_TCL           = $(LAYOUT_DIR)/tapcell.tcl
 export PDN_TCL               = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(LAYOUT_DIR)/supply_pins.tcl
 
 # ---------------------------------------------------------------------------
 # Placement

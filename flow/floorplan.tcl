@@ -179,20 +179,15 @@ set ::floorplan_geometry [dict create \
 set track 0.048
 set x [expr {$core_x0 + $channel(front_end)}]
 
-# The macro grid's M5 straps end at each macro's top edge, and where that
-# edge lies on the die edge they become supply pins on M5, so the columns
-# stay at least a track below the north edge.
-set column_ceiling [expr {min($core_y1, $die_height - $track)}]
-
 # Column A: descriptor queue over replay buffer
-set y_upper [column_top $column_ceiling $queue_ram]
+set y_upper [column_top $core_y1 $queue_ram]
 set y_lower [column_top $y_upper $park_ram $stack_gap]
 put_macro $queue_ram [snap_near $x $site_width] $y_upper R0
 put_macro $park_ram  [snap_near $x $site_width] $y_lower MY
 set x [expr {$x + $column_width + $channel(column_a_b)}]
 
 # Column B: translation tags over tracker 0, pins east
-set y_upper [column_top $column_ceiling $tag_ram]
+set y_upper [column_top $core_y1 $tag_ram]
 set y_lower [column_top $y_upper $tracker_ram0 $stack_gap]
 put_macro $tag_ram      [snap_near $x $site_width] $y_upper MY
 put_macro $tracker_ram0 [snap_near [expr {$x + $column_width - [macro_width $tracker_ram0]}] \
@@ -200,14 +195,14 @@ put_macro $tracker_ram0 [snap_near [expr {$x + $column_width - [macro_width $tra
 set x [expr {$x + $column_width + $channel(column_b_c)}]
 
 # Column C: translation data over tracker 1, pins west
-set y_upper [column_top $column_ceiling $data_ram]
+set y_upper [column_top $core_y1 $data_ram]
 set y_lower [column_top $y_upper $tracker_ram1 $stack_gap]
 put_macro $data_ram     [snap_near $x $site_width] $y_upper R0
 put_macro $tracker_ram1 [snap_near $x $site_width] $y_lower R0
 set x [expr {$x + $column_width + $channel(column_c_d)}]
 
 # Column D: both history macros, pins east
-set y_upper [column_top $column_ceiling $hist_rf0]
+set y_upper [column_top $core_y1 $hist_rf0]
 set y_lower [column_top $y_upper $hist_rf1 $stack_gap]
 put_macro $hist_rf0 [snap_near $x $site_width] $y_upper MY
 put_macro $hist_rf1 [snap_near $x $site_width] $y_lower MY
