@@ -137,6 +137,18 @@ runs passed in the records listed in the table below.
    ====================== ======== ===================================================
    Run                    Commit   Scope
    ====================== ======== ===================================================
+   signoff_16             e300b6a  clean ``make signoff`` of ``tdma`` and ``tdma_b``,
+                                   SIGNOFF PASS on both: bench 16 of 16 items each,
+                                   with the rates run at seed 2 and its two
+                                   deadline-order windows (reads 0.9935 and
+                                   0.9957), lines 99.2% (2,033 of 2,050),
+                                   branches 98.9% (1,062 of 1,074), mutants 27 of
+                                   30 and 20 of 20, and gate-level simulation of
+                                   the synthesized and final netlists
+   simulator              f2432c6  rates run at seeds 1 to 8 and
+                                   interleave_deadline run at seeds 1 to 16, BENCH
+                                   PASS; on 72d6054 the rates run failed at seeds 1
+                                   to 8 on a deadline window (run function_04)
    signoff_15             de94d1c  clean ``make signoff`` of ``tdma`` and ``tdma_b``,
                                    SIGNOFF PASS on both: bench 16 of 16 items each,
                                    with the interleaved phases of the rates run

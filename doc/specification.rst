@@ -828,8 +828,10 @@ depend on that inset.
 --------------
 
 M8 and M9 form the main mesh and carry no signal. M5 and M6 straps over the
-macros reach their M4 supply pins. Channel rows under 14 um wide get a tap
-cell in every row from the floorplan script (DR-12).
+macros reach their M4 supply pins. The chip connects to the supply pins
+on the M9 straps. The M5 straps of the macro columns, which end on the north
+die edge of ``tdma``, are kept out of the pins. Channel rows under 14 um wide get a tap cell in every
+row from the floorplan script (DR-12).
 
 7. Clocking
 ===========
@@ -1034,9 +1036,11 @@ Release 1.0 is commit eb9ef41, which holds the RTL of the second freeze
 (4f729aa), and its clean sign-off run is signoff_09, in which ``signoff run
 --release`` passed on both revisions. The layouts were built again with the
 core inset of section 6.3 in run route_21 (commit 1fd1e4a, signed off in
-signoff_10). The RTL of this freeze was laid out with the core filling each
-die and ``tdma_b`` with the north inset of section 6.3. Its clean sign-off run is signoff_15 (commit de94d1c), which passed on
-both revisions.
+signoff_10). The RTL of this freeze was laid out on the dies of section
+6.3. Its clean sign-off run is signoff_16 (commit e300b6a), which passed on
+both revisions. The layout of ``tdma`` was then built again with M5 shapes
+taken out of its supply pins (commit d05b8a9) and checked in run
+signoff_17; that of ``tdma_b`` did not change.
 
 11. Sign-off targets
 ====================

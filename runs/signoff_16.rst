@@ -131,6 +131,5 @@ floorplan step on ``tdma``: the placed DEF has supply pins on M5. The base
 die now ends exactly at the top edge of the four macro columns, so the
 macro grid's M5 straps end on the north die edge and are written as VDD
 and VSS pins (75 shapes on VDD), and the LEF abstract of ``tdma`` carries
-them. Sign-off does not judge the layer of supply pins. The floorplan now
-keeps the columns a stack gap below the north edge; that layout is the
-subject of run signoff_17.
+them. Sign-off does not judge the layer of supply pins. The layouts that
+mend this are the subject of run signoff_17.
