@@ -81,3 +81,4 @@ signoff_15,tdma,6e6d47e4,signoff,12.4,0.0,,,12.0,,0,18264.9,,signoff_15.rst
 signoff_15,tdma_b,6e6d47e4,signoff,29.3,0.0,,,11.9,,0,18303.9,,signoff_15.rst
 signoff_16,tdma,b1918a79,signoff,21.3,0.0,,,11.6,,0,19212.6,,signoff_16.rst
 signoff_16,tdma_b,b1918a79,signoff,22.8,0.0,,,12.3,,0,19381.4,,signoff_16.rst
+signoff_17,tdma,b1918a79,signoff,21.8,0.0,,,11.8,,0,19195.1,,signoff_17.rst
