@@ -40,7 +40,7 @@ launch and capture on ``dma_clk`` with external delays of 400 ps (north) and
 registers on both long edges arrive close to the mean insertion delay of the
 ``dma_clk`` tree, so the chip tree can treat the block as one sink group. The
 mean insertion delays from the clock pins to the registers, from
-the routed layouts of run signoff_15 (``scripts/port_skew.tcl`` on the final
+the routed layouts of commit 708bf3a (``scripts/port_skew.tcl`` on the final
 netlist and parasitics), are given in the table below with the spread of the
 port registers about that mean.
 
@@ -49,19 +49,21 @@ port registers about that mean.
    ============== ======== ========== ========== ======================
    Clock          Revision Slow       Fast       Port registers
    ============== ======== ========== ========== ======================
-   ``dma_clk``    tdma     509.9 ps   278.7 ps   -14.1 to +15.5 ps slow,
-                                                 -13.8 to +25.8 ps fast
-   ``dma_clk``    tdma_b   441.8 ps   248.8 ps   -25.2 to +24.2 ps slow,
-                                                 -13.2 to +18.3 ps fast
-   ``fabric_clk`` tdma     204.6 ps   110.2 ps   within 4.8 ps
-   ``fabric_clk`` tdma_b   189.4 ps   102.2 ps   within 4.2 ps
+   ``dma_clk``    tdma     398.8 ps   230.8 ps   -16.7 to +23.8 ps slow,
+                                                 -22.5 to +21.5 ps fast
+   ``dma_clk``    tdma_b   489.2 ps   268.1 ps   -18.5 to +21.7 ps slow,
+                                                 -15.2 to +17.7 ps fast
+   ``fabric_clk`` tdma     114.2 ps   70.4 ps    within 4.2 ps
+   ``fabric_clk`` tdma_b   180.9 ps   98.4 ps    within 4.1 ps
    ============== ======== ========== ========== ======================
 
 Every port register of both revisions lies within the plan's 30 ps of the
-mean at both corners. Sign-off's clocks check of signoff_15, at SS, TT and
-FF, puts the farthest ``dma_clk`` port register 25.8 ps (``tdma``) and
-26.3 ps (``tdma_b``) from the mean, against its 50 ps, and the farthest
-``fabric_clk`` port register 4.9 ps from it, against 100 ps.
+mean at both corners. Sign-off's clocks check of signoff_16, at SS, TT and
+FF, puts the farthest ``dma_clk`` port register of ``tdma_b`` 23.6 ps from
+the mean, against its 50 ps, and the farthest ``fabric_clk`` port register
+4.1 ps from it, against 100 ps. On the layout of ``tdma`` at 708bf3a that
+check did not finish (run signoff_17); on the earlier layout of signoff_16
+it read 22.8 ps and 4.4 ps.
 
 In scan shift both clocks run at 100 MHz and ``test_mode`` and
 ``scan_en`` are 1. In functional operation both must be tied to 0.
@@ -107,18 +109,18 @@ The 512-bit data pins on the north and south edges are in bit order and
 aligned with the slices that store those bits. The pin-order files list every
 pin with its edge, layer and position.
 
-In the B stepping the north edge is 5.94 um (22 rows, 5% of the 120.42 um
+In the B stepping the north edge is 6.21 um (23 rows, 5% of the 123.12 um
 die height of ``tdma``) further south. South and west pins are at exactly the
 same positions as in the base revision, and no west pin lies in the removed
 strip. North pins keep their order and x positions and move south with the
 edge. Both revisions have the same ports and the same timing model arcs. The
 macros inside may sit differently.
 
-With the core filling the die (Carballo-TDMA specification, section 6.3),
-2,590 of the 2,745 pins of each revision lie up to 0.576 um along their edge
-from where the views of signoff_13 had them, and 2,648 up to 1.104 um from
-release 1.0. Edges, layers, sizes and order are unchanged, and the die and
-the supply straps have not moved.
+The dies of the current layouts (Carballo-TDMA specification, section 6.3)
+are 10.8 um wider than those of signoff_15, and the base die is 2.7 um
+taller, so every pin has moved from where the views of signoff_15 had it:
+north and south pins by up to 10.8 um along their edge and west pins by up
+to 2.5 um. Edges, layers, sizes and order are unchanged.
 
 5. Power
 ========
@@ -133,19 +135,19 @@ The drop analysis feeds the block from flip-chip bumps above it: 16 um pads
 staggered from row to row, so that each rail has a bump every 50 um along a
 row. Each pad feeds the M9 straps of its rail under it, at its centre and
 6 um either side. The straps lie at x = 5.68 um (VDD) and 3.08 um (VSS) plus
-multiples of 5.4 um, 89 a rail in both revisions, and both bump rows lie
+multiples of 5.4 um, 91 a rail in both revisions, and both bump rows lie
 inside the B stepping's height, so one bump pattern serves both. Strap
-positions count from the die corner. Every strap of release 1.0 keeps its
-place. route_21 adds one VDD strap on M9 at the east edge. The core of
-``tdma_b`` ends five rows (1.35 um) below its north edge, so its M9 straps
-end there too and it has no M8 strap at that edge. A chip that feeds the
-block otherwise must redo the analysis.
+positions count from the die corner. The core of ``tdma_b`` ends nine rows
+(2.43 um) below its north edge, so its M9 straps end there too. A chip that
+feeds the block otherwise must redo the analysis.
 
-Sign-off's IR-drop check of run signoff_15 read 2.91% on VDD and 2.59% on
-VSS for ``tdma``, and 2.70% and 2.37% for ``tdma_b``, each within the plan's
-3%, with the worst point of every rail at the replay unit's history
-register file (``u_replay/u_hist_rf0``). Its power check put the workload's
-power at TT at 196.1 mW (``tdma``) and 197.1 mW (``tdma_b``).
+Sign-off's IR-drop check read 2.30% on VDD and 2.01% on VSS for ``tdma``
+(run signoff_17), with the worst point of both rails at the replay unit's
+history register file (``u_replay/u_hist_rf0``), and 2.12% and 1.95% for
+``tdma_b`` (run signoff_16), at the staging register files
+(``u_staging/u_stage_rf6`` and ``u_stage_rf7``), each within the plan's 3%.
+Its power check put the workload's power at TT at 198.4 mW (``tdma``) and
+198.7 mW (``tdma_b``).
 
 The macro powers used for the block's IR-drop analysis are given in the table
 below. The cell power is taken from the workload activity at the first power
@@ -281,7 +283,7 @@ The pin order, the abstract and both timing views of each revision are
 committed in ``views/REVISION/``, the timing views gzipped. ``make
 update-views`` copies them there from ``build/views/``, and sign-off fails
 while they differ from the views just built. The committed views are those
-of the layouts of signoff_15.
+of the layouts of 708bf3a.
 
 ``make view-check`` times each view at its corner in a wrapper that holds
 one instance of it, with the port budgets of the Carballo-TDMA
@@ -296,33 +298,30 @@ than 10 ps. On the layouts of route_16 every port figure of both revisions
 lay within 6.1 ps of the block's, and every minimum period within 4.5 ps
 (run views_01).
 
-The LEF, Liberty and pin-order views built in signoff_15 equal the
-committed ones byte for byte. ``make view-check`` on a build of de94d1c,
-whose final DEFs equal those of signoff_15, put every port figure of both
-revisions within 8.9 ps of the block's and the minimum period of
-``dma_clk`` within 5.6 ps, but that of ``fabric_clk`` at the slow corner
-reads 12.4 ps (``tdma``) and 10.6 ps (``tdma_b``) longer in the view
-than in the block, so the check fails on those two figures. The
-view is the more pessimistic there, against a ``fabric_clk`` period of
-2.0 ns. The block's worst ``fabric_clk`` register path at the slow corner
-(``u_frontend/outstanding[0]`` to ``u_frontend/ahb_hrdata[14]``, 979.98 ps
-of slack) takes 7.75 ps of clock reconvergence pessimism back; whether the
-view's figure leaves that out, and where the rest comes from, was not
-traced. Most port differences are about 2 to 4 ps: the views read output
-setup worse and input setup better than the block, because the block times
-each port's net to its buffer on its routed wires and the view lumps that
-net into the pin's capacitance. The largest by revision and corner are
-given in the table below.
+The committed LEF, Liberty and pin-order views equal the ones built from
+the layouts of 708bf3a byte for byte (sign-off's rebuilt check of
+signoff_17 for ``tdma`` and of signoff_16 for ``tdma_b``, whose layout is
+the same). ``make view-check`` on those layouts put every port figure of
+both revisions within 9.1 ps of the block's and the minimum period of
+``dma_clk`` within 2.3 ps, but that of ``fabric_clk`` at the slow corner
+reads 13.8 ps (``tdma``) and 15.9 ps (``tdma_b``) longer in the view
+than in the block, so the check fails on those two figures. The view is
+the more pessimistic there, against a ``fabric_clk`` period of 2.0 ns.
+Where the difference comes from was not traced. Most port differences are
+about 2 to 3 ps: the views read output setup worse and input setup better
+than the block, because the block times each port's net to its buffer on
+its routed wires and the view lumps that net into the pin's capacitance.
+The largest by revision and corner are given in the table below.
 
-.. table:: Timing views against the routed blocks, layouts of signoff_15
+.. table:: Timing views against the routed blocks, layouts of 708bf3a
 
    ======== ====== ================================ ======================
    Revision Corner Largest port difference          Minimum period
    ======== ====== ================================ ======================
-   tdma     slow   -8.25 ps (``ahb`` in setup)      +12.39 ps (fabric_clk)
-   tdma     fast   -4.73 ps (``ahb`` in setup)      +5.95 ps (fabric_clk)
-   tdma_b   slow   -8.81 ps (``axi`` in hold)       +10.64 ps (fabric_clk)
-   tdma_b   fast   -4.25 ps (``ahb`` in setup)      +5.48 ps (fabric_clk)
+   tdma     slow   -9.07 ps (``axi`` in hold)       +13.83 ps (fabric_clk)
+   tdma     fast   -3.42 ps (``ats`` in setup)      +6.72 ps (fabric_clk)
+   tdma_b   slow   -3.73 ps (``prq`` in setup)      +15.94 ps (fabric_clk)
+   tdma_b   fast   -3.05 ps (``prq`` in setup)      +7.68 ps (fabric_clk)
    ======== ====== ================================ ======================
 
 The views of release 1.0 (route_20) lay within 4.3 ps on every port figure
@@ -347,9 +346,10 @@ The items below are open in both revisions and matter at the chip level.
   section 5 rather than a simulated figure.
 * Reads reach one line per cycle when the host link returns the R beats of
   each burst back to back in AR order. With the beats of different IDs
-  interleaved at random they reach 0.9905 to 0.9991 (specification, section
-  5). A bridge that also serves the oldest burst first to keep round trips
-  within 400 cycles (the deadline order of that section) holds 3-line reads
-  at 0.9865 to 0.9908, below 0.99, so it can cost up to 1.4% of the read
-  rate.
+  interleaved in the orders of the specification, section 5 (the four oldest
+  ready bursts, every ready burst at random, and the deadline order that
+  keeps round trips within 400 cycles), 3-line reads move 0.9929 to 0.999
+  lines per cycle, so a bridge that interleaves can cost up to 0.7% of the
+  read rate. An order built to send the lines of many bursts to one bank set
+  would cost more, and no run tries one.
 * The views have not been checked in a chip-level run.

@@ -11,72 +11,87 @@ history of younger writes. The block is flat, in ASAP7 at 1.0 GHz, with six
 units and 24 SRAM macros, and is built in two outlines: `tdma` and the
 B stepping `tdma_b`, whose north edge moves 5% of the height south.
 
-![tdma, final layout of signoff_15: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
+![tdma, final layout of commit 708bf3a: cells in the colour of their unit, macros grey, the dma_clk trunk red and its taps' nets orange](runs/tdma_layout.png)
 
-The picture shows the final layout of `tdma` built by run signoff_15
-(commit de94d1c) from the RTL of the current freeze. Front end green, walker purple, translation
-cache blue, issuer orange, write staging teal, replay unit red, tree and
-repair buffers grey.
+The picture shows the final layout of `tdma` at commit 708bf3a, which run
+signoff_17 checked, built from the RTL of the current freeze. Front end
+green, walker purple, translation cache blue, issuer orange, write staging
+teal, replay unit red, tree and repair buffers grey.
 
-**Status: SIGNOFF PASS on both revisions, with one requirement open.**
-The clean `make signoff` of commit de94d1c (run signoff_15,
-`runs/signoff_15.rst`) built both layouts from the RTL of the freeze at
-d67a474 and ended with SIGNOFF PASS on `tdma` (29 checks passed) and on
+**Status: SIGNOFF PASS on both revisions at e300b6a. At the current commit
+`tdma_b` is unchanged and `tdma` passed a partial sign-off. One requirement
+is open.**
+The clean `make signoff` of commit e300b6a (run signoff_16,
+`runs/signoff_16.rst`) built both layouts from the RTL of the freeze at
+5914495 and ended with SIGNOFF PASS on `tdma` (29 checks passed) and on
 `tdma_b` (30 passed, frozen 4 of 4 among them), and all eight own checks
-passed. One requirement stays open in `signoff/pending`: the long-run write
-rate of DR-4 (open items below). `make view-check` fails on two figures of
-these layouts (below). `signoff run --release` has not been run on this
-RTL. Release 1.0 (commit eb9ef41) carries the layouts of route_20.
+passed. CI then refused the layout of `tdma`: its macro columns end on the
+north die edge, and the macro grid's M5 straps became supply pins on M5.
+Since d05b8a9 a hook after the grid generator takes those shapes out of the
+pins. The final DEF of `tdma_b` is unchanged by it, bit for bit, and so are
+its views. That of `tdma` changed, and run signoff_17
+(`runs/signoff_17.rst`) passed 21 of sign-off's checks on it. Its clocks,
+sdc, constrained and exceptions checks did not finish, and its goals check
+reads failed only because a run without the bench has no bench figures
+(the die-area goal passed). The own checks passed 8 of 8 and CI 8 of 8 on
+the current layouts. No clean `make signoff` of the current commit has been
+run. One requirement stays open in `signoff/pending`: the
+long-run write rate of DR-4 (open items below). `make view-check` fails on
+two figures (below). `signoff run --release` has not been run on this RTL.
+Release 1.0 (commit eb9ef41) carries the layouts of route_20.
 
 ## RTL freeze
 
-The RTL is frozen at commit d67a474, the last change to `rtl/`; the
+The RTL is frozen at commit 5914495, the last change to `rtl/`; the
 specification, section 10.1, lists every change since the first freeze at
-1a39eb4 and the test that failed before it. The freeze synthesis has 93,948
-cells (25,599 registers, 24 macros). The die of `tdma` measures 481.68 x
-120.42 um (58,004 um2) and that of `tdma_b` 481.68 x 114.48 um
-(55,143 um2); both are frozen, so a netlist change moves the utilization and
-not the outline. The core fills each die (e5011b9), and `tdma_b` leaves
-three rows empty under its north edge. After the freeze an RTL change needs
+1a39eb4 and the test that failed before it. The freeze synthesis has 100,303
+cells (26,669 registers, 24 macros). The die of `tdma` measures 492.48 x
+123.12 um (60,634 um2) and that of `tdma_b` 492.48 x 116.91 um
+(57,576 um2), sized for this netlist to start at 42.1% and 47.0%
+(specification, section 6.3). The core fills each die, and `tdma_b` leaves
+nine rows empty under its north edge. After the freeze an RTL change needs
 a reason from a report or a failing test, named in its commit.
 
 ## Targets against measured results
 
-The figures below come from the clean `make signoff` at commit de94d1c
-(run signoff_15, `runs/signoff_15.rst`): its own checks and the reports of
-the checks of its two whole runs, unless the row names another run.
+The figures below come from the layouts of commit 708bf3a: those of `tdma`
+from run signoff_17 (`runs/signoff_17.rst`) and those of `tdma_b`, whose
+layout is the one signed off there, from the clean `make signoff` of run
+signoff_16 (`runs/signoff_16.rst`), with the own checks run at 708bf3a.
+The function figures come from the bench, coverage and mutants checks of
+signoff_16, on the same RTL and testbench. Each row names its run.
 Timing rests on the SRAMs' typical-only views with a 10% derate, so every
 SRAM path figure is an estimate, and so is IR drop, which takes the
 macros' power from the limits.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +12.4 ps (SS), +153.5 (TT), +218.9 (FF); tdma_b +29.3 ps (SS), +172.4 (TT), +226.9 (FF); TNS 0 | slack check of signoff_15, 45 of 45 on both | met |
-| Hold, func | slack >= 0 at SS and FF | tdma +29.5 ps (SS), +12.0 ps (FF); tdma_b +31.5 ps (SS), +11.9 ps (FF) | signoff_15 | met |
-| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +454.2 ps, tdma_b +381.6 ps (SS); hold +12.0 / +11.9 ps and reset removal +30.9 / +50.7 ps (FF); paths from `scan_en` +4,823 / +4,204 ps setup (slow) and +80.0 / +38.3 ps hold (fast) | signoff_15; `scan_en` paths from the router's timing of the final databases in the shift constraints, on a build whose final DEFs equal those of signoff_15 | met |
-| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_15 | met |
-| Scan chains | full scan | 8 chains (1,243 fabric; 3,474 x 3 and 3,475 x 4 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks of signoff_15 | met |
-| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -14.1 to +15.5 ps (slow), -13.8 to +25.8 (fast); tdma_b -25.2 to +24.2 ps (slow), -13.2 to +18.3 (fast) | own checks of signoff_15 (plan); clocks check of signoff_15: dma_clk 25.8 ps (tdma, FF) and 26.3 ps (tdma_b, SS) at most, fabric_clk 4.9 ps at most | met |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 32.3 ps (tdma), 34.3 ps (tdma_b) | clocks check of signoff_15 | met |
-| Static IR drop | within 3% per rail | tdma 2.91% (VDD) and 2.59% (VSS); tdma_b 2.70% (VDD) and 2.37% (VSS) | ir check of signoff_15 | met |
-| Power | none stated | 196.1 mW (tdma) and 197.1 mW (tdma_b) at TT on the workload; 159.3 mW of it in the macros, from the limits' macro powers | power check of signoff_15 | estimate |
-| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv and rtl checks pass on both | own checks and signoff_15 | met |
-| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma: logic, pin order and pins (north excepted) 4 of 4 | signoff_15 | met |
-| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks of signoff_15 | met |
-| Outline | 4:1, long edges N and S; frozen dies | 481.68 x 120.42 um (58,004 um2, limit 58,004); 481.68 x 114.48 um (55,143 um2, limit 55,143), unchanged | goals check of signoff_15 | met |
-| Utilization | 42% start, about 47% after the strip, one point either side | 42.8% start, 44.8% placed (tdma); 46.8% start, 49.0% placed (tdma_b, three rows left empty under its north edge) | own checks of signoff_15; CI holds the starting figures | met |
-| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI run of f96935b; routing check of signoff_15 | met |
-| SLVT share | at most 35% | 7.1% (tdma), 8.9% (tdma_b) of the final netlist | own checks of signoff_15 | met |
-| Throughput | 0.99 lines per cycle each way | workload run: read 0.9999, write 0.9903; with R of every ready burst interleaved at random, reads of 2-line bursts 0.9989 and of 3-line bursts 0.9914, writes 1.0000; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_15; specification section 5 | workload and interleaved R met; long run not met (pending) |
-| Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_15 | met for read faults; write faults not judged |
-| Sustained burst rates | 1.0 with R in AR order and 0.99 with R interleaved (2 lines or more), 0.5 (1 line) | R in AR order: 1.0000 each way for 2-, 3- and 8-line bursts; four oldest ready bursts interleaved: reads 0.9996, 0.9982 and 0.9954, writes 1.0000; 1-line 0.5005 / 0.5000; first touch of fresh pages 0.9992 / 1.0000 (2-line rows), 0.9981 / 1.0000 (pages in one set) and 0.5001 / 0.5000 (1-line rows) | rates run in the bench check of signoff_15 | met |
-| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_15 | met |
-| Coverage | 90% of lines and branches | lines 99.3% (2,024 of 2,039), branches 99.0% (1,079 of 1,090) | coverage check of signoff_15 | met |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_15 | met |
-| Cells | about 50,000 (corrected about 85,000 to 90,000) | 93,948 synthesized at the freeze (25,599 registers); 118,278 (tdma) and 117,166 (tdma_b) in the final layouts | synthesis at the freeze (d67a474); layout reports of signoff_15 | 4% above the corrected plan; within the sign-off limit of 100,000 |
-| Macros | 24 | 24 | signoff_15 | met |
-| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 8.9 ps on ports, but the minimum period of fabric_clk at slow reads 12.4 ps (tdma) and 10.6 ps (tdma_b) longer in the view than in the block, against 10 ps | signoff_15; make view-check on a build whose final DEFs equal those of signoff_15 | views met; view check not met on two figures |
-| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS tdma (29 passed) and tdma_b (30 passed), none failed; own checks 8 of 8; `signoff run --release` not run on this RTL | signoff_15 | met |
+| dma_clk setup, func | 1.0 ns at SS 0.63 V 100 C, 5% OCV, slack >= 0 | tdma +21.8 ps (SS), +163.6 (TT), +231.1 (FF); tdma_b +22.8 ps (SS), +174.5 (TT), +232.2 (FF); TNS 0 | slack check, 45 of 45, of signoff_17 (tdma) and signoff_16 (tdma_b) | met |
+| Hold, func | slack >= 0 at SS and FF | tdma +19.0 ps (SS), +11.8 ps (FF); tdma_b +31.3 ps (SS), +12.3 ps (FF) | signoff_17 (tdma), signoff_16 (tdma_b) | met |
+| Scan shift timing | 100 MHz, `scan_en` timed on its 4 ns budget | setup tdma +482.0 ps, tdma_b +471.5 ps (SS); hold +11.8 / +12.3 ps and reset removal +32.1 / +41.8 ps (FF) | signoff_17 (tdma), signoff_16 (tdma_b) | met |
+| Slew, capacitance | Liberty's limits | electrical check 13 of 13 items on both revisions | signoff_17 (tdma), signoff_16 (tdma_b) | met |
+| Scan chains | full scan | 8 chains (1,243 fabric; 3,627 x 4 and 3,628 x 3 dma), the same flops in the same order in both revisions, flushed at 100 MHz on both final netlists | own checks at 708bf3a | met |
+| Port-register skew | sign-off 50 ps; plan 30 ps at every corner | tdma -16.7 to +23.8 ps (slow), -22.5 to +21.5 (fast); tdma_b -18.5 to +21.7 ps (slow), -15.2 to +17.7 (fast) | own checks at 708bf3a (plan); sign-off's clocks check, 50 ps, passed on tdma_b in signoff_16 (23.6 ps at most) and did not finish on the tdma of 708bf3a in signoff_17 | met (plan); sign-off's check of tdma not finished |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 35.1 ps (tdma_b); tdma 33.0 ps on the layout of signoff_16, not measured at 708bf3a | clocks check of signoff_16 | met on tdma_b; tdma not finished |
+| Static IR drop | within 3% per rail | tdma 2.30% (VDD) and 2.01% (VSS); tdma_b 2.12% (VDD) and 1.95% (VSS) | ir check of signoff_17 (tdma) and signoff_16 (tdma_b) | met |
+| Power | none stated | 198.4 mW (tdma) and 198.7 mW (tdma_b) at TT on the workload, 159.3 mW of it in the macros, from the limits' macro powers | power check of signoff_17 (tdma) and signoff_16 (tdma_b) | estimate |
+| Equivalence | final netlist equal to the RTL, scan held off | EQUIVALENT on both final netlists (own check); sign-off's equiv check passes on both and its rtl check passes on both | own checks at 708bf3a; equiv and rtl checks of signoff_17 (tdma) and signoff_16 (tdma_b) | met |
+| One netlist | tdma_b from the frozen netlist of tdma | sign-off's frozen check of tdma_b against the final DEF of tdma at 708bf3a: logic, pin order and pins (north excepted) 4 of 4 | signoff_17 (and signoff_16 against its own tdma) | met |
+| Kept pins | south and west exact, north in order at their x | 2,745 pins as in the base (south 1,505, north 1,133, west 107), on the final DEFs | own checks at 708bf3a | met |
+| Outline | 4:1, long edges N and S | 492.48 x 123.12 um (60,634 um2, limit 61,400); 492.48 x 116.91 um (57,576 um2, limit 58,400) | goals check of signoff_17 (tdma) and signoff_16 (tdma_b) | met |
+| Utilization | 42% start, about 47% after the strip, one point either side | 42.2% start, 44.1% placed (tdma); 47.1% start, 49.4% placed (tdma_b, nine rows left empty under its north edge) | own checks at 708bf3a; CI holds the starting figures | met |
+| Signal layers | M1 to M7, power M8 and M9 | held by the floorplan check on both revisions and sign-off's routing check | CI at 708bf3a; routing check of signoff_17 (tdma) and signoff_16 (tdma_b) | met |
+| SLVT share | at most 35% | 9.0% (tdma), 11.0% (tdma_b) of the final netlist | own checks at 708bf3a | met |
+| Throughput | 0.99 lines per cycle each way | workload run: read 0.9999, write 0.9903; R of every ready burst interleaved at random: reads of 2-line bursts 0.9985 and of 3-line bursts 0.9987; R in the deadline order: reads of 3-line bursts 0.9935 and 0.9957 in the two windows; writes 1.0000; over a long run at the table's fault spacing writes reach about 0.989 (lines lost at each fault of the workload run, DR-4) | bench check of signoff_16 (rates run at seed 2); specification section 5 | workload and interleaved R met; long run not met (pending) |
+| Write stall at a fault | T_resp + T_ats + R - HISTORY_DEPTH, 1,448 cycles on the workload, within 5% | 1,405 to 1,409 write lines lost at a read-page fault (three `fault_hold` phases, limit 1,520) | rates run in the bench check of signoff_16 | met for read faults; write faults not judged |
+| Sustained burst rates | 1.0 with R in AR order and 0.99 with R interleaved (2 lines or more), 0.5 (1 line) | R in AR order: 1.0000 each way for 2-, 3- and 8-line bursts; four oldest ready bursts interleaved: reads 0.9983, 0.9988 and 1.0000, writes 1.0000; 1-line 0.5005 / 0.5000; first touch of fresh pages 0.9987 / 1.0000 (2-line rows), 1.0000 / 1.0000 (pages in one set) and 0.5001 / 0.5000 (1-line rows) | rates run in the bench check of signoff_16 | met |
+| Translation hit to AR/AW | 6 cycles | 6 cycles (AR and AW) | registers run in the bench check of signoff_16 | met |
+| Coverage | 90% of lines and branches | lines 99.2% (2,033 of 2,050), branches 98.9% (1,062 of 1,074) | coverage check of signoff_16 | met |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%, one more proved equivalent, one set aside) and 20 of 20 control mutants | mutants check of signoff_16 | met |
+| Cells | about 50,000 (corrected about 85,000 to 90,000) | 100,303 synthesized at the freeze (26,669 registers); 124,494 (tdma) and 126,579 (tdma_b) in the final netlists, taps, fill and decaps aside | synthesis at the freeze (5914495); own checks at 708bf3a | 11% above the corrected plan; sign-off's size check passes |
+| Macros | 24 | 24 | signoff_17 (tdma), signoff_16 (tdma_b) | met |
+| Hand-off views | GDS, LEF, timing model and pin-order files of both revisions | all built by make handoff; LEF, Liberty and pin order committed, held by sign-off's rebuilt check (4 of 4 on both); view check within 9.1 ps on ports, but the minimum period of fabric_clk at slow reads 13.8 ps (tdma) and 15.9 ps (tdma_b) longer in the view than in the block, against 10 ps | signoff_17 (tdma), signoff_16 (tdma_b); make view-check at 708bf3a | views met; view check not met on two figures |
+| Sign-off | SIGNOFF PASS on both revisions, and every own check passing | SIGNOFF PASS tdma (29 passed) and tdma_b (30 passed) at e300b6a; at 708bf3a the layout of tdma_b is that one, and that of tdma passed 21 checks of signoff_17 (clocks, sdc, constrained and exceptions did not finish, and bench, coverage and mutants were not run again on the same RTL and testbench); own checks 8 of 8; `signoff run --release` not run on this RTL | signoff_16, signoff_17 | met at e300b6a; partial at 708bf3a |
 
 ## Hand-off views
 
@@ -99,63 +114,40 @@ both configurations, its whole runs given `--release` (run signoff_09,
 `runs/signoff_09.rst`): SIGNOFF PASS on both revisions, with and without
 `--release`, and 5 of 7 own checks. The starting utilization of `tdma`
 (43.3%) and the skew of one port register of `tdma_b` (36.2 ps against the
-plan's 30 ps) failed.
+plan's 30 ps) failed. The RTL mends since then are listed in the
+specification, section 10.1, and each run record in `runs/` gives the
+layouts that it built.
 
-Three flow changes then made the layouts of route_21 (`runs/route_21.rst`,
-commit 1fd1e4a), which signoff_10 signed off with every own check passing:
-the core inset of two rows, a last tree step that brings late port
-registers forward, and a set-pin delay chain for each reset synchronizer
-stage.
-
-The RTL mends of the freeze at 664c4d7 changed the netlist, and the
-layouts of both revisions were built again from it with the same flow.
-The scan-shift constraints now time `scan_en` on its 4 ns port budget, and
-CI holds the starting utilization to its band. The pins did not move: the
-LEF abstracts and pin-order files equal those of 1fd1e4a, and only the
-Liberty views changed (8e97e2a). Run signoff_12 (commit 0324670) signed
-these layouts off on both revisions.
-
-The mend of 8eb28a0 changed the netlist again. The layout of `tdma` was
-built again with the same flow, and that of `tdma_b` with three rows left
-empty under its north edge (038317b), which keeps its starting utilization
-in its band. No signal pin moved: the pin-order files and the signal pins
-of both LEF abstracts equal those of 1fd1e4a. The M9 supply pins of
-`tdma_b` now end at its core's north edge, and the M8 strap that it had at
-that edge is gone (a91d865). Run signoff_13 (commit a91d865) signed
-these layouts off on both revisions.
-
-The bank-set mend of d67a474 added 411 um2 of cells, and the core now
-fills each die (e5011b9), so 2,590 of the 2,745 pins of each revision lie
-up to 0.576 um along their edge from where the views of signoff_13 had them;
-edges, layers, sizes and order are unchanged. The clock-tree stage's chain
-reordering no longer moves a buffer that also feeds logic (0ed1b1d), the
-clock-tree stage delays the reset input of each reset synchronizer's bypass
-gate, which scan shift times, and the ECO aims setup at 10 ps (c1ecfca).
-Run signoff_15 (commit de94d1c) signed these layouts off on both
-revisions. No ECO script or patch of the earlier layouts is left unused by
-the new ones; the variants of run arbiter_01 are kept beside its record,
-outside the build.
+The current layouts are built from the RTL of 5914495 on the dies of
+0b2471b, with the supply pins of d05b8a9. Those dies are 10.8 um wider than
+the dies of signoff_15, so every pin has moved along its edge (integration
+notes, section 4); edges, layers, sizes and order are unchanged. The last
+layouts that passed a clean `make signoff` are those of signoff_16 (commit
+e300b6a): that of `tdma_b` is the current one, and that of `tdma` carries
+M5 shapes in its supply pins. No ECO script or patch of the earlier layouts
+is left unused by the new ones; the issuer variants of run arbiter_01 are
+kept beside its record as patches on 8eb28a0, outside the build.
 
 The views of each revision are listed in the table below, with their sizes
-from signoff_15. The pin-order file, the LEF abstract and the gzipped
+from a build of 708bf3a, whose final DEFs are those that signoff_17
+checked. The pin-order file, the LEF abstract and the gzipped
 Liberty views are committed in `views/`; the others are only built.
 
 | View | tdma | tdma_b | Committed |
 |---|---|---|---|
-| GDS | 176.8 MB | 183.8 MB | no |
+| GDS | 185.1 MB | 195.1 MB | no |
 | LEF abstract | 0.52 MB | 0.52 MB | yes |
-| Liberty, slow and fast | 7.1 and 7.1 MB (1.62 and 1.58 MB gzipped) | 7.2 and 7.2 MB (1.63 and 1.59 MB gzipped) | gzipped |
-| Netlist | 26.6 MB | 25.9 MB | no |
-| SPEF | 162.5 MB | 185.0 MB | no |
-| SDC, func and shift | 1.2 and 4.5 MB | 1.3 and 4.5 MB | no |
+| Liberty, slow and fast | 7.1 and 7.2 MB (1.61 and 1.59 MB gzipped) | 7.1 and 7.1 MB (1.62 and 1.59 MB gzipped) | gzipped |
+| Netlist | 28.1 MB | 27.7 MB | no |
+| SPEF | 175.0 MB | 200.6 MB | no |
+| SDC, func and shift | 1.3 and 4.7 MB | 1.2 and 4.6 MB | no |
 | Pin order | 0.27 MB | 0.27 MB | yes |
 
-`make view-check` on a build whose final DEFs equal those of signoff_15
-fails on two figures: the minimum period of `fabric_clk` at the slow corner
-reads 12.4 ps (`tdma`) and 10.6 ps (`tdma_b`) longer in the view than in
-the routed block, against its 10 ps, on the pessimistic side of a 2.0 ns
-period. Every port figure lies within 8.9 ps (table in the integration
-notes, section 9, which says what was and was not traced of the cause).
+`make view-check` on the layouts of 708bf3a fails on two figures: the
+minimum period of `fabric_clk` at the slow corner reads 13.8 ps (`tdma`)
+and 15.9 ps (`tdma_b`) longer in the view than in the routed block, against
+its 10 ps, on the pessimistic side of a 2.0 ns period. Every port figure
+lies within 9.1 ps (table in the integration notes, section 9).
 
 ## Open items and known conflicts
 
@@ -195,11 +187,14 @@ notes, section 9, which says what was and was not traced of the cause).
   does not forbid it, and the phase does not judge it.
 - The read rate of 0.99 with R interleaved (specification, section 5)
   rests on the orders that the bench draws: the four oldest ready bursts,
-  and every ready burst at random. An order built to send the lines of many
-  bursts to one bank set would cost more, and no run tries one. 3-line
-  reads in the interleave run keep 0.0014 to 0.0027 above 0.99 at seeds 1 to
-  4. The bench's sustained and first-touch phases judge writes at 0.99 too,
-  since one stated rate serves both directions of a phase; the ordered
+  every ready burst at random, and the deadline order. An order built to
+  send the lines of many bursts to one bank set would cost more, and no run
+  tries one. 3-line reads in the deadline order keep 0.0029 or more above
+  0.99 in the simulator at the seeds run (run function_04). Sign-off runs
+  the rates run at seed 2 only; the RTL with two holding registers passes
+  its deadline windows at seeds 1 and 4 under Verilator and fails at 2, 3, 5
+  and 6. The bench's sustained and first-touch phases judge writes at 0.99
+  too, since one stated rate serves both directions of a phase; the ordered
   phases hold both to 1.0.
 - Mutants 3, 12 and 27 of the 30 survive the bench. They change no output,
   by reading of the RTL: the walker's lead cannot reach its floor, the
@@ -237,8 +232,8 @@ notes, section 9, which says what was and was not traced of the cause).
   judged, and DR-5, MC-3 and the removal window of DR-16 exercised
   only.
 - `make view-check` fails on the minimum period of `fabric_clk` at the slow
-  corner, which the Liberty views of both revisions give 12.4 ps (`tdma`)
-  and 10.6 ps (`tdma_b`) longer than the routed blocks, against the check's
+  corner, which the Liberty views of both revisions give 13.8 ps (`tdma`)
+  and 15.9 ps (`tdma_b`) longer than the routed blocks, against the check's
   10 ps. The views err on the safe side, and the cause was not traced
   (integration notes, section 9).
 - Every figure that involves an SRAM rests on the macros' typical-only
@@ -275,11 +270,12 @@ cores of their own: the function checks on ten, synthesis to the early
 sign-off and equivalence on four, and the two reset checks on one. The
 floorplan step holds the placed DEFs to the floorplan targets and the
 starting utilization of both revisions to its one-point band, as sign-off's
-own checks do. On a clean clone of f96935b, with an empty HOME and no
-environment but PATH, `.ci/run` passed 8 of 8 steps in 906 s. The layout
-chain is the long one (synthesis 50 s, placement of both revisions 255 s,
-floorplan check 27 s, early sign-off 554 s, equivalence 20 s); the function
-checks (bench, coverage, mutants) took 593 s.
+own checks do. On a clean clone of 708bf3a, with an empty HOME and no
+environment but PATH, `.ci/run` passed 8 of 8 steps in 1,295 s, while two
+sign-off runs shared the machine. The layout chain is the long one
+(synthesis 59 s, placement of both revisions 366 s, floorplan check 34 s,
+early sign-off 807 s, equivalence 29 s); the function checks (bench,
+coverage, mutants) took 1,150 s.
 `build/` holds every generated file and may be a link to a cache folder.
 
 ## Documents
